@@ -1,0 +1,675 @@
+PMC interface
+=============
+
+This document gives everything that can be seen at the pins of ``pmc``: the
+ports, the clocking of each, the register ring and its packets, the register
+and memory map, the word layouts of the tables and the telemetry, and the
+outcome of every case in which two requests meet on one resource. The
+testbench and the reference model are written from it.
+
+Domain ``d`` occupies bits ``[W*d +: W]`` of every per-domain bus. Domains 0
+to 5 are the core clusters, 6 is graphics and 7 is the uncore.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 800 MHz (100 MHz in scan shift)
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 250 MHz, asynchronous to ``clk`` (100 MHz in scan shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - main reset, active low
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - ring reset, active low
+   * - ``evt_count``
+     - in
+     - 256
+     - clk
+     - per domain sixteen 2-bit event counts per cycle; count ``j`` of domain
+       ``d`` is ``evt_count[32*d + 2*j +: 2]``
+   * - ``idle_clkstop_req``, ``idle_flush_req``, ``idle_pgate_req``
+     - out
+     - 8 each
+     - clk
+     - idle handshake requests, one bit per domain
+   * - ``idle_clkstop_ack``, ``idle_flush_ack``, ``idle_pgate_ack``
+     - in
+     - 8 each
+     - clk
+     - idle handshake acknowledges
+   * - ``vf_index``
+     - out
+     - 40
+     - clk
+     - per domain the V-F point of the last ratio command
+   * - ``vf_ratio``
+     - out
+     - 64
+     - clk
+     - per domain the clock ratio of the last ratio command
+   * - ``vf_valid``
+     - out
+     - 8
+     - clk
+     - one-cycle pulse per ratio command
+   * - ``vreg_cmd``
+     - out
+     - 16
+     - clk
+     - regulator command ``{domain[2:0], index[4:0], voltage code[7:0]}``
+   * - ``vreg_valid``
+     - out
+     - 1
+     - clk
+     - regulator command presented
+   * - ``vreg_ready``
+     - in
+     - 1
+     - clk
+     - regulator accepts; a command is taken at an edge where both are 1
+   * - ``therm_temp``
+     - in
+     - 80
+     - none
+     - per domain a 10-bit temperature reading, quasi-static
+   * - ``ring_in_data``, ``ring_in_frame``, ``ring_in_valid``
+     - in
+     - 8, 1, 1
+     - ring_clk
+     - ring input
+   * - ``ring_out_data``, ``ring_out_frame``, ``ring_out_valid``
+     - out
+     - 8, 1, 1
+     - ring_clk
+     - ring output
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan test; bypasses the reset synchronizers and selects the
+       memory collars' test path
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - clk
+     - scan chains; ``scan_out`` is 0 until the chains are stitched in layout
+   * - ``bist_mode``
+     - in
+     - 1
+     - static
+     - 1 hands every memory to the BIST controller
+   * - ``bist_start``
+     - in
+     - 1
+     - clk
+     - a rising edge while ``bist_mode`` is 1 starts a BIST run
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 1, 1
+     - clk
+     - BIST finished; any memory failed (valid while ``bist_done`` is 1)
+
+Every output is driven from a flip-flop. ``scan_out`` is tied to 0 in the RTL
+and driven by the last flop of each chain after scan insertion.
+
+Clocks and resets
+-----------------
+
+Both resets are sampled by synchronizers of plain flip-flops in their own
+clock, two stages deep, so that assertion and release both reach the logic as
+synchronous events. The logic uses a synchronous reset. In ``test_mode`` the
+synchronizers are bypassed and the reset pins act directly.
+
+Cycle numbering after a main reset
+    Let ``R`` be the first rising edge of ``clk`` at which ``rst_n`` is sampled
+    high after being low. The logic leaves reset at edge ``R+2``. Interval
+    ``n`` (n = 0, 1, ...) starts at its boundary edge ``B(n) = R + 2 + 64n``,
+    and cycle ``c`` of the interval ends with edge ``B(n) + c``.
+
+Reset assertion
+    The logic enters reset at the second edge after the first edge that
+    samples ``rst_n`` low. Outputs can still change at the first two edges.
+
+Minimum reset lengths
+    ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 4
+    ``ring_clk`` cycles, whichever is longer. ``ring_rst_n`` must stay low
+    for at least 4 ``ring_clk`` cycles and at least 16 ``clk`` cycles. Both
+    clocks must run during a reset. The derivation is in the specification,
+    section Resets.
+
+What a reset does
+    While ``rst_n`` is asserted no ``vf_valid`` or ``vreg_valid`` is sent,
+    the idle requests keep their values (see Idle handshakes) and the ring
+    node answers every request with BUSY. While ``ring_rst_n`` is asserted
+    ``ring_out_valid`` is 0 and the main domain goes on working. The ring
+    bridge is reset as one unit: while either reset is asserted, and until
+    both have been released and seen in the other clock, requests are
+    answered BUSY, and no request is replayed or lost after being reported
+    ACCEPTED.
+
+Register ring
+-------------
+
+The ring is byte wide. ``valid`` marks a byte on the ring and ``frame`` marks
+the first byte of a packet. Bytes of one packet may be separated by cycles
+with ``valid`` low. The node forwards every byte, with its ``valid`` and
+``frame``, exactly two ``ring_clk`` cycles after it arrives: a byte sampled
+at edge ``t`` leaves the output flops at edge ``t+2``. Bytes of packets for
+other nodes leave unchanged. Cycles without ``valid`` are forwarded as
+cycles without ``valid``.
+
+Packets are eight bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0 (``frame`` = 1)
+     - header: node number in bits 7:4, operation in bits 3:0
+   * - 1, 2
+     - word address, high byte first
+   * - 3 to 6
+     - data, most significant byte first
+   * - 7
+     - status, sent as 0x00 and written by the addressed node
+
+The node number of the PMC is 3. A frame that arrives before eight bytes of
+the previous packet have passed starts a new packet, and the cut packet is
+forwarded unanswered.
+
+.. list-table:: Operations
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - What the node does
+   * - 0x1
+     - READ
+     - starts a read of the address
+   * - 0x2
+     - WRITE
+     - starts a write of the data to the address
+   * - 0x3
+     - RESULT
+     - returns the outcome of the last request in the status byte and, for
+       a read, its data in bytes 3 to 6
+   * - other
+     -
+     - status BAD_OP, nothing started
+
+For READ and WRITE the node decides when byte 6 arrives, and writes the
+status into byte 7. Only one request is outstanding at a time. For RESULT
+the node takes a snapshot of the last request when the header arrives, and
+writes its data into bytes 3 to 6 and its status into byte 7. The data bytes
+of READ and WRITE packets, and of a RESULT that does not return DONE for a
+read, are forwarded unchanged.
+
+.. list-table:: Status codes
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0x00
+     - none
+     - no node answered
+   * - 0x01
+     - ACCEPTED
+     - the request was started
+   * - 0x02
+     - BUSY
+     - refused: a request is outstanding, or the main domain or the bridge
+       is in reset
+   * - 0x03
+     - DONE
+     - RESULT: the last request completed; a read's data is in bytes 3 to 6
+   * - 0x04
+     - ERROR
+     - RESULT: the last request completed with an error (unmapped address,
+       write to a read-only address, memory access during BIST)
+   * - 0x05
+     - PENDING
+     - RESULT: the last request is still outstanding
+   * - 0x06
+     - BAD_OP
+     - unknown operation
+   * - 0x07
+     - EMPTY
+     - RESULT: no request has been accepted since the bridge was reset
+
+A request takes a few ``ring_clk`` cycles to cross, its access in the main
+domain, and a few cycles to return. A RESULT packet sent one full packet
+time after the request's status byte has passed returns DONE or ERROR for a
+register, unless the main domain holds the access back (see Shared
+resources).
+
+Register and memory map
+-----------------------
+
+Addresses are word addresses. Every access moves one 32-bit word. Bits not
+listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x504D4331
+     - block identifier
+   * - 0x0001
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 LIMIT_EN: limiter runs; cleared while ``bist_mode`` is 1.
+       bit 1 SWAP: writing 1 requests a table swap; reads 1 while the swap is
+       pending
+   * - 0x0002
+     - STATUS
+     - RO
+     - 0
+     - bit 0 active table (0 = A, 1 = B), bit 1 swap pending, bit 2
+       ``bist_mode``, bit 3 LIMIT_EN
+   * - 0x0003
+     - K_DOMAIN
+     - RW
+     - 4
+     - bits 3:0 time constant ``k`` of the domain averages
+   * - 0x0004 to 0x0006
+     - K_PKG0 to K_PKG2
+     - RW
+     - 4
+     - bits 3:0 time constant of package average 0, 1, 2
+   * - 0x0008 to 0x000A
+     - LIMIT0 to LIMIT2
+     - RW
+     - 0xFFFFFFFF
+     - package power limits, estimate units per interval
+   * - 0x000B
+     - PKG_MARGIN
+     - RW
+     - 0
+     - package hysteresis margin, estimate units
+   * - 0x000C
+     - DOM_MARGIN
+     - RW
+     - 0
+     - bits 11:0 domain hysteresis margin, units of 2^16 estimate units
+   * - 0x000D
+     - SETTLE
+     - RW
+     - 0x0100
+     - bits 15:0 regulator settle count, ``clk`` cycles
+   * - 0x0010 + d
+     - REQ_INDEX
+     - RW
+     - 31
+     - bits 4:0 requested V-F index of domain ``d``
+   * - 0x0018 + d
+     - IDLE_CTRL
+     - RW
+     - 0
+     - bit 0 ENTER: each write is an idle command, 1 to enter idle, 0 to
+       exit
+   * - 0x0020 + d
+     - IDLE_AUTO
+     - RW
+     - 0
+     - bits 7:0 intervals without events before automatic entry; 0 disables
+   * - 0x0028 to 0x002D
+     - T_CLKSTOP_IN, T_FLUSH_IN, T_PGATE_IN, T_PGATE_OUT, T_FLUSH_OUT,
+       T_CLKSTOP_OUT
+     - RW
+     - 16
+     - bits 11:0 wait after each acknowledge, ``clk`` cycles, shared by all
+       domains
+   * - 0x0030 + d
+     - IDLE_STATE
+     - RO
+     -
+     - bits 1:0 depth (0 running, 1 clock stopped, 2 flushed, 3 power
+       gated), bit 2 busy (a handshake or its wait is in progress), bit 3
+       entered automatically
+   * - 0x0038 + d
+     - DOMAIN_AVG
+     - RO
+     - 0
+     - running average of domain ``d``, ``A >> k``
+   * - 0x0040 + d
+     - ESTIMATE
+     - RO
+     - 0
+     - last energy estimate of domain ``d``
+   * - 0x0048 + d
+     - POINT
+     - RO
+     - 0
+     - bits 4:0 cap, bits 12:8 target, bits 20:16 sent index
+   * - 0x0050 to 0x0052
+     - PKG_AVG0 to PKG_AVG2
+     - RO
+     - 0
+     - package running averages, ``A >> k``
+   * - 0x0058 + d
+     - TEMP
+     - RO
+     - 0
+     - bits 9:0 filtered temperature of domain ``d``
+   * - 0x0060
+     - BIST_RESULT
+     - RO
+     - 0
+     - bits 17:0 fail per memory (0 to 7 weights, 8 to 15 telemetry, 16
+       table A, 17 table B), bit 30 done, bit 31 running
+   * - 0x0061
+     - TELEMETRY_PTR
+     - RO
+     - 0
+     - bits 7:0 the telemetry address written next
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Address
+     - Memory
+     - Access
+   * - 0x1000 + 0x100 d + a
+     - weights of domain ``d``, word ``a`` (0 to 255)
+     - RW
+   * - 0x2000 + 0x100 d + a
+     - telemetry of domain ``d``, word ``a`` (0 to 255)
+     - RO
+   * - 0x3000 + a
+     - active V-F table, word ``a`` (0 to 63)
+     - RO
+   * - 0x3040 + a
+     - shadow V-F table, word ``a`` (0 to 63)
+     - RW
+
+Every other address, and a write to a read-only address, completes with
+ERROR. While ``bist_mode`` is 1 every memory access completes with ERROR at
+once, and registers stay accessible.
+
+Word layouts
+------------
+
+Weight word ``a = {index[4:0], pair[2:0]}`` of domain ``d`` holds the
+weights of point ``index`` for event pair ``pair``: bits 15:0 multiply
+counter ``2*pair`` and bits 31:16 counter ``2*pair + 1``. Weights are
+unsigned.
+
+V-F table word ``a = {half, point[4:0]}``, with half 0 for the core domains
+(0 to 5 and 7) and 1 for graphics (6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 27:20
+     - voltage code
+   * - 19:12
+     - clock ratio
+   * - 11:0
+     - power ceiling, units of 2^16 estimate units
+
+Telemetry word, one per domain per interval, written at the address that
+TELEMETRY_PTR gives, which then advances by one and wraps at 256:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:17
+     - estimate bits 27:13, 0x7FFF if the estimate is 2^28 or more
+   * - 16:12
+     - sent V-F index
+   * - 11:10
+     - idle depth
+   * - 9:0
+     - filtered temperature
+
+Estimates
+---------
+
+Each event count is an unsigned 2-bit number. Counter ``j`` of domain ``d``
+adds count ``j`` every cycle, and the estimator reads it once per interval
+in slot ``s``. With ``L`` lanes (``L`` = LANES, 2, 4 or 8) the slot of pair
+``p`` of domain ``d`` is ``s = (d mod (8/L)) * 8 + p``, and counters ``2p``
+and ``2p+1`` are read together.
+
+The estimate of interval ``n`` for domain ``d`` is
+
+    E(n, d) = sum over p of ( C(2p) * W0(p) + C(2p+1) * W1(p) )
+
+where ``C(j)`` is the sum of count ``j`` over the samples taken at edges
+``t`` with ``B(n-1) + s <= t < B(n) + s`` (for interval 0, from edge ``R+2``),
+and ``W0``, ``W1`` are the two weights of word ``{I, p}`` of domain ``d``'s
+weight memory. ``I`` is the sent index of the domain as it stands at edge
+``B(n)``, that is the index of the last ratio command whose ``vf_valid``
+was sampled high at an edge up to and including ``B(n)``, or 0 if none has
+been sent since reset. An estimate is below 16 * 192 * 65535 < 2^28.
+
+The estimate is ready at the end of cycle ``64/L + 6`` of its interval.
+ESTIMATE, the telemetry and the limiter all use it from then on.
+
+Limiter
+-------
+
+The limiter runs only while LIMIT_EN is 1. While it is 0 every average is
+held at 0, the caps keep their values, no new target is issued and no
+telemetry is written. A regulator command already presented stays until it
+is accepted. After ``rst_n`` every cap is 0.
+
+Once per interval, when the estimates are ready, the limiter works through
+these steps in order. ``>>`` is a logical shift, sums are exact.
+
+1. Each domain average is updated, ``A(d) += E(d) - (A(d) >> kd)``, and
+   read as ``avg(d) = A(d) >> kd``.
+2. The package sum ``S`` is the sum of the eight estimates.
+3. Each package average is updated, ``P(i) += S - (P(i) >> kp(i))``, and read
+   as ``pavg(i) = P(i) >> kp(i)``.
+4. The package is *over* when some ``pavg(i) > LIMIT(i)``, and has
+   *headroom* when every ``pavg(i) + PKG_MARGIN <= LIMIT(i)``.
+5. For each domain, with ``m = min(cap, req)`` and the ceilings of the
+   active table: the domain is over its ceiling when
+   ``avg(d) > ceiling(m) * 2^16``, and has room when
+   ``avg(d) + DOM_MARGIN * 2^16 <= ceiling(cap+1) * 2^16``.
+6. The cap steps down to ``max(m - 1, 0)`` when the package or the domain
+   is over. Otherwise it steps up by one when the package has headroom, the
+   domain has room, ``cap < 31`` and ``cap <= req``. Otherwise it holds.
+7. The target is ``min(cap, req)`` with the new cap. Its voltage code and
+   ratio come from the active table and go to the command logic.
+8. A pending swap takes effect (the shadow table becomes active), and each
+   requested index is taken from REQ_INDEX. A write to REQ_INDEX or a swap
+   request is therefore used at the first such step after it.
+
+``req`` in steps 5 to 7 is the requested index taken at step 8 of the
+previous interval (31 after reset). Table addresses never leave a domain's
+half. The step down goes below the requested index at once when the request
+was lowered under the cap, so a throttle is never delayed by a cap left
+high.
+
+A changed time constant (K_DOMAIN, K_PKG0 to K_PKG2) is taken at the next
+interval boundary and applied before that interval's update by shifting the
+average one bit per cycle, so that ``A >> k`` keeps its value (fraction bits
+lost by a right shift aside). ``k`` is at most 15.
+
+Commands
+--------
+
+Each domain keeps the index and ratio of its last ratio command, the
+voltage code of its last accepted regulator command, a settle timer, and a
+goal, which is the latest target. The timer is loaded with SETTLE when the
+regulator accepts a command of the domain, and counts down once per cycle.
+The supply is *settled* when it has reached 0.
+
+Ratio commands
+    A ratio command sends ``vf_valid`` with the goal's index and ratio on
+    ``vf_index`` and ``vf_ratio``, which hold their values until the next
+    one. It is sent when the goal's index or ratio differs from the last
+    sent ones, and it is safe:
+
+    - a ratio no higher than the last sent ratio is always safe;
+    - a higher ratio is safe only when no regulator command of the domain is
+      presented, the supply is settled, and the goal's voltage code is at
+      most the last accepted code.
+
+Regulator commands
+    A domain wants a regulator command when the goal's voltage code differs
+    from the last accepted one. A rise (higher code) is a *first* command
+    and goes before the ratio. A fall is a *follow-up* command and is wanted
+    only after the goal's ratio has been sent. The command carries the goal
+    as it stands when the command is presented, and stays on ``vreg_cmd``
+    unchanged until it is accepted. A domain that changes its goal meanwhile
+    sends only its latest voltage afterwards.
+
+Regulator channel
+    In each cycle in which no command is presented, or the presented one is
+    accepted, the next command is chosen: first commands before follow-up
+    commands, and round-robin among the domains within each class, starting
+    after the domain served last. A new command is presented in the cycle
+    after the previous one was accepted, so the channel carries one command
+    per cycle while ``vreg_ready`` is high.
+
+After ``rst_n``
+    The PMC does not know the domains' points. A domain's first goal (point
+    0, since every cap resets to 0) sends its ratio at once, then a
+    follow-up regulator command with point 0's code whatever the code is,
+    and the domain's state is known once the regulator accepts it.
+
+A new goal is taken one cycle after the limiter's step 7. A falling domain
+sends its ratio on the following cycle. With ``vreg_ready`` high and four
+lanes every domain whose point changes sends its first command within 40
+cycles of the interval boundary.
+
+Idle handshakes
+---------------
+
+Each domain has three request and acknowledge pairs, used as four-phase
+handshakes: a request changes only when its acknowledge equals it. Entry
+raises ``idle_clkstop_req``, waits for its acknowledge and then for
+T_CLKSTOP_IN cycles, then does the same with the flush pair
+(T_FLUSH_IN) and the power-gate pair (T_PGATE_IN). Exit lowers the
+power-gate, flush and clock-stop requests in that order, each followed by
+its acknowledge and wait (T_PGATE_OUT, T_FLUSH_OUT, T_CLKSTOP_OUT). The depth
+is the number of pairs completed, 0 to 3.
+
+Idle commands
+    A write of IDLE_CTRL sets the domain's goal, enter or exit. Automatic
+    entry sets the goal to enter after IDLE_AUTO intervals in a row in which
+    the domain's ``evt_count`` bits were all 0 (an interval here runs from
+    one boundary edge to the next), while the domain runs at depth 0 with
+    no goal to enter. The goal is compared with the depth only between
+    steps: a handshake that has started always completes, with its wait,
+    before the sequencer turns. So an exit command during entry takes
+    effect after the pair in progress, and the exit then starts from the
+    depth reached. After ``rst_n`` the goal is to stay where the domain is,
+    until the first command.
+
+Reset
+    While ``rst_n`` alone is asserted, each request holds its value, so a
+    handshake in progress is never withdrawn. When ``rst_n`` and
+    ``ring_rst_n`` are both asserted (a power-on reset), each request takes
+    the value of its acknowledge. After reset the sequencer waits until each
+    acknowledge equals its request, and then takes its depth from the
+    levels.
+
+Telemetry
+---------
+
+While LIMIT_EN is 1, one word per domain is written into the domain's
+telemetry memory in each interval, at the cycle after the estimates are
+ready, all eight at the same address. The sent index, idle depth and
+temperature are those of that cycle.
+
+Temperatures
+------------
+
+Each ``therm_temp`` bit passes a two-flop synchronizer. A domain's filtered
+temperature takes the synchronized 10-bit value when two consecutive samples
+agree, and holds otherwise.
+
+Memory BIST
+-----------
+
+While ``bist_mode`` is 1 the BIST controller owns every memory, LIMIT_EN is
+held at 0 and ring accesses to memories complete with ERROR. A rising edge
+of ``bist_start`` starts a run of March C- (``w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; r0``), one operation per cycle, in three sessions of
+at most six memories: weights 0 to 5; weights 6 and 7 with telemetry 0 to 3;
+telemetry 4 to 7 with both tables. The 64-word tables take part only at
+addresses below 64 of each sweep. When the run ends, ``bist_done`` goes to 1
+and ``bist_fail`` shows whether any memory failed; both hold until the next
+start or a reset. BIST_RESULT is readable over the ring at all times.
+Memory contents are lost by a BIST run.
+
+Shared resources
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - ring access to a weight memory against the estimator
+     - the ring access waits for a cycle in which the estimator does not
+       read that memory
+   * - ring read of telemetry against a telemetry write
+     - the telemetry write goes first, the read waits a cycle
+   * - ring read of the active table against the limiter's reads
+     - the ring read waits until the limiter's table reads are over
+   * - ring write of the shadow table against a swap
+     - a write that completes before the swap step lands in the table that
+       is then made active; the order of a write and a swap request sent
+       one after the other is kept
+   * - ring access to a memory during BIST
+     - ERROR at once, nothing changes
+   * - ring request while one is outstanding
+     - BUSY, nothing started
+   * - ring request during a reset of either side
+     - BUSY
+   * - regulator command presented while ``vreg_ready`` is low
+     - held unchanged; ratio commands that are safe still go out
+   * - several domains wanting the regulator channel
+     - first commands before follow-up commands, round-robin in each class
+   * - idle exit command during entry, or entry during exit
+     - the handshake in progress and its wait complete first
+   * - idle command for a domain and automatic entry in the same cycle
+     - the written command wins
+   * - REQ_INDEX or K register written during an interval
+     - used from the next interval's step that reads it
+   * - two writes to one register
+     - in ring order, the later wins
