@@ -1,0 +1,193 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, clock and power
+plans, and the design's own hazards. A second reading of the plan added the
+cases R-1 to R-6. Each finding below shows a failing case of the plan as
+first written, and the plan or the specification was changed. The last
+column names the testbench run (``+test=NAME``), assertion or flow check
+that covers it, and its state on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A completed ring request (toggles at 1) followed by ``rst_n`` alone
+       replays the held write in the main domain; ``ring_rst_n`` alone makes
+       the main side see a phantom write of 0 to address 0; a reset during
+       a request reports as done a write that never ran.
+     - high
+     - The bridge is reset as one unit, each reset synchronized into the
+       other clock; requests are answered BUSY until both halves are out of
+       reset.
+     - ``resets``: each reset alone in every cycle of a bridge transfer,
+       then an access at once
+   * - DR-2
+     - A power-gated domain has its requests reset low, so
+       ``idle_pgate_req`` and ``idle_clkstop_req`` fall together and the
+       clock restarts while the rail ramps; after reset the sequencer
+       starts active with ``idle_pgate_ack`` still high.
+     - high
+     - Requests hold through ``rst_n`` and the sequencer takes its depth
+       from the acknowledge levels after reset (see also R-2).
+     - ``resets`` (one domain gated, one in mid-entry); four-state reset
+       check
+   * - DR-3
+     - Under a package limit of 0 the 5-bit cap wraps from 0 to 31; at cap
+       31, ``cap + 1`` reads graphics point 0 for a core domain.
+     - high
+     - Caps saturate at 0 and 31 and every table address is clamped within
+       the domain's half.
+     - ``workload`` (zero limit held for several intervals, cap 31 with
+       headroom), model comparison
+   * - DR-4
+     - After a swap a lower index can have a higher voltage code, so an
+       order chosen by index direction raises the ratio before the
+       voltage; after ``rst_n`` the PMC's point no longer matches the
+       domain's.
+     - high
+     - The order follows the voltage code against the last accepted code;
+       a swap re-sends every changed point; after ``rst_n`` a domain first
+       sends point 0's ratio, then the regulator command.
+     - ``swap`` (non-monotonic table, changed code at an unchanged index),
+       ``resets``; bench assertion on every ratio command
+   * - DR-5
+     - After reset, during BIST and after it, the limiter acts on unloaded
+       or March data and sends commands; ring reads of the BIST result wait
+       for the end of BIST.
+     - high
+     - LIMIT_EN resets to 0 and is cleared while ``bist_mode`` is 1; memory
+       accesses during BIST complete with ERROR at once.
+     - ``mbist`` (no command during BIST, result read while running);
+       four-state reset check
+   * - DR-6
+     - ``avg += (sample >> k) - (avg >> k)`` adds 0 for any sample under
+       ``2^k``, so a small average stays 0.
+     - high
+     - Averages keep ``k`` fraction bits and update as
+       ``A += sample - (A >> k)``.
+     - ``workload`` at the largest ``k`` with small samples, model
+       comparison
+   * - DR-7
+     - Overlapping transitions send a stale ratio on a lower voltage;
+       under regulator backpressure a stale rise is still sent after the
+       cap fell.
+     - high
+     - Each domain keeps a goal that always holds the latest target; a
+       presented regulator command stays until accepted; ratio commands
+       follow the safety rule.
+     - ``backpressure`` under the ordering assertion
+   * - DR-8
+     - Weight data two stages after its address meets the counts of the
+       next slot, so every estimate is wrong.
+     - high
+     - The slot sequencer issues the weight address ahead of the counter
+       read, and both meet in the lane's input registers with a domain
+       tag.
+     - ``workload`` (every estimate against the model), ``estimate``
+       (one event pair active per domain)
+   * - DR-9
+     - A 45-bit telemetry record does not fit a 32-bit word; a 12-bit
+       ceiling compared with a 28-bit average sends every cap to 0.
+     - medium
+     - Telemetry holds estimate bits 27:13 saturated; the ceiling is in
+       units of 2^16 estimate units.
+     - ``workload`` (telemetry read back, a saturated estimate among them)
+   * - DR-10
+     - With a low requested index the cap climbs to 31, and a request of 31
+       then jumps the domain 27 points at once.
+     - medium
+     - A cap rises only while it is at most the requested index, so it
+       never stands more than one point above it.
+     - ``workload`` (request held low, then raised to 31)
+   * - DR-11
+     - 24 table reads from the boundary end after the cap step; a request
+       outside ``cap - 1`` to ``cap + 1`` needs an entry never read.
+     - high
+     - After each cap update the swap, the request latch and four reads
+       per domain (32 reads) run; ring reads of the active table wait.
+     - ``ring`` (active table read during the prefetch), ``workload``
+       (request far from the cap)
+   * - DR-12
+     - A lane clock gate open only for the slots cuts the pipeline drain.
+     - medium
+     - The gate opens while a slot is issued or any stage holds valid data.
+     - ``workload`` estimate comparison on RTL and netlists
+   * - DR-13
+     - A latency figure of the first command only reads 28 while the
+       eighth regulator command goes out at 34 or later.
+     - medium
+     - The figure is the largest over the changed domains; first commands
+       go ahead of follow-up commands.
+     - ``workload`` (all eight domains rising), FIGURE
+       close_to_command_cycles
+   * - DR-14
+     - M6 and M8 both run east-west and M7 has no power; M8 on another
+       pitch reaches nothing, and aligned straps put M7 via pads across the
+       reserved tracks.
+     - medium
+     - M8 straps lie over M6 straps of the same net and join them only
+       between the reserved M7 bands.
+     - sign-off grid check; floorplan check (no M7 shape in a reserved
+       band)
+   * - R-1
+     - A rise 10 to 20 is accepted with a settle count of 800; a cap step
+       replaces the goal with 19, whose code is below the last accepted
+       one, so the plan's rule sends ratio 19 after 64 cycles, at too low a
+       voltage.
+     - high
+     - A ratio above the last one sent waits until the supply has settled,
+       a full settle count after the latest accepted command.
+     - ``backpressure`` (replaced rise), bench assertion
+   * - R-2
+     - A request raised and not yet acknowledged is withdrawn when
+       ``rst_n`` makes it load its acknowledge; if the domain echoes the
+       request, the pulse returns every four cycles for the whole reset.
+     - high
+     - Requests hold through ``rst_n`` alone; only a power-on reset (both
+       resets asserted) loads them from the acknowledges; after reset the
+       sequencer waits until every pair matches.
+     - ``resets`` (reset during a raised, unacknowledged request)
+   * - R-3
+     - With only release synchronized, ``rst_n`` falling just before an
+       edge reaches the D logic of some flops and not others; part of a
+       voltage code takes its reset value while ``vreg_valid`` loads 1.
+     - high
+     - Both edges of each reset are synchronized by plain flops; the reset
+       net is timed from the synchronizer like any data path; the minimum
+       reset length covers the added cycles.
+     - timing sign-off of the reset nets; ``resets`` (no command code
+       outside the table at reset assertion)
+   * - R-4
+     - With ``vreg_ready`` low, a domain that fell to 19 keeps ratio 19
+       while its cap falls to 7, because new targets only overwrite a
+       pending slot.
+     - high
+     - A ratio no higher than the last one sent is always safe and goes
+       out at once; a presented regulator command stays stable and only
+       the latest voltage follows it.
+     - ``backpressure`` (falls within 40 cycles with ``vreg_ready`` low)
+   * - R-5
+     - Changing ``k`` from 4 to 8 at run time makes an average of 1,000
+       read as 62, and the limiter raises every cap.
+     - high
+     - A new ``k`` is taken at the boundary and applied by shifting ``A``
+       one bit per cycle before the update, so ``A >> k`` keeps its value.
+     - ``workload`` (k changed while enabled, average read before and
+       after)
+   * - R-6
+     - A domain with cap 31 and request lowered to 10 runs at 10; under an
+       excess the cap steps down one point per interval and the point
+       first falls 21 intervals later.
+     - medium
+     - The cap steps down to ``min(cap, req) - 1`` (saturating at 0), and
+       that entry is prefetched in place of ``cap - 1``.
+     - ``workload`` (request lowered under a high cap, package over)

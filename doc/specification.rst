@@ -1,0 +1,407 @@
+PMC specification
+=================
+
+The power management controller (PMC) of the eight-domain client SoC is one
+flat block, ``pmc``, built in ASAP7 and clocked at 800 MHz. It counts
+activity events from eight power domains (six core clusters, graphics and
+the uncore), turns them into an energy estimate per domain in every
+64-cycle interval, holds the package under three power limits by moving
+each domain's V-F cap, and sequences each domain in and out of idle.
+Eighteen SRAM macros hold the weights, the V-F tables and the telemetry
+history. Software reaches the registers and memories over a byte-wide
+register ring on its own 250 MHz clock. Memory BIST and eight scan chains
+are built in.
+
+Everything visible at the pins is specified in the PMC interface document.
+This document gives the structure behind it, the clocks and resets, the
+floorplan, and the sizes and margins that follow from the requirements.
+
+Data flow
+---------
+
+Every interval is 64 ``clk`` cycles. The event counters add the domains'
+2-bit counts every cycle. At the start of an interval the estimator reads
+every counter once, in a fixed slot, multiplies each pair of counts by the
+two weights of the domain's present V-F point and adds the products into a
+32-bit accumulator per domain. The limiter then updates the running
+averages, steps each domain's cap, and passes a target to the command
+logic, which drives the clock ratio and regulator outputs in a safe order.
+Telemetry records one word per domain per interval. The idle sequencers run
+independently of the estimate, on commands from the ring or after a number
+of quiet intervals.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Job
+   * - ``pmc_event_counters``
+     - 8
+     - registers the domain's 32-bit event bus, keeps sixteen 8-bit
+       counters, reads and clears a pair per slot
+   * - ``pmc_estimator``
+     - 1
+     - slot sequencer, counter select, weight address registers beside each
+       weight macro, per-domain accumulators, ring access to the weights
+   * - ``pmc_mac_lane``
+     - LANES
+     - two 8x16 multiplies and their sum per cycle, pipelined
+   * - ``pmc_limiter``
+     - 1
+     - domain and package averages, limit compare, caps, table swap and
+       prefetch, ring access to the tables
+   * - ``pmc_vf_command``
+     - 1
+     - per-domain ratio outputs and the shared regulator channel
+   * - ``pmc_idle_sequencer``
+     - 8
+     - clock-stop, flush and power-gate handshakes with timers
+   * - ``pmc_telemetry``
+     - 1
+     - one word per domain per interval, circular over 256 intervals
+   * - ``pmc_thermal_sync``
+     - 1
+     - two-flop synchronizers and a two-sample agreement filter
+   * - ``pmc_ring_node``
+     - 1
+     - ring_clk: forwards the ring, answers packets for node 3
+   * - ``pmc_ring_bridge``
+     - 1
+     - one request at a time between ring_clk and clk
+   * - ``pmc_registers``
+     - 1
+     - register file and the decoder for ring access to the memories
+   * - ``pmc_mbist_controller``
+     - 1
+     - March C- sequencer, sessions, per-memory result
+   * - ``pmc_mem_collar``
+     - 18
+     - functional or BIST input select, read compare, test observation
+   * - ``pmc_sram_256x32``, ``pmc_sram_64x28``
+     - 16, 2
+     - wrappers around ``fakeram7_256x32`` and ``fakeram7_64x28``
+   * - ``pmc_clock_gate``, ``pmc_sync``, ``pmc_reset_sync``
+     - many
+     - wrappers around the ICG cell, synchronizer flops and reset
+       synchronizers
+
+Each unit has a registered boundary toward every other unit, because most
+of them sit tens of microns apart. The memories' functional inputs are
+registered by the unit that owns them, in registers placed beside the
+macro, and pass through the collar without another register.
+
+Estimator and lanes
+-------------------
+
+Eight domains with eight event pairs each make 64 pair products per
+interval, so with ``L`` lanes one estimate takes ``64/L`` slots (16 at four
+lanes). Lane ``k`` serves domains ``k*8/L`` to ``(k+1)*8/L - 1``, and in slot
+``s`` it reads pair ``s mod 8`` of domain ``k*8/L + s/8``. Every counter is
+therefore read exactly 64 cycles after its previous read, and its largest
+count is 3 x 64 = 192, which fits in 8 bits.
+
+The weight word address is ``{sent index, pair}``. The sent index of a domain
+is copied into an address register beside its weight macro at the interval
+boundary, so it never changes during an estimate. The sequencer issues each
+slot's weight address ahead of its counter read by the difference of the two
+latencies, so the counts, the weight word and a domain tag meet in the
+lane's input registers in the same cycle.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - IN
+     - weight word, both counts and the domain tag registered in the lane
+   * - M1
+     - partial products of both 8x16 multiplies compressed to carry-save
+   * - M2
+     - final addition of both products and their sum (25 bits)
+   * - ACC
+     - addition into the domain accumulator (32 bits)
+
+The largest estimate is 16 x 192 x 65535 = 201,323,520, under 2^28, so a
+32-bit accumulator cannot overflow and the package sum of eight estimates
+fits in 32 bits. Each lane has its own clock gate, open while a slot is
+issued to the lane or any stage holds valid data, so the drain is never cut.
+At four lanes a lane is idle about 42 of 64 cycles.
+
+Limiter and commands
+--------------------
+
+The rules are in the interface document, sections Limiter and Commands.
+The structure behind them is as follows.
+
+Each average is held with ``k`` fraction bits, ``A = avg * 2^k``, and updated
+as ``A += sample - (A >> k)``, so a sample smaller than ``2^k`` still counts.
+With ``k`` up to 15 a domain average needs 28 + 15 = 43 bits and a package
+average 32 + 15 = 47 bits. The package update is the one-cycle feedback
+loop: one 3:2 compressor and one 47-bit adder. A new ``k`` is applied by
+shifting ``A`` one bit per cycle in the cycles before the update, so the
+value ``A >> k`` that the compare reads is kept.
+
+The limiter decides from table entries read ahead. Right after each cap
+update it lets a pending swap take effect, latches the requested indices,
+and reads four entries per domain from the active table: the requested
+index, ``max(min(cap, req) - 1, 0)``, ``cap`` and ``min(cap + 1, 31)``. These
+are every point that the next update can choose or compare against. The 32
+reads take 32 cycles and end well before the next estimate at every lane
+count, so no table read lies between an estimate and its commands.
+
+Latency from the interval boundary at four lanes, against the requirement of
+40 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 0 to 15
+     - 16 slots
+   * - 16 to 21
+     - counts and weights reach the lanes, pipeline drains, last
+       accumulation
+   * - 22 to 23
+     - domain averages, package sum
+   * - 24
+     - package averages (the one-cycle loop)
+   * - 25
+     - limit compare
+   * - 26
+     - cap and target
+   * - 27
+     - goals loaded into the command logic
+   * - 28
+     - falling domains send ``vf_valid``, the first rising domain sends
+       ``vreg_valid``
+   * - 29 to 35
+     - further rising domains on the regulator channel, one per cycle
+
+The bench figure is the largest, over the domains whose point changed, of
+the cycles from the boundary to the domain's first command, with
+``vreg_ready`` high. With all eight domains rising it is about 36 cycles. At
+two lanes the slots take 16 cycles more, which the requirements allow.
+
+The command logic keeps for each domain the ratio and index it last sent,
+the voltage code the regulator last accepted, a settle timer and a goal. A
+ratio that is not above the last one sent is always safe, because the
+supply cannot be lower than it was when that ratio was sent, so falls never
+wait for the regulator. A higher ratio waits until the regulator has
+accepted a code at least as high as the point needs and the supply has
+settled. A regulator command is presented with the goal of that moment and
+stays unchanged until it is accepted. These rules close the hazards of a
+replaced rise, of a busy regulator and of non-monotonic tables (design
+review table, DR-4, DR-7 and the later cases).
+
+Idle sequencers
+---------------
+
+Each sequencer walks the three handshake pairs in order on entry and in
+reverse on exit, each followed by its programmable wait. It turns only
+between steps. Its requests hold through a reset of the main domain alone,
+so a handshake in progress is never withdrawn, and they load their
+acknowledges in a power-on reset, when both resets are asserted. After a
+reset the sequencer waits for every acknowledge to match its request and
+takes its depth from the levels. A power-gated domain therefore keeps its
+clock stopped and its rail gated through a PMC reset.
+
+Register ring and clock crossings
+---------------------------------
+
+The ring node runs on ``ring_clk``. It forwards every byte two cycles after
+it arrives and answers packets for node 3 in place. Reads are split into a
+request and a RESULT packet, because read data cannot return within the
+two-cycle forwarding delay. The bridge carries one request at a time to
+``clk`` with a toggle handshake, the request held stable in ring-side
+registers until the acknowledge returns.
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+     - Bound
+   * - ring request toggle into ``clk``, acknowledge toggle into ``ring_clk``
+     - two-flop synchronizer
+     - ``set_max_delay`` of one ``clk`` period
+   * - ring request (write, address, data) and response (data, error)
+     - held stable, qualified by the synchronized toggle
+     - ``set_max_delay`` of one ``clk`` period
+   * - ``rst_n`` into both clocks, ``ring_rst_n`` into both clocks
+     - reset synchronizer of two plain flops
+     - ``set_max_delay`` of one ``clk`` period
+   * - ``therm_temp``
+     - two-flop synchronizer and two-sample filter
+     - ``set_max_delay`` of one ``clk`` period
+
+Resets
+------
+
+Each reset pin is sampled by two plain flip-flops in each clock that needs
+it, so that both assertion and release reach the logic as synchronous
+events, and the logic uses a synchronous reset (ASAP7's scan flops have no
+asynchronous reset). A reset asserted between two edges therefore cannot
+reach some bits of a register and not others, and the reset net is timed
+from the synchronizer's last flop like any other data path. In
+``test_mode`` the synchronizers are bypassed, so scan controls the reset
+from the pin.
+
+The bridge is reset as one unit: its main half is held in reset while
+``rst_n`` or the synchronized ``ring_rst_n`` is asserted, and its ring half
+while ``ring_rst_n`` or the synchronized ``rst_n`` is asserted. Requests are
+answered BUSY until both halves are out of reset, so a reset of one side
+alone can neither replay a request nor lose one that was accepted.
+
+Minimum reset length
+    A reset must be seen by every synchronizer that samples it, and then
+    act at one edge of the logic. The ``clk`` synchronizer needs the level
+    at one edge and the logic enters reset two edges later, 3 cycles. The
+    ``ring_clk`` synchronizer of ``rst_n`` needs the level over two
+    ``ring_clk`` edges to be sure of one clean sample, and the bridge's
+    ring half then acts one edge later, 3 ``ring_clk`` cycles. Every
+    pipeline (the lanes, the limiter, the command logic, the ring node) is
+    cleared by that one edge. We round up to 16 ``clk`` cycles and 4
+    ``ring_clk`` cycles, whichever is longer, for both resets. At 800 and
+    250 MHz that is 20 ns. In scan shift, at 100 MHz on both clocks, it is
+    16 cycles.
+
+Memories and BIST
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Contents
+     - Placement
+   * - ``fakeram7_256x32`` weights
+     - 8
+     - per domain, 32 points x 8 pairs, two 16-bit weights per word
+     - middle row
+   * - ``fakeram7_256x32`` telemetry
+     - 8
+     - per domain, last 256 intervals
+     - south row
+   * - ``fakeram7_64x28`` V-F tables
+     - 2
+     - table A and table B, active and shadow by turns
+     - east region
+
+The kit's Liberty for these macros is typical only, so timing uses a 10%
+derate on them, and every figure that rests on them is an estimate. The
+kit's model of the 256x32 macro ORs writes into the old word and the 64x28
+has no model, so the project uses its own models.
+
+March C- makes 10 operations per word, so a 256-word macro takes 2,560
+cycles. Three sessions of at most six macros each (weights 0 to 5; weights
+6 and 7 with telemetry 0 to 3; telemetry 4 to 7 with both tables) take 7,680
+cycles plus the session changes, against the limit of 9,000. The 64-word
+tables run in the third session and take part in each sweep only at
+addresses below 64, so each element still visits every table word once in
+its order. Each collar registers the broadcast command next to its macro, so
+the controller's broadcast has a full cycle per hop. In ``test_mode`` the
+collar's read data mux selects an observation register that captures the
+XOR of the macro's inputs, so the macro's inputs are observable and its
+outputs controllable in capture.
+
+Scan
+----
+
+Eight chains within 10% of each other in length are stitched by location
+after the first global placement. The ``ring_clk`` flops sit at the end of
+one chain behind a lockup latch. No chain ends on a synchronizer's first
+stage. Clock gates take ``scan_en`` on their test enable. ASAP7's scan flop
+has an inverting output, so the chains invert between flops, which the
+test program takes into account.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, east-west long, sized for 52% utilization
+(standard cells and macros over the core) at the first placement, and frozen
+at RTL freeze. At the planned 48,000 cells (about 6,300 um^2) and 5,794 um^2
+of macros (16 x 351.1 and 2 x 87.8), the core is 12,094 / 0.52 = 23,260
+um^2, or about 186 x 124 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - four slices, west to east, about 36 um each
+     - slice ``k`` holds domains ``2k`` and ``2k+1``
+   * - north band of each slice, about 25 um
+     - event registers, counters and idle sequencers of its two domains,
+       under their north pins
+   * - middle row of each slice
+     - weight macros ``2k`` (mirrored, pins east) and ``2k+1`` (pins west)
+       facing an 18 um channel that holds the lane, the weight collars and
+       the address registers
+   * - horizontal channel, about 12 um
+     - between the two macro rows
+   * - south row of each slice
+     - telemetry macros ``2k`` and ``2k+1``, facing a channel in the same
+       way, flush with the south edge
+   * - east region, about 44 um
+     - limiter, V-F tables (pins facing the limiter), command logic under
+       the east pins, register file, ring node, bridge, BIST controller and
+       thermal synchronizers near the south-east pins
+
+A slice is 8.36 + 18 + 8.36 um of macros and channel plus the 1 um gap to
+the next slice, 35.7 um. The two macro rows, the channel between them and
+the north band take 42 + 12 + 42 + 25 = 121 um of the 124 um height. The
+west slice starts at the west edge, which has no pins. Placement blockages
+keep standard cells out of the macro halos and of the channel mouths where
+the global router shows overflow.
+
+Clocks, power and layers
+------------------------
+
+The ``clk`` pin sits in the middle of the south edge of the east region and
+``ring_clk`` beside the ring pins. The macros' clock pins hang on the
+register tree, so a macro and the flops that feed it are balanced. Clock
+gates sit on the lanes, the idle sequencer timers and the register file.
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
+the SoC grid joins at M9. M7 carries no power. One third of the M7 tracks,
+in evenly spaced vertical bands, is blocked for the SoC fabric buses. M6 and
+M8 both run east-west, so each M8 strap lies over an M6 strap of the same
+net and is joined to it by V6 and V7 stacks only at x positions between the
+reserved M7 bands, where the M7 landing pads take no reserved track.
+Signals route on M2 to M7. Static IR drop is at most 3% on each rail at the
+workload's power, with 1.2 mW on each 256x32 macro and 0.5 mW on each 64x28
+macro.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Left for the block at 1,250 ps
+   * - north inputs (events, acknowledges)
+     - 680 ps before the edge
+     - 570 ps less uncertainty and the input register's setup
+   * - north outputs (idle requests)
+     - 625 ps after the edge
+     - 625 ps less uncertainty and clock-to-output
+   * - east outputs (ratio, regulator)
+     - 560 ps after the edge
+     - 690 ps less uncertainty and clock-to-output
+   * - ``vreg_ready``
+     - 500 ps before the edge
+     - 750 ps, which the round-robin choice of the next command uses
+   * - ring pins
+     - 1,600 ps of 4,000 ps
+     - 2,400 ps
+
+Every input port is registered at once and every output port comes from a
+flip-flop, so each budget covers a wire and at most a buffer tree.
+Requirements for paths into and out of the macros (60 ps of setup slack at
+SS with BIST and scan inserted) are met by registering the address beside
+the macro and the read data in the consumer's first stage.
