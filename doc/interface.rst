@@ -482,8 +482,9 @@ weight memory. ``I`` is the sent index of the domain as it stands at edge
 was sampled high at an edge up to and including ``B(n)``, or 0 if none has
 been sent since reset. An estimate is below 16 * 192 * 65535 < 2^28.
 
-The estimate is ready at the end of cycle ``64/L + 6`` of its interval.
-ESTIMATE, the telemetry and the limiter all use it from then on.
+The estimate registers change at edge ``B(n) + 64/L + 6`` (edge 22 after
+the boundary at four lanes). ESTIMATE, the telemetry and the limiter all use
+it from then on.
 
 Limiter
 -------
@@ -491,7 +492,10 @@ Limiter
 The limiter runs only while LIMIT_EN is 1. While it is 0 every average is
 held at 0, the caps keep their values, no new target is issued and no
 telemetry is written. A regulator command already presented stays until it
-is accepted. After ``rst_n`` every cap is 0.
+is accepted. Step 8 below (swap, request latch and table reads) runs in
+every interval, so both tables can be loaded and swapped before the limiter
+is enabled. After ``rst_n`` every cap is 0, and the first update after reset
+never steps a cap up, so each domain's first goal is point 0.
 
 Once per interval, when the estimates are ready, the limiter works through
 these steps in order. ``>>`` is a logical shift, sums are exact.
@@ -501,7 +505,8 @@ these steps in order. ``>>`` is a logical shift, sums are exact.
 2. The package sum ``S`` is the sum of the eight estimates.
 3. Each package average is updated, ``P(i) += S - (P(i) >> kp(i))``, and read
    as ``pavg(i) = P(i) >> kp(i)``.
-4. The package is *over* when some ``pavg(i) > LIMIT(i)``, and has
+4. LIMIT0 to LIMIT2, PKG_MARGIN and DOM_MARGIN are read when the estimates
+   are ready. The package is *over* when some ``pavg(i) > LIMIT(i)``, and has
    *headroom* when every ``pavg(i) + PKG_MARGIN <= LIMIT(i)``.
 5. For each domain, with ``m = min(cap, req)`` and the ceilings of the
    active table: the domain is over its ceiling when
@@ -566,9 +571,11 @@ Regulator channel
 
 After ``rst_n``
     The PMC does not know the domains' points. A domain's first goal (point
-    0, since every cap resets to 0) sends its ratio at once, then a
-    follow-up regulator command with point 0's code whatever the code is,
-    and the domain's state is known once the regulator accepts it.
+    0, since every cap resets to 0 and the first update holds it) sends its
+    ratio at once, then a follow-up regulator command with point 0's code
+    whatever the code is, and the domain's state is known once the regulator
+    accepts it. Until then a higher ratio waits for that acceptance and a
+    full settle count after it.
 
 A new goal is taken one cycle after the limiter's step 7. A falling domain
 sends its ratio on the following cycle. With ``vreg_ready`` high and four

@@ -160,28 +160,30 @@ Latency from the interval boundary at four lanes, against the requirement of
      - Step
    * - 0 to 15
      - 16 slots
-   * - 16 to 21
+   * - 16 to 22
      - counts and weights reach the lanes, pipeline drains, last
-       accumulation
-   * - 22 to 23
-     - domain averages, package sum
+       accumulation; the estimates change at edge 22
+   * - 23
+     - estimates valid, pair sums of the package total
    * - 24
-     - package averages (the one-cycle loop)
+     - domain averages, package sum
    * - 25
-     - limit compare
+     - package averages (the one-cycle loop)
    * - 26
-     - cap and target
+     - limit compare
    * - 27
-     - goals loaded into the command logic
+     - cap and target
    * - 28
+     - goals loaded into the command logic
+   * - 29
      - falling domains send ``vf_valid``, the first rising domain sends
        ``vreg_valid``
-   * - 29 to 35
+   * - 30 to 36
      - further rising domains on the regulator channel, one per cycle
 
 The bench figure is the largest, over the domains whose point changed, of
 the cycles from the boundary to the domain's first command, with
-``vreg_ready`` high. With all eight domains rising it is about 36 cycles. At
+``vreg_ready`` high. With all eight domains rising it is about 37 cycles. At
 two lanes the slots take 16 cycles more, which the requirements allow.
 
 The command logic keeps for each domain the ratio and index it last sent,
