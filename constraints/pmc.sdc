@@ -1,0 +1,223 @@
+# PMC timing constraints (ps, fF)
+
+# Mode
+# Sign-off sets PMC_MODE to func, mbist or shift. The flow leaves it unset and
+# reads the merged view: functional clocks with test_mode, scan_en and
+# bist_mode left free, so that the BIST and scan paths are repaired as well.
+set pmc_mode merged
+if {[info exists ::PMC_MODE]} {
+  set pmc_mode $::PMC_MODE
+} elseif {[info exists ::env(PMC_MODE)]} {
+  set pmc_mode $::env(PMC_MODE)
+}
+if {$pmc_mode ni {merged func mbist shift}} {
+  error "PMC_MODE is $pmc_mode, expected func, mbist or shift"
+}
+
+# Clocks
+# clk and ring_clk are asynchronous in func and mbist. Instead of clock
+# groups, every crossing gets a maximum delay below, so that any other path
+# between the two clocks stays timed and shows up.
+# In shift the tester runs both clocks in phase at 100 MHz, and the chain
+# from clk into the ring_clk registers is timed as an ordinary path.
+set shift_period 10000
+if {$pmc_mode eq "shift"} {
+  set clk_period $shift_period
+  set ring_period $shift_period
+} else {
+  set clk_period 1250
+  set ring_period 4000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Case analysis by mode
+switch $pmc_mode {
+  func {
+    # Functional mode: scan, its reset bypass and the BIST path are off
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional mode: no shift
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode: the owners drive the memories
+    set_case_analysis 0 [get_ports bist_mode]
+  }
+  mbist {
+    # BIST mode: the controller drives every memory through its collar
+    set_case_analysis 1 [get_ports bist_mode]
+    # BIST mode: resets pass their synchronizers
+    set_case_analysis 0 [get_ports test_mode]
+    # BIST mode: no shift
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # Shift mode: reset synchronizers bypassed, collars read the observation registers
+    set_case_analysis 1 [get_ports test_mode]
+    # Shift mode: every scan flip-flop takes its scan input and every clock gate is open
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift mode: the tester keeps BIST off while shifting
+    set_case_analysis 0 [get_ports bist_mode]
+  }
+}
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_inputs]
+set_load 4 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# Port delays count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# North: event buses and idle handshakes
+set north_inputs [get_ports {evt_count[*] idle_clkstop_ack[*] idle_flush_ack[*] idle_pgate_ack[*]}]
+set_input_delay {*}$clk_outside -max 680 $north_inputs
+set_input_delay {*}$clk_outside -min 0 $north_inputs
+
+set north_outputs [get_ports {idle_clkstop_req[*] idle_flush_req[*] idle_pgate_req[*]}]
+set_output_delay {*}$clk_outside -max 625 $north_outputs
+set_output_delay {*}$clk_outside -min 0 $north_outputs
+
+# East: clock ratio and regulator commands
+set east_outputs [get_ports {vf_index[*] vf_ratio[*] vf_valid[*] vreg_cmd[*] vreg_valid}]
+set_output_delay {*}$clk_outside -max 560 $east_outputs
+set_output_delay {*}$clk_outside -min 0 $east_outputs
+
+set_input_delay {*}$clk_outside -max 500 [get_ports vreg_ready]
+set_input_delay {*}$clk_outside -min 0 [get_ports vreg_ready]
+
+# South: BIST handshake, half a clk period outside
+set test_budget [expr {$clk_period / 2}]
+set_input_delay {*}$clk_outside -max $test_budget [get_ports bist_start]
+set_input_delay {*}$clk_outside -min 0 [get_ports bist_start]
+
+set_output_delay {*}$clk_outside -max $test_budget [get_ports {bist_done bist_fail}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {bist_done bist_fail}]
+
+# South: scan chains, half a clk period outside
+set_input_delay {*}$clk_outside -max $test_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -min 0 [get_ports {scan_in[*]}]
+
+set_output_delay {*}$clk_outside -max $test_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+
+# South: register ring on ring_clk
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame ring_in_valid}]
+set_input_delay {*}$ring_outside -max 1600 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame ring_out_valid}]
+set_output_delay {*}$ring_outside -max 1600 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs
+
+# Crossings and asynchronous inputs
+# Each one is bounded by one functional clk period from the launching
+# register, or the pin, to the stage that takes it, without clock latency.
+# Hold is not checked on them, because the taking stage is a synchronizer
+# or the data has been held for several cycles of the taking clock.
+set crossing_bound 1250
+
+# Thermal readings are quasi-static and enter the synchronizer first stages
+set thermal_pins [get_ports {therm_temp[*]}]
+set thermal_first [get_cells *u_thermal?u_sync?sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $thermal_pins -to $thermal_first
+# Thermal readings: synchronized, so no hold check
+set_false_path -hold -from $thermal_pins -to $thermal_first
+
+# Main reset pin into its synchronizers in clk and ring_clk
+set main_reset_first [get_cells {*u_main_reset?sync_meta* *u_main_reset_ring?sync_meta*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $main_reset_first
+# Main reset pin: synchronized, so no hold check
+set_false_path -hold -from [get_ports rst_n] -to $main_reset_first
+
+# Ring reset pin into its synchronizers in ring_clk and clk
+set ring_reset_first [get_cells {*u_ring_reset?sync_meta* *u_ring_reset_main?sync_meta*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
+# Ring reset pin: synchronized, so no hold check
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
+
+# Ring bridge request toggle, ring_clk into the clk synchronizer
+set request_toggle [get_cells *u_ring_bridge?request_toggle*]
+set request_first [get_cells *u_ring_bridge?u_request_sync?sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $request_toggle -to $request_first
+# Request toggle: synchronized, so no hold check
+set_false_path -hold -from $request_toggle -to $request_first
+
+# Ring bridge acknowledge toggle, clk into the ring_clk synchronizer
+set ack_toggle [get_cells *u_ring_bridge?ack_toggle*]
+set ack_first [get_cells *u_ring_bridge?u_ack_sync?sync_meta*]
+set_max_delay $crossing_bound -ignore_clock_latency -from $ack_toggle -to $ack_first
+# Acknowledge toggle: synchronized, so no hold check
+set_false_path -hold -from $ack_toggle -to $ack_first
+
+# Held request words, ring_clk into the clk copy, which is loaded only after
+# the request toggle has passed its synchronizer
+set held_request [get_cells {*u_ring_bridge?held_write* *u_ring_bridge?held_addr* *u_ring_bridge?held_wdata*}]
+set request_copy [get_cells {*u_ring_bridge?reg_write* *u_ring_bridge?reg_addr* *u_ring_bridge?reg_wdata*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to $request_copy
+# Held request words: stable while the copy is loaded, so no hold check
+set_false_path -hold -from $held_request -to $request_copy
+
+# Held response, clk into the ring_clk result, which is loaded only after
+# the acknowledge toggle has passed its synchronizer
+set held_response [get_cells {*u_ring_bridge?response_rdata* *u_ring_bridge?response_error*}]
+set response_copy [get_cells {*u_ring_bridge?result_rdata* *u_ring_bridge?result_state*}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $held_response -to $response_copy
+# Held response: stable while the result is loaded, so no hold check
+set_false_path -hold -from $held_response -to $response_copy
+
+# Scan paths outside shift
+# Once scan is inserted, the chain that ends in the ring_clk registers still
+# has timing arcs outside shift: from clk through its lockup latch into their
+# scan inputs, and from them to a scan_out pin timed on clk. Only shift moves
+# data on it, so we bound it there like a crossing. Before scan insertion the
+# registers have no scan input and these lines set nothing.
+if {$pmc_mode ne "shift"} {
+  set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "name == SI"]
+  if {[llength $ring_scan_inputs]} {
+    # Chain from clk into the ring_clk registers: bounded like a crossing
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_scan_inputs
+    # Chain into the ring_clk registers: shift data only, so no hold check here
+    set_false_path -hold -from [get_clocks clk] -to $ring_scan_inputs
+    # Chain from the ring_clk registers to its scan_out pin: bounded like a crossing
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
+    # Chain out of the ring_clk registers: shift data only, so no hold check here
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
+  }
+}
+
+# Test-mode reset bypass
+if {$pmc_mode in {shift merged}} {
+  # With test_mode high both reset pins drive the logic directly, past the
+  # synchronizers. The tester changes them only between shift cycles, so we
+  # bound them by one shift period.
+  set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+  # Reset pins in test mode: the tester holds them across each edge, so no hold check
+  set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
+
+# Test inputs in the merged view
+if {$pmc_mode eq "merged"} {
+  # Sign-off holds these by case analysis in every mode. The tester sets
+  # test_mode and bist_mode before a test and leaves them, so one shift period
+  # bounds them.
+  set_max_delay $shift_period -ignore_clock_latency -from [get_ports {test_mode bist_mode}]
+  # Static test inputs: held across every edge that uses them, so no hold check
+  set_false_path -hold -from [get_ports {test_mode bist_mode}]
+
+  # The tester switches scan_en against clk between shift and capture
+  set_input_delay {*}$clk_outside -max $test_budget [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+}
