@@ -612,7 +612,15 @@ Reset
     ``ring_rst_n`` are both asserted (a power-on reset), each request takes
     the value of its acknowledge. After reset the sequencer waits until each
     acknowledge equals its request, and then takes its depth from the
-    levels.
+    levels. A step whose wait was cut short by ``rst_n`` alone gets its
+    full wait after reset, with busy set, so no request follows an
+    acknowledge without its wait.
+
+Timing
+    Acknowledges are registered before use, so a request changes at the
+    second edge after the edge that first samples its acknowledge (plus the
+    wait). The depth rises at the end of an entry step's wait and falls at
+    the end of an exit step's wait.
 
 Telemetry
 ---------
