@@ -1,0 +1,80 @@
+Flow runs
+=========
+
+Runs that decided something, oldest first. Timing is setup at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks on the detailed placement,
+with the scan flip-flops and clock gates in. Hold, routing and DRC belong
+to later stages and were not run. Area is that of the logic cells after
+placement, without the 5,794 um2 of macros. Overflow is counted in gcells
+by a global route of the placed design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Design
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `01-stub-flow.rst`
+     - flow stub, 48,362 cells
+     - detailed placement
+     - +27.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,122
+   * - `02-first-rtl.rst`
+     - RTL, LANES 4, 40,526 cells
+     - detailed placement
+     - -9.8
+     - -11.6
+     - not run
+     - 1
+     - not run
+     - 6,553
+   * - `03-channel-mouths.rst`
+     - RTL as in run 2, mouth density 100, 50, 30 %
+     - global route
+     - +5.4, -85.3, -9.8
+     - 0, -461.6, -11.6
+     - not run
+     - 13, 9, 1
+     - not run
+     - 6,553
+   * - `04-lanes.rst`
+     - RTL with LANES 2, 4 and 8
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 5,308, 5,574, 6,089
+   * - `05-equivalence.rst`
+     - RTL against its netlist
+     - equivalence check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `06-clean-ci.rst`
+     - RTL, LANES 4, 39,834 cells
+     - detailed placement
+     - +15.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 6,492
+
+The reserved M7 bands of the current outline are listed in
+``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
+build's reports.
