@@ -1,7 +1,7 @@
 package pmc_pkg;
 
   // Sizing
-  localparam int LANES = 4;
+  localparam int LANES = 8;
   localparam int DOMAINS = 8;
   localparam int SLOTS = 64 / LANES;
   localparam int DOMAINS_PER_LANE = DOMAINS / LANES;

@@ -74,6 +74,15 @@ by a global route of the placed design.
      - not run
      - not run
      - 6,492
+   * - `07-lanes-eight.rst`
+     - RTL, LANES 8, 43,066 cells
+     - detailed placement
+     - +14.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 7,037
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
