@@ -1,0 +1,3 @@
+# Simulator command of the four-state reset check: $(1) file list, $(2) log
+RESET_SIM = poppy sim -f $(1) --top pmc_reset_tb --timescale 1ps/1ps -nospecify --seed 1 \
+  --threads $(NUM_CORES) > $(2) 2>&1
