@@ -1,0 +1,66 @@
+// Scan shift through all eight chains of the netlist
+`timescale 1ps / 1ps
+
+module pmc_scan_tb;
+
+  localparam int SHIFT_PERIOD = 10000;
+
+  logic         clk = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  int           cycles;
+
+  // Both clocks run in phase in shift
+  always #(SHIFT_PERIOD / 2) clk = !clk;
+
+  pmc dut (
+    .clk              (clk),
+    .ring_clk         (clk),
+    .rst_n            (1'b1),
+    .ring_rst_n       (1'b1),
+    .evt_count        ('0),
+    .idle_clkstop_req (),
+    .idle_flush_req   (),
+    .idle_pgate_req   (),
+    .idle_clkstop_ack ('0),
+    .idle_flush_ack   ('0),
+    .idle_pgate_ack   ('0),
+    .vf_index         (),
+    .vf_ratio         (),
+    .vf_valid         (),
+    .vreg_cmd         (),
+    .vreg_valid       (),
+    .vreg_ready       (1'b0),
+    .therm_temp       ('0),
+    .ring_in_data     ('0),
+    .ring_in_frame    (1'b0),
+    .ring_in_valid    (1'b0),
+    .ring_out_data    (),
+    .ring_out_frame   (),
+    .ring_out_valid   (),
+    .test_mode        (1'b1),
+    .scan_en          (1'b1),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .bist_mode        (1'b0),
+    .bist_start       (1'b0),
+    .bist_done        (),
+    .bist_fail        ()
+  );
+
+  // Each line holds the bits applied before the next rising edge and the
+  // scan outputs seen at the same time, in the low phase
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles)) begin
+      $fatal(1, "pmc_scan_tb: +cycles=N is missing");
+    end
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge clk);
+      #(SHIFT_PERIOD / 4);
+      scan_in = 8'($urandom);
+      $display("shift %b %b", scan_in, scan_out);
+    end
+    $finish;
+  end
+
+endmodule
