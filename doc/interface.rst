@@ -169,8 +169,11 @@ What a reset does
     ``ring_out_valid`` is 0 and the main domain goes on working. The ring
     bridge is reset as one unit: while either reset is asserted, and until
     both have been released and seen in the other clock, requests are
-    answered BUSY, and no request is replayed or lost after being reported
-    ACCEPTED.
+    answered BUSY. No request is replayed or run without having been
+    ACCEPTED, and none is reported DONE without having run. A request that
+    a reset cuts off (accepted within a few cycles before the reset, or
+    still waiting for a memory) is dropped, and RESULT then answers
+    EMPTY.
 
 Register ring
 -------------
