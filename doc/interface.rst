@@ -493,9 +493,12 @@ Limiter
 -------
 
 The limiter runs only while LIMIT_EN is 1. While it is 0 every average is
-held at 0, the caps keep their values, no new target is issued and no
-telemetry is written. A regulator command already presented stays until it
-is accepted. Step 8 below (swap, request latch and table reads) runs in
+held at 0, the caps keep their values, no new target is issued, no ratio or
+regulator command is sent and no telemetry is written. A regulator command
+already presented stays until it is accepted. A transition left unfinished
+(for example a rise whose ratio waits for the supply) goes on when LIMIT_EN
+is set again; the ratio left in place meanwhile is never above what the
+supply carries. Step 8 below (swap, request latch and table reads) runs in
 every interval, so both tables can be loaded and swapped before the limiter
 is enabled. After ``rst_n`` every cap is 0, and the first update after reset
 never steps a cap up, so each domain's first goal is point 0.
@@ -537,6 +540,10 @@ lost by a right shift aside). ``k`` is at most 15.
 
 Commands
 --------
+
+``rst_n`` sets ``vf_index``, ``vf_ratio`` and ``vreg_cmd`` to 0 together
+with ``vf_valid`` and ``vreg_valid``; the domains and the regulator take
+these buses only with their valid.
 
 Each domain keeps the index and ratio of its last ratio command, the
 voltage code of its last accepted regulator command, a settle timer, and a
