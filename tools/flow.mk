@@ -32,11 +32,15 @@ SYNTH_CMD = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(RTL_SOURCES
   $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
   || { grep -E '^(ERROR|Warning: \[SDC)' $(SYNTH_DIR)/synth.log | head -20; tail -3 $(SYNTH_DIR)/synth.log; exit 1; }
 
+# laypnr's tree builder trades skew for setup slack unless -max_skew
+# bounds it (ps); the flow's CTS_ARGS append these options
+PNR_CTS_ARGS ?= -max_skew 25
+
 # Layout: the stock ORFS makefile, one step at a time, on laypnr
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(ORFS_WORK)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PMC_NETLIST=$(abspath $(NETLIST)) \
-  PMC_SDC=$(abspath $(SDC)) $(FLOW_SETTINGS)
+  PMC_SDC=$(abspath $(SDC)) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' $(FLOW_SETTINGS)
 
 # Messages that mean a constraint matched nothing when the layout tool read it
 SDC_UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
@@ -47,19 +51,29 @@ SDC_UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 EQUIV_RUN        = $(realpath $(BUILD))/$(patsubst $(BUILD)/%,%,$(WORK))/equivalence
 EQUIV_JOB        := tools/eqcheck.yaml.in
 EQUIV_CLOCKS    ?= clk ring_clk
-EQUIV_CONSTANTS ?=
+EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_BUDGET_S  ?= 1800
 EQUIV_GOLDEN_X  ?= dont_care
 EQUIV_RESETS    ?= rst_n: 0, ring_rst_n: 0
 EQUIV_RESET_CYCLES ?= 8
+EQUIV_THREADS ?= $(NUM_CORES)
 EQUIV_REF_CMD = $(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) -I $(RTL_INCLUDE) \
+  $(foreach port,$(EQUIV_REMOVED_PORTS),--remove-port $(port)) \
   --findings $(EQUIV_RUN)/in/ref.findings -o $(EQUIV_RUN)/in/ref.v $(RTL_SOURCES) \
   > $(EQUIV_RUN)/ref.log 2>&1 || { tail -20 $(EQUIV_RUN)/ref.log; exit 1; }
 EQUIV_JOB_CMD = sed -e "s|@TOP@|$(TOP)|" \
   -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
   -e "s|@CLOCKS@|$(subst $(space),$(comma) ,$(EQUIV_CLOCKS))|" -e "s|@CONSTANTS@|$(EQUIV_CONSTANTS)|" \
-  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(NUM_CORES)|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
+  -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
   -e "s|@RESETS@|$(EQUIV_RESETS)|" -e "s|@RESET_CYCLES@|$(EQUIV_RESET_CYCLES)|" \
   $(EQUIV_JOB) > $(EQUIV_RUN)/job.yaml
+# The scan outputs carry the chains, which the RTL lacks: the reference
+# drops them, and the netlist's copy keeps them as internal wires
+EQUIV_REMOVED_PORTS ?= scan_out
+EQUIV_NET_CMD = sed -E $(foreach port,$(EQUIV_REMOVED_PORTS),-e '/^ *$(port),$$/d' \
+  -e 's/^ *output (\[[0-9]+:0\] )?$(port);/ wire \1$(port);/') $(1) > $(EQUIV_RUN)/in/net.v && \
+  { ! grep -qE '^ *($(subst $(space),|,$(EQUIV_REMOVED_PORTS)))[,)]|^ *output .*($(subst $(space),|,$(EQUIV_REMOVED_PORTS)));' \
+    $(EQUIV_RUN)/in/net.v || { echo "A removed port is still a port of the netlist"; exit 1; }; }
+
 EQUIV_CMD = cd $(EQUIV_RUN) && $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   tail -5 $(EQUIV_RUN)/eqcheck.log; exit $$status
