@@ -58,7 +58,8 @@ ORFS_STEP = $(ORFS_CMD) do-$(1) > $(LOGS)/make_$(1).log 2>&1 || { tail -30 $(LOG
 CONFIG    := flow/config.mk flow/setRC.tcl
 
 .PHONY: all synth synth-odb floorplan global-place place reports ci-checks route-probe placed-def \
-        check-floorplan check-floorplan-fault ci-flow eqcheck clean
+        check-floorplan check-floorplan-fault ci-flow eqcheck stitched-netlist cts clock-report \
+        global-route route eco final check-routed layout-picture signoff signoff-quick clean
 
 all: place
 
@@ -92,8 +93,8 @@ floorplan: synth-odb
 	  $(call ORFS_STEP,2_4_floorplan_pdn) && $(call ORFS_STEP,2_floorplan))
 
 global-place: floorplan
-	$(call stage,place_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG),\
-	  $(RESULTS)/3_1_place_gp_skip_io.odb,$(call ORFS_STEP,3_1_place_gp_skip_io))
+	$(call stage,place_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) \
+	  flow/scan_stitch.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb,$(call ORFS_STEP,3_1_place_gp_skip_io))
 	$(call stage,place_pins,$(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) \
 	  flow/pins.tcl,$(RESULTS)/3_2_place_iop.odb,$(call ORFS_STEP,3_2_place_iop))
 	$(call stage,place_global,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc $(CONFIG),\
@@ -150,11 +151,16 @@ placed-def: place
 OPENROAD  ?= $(shell command -v openroad)
 CHECK_DEF ?= $(PLACED_DEF)
 CHECK_FLOORPLAN = $(ORFS_CMD) OPENROAD_EXE=$(OPENROAD) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
-  RUN_LOG_NAME_STEM=$(1) PMC_CHECK_DEF=$(abspath $(2)) > $(LOGS)/make_$(1).log 2>&1
+  RUN_LOG_NAME_STEM=$(1) PMC_CHECK_DEF=$(abspath $(2)) $(3) > $(LOGS)/make_$(1).log 2>&1
 
 check-floorplan: placed-def
 	@$(call CHECK_FLOORPLAN,check_floorplan,$(CHECK_DEF)); status=$$?; \
 	grep 'check_floorplan:' $(LOGS)/check_floorplan.log; exit $$status
+
+# The same checks on the routed DEF: chains, M7 bands and signal layers
+check-routed: final
+	@$(call CHECK_FLOORPLAN,check_routed,$(FINAL_DEF),PMC_CHECK_ROUTED=1); status=$$?; \
+	grep 'check_floorplan:' $(LOGS)/check_routed.log; exit $$status
 
 # The same check on a DEF with a moved macro must fail
 FAULT_DEF := $(CHECK_DIR)/moved_macro.def
@@ -169,12 +175,91 @@ check-floorplan-fault: placed-def
 	  { echo "check-floorplan-fault: the check failed, but not on the moved macro"; exit 1; }; \
 	echo "check-floorplan-fault: the check failed on the moved macro, as it must"
 
-# Equivalence of the synthesized netlist with the RTL
-eqcheck: synth
-	$(call stage,equivalence,$(NETLIST) $(RTL_SOURCES) $(EQUIV_JOB),$(EQUIV_RUN)/report.json,\
-	  rm -rf $(EQUIV_RUN) && mkdir -p $(EQUIV_RUN)/in && cp $(NETLIST) $(EQUIV_RUN)/in/net.v && \
+# Stages after placement also hash the late settings, so that a change
+# there starts again at the clock tree
+BACKEND := $(CONFIG) flow/backend.mk
+FINAL_DEF := $(WORK)/final.def
+FINAL_GDS := $(WORK)/final.gds
+
+cts: place
+	$(call stage,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND) $(SDC) flow/cts_prepare.tcl \
+	  flow/cts_finish.tcl,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,\
+	  $(call ORFS_STEP,4_1_cts) && $(call ORFS_STEP,4_cts))
+
+# Insertion delay and skew by clock and corner, after the tree and at the end
+CLOCK_REPORT = $(call ORFS_RUN,scripts/clock_report.tcl,$(1),PMC_CLOCK_ODB=$(2) PMC_CLOCK_SDC=$(3) \
+  PMC_CLOCK_PARASITICS=$(4) PMC_CLOCK_REPORT=$(abspath $(CHECK_DIR))/$(1).txt) && cat $(CHECK_DIR)/$(1).txt
+
+clock-report: cts
+	@mkdir -p $(CHECK_DIR)
+	$(call stage,clock_cts,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc scripts/clock_report.tcl $(BACKEND),\
+	  $(CHECK_DIR)/clock_cts.txt,$(call CLOCK_REPORT,clock_cts,4_cts.odb,4_cts.sdc,placement))
+
+global-route: cts
+	$(call stage,global_route,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(BACKEND) flow/grt_layers.tcl,\
+	  $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(call ORFS_STEP,5_1_grt))
+
+route: global-route
+	$(call stage,detail_route,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc $(BACKEND) flow/route_fill.tcl,\
+	  $(RESULTS)/5_2_route.odb,$(call ORFS_STEP,5_2_route))
+	$(call stage,fill_cells,$(RESULTS)/5_2_route.odb $(RESULTS)/5_1_grt.sdc $(BACKEND),\
+	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,\
+	  $(call ORFS_STEP,5_3_fillcell) && $(call ORFS_STEP,5_route) && $(call ORFS_STEP,5_route.sdc))
+
+# Last repairs on the routed database, in the shift constraints, written
+# where the finish expects its input
+eco: route
+	$(call stage,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) flow/eco.tcl $(BACKEND),\
+	  $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc,$(call ORFS_RUN,flow/eco.tcl,eco))
+
+# Final database, report, GDS merge, and the files that sign-off reads
+final: eco
+	@mkdir -p $(CHECK_DIR)
+	$(call stage,finish,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(BACKEND),\
+	  $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds,\
+	  $(call ORFS_STEP,6_final.sdc) && $(call ORFS_STEP,6_report) && $(call ORFS_STEP,gds))
+	$(call stage,final_files,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds,$(FINAL_DEF) $(FINAL_GDS),\
+	  $(ORFS_CMD) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=final_def \
+	    ODB_FILE=$(abspath $(RESULTS))/6_final.odb DEF_FILE=$(abspath $(FINAL_DEF)) \
+	    > $(LOGS)/make_final_def.log 2>&1 && test -s $(FINAL_DEF) && cp $(RESULTS)/6_final.gds $(FINAL_GDS))
+	$(call stage,clock_final,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc scripts/clock_report.tcl $(BACKEND),\
+	  $(CHECK_DIR)/clock_final.txt,$(call CLOCK_REPORT,clock_final,6_final.odb,6_final.sdc,extracted))
+	$(call stage,cells_final,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/report_cells.tcl $(BACKEND),\
+	  $(CHECK_DIR)/cells_final.txt,$(call ORFS_RUN,flow/report_cells.tcl,cells_final,\
+	    PMC_CELLS_ODB=6_final.odb PMC_CELLS_SDC=6_final.sdc PMC_CELLS_REPORT=$(abspath $(CHECK_DIR))/cells_final.txt) \
+	  && cat $(CHECK_DIR)/cells_final.txt)
+
+# Picture of the routed layout for the documents
+layout-picture: final
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_WIDTH=800 \
+	  PICTURE_FILE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
+
+# Sign-off of the whole design, from RTL to GDS; the quick run judges slack
+# and electrical rules alone, between layouts
+SIGNOFF_CORES ?= 4
+signoff: final synth
+	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pmc
+
+signoff-quick: final synth
+	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
+
+# Netlist of the placed design, with its scan chains
+STITCHED := $(WORK)/stitched.v
+
+stitched-netlist: place
+	$(call stage,stitched_netlist,$(RESULTS)/3_place.odb flow/write_netlist.tcl,$(STITCHED),\
+	  $(call ORFS_RUN,flow/write_netlist.tcl,stitched_netlist,PMC_NETLIST_ODB=3_place.odb \
+	    PMC_NETLIST_OUT=$(abspath $(STITCHED))))
+
+# Equivalence of the stitched netlist with the RTL, shift held off and the
+# scan outputs left out on both sides
+eqcheck: synth stitched-netlist
+	$(call stage,equivalence,$(STITCHED) $(RTL_SOURCES) $(EQUIV_JOB) tools/flow.mk,$(EQUIV_RUN)/report.json,\
+	  rm -rf $(EQUIV_RUN) && mkdir -p $(EQUIV_RUN)/in && ( $(call EQUIV_NET_CMD,$(STITCHED)) ) && \
 	  cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN)/in/stages && ( $(EQUIV_REF_CMD) ) && ( $(EQUIV_JOB_CMD) ) && \
 	  ( $(EQUIV_CMD) ))
 
 clean:
-	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK) $(CHECK_DIR) $(EQUIV_RUN) $(PLACED_DEF)
+	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK) $(CHECK_DIR) $(EQUIV_RUN) $(PLACED_DEF) $(STITCHED) \
+	  $(FINAL_DEF) $(FINAL_GDS)

@@ -10,8 +10,9 @@ export DESIGN_NICKNAME  = pmc
 export SYNTH_NETLIST_FILES = $(PMC_NETLIST)
 export VERILOG_FILES       = $(PMC_NETLIST)
 export SDC_FILE            = $(PMC_SDC)
+export PMC_CONSTRAINTS     = $(PMC_SDC)
 
-# Libraries: all three thresholds, slow corner through placement
+# Libraries: all three thresholds, timed at the slow and the fast corner
 export ASAP7_USE_VT ?= RVT LVT SLVT
 export CORNER       ?= WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
@@ -20,6 +21,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export CORNERS        = slow fast
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/setRC.tcl
 
 # Flip-flops without a scan twin stay out, and the scan cells are free
@@ -42,6 +44,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 0.54
 export PMC_MOUTH_DEPTH     ?= 8
 export PMC_MOUTH_DENSITY   ?= 30
+export PMC_ROW_CHANNEL_DENSITY ?= 40
 
 # Taps
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
@@ -67,3 +70,13 @@ export PMC_SLVT_LIMIT = 32
 
 # Placement
 export PLACE_DENSITY ?= 0.60
+export SKIP_REPORT_METRICS = 1
+
+# Scan chains, stitched on the first global placement. The ring_clk chain
+# leaves through scan_out on a ring node register, because the bridge's
+# held words and toggles have crossings of their own.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PMC_SCAN_RING_END ?= u_ring_node.*
+
+# Clock tree, routing and finish
+include $(FLOW_DIR)/backend.mk

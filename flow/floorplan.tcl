@@ -122,3 +122,12 @@ for { set slice 0 } { $slice < 4 } { incr slice } {
       -max_density $::env(PMC_MOUTH_DENSITY)
   }
 }
+
+# East end of the row channel, over the column of domain 7, where the
+# east-west wires between the limiter and the lanes pass between the two
+# macro rows. The limiter spills into it unless the density is capped.
+set x1 [expr { 3 * $slice_pitch + $macro_width + $lane_channel }]
+set x2 [expr { $east_x + $halo_x }]
+set y1 [expr { $macro_height + $halo_y }]
+set y2 [expr { $weight_y - $halo_y }]
+create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::env(PMC_ROW_CHANNEL_DENSITY)

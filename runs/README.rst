@@ -1,12 +1,14 @@
 Flow runs
 =========
 
-Runs that decided something, oldest first. Timing is setup at the slow
-corner (SS, 0.63 V, 100 C) with ideal clocks on the detailed placement,
-with the scan flip-flops and clock gates in. Hold, routing and DRC belong
-to later stages and were not run. Area is that of the logic cells after
-placement, without the 5,794 um2 of macros. Overflow is counted in gcells
-by a global route of the placed design.
+Runs that decided something, oldest first. Up to run 8, timing is setup
+at the slow corner (SS, 0.63 V, 100 C) with ideal clocks on the detailed
+placement, with the scan flip-flops and clock gates in. From run 9 on the
+clock tree is built and both corners are timed: setup at the slow one,
+hold at the fast one, on estimated wires until run 11, which gives the
+figures of the sign-off run. Area is that of the logic cells after
+placement (from run 9 on, of the final database), without the 5,794 um2
+of macros. Overflow is counted in gcells by a global route.
 
 .. list-table::
    :header-rows: 1
@@ -83,6 +85,43 @@ by a global route of the placed design.
      - not run
      - not run
      - 7,037
+
+   * - `08-scan-chains.rst`
+     - RTL, LANES 8, eight chains stitched, 47,677 cells
+     - detailed placement
+     - -637.7 (-74.1 functional)
+     - -129,602
+     - not run
+     - not run
+     - not run
+     - 7,111
+   * - `09-clock-tree.rst`
+     - as run 8, clock tree and repair, memories on leaf copies
+     - clock tree
+     - +35.3, +46.9
+     - 0
+     - +14.9
+     - not run
+     - not run
+     - 7,512
+   * - `10-global-route.rst`
+     - as run 9, row channel cap, M6 reserve
+     - global route
+     - +36.6, +50.1
+     - 0
+     - +15.0
+     - 22, 0
+     - not run
+     - 7,512
+   * - `11-routed.rst`
+     - as run 10, routed, filled, ECO in shift, 51,657 cells
+     - sign-off
+     - +107.0
+     - 0
+     - +15.4
+     - 0
+     - 0 (router), drc pass
+     - 7,512
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the

@@ -69,7 +69,10 @@ foreach inst [$block getInsts] {
 set utilization [expr { 100.0 * $cell_area / ([$core dx] * double([$core dy])) }]
 note [format "utilization %.1f%%, target %s%% +- %s" $utilization $::env(PMC_UTILIZATION) \
   $::env(PMC_UTILIZATION_TOLERANCE)]
-if { abs($utilization - $::env(PMC_UTILIZATION)) > $::env(PMC_UTILIZATION_TOLERANCE) } {
+set routed_check [expr { [info exists ::env(PMC_CHECK_ROUTED)] && $::env(PMC_CHECK_ROUTED) }]
+if { $routed_check } {
+  note "the utilization target holds at the first placement, and a routed DEF carries fill"
+} elseif { abs($utilization - $::env(PMC_UTILIZATION)) > $::env(PMC_UTILIZATION_TOLERANCE) } {
   fault [format "utilization %.1f%% is off the target of %s%%" $utilization $::env(PMC_UTILIZATION)]
 }
 
@@ -271,19 +274,24 @@ if { [dict exists $macros weight 7] && [dict exists $pin_box clk] } {
 if { $::env(MIN_ROUTING_LAYER) != "M2" || $::env(MAX_ROUTING_LAYER) != "M7" } {
   fault "signal layers are $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), expected M2 to M7"
 }
-# Signal wires, where the DEF has any, stay on those layers
+# Signal wires, where the DEF has any, stay on those layers (a via from
+# a pin on M1 is no wire)
 set stream [open $::env(PMC_CHECK_DEF)]
 set in_nets 0
 set routed 0
 set wire_layers {}
+set m7_wire_x {}
 while { [gets $stream line] >= 0 } {
   if { [regexp {^NETS } $line] } {
     set in_nets 1
   } elseif { [regexp {^END NETS} $line] } {
     break
   } elseif { $in_nets } {
-    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +(\S+)} $line] {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW) +(\S+) +\([^)]*\) +\(} $line] {
       dict incr wire_layers $layer
+    }
+    foreach {match x} [regexp -all -inline {(?:ROUTED|NEW) +M7 +\( +(-?[0-9]+) } $line] {
+      lappend m7_wire_x $x
     }
     if { [string match "*ROUTED*" $line] } {
       incr routed
@@ -369,15 +377,34 @@ if { [llength $bands] < 2 } {
   if { $inside > 0 } {
     fault "$inside supply shapes on M7 lie in reserved bands"
   }
+
+  # Signal wires on M7 run north-south, so the x of their first point
+  # tells whether they lie in a band
+  set wires_inside 0
+  foreach x $m7_wire_x {
+    foreach band $bands {
+      if { $x > [lindex $band 0] && $x < [lindex $band 2] } {
+        incr wires_inside
+      }
+    }
+  }
+  if { [llength $m7_wire_x] > 0 } {
+    note "M7 signal wires: [llength $m7_wire_x], $wires_inside of them in reserved bands"
+  }
+  if { $wires_inside > 0 } {
+    fault "$wires_inside signal wires on M7 lie in reserved bands"
+  }
 }
 
 # Scan chains, once stitched: eight chains from scan_in to scan_out, within
 # 10% of each other in length. From a net, the next stage is the nearest
-# SI pin of a scan flip-flop, or the chain's scan_out, through at most four
-# buffers, inverters or lockup latches.
+# SI pin of a scan flip-flop, or the chain's scan_out, through buffers,
+# inverters or lockup latches. Timing repair can hang a scan input deep in
+# the inverter tree of a busy output, so the search goes twelve levels.
 proc next_scan_stage { net chain } {
   set front [list $net]
-  for { set depth 0 } { $depth <= 4 && [llength $front] > 0 } { incr depth } {
+  set seen [dict create $net 1]
+  for { set depth 0 } { $depth <= 12 && [llength $front] > 0 } { incr depth } {
     set next_front {}
     foreach net $front {
       foreach bterm [$net getBTerms] {
@@ -398,7 +425,9 @@ proc next_scan_stage { net chain } {
           continue
         }
         foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          if { [$output isOutputSignal] && [$output getNet] != "NULL"
+               && ![dict exists $seen [$output getNet]] } {
+            dict set seen [$output getNet] 1
             lappend next_front [$output getNet]
           }
         }

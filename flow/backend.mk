@@ -1,0 +1,20 @@
+# Settings after placement, by stage. The stages from the clock tree on
+# hash this file as well, so that a change here starts the flow again at
+# the clock tree.
+
+# Clock tree
+export PRE_CTS_TCL  = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_ARGS)
+
+# Repair after the tree and at global route
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_fill.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

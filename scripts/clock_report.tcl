@@ -1,0 +1,80 @@
+# Insertion delay and skew of each clock at each corner
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PMC_CLOCK_ODB) $::env(PMC_CLOCK_SDC)
+set_propagated_clock [all_clocks]
+
+switch $::env(PMC_CLOCK_PARASITICS) {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extracted {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(OBJECTS_DIR)/clock_report.spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(OBJECTS_DIR)/clock_report.spef
+    }
+  }
+}
+
+# Latency of a clock pin: midway between its early and late arrival of the
+# rising edge, derates included
+proc pin_latency { pin clock corner } {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if { $at < 0 } {
+    return ""
+  }
+  if { [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
+    return ""
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+proc summary { values } {
+  set count [llength $values]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set mean [expr { [tcl::mathop::+ {*}$values] / $count }]
+  return [format "%6d %8.1f %8.1f %8.1f %8.1f" $count $low $mean $high [expr { $high - $low }]]
+}
+
+set memories [get_cells -quiet -filter "ref_name =~ fakeram*"]
+set report [open $::env(PMC_CLOCK_REPORT) w]
+puts $report "database $::env(PMC_CLOCK_ODB), parasitics $::env(PMC_CLOCK_PARASITICS), times in ps"
+puts $report [format "%-9s %-6s %-10s %6s %8s %8s %8s %8s" clock corner sinks count min mean max skew]
+foreach corner $::env(CORNERS) {
+  foreach clock {clk ring_clk} {
+    set registers {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if { [string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]] } {
+        continue
+      }
+      set latency [pin_latency $pin $clock $corner]
+      if { $latency != "" } {
+        lappend registers $latency
+      }
+    }
+    if { [llength $registers] > 0 } {
+      puts $report [format "%-9s %-6s %-10s %s" $clock $corner registers [summary $registers]]
+    }
+    set macros {}
+    foreach pin [get_pins -quiet -of_objects $memories -filter "name == clk"] {
+      set latency [pin_latency $pin $clock $corner]
+      if { $latency != "" } {
+        lappend macros $latency
+      }
+    }
+    if { [llength $macros] > 0 } {
+      puts $report [format "%-9s %-6s %-10s %s" $clock $corner memories [summary $macros]]
+    }
+  }
+}
+close $report
+
+# The timer's own view, with CRPR and uncertainty
+foreach corner $::env(CORNERS) {
+  report_clock_skew -setup -corner $corner -digits 1
+  report_clock_skew -hold -corner $corner -digits 1
+}
