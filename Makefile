@@ -239,7 +239,8 @@ layout-picture: final
 # and electrical rules alone, between layouts
 SIGNOFF_CORES ?= 4
 signoff: final synth
-	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pmc
+	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pmc; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 signoff-quick: final synth
 	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
@@ -263,3 +264,16 @@ eqcheck: synth stitched-netlist
 clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK) $(CHECK_DIR) $(EQUIV_RUN) $(PLACED_DEF) $(STITCHED) \
 	  $(FINAL_DEF) $(FINAL_GDS)
+
+# CI: the function checks of the sign-off command, the flow through
+# detailed placement with its checks, the equivalence check, and the early
+# sign-off run on the placed DEF
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+ci: ci-flow eqcheck
+	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run signoff/pmc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+
+.PHONY: ci
+
+include scripts/checks.mk

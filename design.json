@@ -24,26 +24,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "pmc_tb",
-    "files": ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_model.sv", "tb/pmc_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_256x32.sv",
+      "tb/models/fakeram7_64x28.sv",
+      "tb/pmc_model.sv",
+      "tb/pmc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault +sram_fault=g_telem[5]",
+      "+test=ring",
+      "+test=swap",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=limits"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/pmc_model.sv",
-  "macros": ["fakeram7_256x32", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/pmc.sdc"]},
-  "goal": {"figure": "bench_close_to_command_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pmc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_close_to_command_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -91,6 +91,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "The chains are stitched after the first global placement, so scan_in is unread and scan_out tied low before it. With scan_en low every scan flip-flop takes its functional input."
 
+# Structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "Lockup latch between the clk part of scan chain 7 and its ring_clk flops; it holds the last clk bit for half a cycle so that shift across the two clock trees has no hold race"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
