@@ -1,0 +1,3154 @@
+// Self-checking top-level testbench of the PMC
+module pmc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import pmc_model_pkg::*;
+
+  // Ports
+  logic         clk = 0;
+  logic         ring_clk = 0;
+  logic         rst_n = 0;
+  logic         ring_rst_n = 0;
+  logic [255:0] evt_count = '0;
+  logic [7:0]   idle_clkstop_req;
+  logic [7:0]   idle_flush_req;
+  logic [7:0]   idle_pgate_req;
+  logic [7:0]   idle_clkstop_ack = '0;
+  logic [7:0]   idle_flush_ack = '0;
+  logic [7:0]   idle_pgate_ack = '0;
+  logic [39:0]  vf_index;
+  logic [63:0]  vf_ratio;
+  logic [7:0]   vf_valid;
+  logic [15:0]  vreg_cmd;
+  logic         vreg_valid;
+  logic         vreg_ready = 1;
+  logic [79:0]  therm_temp = '0;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_frame = 0;
+  logic         ring_in_valid = 0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_frame;
+  logic         ring_out_valid;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+  logic         bist_mode = 0;
+  logic         bist_start = 0;
+  logic         bist_done;
+  logic         bist_fail;
+
+  pmc dut (
+    .clk              (clk),
+    .ring_clk         (ring_clk),
+    .rst_n            (rst_n),
+    .ring_rst_n       (ring_rst_n),
+    .evt_count        (evt_count),
+    .idle_clkstop_req (idle_clkstop_req),
+    .idle_flush_req   (idle_flush_req),
+    .idle_pgate_req   (idle_pgate_req),
+    .idle_clkstop_ack (idle_clkstop_ack),
+    .idle_flush_ack   (idle_flush_ack),
+    .idle_pgate_ack   (idle_pgate_ack),
+    .vf_index         (vf_index),
+    .vf_ratio         (vf_ratio),
+    .vf_valid         (vf_valid),
+    .vreg_cmd         (vreg_cmd),
+    .vreg_valid       (vreg_valid),
+    .vreg_ready       (vreg_ready),
+    .therm_temp       (therm_temp),
+    .ring_in_data     (ring_in_data),
+    .ring_in_frame    (ring_in_frame),
+    .ring_in_valid    (ring_in_valid),
+    .ring_out_data    (ring_out_data),
+    .ring_out_frame   (ring_out_frame),
+    .ring_out_valid   (ring_out_valid),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .bist_mode        (bist_mode),
+    .bist_start       (bist_start),
+    .bist_done        (bist_done),
+    .bist_fail        (bist_fail)
+  );
+
+  // ------------------------------------------------------------------
+  // Run control and reporting
+
+  string test_name = "workload";
+  real period_ns = 1.25;
+  int seed = 1;
+  prng rng;
+  int error_count = 0;
+  bit started = 0;
+  bit debug = 0;
+  int check_pass[string];
+  int check_fail[string];
+  string required_checks[$];
+
+  function automatic void fail(string msg);
+    error_count++;
+    if (error_count <= 40) $display("BENCH FAIL t=%0t: %s", $time, msg);
+  endfunction
+
+  function automatic void note(string msg);
+    $display("[%0t] %s", $time, msg);
+  endfunction
+
+  function automatic void check(string name, bit ok, string msg = "");
+    if (ok) check_pass[name] = check_pass.exists(name) ? check_pass[name] + 1 : 1;
+    else begin
+      check_fail[name] = check_fail.exists(name) ? check_fail[name] + 1 : 1;
+      fail($sformatf("check %s: %s", name, msg));
+    end
+  endfunction
+
+  function automatic void require_check(string name);
+    required_checks.push_back(name);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock is offset so that no edge of it meets an edge of clk
+  initial begin
+    #0.3;
+    forever #2.0 ring_clk = ~ring_clk;
+  end
+
+  longint clk_edge = 0;
+  longint ring_edge = 0;
+  bit rst_at_clk = 0;
+  bit ring_rst_at_clk = 0;
+  bit rst_at_ring = 0;
+  bit ring_rst_at_ring = 0;
+  longint ring_clk_at[4096];
+
+  always @(posedge clk) begin
+    clk_edge = clk_edge + 1;
+    rst_at_clk = rst_n;
+    ring_rst_at_clk = ring_rst_n;
+  end
+
+  always @(posedge ring_clk) begin
+    ring_edge = ring_edge + 1;
+    ring_clk_at[ring_edge % 4096] = clk_edge;
+    rst_at_ring = rst_n;
+    ring_rst_at_ring = ring_rst_n;
+  end
+
+  function automatic longint clk_of_ring(longint r);
+    return ring_clk_at[r % 4096];
+  endfunction
+
+  // Edge times: clk posedge k at (k - 1/2) periods, ring posedge j at 0.3 + 4 (j - 1) ns
+  function automatic real ring_time(longint j);
+    return 0.3 + 4.0 * (j - 1);
+  endfunction
+
+  // Ring posedges so far, free of the order in which processes wake at an edge
+  function automatic longint ring_edges_now();
+    if ($realtime < 0.3) return 0;
+    return longint'($floor(($realtime - 0.3) / 4.0 + 1.0e-6)) + 1;
+  endfunction
+
+  function automatic longint clk_edges_at(real t);
+    if (t < period_ns / 2.0) return 0;
+    return longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Model and checker state
+
+  pmc_model model;
+  command_rules cmd_live;
+  idle_rules idle[8];
+
+  value_history h_est[8];
+  value_history h_avg[8];
+  value_history h_pavg[3];
+  value_history h_cap[8];
+  value_history h_target[8];
+  value_history h_sent[8];
+  value_history h_temp[8];
+  value_history h_active;
+  value_history h_swap;
+  value_history h_limit_en;
+  value_history h_bist_mode;
+  value_history h_ptr;
+
+  localparam bit [63:0] UNKNOWN = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  // Main reset, in clk edges
+  longint m_assert = -1;
+  longint m_release = -1;
+  bit m_prev = 1;
+  bit m_in_reset = 0;
+  bit m_active = 0;
+  longint boundary0 = -1;
+  int main_resets = 0;
+  bit power_on_reset = 0;
+
+  // Ring reset, in ring edges, and the main reset seen from the ring side
+  longint r_assert = -1;
+  longint r_release = -1;
+  bit r_prev = 1;
+  longint mr_assert = -1;
+  longint mr_release = -1;
+  bit mr_prev = 1;
+
+  function automatic bit ring_logic_reset(longint j);
+    return r_assert >= 0 && j >= r_assert + 2 && (r_release < r_assert || j <= r_release + 1);
+  endfunction
+
+  function automatic longint interval_of(longint k);
+    return (k - boundary0) / 64;
+  endfunction
+
+  function automatic longint cycle_of(longint k);
+    return (k - boundary0) % 64;
+  endfunction
+
+  function automatic longint boundary(longint n);
+    return boundary0 + 64 * n;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Stimulus state
+
+  int evt_level[8];
+  bit [31:0] evt_pattern[8];
+  bit evt_use_pattern[8];
+  int evt_single_cycle = -1;
+  int evt_single_parity = 0;
+  bit evt_keep_boundary_quiet = 0;
+
+  bit [2:0] ack_hold[8];
+  int ack_delay[8][3];
+  int ack_min = 1;
+  int ack_max = 6;
+
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  bit [9:0] temp_value[8];
+  int temp_glitch_domain = -1;
+  bit [9:0] temp_glitch_value;
+
+  bit ring_junk = 0;
+
+  function automatic bit [2:0] req_of(int d);
+    return {idle_pgate_req[d], idle_flush_req[d], idle_clkstop_req[d]};
+  endfunction
+
+  function automatic bit [2:0] ack_of(int d);
+    return {idle_pgate_ack[d], idle_flush_ack[d], idle_clkstop_ack[d]};
+  endfunction
+
+  function automatic bit [31:0] draw_events(int d);
+    bit [31:0] r;
+    if (evt_use_pattern[d]) return evt_pattern[d];
+    case (evt_level[d])
+      0: return 0;
+      1: begin
+        r = rng.next() & rng.next() & rng.next();
+        return r;
+      end
+      2: return rng.next() & rng.next();
+      3: return rng.next();
+      default: return 32'hFFFF_FFFF;
+    endcase
+  endfunction
+
+  // Inputs for the next clk edge
+  function automatic void drive_clk_inputs();
+    longint k = clk_edge + 1;
+    longint c = (boundary0 >= 0 && k >= boundary0) ? cycle_of(k) : -1;
+    longint n = (boundary0 >= 0 && k >= boundary0) ? interval_of(k) : -1;
+    bit [2:0] a;
+
+    // Events
+    for (int d = 0; d < 8; d++) begin
+      bit [31:0] v = draw_events(d);
+      if (evt_single_cycle >= 0) v = (c == evt_single_cycle && n % 2 == evt_single_parity) ? 32'hFFFF_FFFF : 0;
+      if (evt_keep_boundary_quiet && (c >= 62 || c <= 1)) v = 0;
+      evt_count[32 * d +: 32] = v;
+    end
+
+    // Idle acknowledges follow their requests after a delay, once the first
+    // reset has acted: before that the requests hold whatever the flops
+    // started with
+    for (int d = 0; d < 8 && m_assert >= 0 && clk_edge >= m_assert + 2; d++) begin
+      a = ack_of(d);
+      for (int p = 0; p < 3; p++) begin
+        bit r = req_of(d)[p];
+        if ($isunknown(r)) continue;
+        if (r != a[p] && !ack_hold[d][p]) begin
+          if (ack_delay[d][p] < 0) ack_delay[d][p] = rng.range(ack_min, ack_max);
+          if (ack_delay[d][p] == 0) begin
+            a[p] = r;
+            ack_delay[d][p] = -1;
+          end else ack_delay[d][p]--;
+        end else ack_delay[d][p] = -1;
+      end
+      idle_clkstop_ack[d] = a[0];
+      idle_flush_ack[d] = a[1];
+      idle_pgate_ack[d] = a[2];
+    end
+
+    // Regulator
+    case (ready_mode)
+      0: vreg_ready = 1;
+      1: vreg_ready = 0;
+      default: vreg_ready = rng.chance(ready_percent);
+    endcase
+
+    // Temperatures, with an optional one-cycle glitch
+    for (int d = 0; d < 8; d++) therm_temp[10 * d +: 10] = temp_value[d];
+    if (temp_glitch_domain >= 0) begin
+      therm_temp[10 * temp_glitch_domain +: 10] = temp_glitch_value;
+      temp_glitch_domain = -1;
+    end
+
+    scan_in = rng.next();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Estimate windows: counts per interval, domain and counter
+
+  longint unsigned window_counts[4][8][16];
+  int est_index[2][8];
+  int pin_sent_index[8];
+  bit quiet_now[8];
+  int quiet_count[8];
+  bit tel_pending = 0;
+  int telem_written[longint];
+  longint tel_interval;
+  longint unsigned tel_estimate[8];
+
+  function automatic void accumulate_events(longint k);
+    longint c = cycle_of(k);
+    longint n = interval_of(k);
+    for (int d = 0; d < 8; d++) begin
+      bit [31:0] v = evt_count[32 * d +: 32];
+      if (v != 0) quiet_now[d] = 0;
+      for (int j = 0; j < 16; j++) begin
+        int s = slot_of(d, j / 2);
+        int count = v[2 * j +: 2];
+        if (count == 0) continue;
+        if (c < s) window_counts[n % 4][d][j] += count;
+        else window_counts[(n + 1) % 4][d][j] += count;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Command checking with replay over the cycle at which goals are taken
+
+  cmd_event_t cmd_buffer[$];
+  command_rules cmd_snapshot;
+  goal_t goals_new[8];
+  bit replay_on = 0;
+  longint replay_boundary;
+  bit replay_ready_low = 0;
+  bit [7:0] replay_changed;
+  int close_to_command = -1;
+  bit vreg_ready_sampled = 1;
+  int auto_entries = 0;
+  int goal_offset_min = 1000;
+  int goal_offset_max = -1;
+  int settle_now = 256;
+  int settle_old = 256;
+  longint settle_window_hi = -1;
+
+  // Physical view of each domain, never reset
+  bit phys_sent_known[8];
+  bit [7:0] phys_sent_ratio[8];
+  bit phys_acc_known[8];
+  bit [7:0] phys_acc_code[8];
+  longint phys_acc_edge[8];
+  int phys_acc_settle[8];
+  bit phys_exempt[8];
+  bit prev_vreg_valid = 0;
+  bit [15:0] prev_vreg_cmd = 0;
+  bit [39:0] prev_vf_index = 0;
+  bit [63:0] prev_vf_ratio = 0;
+  bit outputs_judged = 0;
+  int ratio_commands = 0;
+  int regulator_commands = 0;
+  int rise_ratio_count = 0;
+
+  function automatic void report_command_rules(command_rules r);
+    foreach (r.errors[i]) fail({"command rules: ", r.errors[i]});
+    r.errors.delete();
+  endfunction
+
+  function automatic void report_idle_rules(idle_rules r);
+    foreach (r.errors[i]) fail(r.errors[i]);
+    r.errors.delete();
+  endfunction
+
+  bit replay_goals_known = 0;
+
+  function automatic bit same_goals(goal_t x[8], goal_t y[8]);
+    for (int d = 0; d < 8; d++)
+      if (x[d].valid != y[d].valid || x[d].index != y[d].index || x[d].code != y[d].code || x[d].ratio != y[d].ratio) return 0;
+    return 1;
+  endfunction
+
+  function automatic void finish_replay();
+    command_rules best;
+    int best_errors = 1 << 30;
+    int best_g = -1;
+    longint first_edge;
+    longint last_edge;
+    bit changed;
+    if (!replay_on) return;
+    replay_on = 0;
+    if (!replay_goals_known) goals_new = cmd_snapshot.goal;
+    changed = !same_goals(goals_new, cmd_snapshot.goal);
+    if (cmd_buffer.size() == 0) begin
+      cmd_live = cmd_snapshot;
+      cmd_live.take_goals(goals_new);
+      return;
+    end
+    first_edge = cmd_buffer[0].edge_number;
+    last_edge = cmd_buffer[cmd_buffer.size() - 1].edge_number;
+    for (longint g = first_edge - 1; g < replay_boundary + CMD_BOUND && g < last_edge; g++) begin
+      command_rules trial = cmd_snapshot.copy();
+      bit taken = 0;
+      foreach (cmd_buffer[i]) begin
+        if (!taken && cmd_buffer[i].edge_number >= g + 1) begin
+          trial.take_goals(goals_new);
+          taken = 1;
+        end
+        trial.step(cmd_buffer[i]);
+      end
+      if (!taken) trial.take_goals(goals_new);
+      if (trial.errors.size() < best_errors) begin
+        best = trial;
+        best_errors = trial.errors.size();
+        best_g = int'(g - replay_boundary);
+      end
+      if (best_errors == 0 || !changed) break;
+    end
+    cmd_live = best;
+    if (debug) note($sformatf("replay of interval at %0d: goals known %0b, changed %0b, %0d events from %0d, best offset %0d with %0d errors",
+                              replay_boundary, replay_goals_known, changed, cmd_buffer.size(), first_edge, best_g, best_errors));
+    if (best_errors == 0 && changed && replay_changed != 0) begin
+      if (best_g < goal_offset_min) goal_offset_min = best_g;
+      if (best_g > goal_offset_max) goal_offset_max = best_g;
+    end
+    report_command_rules(cmd_live);
+
+    // Interval close to first command, for the domains whose point moved
+    if (replay_changed != 0 && !replay_ready_low && best_errors == 0) begin
+      int worst = -1;
+      for (int d = 0; d < 8; d++) begin
+        if (!replay_changed[d] || cmd_live.blocked[d]) continue;
+        if (cmd_live.first_command[d] < 0) begin
+          worst = 1000;
+          note($sformatf("domain %0d: goal %0d/%02h/%0d, sent %0b %0d/%0d, accepted %0b %02h at %0d, no command",
+                         d, cmd_live.goal[d].index, cmd_live.goal[d].code, cmd_live.goal[d].ratio, cmd_live.sent_known[d],
+                         cmd_live.sent_index[d], cmd_live.sent_ratio[d], cmd_live.acc_known[d], cmd_live.acc_code[d], cmd_live.acc_edge[d]));
+        end
+        else if (cmd_live.first_command[d] - replay_boundary > worst) worst = int'(cmd_live.first_command[d] - replay_boundary);
+      end
+      check("close_to_command", worst <= CMD_BOUND,
+            $sformatf("interval at edge %0d: a changed domain sent its first command %0d cycles after the boundary", replay_boundary, worst));
+      if (worst > close_to_command) close_to_command = worst;
+      begin
+        bit all_rise = 1;
+        for (int d = 0; d < 8; d++)
+          if (!cmd_snapshot.goal[d].valid || goals_new[d].index <= cmd_snapshot.goal[d].index || cmd_live.blocked[d]) all_rise = 0;
+        if (all_rise) check("all_domains_rise_latency", worst <= CMD_BOUND, $sformatf("eight domains rose, the last first command came %0d cycles after the boundary", worst));
+      end
+    end
+    cmd_buffer.delete();
+  endfunction
+
+  // Command events from the earliest cycle a goal can be taken are kept
+  // until the interval's goals are known
+  function automatic void begin_replay(longint b);
+    if (replay_on) finish_replay();
+    replay_on = 1;
+    replay_goals_known = 0;
+    replay_boundary = b;
+    replay_ready_low = 0;
+    replay_changed = 0;
+    cmd_snapshot = cmd_live.copy();
+    cmd_buffer.delete();
+  endfunction
+
+  function automatic void set_replay_goals(longint b, goal_t g[8]);
+    if (!replay_on || replay_boundary != b) return;
+    goals_new = g;
+    replay_goals_known = 1;
+    for (int d = 0; d < 8; d++)
+      if (g[d].valid && (!cmd_snapshot.goal[d].valid || g[d].index != cmd_snapshot.goal[d].index)) replay_changed[d] = 1;
+  endfunction
+
+  // Code of a table point whose ratio is r: from the table of the latest
+  // goals if it holds the point, else the highest over both tables
+  function automatic int point_code(int d, int index, bit [7:0] ratio, output bit found);
+    int code = -1;
+    found = 0;
+    for (int k = 0; k < 2; k++) begin
+      int t = (k == 0) ? model.goal_table : model.goal_table_prev;
+      vf_entry_t e = model.entry(t, d, index);
+      if (model.entry_known(t, d, index) && e.ratio == ratio) begin
+        found = 1;
+        return int'(e.code);
+      end
+    end
+    for (int t = 0; t < 2; t++) begin
+      vf_entry_t e = model.entry(t, d, index);
+      if (model.entry_known(t, d, index) && e.ratio == ratio) begin
+        found = 1;
+        if (int'(e.code) > code) code = int'(e.code);
+      end
+    end
+    return code;
+  endfunction
+
+  function automatic bit regulator_in_table(bit [15:0] cmd);
+    int d = cmd[15:13];
+    for (int t = 0; t < 2; t++) begin
+      vf_entry_t e = model.entry(t, d, cmd[12:8]);
+      if (model.entry_known(t, d, cmd[12:8]) && e.code == cmd[7:0]) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Pin rules that hold at every edge, independent of goals
+  function automatic void check_outputs(longint k);
+    bit in_reset = m_in_reset;
+
+    if ($isunknown({vf_valid, vreg_valid, idle_clkstop_req, idle_flush_req, idle_pgate_req, bist_done, bist_fail})) begin
+      fail($sformatf("edge %0d: unknown control output after reset: vf_valid %b vreg_valid %b idle requests %b %b %b bist %b%b",
+                     k, vf_valid, vreg_valid, idle_clkstop_req, idle_flush_req, idle_pgate_req, bist_done, bist_fail));
+      return;
+    end
+
+    if (in_reset) begin
+      if (vf_valid != 0 || vreg_valid) check("no_command_in_reset", 0, $sformatf("edge %0d: command output during reset", k));
+      else check("no_command_in_reset", 1);
+    end
+
+    // A held regulator command stays unchanged
+    if (prev_vreg_valid && !vreg_ready_sampled && !in_reset && !(k <= m_assert + 1 && k >= m_assert && m_assert >= 0)) begin
+      check("vreg_held", vreg_valid && vreg_cmd == prev_vreg_cmd,
+            $sformatf("edge %0d: regulator command %04h changed to %04h/%0b while not ready", k, prev_vreg_cmd, vreg_cmd, vreg_valid));
+    end
+
+    // Values that appear must come from a table entry
+    for (int d = 0; d < 8; d++) begin
+      bit found;
+      int code;
+      if (vf_valid[d]) begin
+        code = point_code(d, vf_index[5 * d +: 5], vf_ratio[8 * d +: 8], found);
+        check("outputs_from_table", found,
+              $sformatf("edge %0d: domain %0d ratio command %0d/%0d is in no table entry", k, d, vf_index[5 * d +: 5], vf_ratio[8 * d +: 8]));
+        ratio_commands++;
+
+        // No ratio above the last one without the voltage and settle behind it
+        if (phys_sent_known[d] && vf_ratio[8 * d +: 8] > phys_sent_ratio[d] && !phys_exempt[d]) begin
+          bit ok = phys_acc_known[d] && code <= phys_acc_code[d] && k - phys_acc_edge[d] >= phys_acc_settle[d] &&
+                   !(prev_vreg_valid && prev_vreg_cmd[15:13] == d);
+          check("ratio_behind_voltage", ok,
+                $sformatf("edge %0d: domain %0d ratio %0d above %0d with accepted code %0h (point code %0h), %0d cycles after acceptance, settle %0d",
+                          k, d, vf_ratio[8 * d +: 8], phys_sent_ratio[d], phys_acc_code[d], code, k - phys_acc_edge[d], phys_acc_settle[d]));
+          rise_ratio_count++;
+        end
+        phys_sent_known[d] = 1;
+        phys_sent_ratio[d] = vf_ratio[8 * d +: 8];
+        phys_exempt[d] = 0;
+      end else if (outputs_judged && (vf_index[5 * d +: 5] !== prev_vf_index[5 * d +: 5] || vf_ratio[8 * d +: 8] !== prev_vf_ratio[8 * d +: 8])) begin
+        check("outputs_from_table", 0, $sformatf("edge %0d: domain %0d vf_index or vf_ratio changed without vf_valid", k, d));
+      end
+    end
+
+    // Regulator acceptance and new commands
+    if (prev_vreg_valid && vreg_ready_sampled) begin
+      int d = prev_vreg_cmd[15:13];
+      phys_acc_known[d] = 1;
+      phys_acc_code[d] = prev_vreg_cmd[7:0];
+      phys_acc_edge[d] = k;
+      phys_acc_settle[d] = (k <= settle_window_hi) ? ((settle_old < settle_now) ? settle_old : settle_now) : settle_now;
+      regulator_commands++;
+    end
+    if (outputs_judged && vreg_cmd !== prev_vreg_cmd) begin
+      check("outputs_from_table", !$isunknown(vreg_cmd) && regulator_in_table(vreg_cmd),
+            $sformatf("edge %0d: vreg_cmd changed to %04h, which is in no table entry", k, vreg_cmd));
+    end
+
+    prev_vreg_valid = vreg_valid;
+    prev_vreg_cmd = vreg_cmd;
+    prev_vf_index = vf_index;
+    prev_vf_ratio = vf_ratio;
+    outputs_judged = 1;
+  endfunction
+
+  bit first_vf_armed = 0;
+  bit [7:0] first_vf_seen = 0;
+  int first_vf_index[8];
+  longint trace_from = -1;
+  longint trace_to = -1;
+
+  function automatic void command_edge(longint k);
+    cmd_event_t ev;
+    if (k >= trace_from && k <= trace_to && debug)
+      note($sformatf("edge %0d: idle requests %b %b %b acks %b %b %b", k, idle_pgate_req, idle_flush_req, idle_clkstop_req,
+                     idle_pgate_ack, idle_flush_ack, idle_clkstop_ack));
+    if (k >= trace_from && k <= trace_to)
+      note($sformatf("edge %0d (cycle %0d): vf_valid %08b vreg %0b %04h ready %0b | %s", k, cycle_of(k), vf_valid, vreg_valid, vreg_cmd, vreg_ready_sampled,
+                     $sformatf("idx %h ratio %h", vf_index, vf_ratio)));
+    ev.edge_number = k;
+    ev.vf_valid = vf_valid;
+    for (int d = 0; d < 8; d++) begin
+      ev.vf_index[d] = vf_index[5 * d +: 5];
+      ev.vf_ratio[d] = vf_ratio[8 * d +: 8];
+    end
+    ev.vreg_valid = vreg_valid;
+    ev.vreg_cmd = vreg_cmd;
+    ev.vreg_ready = vreg_ready_sampled;
+    if (k <= settle_window_hi) begin
+      ev.settle_lo = (settle_old < settle_now) ? settle_old : settle_now;
+      ev.settle_hi = (settle_old > settle_now) ? settle_old : settle_now;
+    end else begin
+      ev.settle_lo = settle_now;
+      ev.settle_hi = settle_now;
+    end
+    if (replay_on) begin
+      cmd_buffer.push_back(ev);
+      if (!vreg_ready_sampled) replay_ready_low = 1;
+      if (k >= replay_boundary + CMD_BOUND + 16 && replay_goals_known) finish_replay();
+    end else begin
+      cmd_live.step(ev);
+      report_command_rules(cmd_live);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Interval processing in the model
+
+  int steps_observed = 0;
+  goal_t last_goals[8];
+  int last_cap[8];
+
+  function automatic void interval_step(longint n);
+    longint b = boundary(n);
+    longint unsigned e[8];
+    longint unsigned counts[16];
+    bit known;
+    bit ran;
+
+    for (int d = 0; d < 8; d++) begin
+      for (int j = 0; j < 16; j++) counts[j] = window_counts[n % 4][d][j];
+      e[d] = model.domain_estimate(d, counts, est_index[n % 2][d], known);
+      if (est_doubt[d] == n) known = 0;
+      h_est[d].set(known ? e[d] : UNKNOWN, b + READY, b + READY);
+      if (!known && model.limit_en) fail($sformatf("bench: estimate of domain %0d in interval %0d uses weights the model does not know", d, n));
+    end
+
+    ran = model.step(e);
+    if (debug) note($sformatf("step of interval %0d at edge %0d: limiter %0b, goal 0 %0d/%0h/%0d", n, b, ran, model.goal[0].index, model.goal[0].code, model.goal[0].ratio));
+    for (int d = 0; d < 8; d++) h_avg[d].set(model.dom_avg[d], b + READY, b + STEP_LAST);
+    for (int i = 0; i < 3; i++) h_pavg[i].set(model.pkg_avg[i], b + READY, b + STEP_LAST);
+    set_replay_goals(b, model.goal);
+    h_active.set(model.active, b + READY, b + STEP_LAST);
+    h_swap.set(model.swap_pending, b + READY, b + STEP_LAST);
+    if (!ran) return;
+
+    steps_observed++;
+    for (int d = 0; d < 8; d++) begin
+      h_cap[d].set(model.cap[d], b + READY, b + STEP_LAST);
+      h_target[d].set(model.target_of(d), b + READY, b + STEP_LAST);
+      last_cap[d] = model.cap[d];
+    end
+
+    // Telemetry written in the cycle after the estimates
+    tel_pending = 1;
+    tel_interval = n;
+    tel_estimate = e;
+
+    last_goals = model.goal;
+  endfunction
+
+  function automatic void telemetry_commit(longint n);
+    longint b = boundary(n);
+    if (!tel_pending || tel_interval != n) return;
+    tel_pending = 0;
+    for (int d = 0; d < 8; d++) begin
+      bit [31:0] index_mask = h_sent[d].mask_in(b + READY - 1, b + READY + 1);
+      bit [31:0] depth_mask = idle[d].h_depth.mask_in(b + READY - 1, b + READY + 1);
+      bit [9:0] t0 = h_temp[d].at(b + READY - 8);
+      bit [9:0] t1 = h_temp[d].at(b + READY + 1);
+      model.write_telemetry(d, tel_estimate[d], index_mask, depth_mask[3:0], t0, t1);
+    end
+    telem_written[n] = model.telem_ptr;
+    model.telem_ptr = (model.telem_ptr + 1) % 256;
+    h_ptr.set(model.telem_ptr, b + READY, b + READY + 2);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Writes reach the model once their landing window is known. Model work
+  // of an interval waits while a write is in flight, and then runs on the
+  // side of the write that the window gives.
+
+  localparam int EV_BOUNDARY = 0;
+  localparam int EV_STEP = 1;
+  localparam int EV_COMMIT = 2;
+
+  typedef struct {
+    int kind;
+    longint n;
+  } model_event_t;
+
+  model_event_t deferred[$];
+  int waits_now[6];
+  longint est_doubt[8] = '{default: -1};
+  bit wr_inflight = 0;
+  bit [15:0] wr_addr = 0;
+  bit [31:0] wr_data = 0;
+  longint wr_lo = 0;
+  int result_delay = 4;
+
+  function automatic void run_event(model_event_t e);
+    case (e.kind)
+      EV_BOUNDARY: model.boundary();
+      EV_STEP: interval_step(e.n);
+      default: telemetry_commit(e.n);
+    endcase
+  endfunction
+
+  function automatic void schedule_event(int kind, longint n);
+    model_event_t e;
+    e.kind = kind;
+    e.n = n;
+    if (wr_inflight || deferred.size() > 0) deferred.push_back(e);
+    else run_event(e);
+  endfunction
+
+  // Edges over which an event may read the register a
+  function automatic bit event_zone(model_event_t e, bit [15:0] a, output longint z0, output longint z1);
+    longint b = boundary(e.n);
+    z0 = b;
+    z1 = b;
+    case (e.kind)
+      EV_BOUNDARY: begin
+        z0 = b - 1;
+        z1 = b + 1;
+        return k_register(a) && model.limit_en;
+      end
+      EV_STEP: begin
+        if (addr_kind(a) == K_WEIGHT) begin
+          z0 = b - 4;
+          z1 = b + SLOTS + 2;
+          return a[7:3] == est_index[e.n % 2][a[10:8]];
+        end
+        z0 = b + READY - 2;
+        z1 = b + zone_end();
+        if (addr_kind(a) == K_SHADOW) return model.swap_pending;
+        if (a == A_CONTROL) return model.limit_en || (wr_data[0] && !model.bist_mode) || wr_data[1];
+        if (a >= A_REQ_INDEX && a < A_REQ_INDEX + 8) return 1;
+        return limiter_register(a) && model.limit_en;
+      end
+      default: begin
+        z0 = b + READY - 1;
+        z1 = b + READY + 2;
+        return a == A_CONTROL && (model.limit_en || (wr_data[0] && !model.bist_mode));
+      end
+    endcase
+  endfunction
+
+  function automatic void complete_write(longint hi);
+    longint z0;
+    longint z1;
+    bit relevant;
+    if (!wr_inflight) return;
+    if (debug) note($sformatf("write %04h=%08h landed in [%0d,%0d], %0d events waiting, byte 7 at ring edge %0d", wr_addr, wr_data, wr_lo, hi, deferred.size(), br_t7));
+    wr_inflight = 0;
+    while (deferred.size() > 0) begin
+      relevant = event_zone(deferred[0], wr_addr, z0, z1);
+      if (z1 >= wr_lo) break;
+      run_event(deferred.pop_front());
+    end
+    foreach (deferred[i]) begin
+      relevant = event_zone(deferred[i], wr_addr, z0, z1);
+      if (relevant && z0 <= hi && z1 >= wr_lo) begin
+        if (addr_kind(wr_addr) == K_WEIGHT) est_doubt[wr_addr[10:8]] = deferred[i].n;
+        else fail($sformatf("bench: write of %04h landed in [%0d,%0d], which meets model work in [%0d,%0d]", wr_addr, wr_lo, hi, z0, z1));
+      end
+    end
+    if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) begin
+      h_limit_en.set(model.limit_en, wr_lo, hi);
+      h_swap.set(model.swap_pending, wr_lo, hi);
+    end
+    while (deferred.size() > 0) run_event(deferred.pop_front());
+  endfunction
+
+  function automatic int zone_end();
+    return (goal_offset_max >= 0) ? goal_offset_max + 3 : STEP_LAST + 1;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Main clock edge: reset bookkeeping, model, monitors, then drivers
+
+  function automatic void main_reset_entered(longint k);
+    bit both = !ring_rst_at_clk || (r_assert >= 0 && r_release < r_assert);
+    power_on_reset = both;
+    forget_inflight_write();
+    finish_replay();
+    model.reset_main();
+    cmd_live.reset();
+    tel_pending = 0;
+    for (int i = 0; i < 6; i++) waits_now[i] = model.regs[A_T_WAIT + i];
+    for (int d = 0; d < 8; d++) begin
+      idle[d].enter_reset(both, waits_now);
+      h_cap[d].set(0, k - 1, k + 1);
+      h_target[d].set(0, k - 1, k + 1);
+      h_avg[d].set(0, k - 1, k + 1);
+      h_est[d].set(0, k - 1, k + 1);
+      h_sent[d].set(0, k - 1, k + 1);
+      quiet_count[d] = 0;
+    end
+    for (int i = 0; i < 3; i++) h_pavg[i].set(0, k - 1, k + 1);
+    h_active.set(0, k - 1, k + 1);
+    h_swap.set(0, k - 1, k + 1);
+    h_limit_en.set(0, k - 1, k + 1);
+    h_ptr.set(0, k - 1, k + 1);
+    settle_now = 256;
+    settle_old = 256;
+    settle_window_hi = -1;
+    bridge_main_reset();
+  endfunction
+
+  function automatic void main_reset_left(longint k);
+    boundary0 = k;
+    for (int n = 0; n < 4; n++)
+      for (int d = 0; d < 8; d++)
+        for (int j = 0; j < 16; j++) window_counts[n][d][j] = 0;
+    for (int d = 0; d < 8; d++) begin
+      pin_sent_index[d] = 0;
+      est_index[0][d] = 0;
+      est_index[1][d] = 0;
+      idle[d].leave_reset(k);
+      phys_exempt[d] = 1;
+      quiet_now[d] = 1;
+    end
+    if (power_on_reset) begin
+      for (int d = 0; d < 8; d++)
+        check("power_on_requests_follow_acks", req_of(d) == ack_of(d),
+              $sformatf("domain %0d requests %03b, acknowledges %03b after a power-on reset", d, req_of(d), ack_of(d)));
+    end
+  endfunction
+
+  function automatic void main_cycle();
+    longint k = clk_edge;
+    longint c;
+    longint n;
+
+    vreg_ready_sampled = vreg_ready;
+
+    // Reset tracking
+    if (!rst_at_clk && m_prev) begin
+      m_assert = k;
+      main_resets++;
+    end
+    if (rst_at_clk && !m_prev) m_release = k;
+    m_prev = rst_at_clk;
+    if (m_assert >= 0 && k == m_assert + 2) begin
+      m_in_reset = 1;
+      m_active = 0;
+      main_reset_entered(k);
+    end
+    if (m_in_reset && m_release > m_assert && k == m_release + 2) begin
+      m_in_reset = 0;
+      m_active = 1;
+      main_reset_left(k);
+    end
+
+    // Judge nothing before the first reset has acted
+    if (m_assert < 0 || k < m_assert + 2) begin
+      drive_clk_inputs();
+      return;
+    end
+
+    // Interval work
+    if (m_active) begin
+      c = cycle_of(k);
+      n = interval_of(k);
+      if (c == 0) begin
+        for (int d = 0; d < 8; d++)
+          for (int j = 0; j < 16; j++) window_counts[(n + 1) % 4][d][j] = 0;
+        if (n > 0) automatic_idle(k);
+        for (int d = 0; d < 8; d++) quiet_now[d] = 1;
+        schedule_event(EV_BOUNDARY, n);
+      end
+      accumulate_events(k);
+      if (c == READY - 1) begin
+        begin_replay(boundary(n));
+        schedule_event(EV_STEP, n);
+      end
+      if (c == READY + 3) schedule_event(EV_COMMIT, n);
+    end
+
+    // Pins
+    for (int i = 0; i < 6; i++) waits_now[i] = model.regs[A_T_WAIT + i];
+    for (int d = 0; d < 8; d++) begin
+      idle[d].step(k, req_of(d), ack_of(d), waits_now);
+      report_idle_rules(idle[d]);
+    end
+    check_outputs(k);
+    if (!m_in_reset) command_edge(k);
+
+    for (int d = 0; d < 8; d++)
+      if (vf_valid[d]) begin
+        pin_sent_index[d] = vf_index[5 * d +: 5];
+        h_sent[d].set(pin_sent_index[d], k, k);
+        if (first_vf_armed && !first_vf_seen[d]) begin
+          first_vf_seen[d] = 1;
+          first_vf_index[d] = vf_index[5 * d +: 5];
+        end
+      end
+    if (m_active && cycle_of(k) == 63)
+      for (int d = 0; d < 8; d++) est_index[(interval_of(k) + 1) % 2][d] = pin_sent_index[d];
+
+    bist_edge(k);
+    drive_clk_inputs();
+  endfunction
+
+  always @(negedge clk) if (started) main_cycle();
+
+  // Automatic idle entry: count the intervals without events
+  function automatic void automatic_idle(longint k);
+    for (int d = 0; d < 8; d++) begin
+      int limit = model.regs[A_IDLE_AUTO + d][7:0];
+      if (limit == 0 || !idle[d].stable() || idle[d].depth != 0 || idle[d].goal == IDLE_ENTER) begin
+        quiet_count[d] = 0;
+        continue;
+      end
+      quiet_count[d] = quiet_now[d] ? quiet_count[d] + 1 : 0;
+      if (quiet_count[d] >= limit) begin
+        idle[d].command(IDLE_ENTER, k, k + 3, 1);
+        quiet_count[d] = 0;
+        auto_entries++;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // BIST pins
+
+  longint bist_start_edge = -1;
+  longint bist_done_edge = -1;
+  bit bist_prev_done = 0;
+  bit bist_running = 0;
+  int bist_cycles = -1;
+  bit commands_during_bist = 0;
+
+  function automatic void bist_edge(longint k);
+    if (bist_mode && (vf_valid != 0 || vreg_valid)) commands_during_bist = 1;
+    if (bist_running && bist_done === 1'b1 && !bist_prev_done) begin
+      bist_done_edge = k;
+      bist_running = 0;
+      bist_cycles = int'(k - bist_start_edge);
+    end
+    bist_prev_done = (bist_done === 1'b1);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Ring: transmit queue, logs, monitor
+
+  typedef struct {
+    bit valid;
+    bit frame;
+    bit [7:0] data;
+    int id;
+    int pos;
+  } ring_byte_t;
+
+  ring_byte_t tx_queue[$];
+  ring_byte_t in_log[4096];
+  bit in_ours[4096];
+  int in_pos[4096];
+  bit [3:0] in_op[4096];
+  int parse_pos = 8;
+  bit [7:0] parse_header = 0;
+
+  bit [7:0] pkt_rx[64][8];
+  bit [7:0] pkt_got[64];
+  longint pkt_edge[64][8];
+  int next_packet = 0;
+  longint last_push_edge = 0;
+  int packets_pushed = 0;
+  int forwarded_bytes = 0;
+
+  function automatic void ring_cycle();
+    longint j = ring_edge;
+    ring_byte_t b;
+    ring_byte_t src;
+
+    // Reset tracking
+    if (!ring_rst_at_ring && r_prev) r_assert = j;
+    if (ring_rst_at_ring && !r_prev) r_release = j;
+    r_prev = ring_rst_at_ring;
+    if (!rst_at_ring && mr_prev) mr_assert = j;
+    if (rst_at_ring && !mr_prev) mr_release = j;
+    mr_prev = rst_at_ring;
+    if (r_assert >= 0 && j == r_assert + 1) bridge_ring_reset();
+    if (j == r_assert || j == mr_assert) br_reset_ring = j;
+
+    // Parse the byte sampled at this edge as the node does
+    b = in_log[j % 4096];
+    in_ours[j % 4096] = 0;
+    in_pos[j % 4096] = 8;
+    if (ring_logic_reset(j)) parse_pos = 8;
+    else if (b.valid) begin
+      if (b.frame) begin
+        parse_pos = 0;
+        parse_header = b.data;
+      end else if (parse_pos < 7) parse_pos++;
+      else parse_pos = 8;
+      in_pos[j % 4096] = parse_pos;
+      in_ours[j % 4096] = parse_pos < 8 && parse_header[7:4] == NODE;
+      in_op[j % 4096] = parse_header[3:0];
+    end
+
+    // Output after this edge against the byte sampled two edges earlier
+    if (r_assert >= 0 && j >= r_assert + 2) begin
+      src = in_log[(j - 2) % 4096];
+      if (ring_logic_reset(j)) begin
+        if (ring_out_valid !== 1'b0) fail($sformatf("ring edge %0d: ring_out_valid %b during ring reset", j, ring_out_valid));
+      end else if (!ring_logic_reset(j - 1) && !ring_logic_reset(j - 2)) begin
+        if (!src.valid) begin
+          if (ring_out_valid !== 1'b0) fail($sformatf("ring edge %0d: ring_out_valid %b for an idle cycle", j, ring_out_valid));
+        end else if (ring_out_valid !== 1'b1 || ring_out_frame !== src.frame) begin
+          fail($sformatf("ring edge %0d: byte sampled at %0d came out as valid %b frame %b, sent frame %b", j, j - 2, ring_out_valid, ring_out_frame, src.frame));
+        end else begin
+          bit ours = in_ours[(j - 2) % 4096];
+          int pos = in_pos[(j - 2) % 4096];
+          bit [3:0] op = in_op[(j - 2) % 4096];
+          bit free = ours && (pos == 7 || (op == OP_RESULT && pos >= 3 && pos <= 6));
+          if (!free) begin
+            check("ring_forwarding", ring_out_data === src.data,
+                  $sformatf("ring edge %0d: byte %02h sampled at %0d came out as %02h", j, src.data, j - 2, ring_out_data));
+            forwarded_bytes++;
+          end
+          if (src.id >= 0) begin
+            pkt_rx[src.id][src.pos] = ring_out_data;
+            pkt_got[src.id][src.pos] = 1;
+            pkt_edge[src.id][src.pos] = j - 2;
+          end
+        end
+      end
+    end
+
+    // Next byte
+    if (tx_queue.size() > 0) b = tx_queue.pop_front();
+    else begin
+      b.valid = 0;
+      b.frame = ring_junk ? rng.chance(20) : 0;
+      b.data = ring_junk ? rng.next() : 0;
+      b.id = -1;
+      b.pos = 0;
+    end
+    ring_in_valid = b.valid;
+    ring_in_frame = b.frame;
+    ring_in_data = b.data;
+    if (!b.valid) b.frame = 0;
+    in_log[(j + 1) % 4096] = b;
+  endfunction
+
+  always @(negedge ring_clk) if (started) ring_cycle();
+
+
+  // Sends one packet of nbytes bytes and collects what comes back. Bytes
+  // are queued at a ring posedge, so the header is sampled at the next one.
+  task automatic srv_ring_packet(input bit [7:0] tx[8], input int nbytes, input int gap_max,
+                             output bit [7:0] rx[8], output bit [7:0] got, output longint at[8]);
+    int id = next_packet % 64;
+    ring_byte_t b;
+    longint deadline;
+    next_packet++;
+    pkt_got[id] = 0;
+    for (int i = 0; i < 8; i++) begin
+      pkt_rx[id][i] = 0;
+      pkt_edge[id][i] = -1;
+    end
+    @(posedge ring_clk);
+    last_push_edge = ring_edges_now();
+    packets_pushed++;
+    for (int i = 0; i < nbytes; i++) begin
+      int gap = (gap_max > 0 && i > 0) ? rng.range(0, gap_max) : 0;
+      repeat (gap) begin
+        b.valid = 0;
+        b.frame = 0;
+        b.data = ring_junk ? rng.next() : 0;
+        b.id = -1;
+        b.pos = 0;
+        tx_queue.push_back(b);
+      end
+      b.valid = 1;
+      b.frame = (i == 0);
+      b.data = tx[i];
+      b.id = id;
+      b.pos = i;
+      tx_queue.push_back(b);
+    end
+    deadline = ring_edge + tx_queue.size() + 4;
+    while (ring_edge < deadline && pkt_got[id] != ((1 << nbytes) - 1)) @(posedge ring_clk);
+    @(negedge ring_clk);
+    rx = pkt_rx[id];
+    got = pkt_got[id];
+    at = pkt_edge[id];
+  endtask
+
+  // ------------------------------------------------------------------
+  // Bridge bookkeeping and ring transactions
+
+  bit br_has_request = 0;
+  bit br_outstanding = 0;
+  bit br_complete_seen = 0;
+  bit br_last_read = 0;
+  bit [15:0] br_last_addr = 0;
+  bit [31:0] br_last_data = 0;
+  bit [7:0] br_outcome = 0;
+  bit [31:0] br_outcome_data = 0;
+  longint br_lo = 0;
+  longint br_t7 = 0;
+  longint br_reset_ring = -1000;
+  bit br_write_applied = 0;
+  int busy_count = 0;
+  int pending_count = 0;
+
+  function automatic void bridge_main_reset();
+    br_has_request = 0;
+    br_outstanding = 0;
+    br_complete_seen = 0;
+  endfunction
+
+  // A request that a reset cuts off is dropped or has run
+  function automatic void forget_inflight_write();
+    if (!wr_inflight) return;
+    if (addr_kind(wr_addr) == K_WEIGHT) model.weight_known[wr_addr[10:8]][wr_addr[7:0]] = 0;
+    if (addr_kind(wr_addr) == K_SHADOW) model.table_known[!model.active][wr_addr[5:0]] = 0;
+    wr_inflight = 0;
+    while (deferred.size() > 0) run_event(deferred.pop_front());
+  endfunction
+
+  function automatic void bridge_ring_reset();
+    forget_inflight_write();
+    br_has_request = 0;
+    br_outstanding = 0;
+    br_complete_seen = 0;
+  endfunction
+
+  // A reset of either side may still hold the bridge
+  function automatic bit bridge_in_reset_window(longint t);
+    bit main_window = mr_assert >= 0 && t >= mr_assert && (mr_release < mr_assert || t <= mr_release + 24);
+    bit ring_window = r_assert >= 0 && t >= r_assert && (r_release < r_assert || t <= r_release + 24);
+    return main_window || ring_window;
+  endfunction
+
+  // The main reset is certainly seen by the ring side
+  function automatic bit main_reset_certain(longint t);
+    return mr_assert >= 0 && t >= mr_assert + 2 && (mr_release < mr_assert || t <= mr_release + 1);
+  endfunction
+
+  localparam int PH_ANY = 0;
+  localparam int PH_STEP = 1;
+  localparam int PH_BOUNDARY = 2;
+
+  function automatic bit limiter_register(bit [15:0] a);
+    return a == A_CONTROL || (a >= A_LIMIT && a <= A_DOM_MARGIN) || (a >= A_REQ_INDEX && a < A_REQ_INDEX + 8) ||
+           addr_kind(a) == K_SHADOW;
+  endfunction
+
+  function automatic bit k_register(bit [15:0] a);
+    return a >= A_K_DOMAIN && a <= 16'h0006;
+  endfunction
+
+  // Does [lo, hi] meet a step zone or a boundary
+  function automatic bit meets_step_zone(longint lo, longint hi);
+    if (boundary0 < 0) return 0;
+    for (longint n = interval_of(lo) - 1; n <= interval_of(hi) + 1; n++) begin
+      longint z0 = boundary(n) + READY - 2;
+      longint z1 = boundary(n) + zone_end();
+      if (lo <= z1 && hi >= z0) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic bit meets_boundary(longint lo, longint hi);
+    if (boundary0 < 0) return 0;
+    for (longint n = interval_of(lo) - 1; n <= interval_of(hi) + 1; n++)
+      if (lo <= boundary(n) + 2 && hi >= boundary(n) - 2) return 1;
+    return 0;
+  endfunction
+
+  // An accepted request: the previous one has completed, and a write's
+  // effects that the checkers follow edge by edge start now
+  function automatic void request_accepted(bit [3:0] op, bit [15:0] a, bit [31:0] data, longint lo, longint hi);
+    if (wr_inflight) complete_write(lo - 1);
+    if (op != OP_WRITE) return;
+    wr_inflight = 1;
+    wr_addr = a;
+    wr_data = data;
+    wr_lo = lo;
+    if (addr_kind(a) != K_REG_RW) return;
+    if (a == A_SETTLE) begin
+      settle_old = settle_now;
+      settle_now = data[15:0];
+      settle_window_hi = hi;
+    end
+    if (a >= A_IDLE_CTRL && a < A_IDLE_CTRL + 8)
+      idle[a - A_IDLE_CTRL].command(data[0] ? IDLE_ENTER : IDLE_EXIT, lo, hi, 0);
+  endfunction
+
+  // Single READ, WRITE or other request: one packet, status checked
+  task automatic srv_ring_request(input bit [3:0] op, input bit [15:0] a, input bit [31:0] data, input int gap_max,
+                              output bit [7:0] status, output bit answered);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] got;
+    longint at[8];
+    make_packet(NODE, op, a, data, tx);
+    srv_ring_packet(tx, 8, gap_max, rx, got, at);
+    request_reply(op, a, data, tx, rx, got, at, status, answered);
+  endtask
+
+  // Two requests sent back to back, the second deciding eight ring cycles
+  // after the first
+  task automatic srv_ring_pair(input bit [3:0] op, input bit [15:0] a1, input bit [15:0] a2,
+                               output bit [7:0] status1, output bit [7:0] status2);
+    bit [7:0] tx1[8];
+    bit [7:0] tx2[8];
+    bit [7:0] rx[8];
+    longint at[8];
+    int id1 = next_packet % 64;
+    int id2 = (next_packet + 1) % 64;
+    bit answered;
+    ring_byte_t b;
+    longint deadline;
+    next_packet += 2;
+    make_packet(NODE, op, a1, 0, tx1);
+    make_packet(NODE, op, a2, 0, tx2);
+    pkt_got[id1] = 0;
+    pkt_got[id2] = 0;
+    @(posedge ring_clk);
+    for (int i = 0; i < 16; i++) begin
+      b.valid = 1;
+      b.frame = (i % 8 == 0);
+      b.data = (i < 8) ? tx1[i] : tx2[i - 8];
+      b.id = (i < 8) ? id1 : id2;
+      b.pos = i % 8;
+      tx_queue.push_back(b);
+    end
+    deadline = ring_edge + 24;
+    while (ring_edge < deadline && (pkt_got[id1] != 8'hFF || pkt_got[id2] != 8'hFF)) @(posedge ring_clk);
+    @(negedge ring_clk);
+    rx = pkt_rx[id1];
+    at = pkt_edge[id1];
+    request_reply(op, a1, 0, tx1, rx, pkt_got[id1], at, status1, answered);
+    rx = pkt_rx[id2];
+    at = pkt_edge[id2];
+    request_reply(op, a2, 0, tx2, rx, pkt_got[id2], at, status2, answered);
+  endtask
+
+  task automatic request_reply(input bit [3:0] op, input bit [15:0] a, input bit [31:0] data, input bit [7:0] tx[8],
+                               input bit [7:0] rx[8], input bit [7:0] got, input longint at[8],
+                               output bit [7:0] status, output bit answered);
+    longint t6;
+    longint t7;
+    answered = (got == 8'hFF);
+    status = rx[7];
+    if (!answered) begin
+      if (!(r_assert >= 0 && ring_edge - 24 <= ((r_release < r_assert) ? ring_edge : r_release + 2)))
+        fail($sformatf("ring request %0h to %04h was not answered outside a ring reset", op, a));
+      return;
+    end
+    t6 = at[6];
+    t7 = at[7];
+    for (int i = 0; i < 7; i++)
+      if (rx[i] != tx[i]) fail($sformatf("request byte %0d came back as %02h, sent %02h", i, rx[i], tx[i]));
+    if (op != OP_READ && op != OP_WRITE) begin
+      check("bad_op", status == ST_BAD_OP, $sformatf("operation %0h answered %s", op, status_name(status)));
+      return;
+    end
+    if (status == ST_ACCEPTED) begin
+      if (main_reset_certain(t6)) check("busy_in_reset", 0, $sformatf("request decided at ring edge %0d accepted while the main domain is in reset", t6));
+      // A reset that came after the decision has reset the bridge already
+      if ((mr_assert > t6 && mr_assert >= 0) || (r_assert > t6 && r_assert >= 0) || (m_assert >= 0 && m_assert > clk_of_ring(t6))) begin
+        if (wr_inflight) complete_write(clk_of_ring(t6));
+        if (op == OP_WRITE && addr_kind(a) == K_WEIGHT) model.weight_known[a[10:8]][a[7:0]] = 0;
+        return;
+      end
+      br_has_request = 1;
+      br_outstanding = 1;
+      br_complete_seen = 0;
+      br_last_read = (op == OP_READ);
+      br_last_addr = a;
+      br_last_data = data;
+      br_lo = clk_of_ring(t6) + 1;
+      br_t7 = t7;
+      request_accepted(op, a, data, br_lo, clk_edges_at(ring_time(t7 + 10)));
+    end else if (status == ST_BUSY) begin
+      busy_count++;
+      if (main_reset_certain(t6)) check("busy_in_reset", 1);
+      if (!br_outstanding && br_complete_seen && !bridge_in_reset_window(t6))
+        fail($sformatf("request %0h to %04h answered BUSY with nothing outstanding", op, a));
+    end else begin
+      fail($sformatf("request %0h to %04h answered %s", op, a, status_name(status)));
+    end
+  endtask
+
+  // RESULT packet
+  task automatic srv_ring_result(output bit [7:0] status, output bit [31:0] rdata, output bit answered, output longint t_header);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] got;
+    longint at[8];
+    bit [31:0] filler = rng.next();
+    make_packet(NODE, OP_RESULT, rng.next(), filler, tx);
+    srv_ring_packet(tx, 8, 0, rx, got, at);
+    answered = (got == 8'hFF);
+    status = rx[7];
+    rdata = {rx[3], rx[4], rx[5], rx[6]};
+    t_header = at[0];
+    if (!answered) return;
+    for (int i = 0; i < 3; i++)
+      if (rx[i] != tx[i]) fail($sformatf("RESULT byte %0d came back as %02h, sent %02h", i, rx[i], tx[i]));
+    if (!(status == ST_DONE && br_last_read) && rdata != filler)
+      fail($sformatf("RESULT %s changed its data bytes to %08h", status_name(status), rdata));
+
+    case (status)
+      ST_EMPTY: begin
+        check("empty_after_reset", !br_has_request || t_header <= br_reset_ring + 3,
+              $sformatf("RESULT at ring edge %0d answered EMPTY although a request was accepted since the bridge reset (resets at %0d, %0d)",
+                        t_header, mr_assert, r_assert));
+        br_complete_seen = 1;
+      end
+      ST_BUSY: begin
+        busy_count++;
+        if (main_reset_certain(t_header)) check("busy_in_reset", 1);
+        else if (!bridge_in_reset_window(t_header)) fail("RESULT answered BUSY outside a reset");
+      end
+      ST_PENDING: begin
+        pending_count++;
+        if (debug) note($sformatf("PENDING at ring edge %0d, byte 7 at %0d", t_header, br_t7));
+        if (!br_outstanding) fail("RESULT answered PENDING with no request outstanding");
+        else if (!is_memory(br_last_addr) && t_header >= br_t7 + 10)
+          fail($sformatf("register request to %04h still PENDING %0d ring cycles after its status byte", br_last_addr, t_header - br_t7));
+        else if (!is_memory(br_last_addr) && t_header - br_t7 + 2 > result_delay)
+          result_delay = (t_header - br_t7 + 2 > 12) ? 12 : int'(t_header - br_t7 + 2);
+      end
+      ST_DONE, ST_ERROR: begin
+        if (!br_has_request) begin
+          if (t_header > br_reset_ring + 3) fail($sformatf("RESULT answered %s after a bridge reset with no request", status_name(status)));
+        end
+        else if (br_outstanding) begin
+          br_outstanding = 0;
+          br_complete_seen = 1;
+          br_outcome = status;
+          br_outcome_data = rdata;
+          judge_outcome(status, rdata, br_lo, clk_of_ring(t_header));
+          complete_write(clk_of_ring(t_header));
+        end else begin
+          check("result_repeatable", status == br_outcome && (!br_last_read || rdata == br_outcome_data),
+                $sformatf("repeated RESULT gave %s %08h, first %s %08h", status_name(status), rdata, status_name(br_outcome), br_outcome_data));
+        end
+      end
+      default: fail($sformatf("RESULT answered %s", status_name(status)));
+    endcase
+  endtask
+
+  // Outcome of a completed request against the model
+  function automatic void judge_outcome(bit [7:0] status, bit [31:0] rdata, longint lo, longint hi);
+    kind_t k = addr_kind(br_last_addr);
+    bit expect_error;
+    if (br_last_read) expect_error = (k == K_UNMAPPED) || (is_memory(br_last_addr) && bist_mode_at(lo, hi));
+    else expect_error = (k == K_UNMAPPED) || (k == K_REG_RO) || (k == K_TELEM) || (k == K_ACTIVE) ||
+                        (is_memory(br_last_addr) && bist_mode_at(lo, hi));
+    check("access_outcome", status == (expect_error ? ST_ERROR : ST_DONE),
+          $sformatf("%s of %04h completed %s", br_last_read ? "read" : "write", br_last_addr, status_name(status)));
+    if (br_last_read && status == ST_DONE) check_read(br_last_addr, rdata, lo, hi);
+  endfunction
+
+  function automatic bit bist_mode_at(longint lo, longint hi);
+    return model.bist_mode;
+  endfunction
+
+  // A read value against the model over the window in which it was sampled
+  function automatic void check_read(bit [15:0] a, bit [31:0] v, longint lo, longint hi);
+    kind_t k = addr_kind(a);
+    bit ok = 1;
+    bit known;
+    bit [31:0] want;
+    int d = a[2:0];
+    lo = lo - 1;
+    hi = hi + 1;
+    if (k == K_REG_RW) begin
+      if (a == A_CONTROL) ok = h_limit_en.holds(v[0], lo, hi) && h_swap.holds(v[1], lo, hi) && v[31:2] == 0;
+      else ok = (v == model.rw_value(a));
+      want = model.rw_value(a);
+    end else if (a == A_ID) begin
+      ok = v == ID_VALUE;
+      want = ID_VALUE;
+    end else if (a == A_STATUS) begin
+      ok = h_active.holds(v[0], lo, hi) && h_swap.holds(v[1], lo, hi) && h_bist_mode.holds(v[2], lo, hi) &&
+           h_limit_en.holds(v[3], lo, hi) && v[31:4] == 0;
+    end else if (a >= A_IDLE_STATE && a < A_IDLE_STATE + 8) begin
+      ok = idle[d].h_depth.holds(v[1:0], lo, hi) && idle[d].h_busy.holds(v[2], lo, hi) && v[31:4] == 0;
+      if (idle[d].auto_known && idle[d].stable()) ok = ok && v[3] == idle[d].auto_entered;
+      check("idle_state_read", ok, $sformatf("IDLE_STATE %0d read %08h, depth%s busy%s", d, v,
+                                             idle[d].h_depth.describe(lo, hi), idle[d].h_busy.describe(lo, hi)));
+      return;
+    end else if (a >= A_DOMAIN_AVG && a < A_DOMAIN_AVG + 8) begin
+      ok = h_avg[d].holds(v, lo, hi, 64'hFFFF_FFFF);
+    end else if (a >= A_ESTIMATE && a < A_ESTIMATE + 8) begin
+      ok = h_est[d].holds(v, lo, hi, 64'hFFFF_FFFF) || h_est[d].holds(UNKNOWN, lo, hi);
+      check("estimate_read", ok, $sformatf("ESTIMATE %0d read %0d, model%s", d, v, h_est[d].describe(lo, hi)));
+      return;
+    end else if (a >= A_POINT && a < A_POINT + 8) begin
+      ok = h_cap[d].holds(v[4:0], lo, hi) && h_target[d].holds(v[12:8], lo, hi) && h_sent[d].holds(v[20:16], lo, hi) &&
+           v[7:5] == 0 && v[15:13] == 0 && v[31:21] == 0;
+      check("point_read", ok, $sformatf("POINT %0d read %08h, cap%s target%s sent%s", d, v, h_cap[d].describe(lo, hi),
+                                        h_target[d].describe(lo, hi), h_sent[d].describe(lo, hi)));
+      return;
+    end else if (a >= A_PKG_AVG && a <= A_PKG_AVG + 2) begin
+      ok = h_pavg[a - A_PKG_AVG].holds(v, lo, hi, 64'hFFFF_FFFF);
+      check("average_read", ok, $sformatf("PKG_AVG%0d read %0d, model%s", a - A_PKG_AVG, v, h_pavg[a - A_PKG_AVG].describe(lo, hi)));
+      return;
+    end else if (a >= A_TEMP && a < A_TEMP + 8) begin
+      ok = h_temp[d].holds(v, lo - 2, hi);
+      check("temperature_read", ok, $sformatf("TEMP %0d read %0h, model%s", d, v, h_temp[d].describe(lo, hi)));
+      return;
+    end else if (a == A_BIST_RESULT) begin
+      return;
+    end else if (a == A_TELEM_PTR) begin
+      ok = h_ptr.holds(v, lo, hi);
+    end else if (k == K_TELEM) begin
+      ok = model.telemetry_matches(a[10:8], a[7:0], v);
+      check("telemetry_read", ok, $sformatf("telemetry %0d word %0d read %08h, model %s", a[10:8], a[7:0], v, model.telemetry_text(a[10:8], a[7:0])));
+      return;
+    end else if (is_memory(a)) begin
+      want = model.memory_value(a, known);
+      ok = !known || v == want;
+      check("memory_read", ok, $sformatf("memory %04h read %08h, model %08h", a, v, want));
+      return;
+    end
+    if (a >= A_DOMAIN_AVG && a < A_DOMAIN_AVG + 8)
+      check("average_read", ok, $sformatf("DOMAIN_AVG %0d read %0d, model%s", d, v, h_avg[d].describe(lo, hi)));
+    else
+      check("register_read", ok, $sformatf("register %04h read %08h, model %08h", a, v, want));
+  endfunction
+
+  // A request with retries, then RESULT until it completes
+  task automatic srv_ring_access(input bit [3:0] op, input bit [15:0] a, input bit [31:0] data,
+                             output bit [7:0] status, output bit [31:0] rdata, input int phase = PH_ANY);
+    bit [7:0] st;
+    bit answered;
+    longint th;
+    int tries = 0;
+    forever begin
+      if (phase != PH_ANY) wait_write_slot(phase);
+      srv_ring_request(op, a, data, 0, st, answered);
+      if (answered && st == ST_ACCEPTED) break;
+      tries++;
+      if (tries > 200) begin
+        fail($sformatf("request %0h to %04h never accepted", op, a));
+            status = ST_BUSY;
+        return;
+      end
+      repeat (2) @(posedge ring_clk);
+    end
+
+    // First RESULT once a register access has had time to complete
+    while (ring_edges_now() < br_t7 + result_delay - 2) @(posedge ring_clk);
+    tries = 0;
+    forever begin
+      srv_ring_result(st, rdata, answered, th);
+      if (answered && (st == ST_DONE || st == ST_ERROR)) break;
+      if (answered && st == ST_EMPTY) break;
+      tries++;
+      if (tries > 400) begin
+        fail($sformatf("request %0h to %04h never completed", op, a));
+        break;
+      end
+    end
+    status = st;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring server: every ring transaction runs in this one process, so that
+  // the transaction code exists once however many places use it
+
+  localparam int JOB_ACCESS = 0;
+  localparam int JOB_REQUEST = 1;
+  localparam int JOB_RESULT = 2;
+  localparam int JOB_PACKET = 3;
+  localparam int JOB_STRAY = 4;
+  localparam int JOB_STREAM = 5;
+  localparam int JOB_SYNC = 6;
+  localparam int JOB_PAIR = 7;
+
+  typedef struct {
+    int kind;
+    bit [3:0] op;
+    bit [15:0] addr;
+    bit [31:0] data;
+    int phase;
+    int nbytes;
+    int gap;
+    bit [7:0] tx[8];
+  } ring_job_t;
+
+  typedef struct {
+    bit [7:0] status;
+    bit [31:0] rdata;
+    bit answered;
+    longint t_header;
+    bit [7:0] rx[8];
+    bit [7:0] got;
+    longint at[8];
+  } ring_reply_t;
+
+  ring_job_t job_queue[$];
+  ring_reply_t job_replies[int];
+  int jobs_posted = 0;
+  int jobs_done = 0;
+  bit [15:0] stream_addrs[$];
+  bit [31:0] stream_values[$];
+
+  task automatic ring_job(input ring_job_t j, output ring_reply_t r);
+    int id;
+    jobs_posted++;
+    id = jobs_posted;
+    job_queue.push_back(j);
+    while (jobs_done < id) @(negedge ring_clk);
+    r = job_replies[id];
+    job_replies.delete(id);
+  endtask
+
+  function automatic ring_job_t new_job(int kind);
+    ring_job_t j;
+    j.kind = kind;
+    j.op = 0;
+    j.addr = 0;
+    j.data = 0;
+    j.phase = PH_ANY;
+    j.nbytes = 8;
+    j.gap = 0;
+    for (int i = 0; i < 8; i++) j.tx[i] = 0;
+    return j;
+  endfunction
+
+  initial begin : ring_server
+    ring_job_t j;
+    ring_reply_t r;
+    forever begin
+      while (job_queue.size() == 0) @(posedge ring_clk);
+      j = job_queue.pop_front();
+      r.status = 0;
+      r.rdata = 0;
+      r.answered = 0;
+      r.t_header = 0;
+      r.got = 0;
+      for (int i = 0; i < 8; i++) begin
+        r.rx[i] = 0;
+        r.at[i] = 0;
+      end
+      case (j.kind)
+        JOB_ACCESS: srv_ring_access(j.op, j.addr, j.data, r.status, r.rdata, j.phase);
+        JOB_REQUEST: srv_ring_request(j.op, j.addr, j.data, j.gap, r.status, r.answered);
+        JOB_RESULT: srv_ring_result(r.status, r.rdata, r.answered, r.t_header);
+        JOB_PACKET: srv_ring_packet(j.tx, j.nbytes, j.gap, r.rx, r.got, r.at);
+        JOB_STRAY: srv_ring_stray(j.nbytes);
+        JOB_STREAM: srv_stream_writes(stream_addrs, stream_values);
+        JOB_PAIR: srv_ring_pair(j.op, j.addr, j.data[15:0], r.status, r.rx[0]);
+        default: srv_ring_sync();
+      endcase
+      job_replies[jobs_done + 1] = r;
+      jobs_done++;
+    end
+  end
+
+  task automatic ring_access(input bit [3:0] op, input bit [15:0] a, input bit [31:0] data,
+                             output bit [7:0] status, output bit [31:0] rdata, input int phase = PH_ANY);
+    ring_job_t j = new_job(JOB_ACCESS);
+    ring_reply_t r;
+    j.op = op;
+    j.addr = a;
+    j.data = data;
+    j.phase = phase;
+    ring_job(j, r);
+    status = r.status;
+    rdata = r.rdata;
+  endtask
+
+  task automatic ring_request(input bit [3:0] op, input bit [15:0] a, input bit [31:0] data, input int gap_max,
+                              output bit [7:0] status, output bit answered);
+    ring_job_t j = new_job(JOB_REQUEST);
+    ring_reply_t r;
+    j.op = op;
+    j.addr = a;
+    j.data = data;
+    j.gap = gap_max;
+    ring_job(j, r);
+    status = r.status;
+    answered = r.answered;
+  endtask
+
+  task automatic ring_result(output bit [7:0] status, output bit [31:0] rdata, output bit answered, output longint t_header);
+    ring_job_t j = new_job(JOB_RESULT);
+    ring_reply_t r;
+    ring_job(j, r);
+    status = r.status;
+    rdata = r.rdata;
+    answered = r.answered;
+    t_header = r.t_header;
+  endtask
+
+  task automatic ring_packet(input bit [7:0] tx[8], input int nbytes, input int gap_max,
+                             output bit [7:0] rx[8], output bit [7:0] got, output longint at[8]);
+    ring_job_t j = new_job(JOB_PACKET);
+    ring_reply_t r;
+    j.tx = tx;
+    j.nbytes = nbytes;
+    j.gap = gap_max;
+    ring_job(j, r);
+    rx = r.rx;
+    got = r.got;
+    at = r.at;
+  endtask
+
+  task automatic ring_pair(input bit [3:0] op, input bit [15:0] a1, input bit [15:0] a2, output bit [7:0] status1, output bit [7:0] status2);
+    ring_job_t j = new_job(JOB_PAIR);
+    ring_reply_t r;
+    j.op = op;
+    j.addr = a1;
+    j.data = {16'b0, a2};
+    ring_job(j, r);
+    status1 = r.status;
+    status2 = r.rx[0];
+  endtask
+
+  task automatic ring_stray(int count);
+    ring_job_t j = new_job(JOB_STRAY);
+    ring_reply_t r;
+    j.nbytes = count;
+    ring_job(j, r);
+  endtask
+
+  task automatic stream_writes(input bit [15:0] addrs[$], input bit [31:0] values[$]);
+    ring_job_t j = new_job(JOB_STREAM);
+    ring_reply_t r;
+    stream_addrs = addrs;
+    stream_values = values;
+    ring_job(j, r);
+  endtask
+
+  task automatic ring_sync();
+    ring_job_t j = new_job(JOB_SYNC);
+    ring_reply_t r;
+    ring_job(j, r);
+  endtask
+
+  task automatic reg_write(input bit [15:0] a, input bit [31:0] data, input int phase = PH_ANY);
+    bit [7:0] st;
+    bit [31:0] rd;
+    ring_access(OP_WRITE, a, data, st, rd, phase);
+  endtask
+
+  task automatic reg_read(input bit [15:0] a, output bit [31:0] data);
+    bit [7:0] st;
+    ring_access(OP_READ, a, 0, st, data);
+  endtask
+
+  // Wait for a ring posedge from which a request lands clear of the zones
+  task automatic wait_write_slot(int phase);
+    longint lo;
+    longint hi;
+    int guard = 0;
+    forever begin
+      @(posedge ring_clk);
+      if (!m_active || boundary0 < 0) return;
+      // Pushed at the next posedge: byte 6 sampled 8 ring edges from now,
+      // the completing RESULT header result_delay edges after byte 7
+      lo = clk_edges_at(ring_time(ring_edges_now() + 8));
+      hi = clk_edges_at(ring_time(ring_edges_now() + 9 + result_delay)) + 2;
+      if (debug) note($sformatf("write slot at ring edge %0d: predicted [%0d,%0d], result delay %0d", ring_edges_now(), lo, hi, result_delay));
+      if (phase == PH_STEP && !meets_step_zone(lo, hi)) return;
+      if (phase == PH_BOUNDARY && !meets_boundary(lo, hi)) return;
+      guard++;
+      if (guard > 200) begin
+        fail("bench: no write slot found");
+        return;
+      end
+    end
+  endtask
+
+  // Streams memory writes without RESULT packets; a BUSY write is sent again
+  task automatic srv_stream_writes(input bit [15:0] addrs[$], input bit [31:0] values[$]);
+    bit [7:0] st;
+    bit answered;
+    int i = 0;
+    int tries = 0;
+    while (i < addrs.size()) begin
+      srv_ring_request(OP_WRITE, addrs[i], values[i], 0, st, answered);
+      if (answered && st == ST_ACCEPTED) begin
+        i++;
+        tries = 0;
+      end else begin
+        tries++;
+        if (tries > 100) begin
+          fail($sformatf("write to %04h never accepted", addrs[i]));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // Valid bytes outside any packet
+  task automatic srv_ring_stray(int count);
+    ring_byte_t b;
+    @(posedge ring_clk);
+    for (int i = 0; i < count; i++) begin
+      b.valid = 1;
+      b.frame = 0;
+      b.data = rng.next();
+      b.id = -1;
+      b.pos = 0;
+      tx_queue.push_back(b);
+    end
+    while (tx_queue.size() > 0) @(posedge ring_clk);
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Wait until the last request has completed
+  task automatic srv_ring_sync();
+    bit [7:0] st;
+    bit [31:0] rd;
+    bit answered;
+    longint th;
+    int tries = 0;
+    while (br_outstanding && tries < 400) begin
+      srv_ring_result(st, rd, answered, th);
+      tries++;
+    end
+    if (br_outstanding) fail("last request never completed");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common sequences
+
+  task automatic wait_clk(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_intervals(int count);
+    longint target;
+    if (boundary0 < 0) begin
+      wait_clk(64 * count);
+      return;
+    end
+    target = boundary(interval_of(clk_edge) + count);
+    while (clk_edge < target) @(negedge clk);
+  endtask
+
+  // Wait until edge B(n) + c has passed for the next n
+  task automatic wait_cycle(int c);
+    longint n = interval_of(clk_edge);
+    longint t = boundary(n) + c;
+    if (t <= clk_edge) t = boundary(n + 1) + c;
+    while (clk_edge < t) @(negedge clk);
+  endtask
+
+  // Resets of a given length in clk cycles, driven at clk negedges
+  task automatic pulse_resets(bit main, bit ring, int clk_cycles);
+    @(negedge clk);
+    if (main) rst_n = 0;
+    if (ring) ring_rst_n = 0;
+    wait_clk(clk_cycles);
+    if (main) rst_n = 1;
+    if (ring) ring_rst_n = 1;
+  endtask
+
+  task automatic power_on(bit [2:0] levels[8]);
+    for (int d = 0; d < 8; d++) begin
+      idle_clkstop_ack[d] = levels[d][0];
+      idle_flush_ack[d] = levels[d][1];
+      idle_pgate_ack[d] = levels[d][2];
+    end
+    rst_n = 0;
+    ring_rst_n = 0;
+    started = 1;
+    wait_clk(20);
+    @(negedge clk);
+    ring_rst_n = 1;
+    rst_n = 1;
+    wait_clk(8);
+    while (r_release < 0 || ring_edge < r_release + 4) @(negedge clk);
+    wait_clk(4);
+
+    // Nothing accepted since the reset
+    begin
+      bit [7:0] st;
+      bit [31:0] v;
+      bit answered;
+      longint th;
+      ring_result(st, v, answered, th);
+      check("empty_after_reset", answered && st == ST_EMPTY, $sformatf("first RESULT answered %s", status_name(st)));
+    end
+
+    // A few reads find how soon a register access completes
+    for (int i = 0; i < 6; i++) begin
+      bit [31:0] v;
+      reg_read(A_ID, v);
+    end
+  endtask
+
+  task automatic set_bist_mode(bit mode);
+    @(negedge clk);
+    bist_mode = mode;
+    model.set_bist_mode(mode);
+    h_bist_mode.set(mode, clk_edge, clk_edge + 4);
+    if (mode) h_limit_en.set(0, clk_edge, clk_edge + 4);
+  endtask
+
+  // Full BIST run; returns its cycle count
+  task automatic bist_run(output int cycles, output bit fail_flag);
+    longint guard;
+    @(negedge clk);
+    bist_start = 1;
+    bist_start_edge = clk_edge + 1;
+    bist_running = 1;
+    wait_clk(4);
+    bist_start = 0;
+    guard = clk_edge + 20000;
+    while (bist_running && clk_edge < guard) @(negedge clk);
+    if (bist_running) begin
+      fail("BIST never finished");
+      bist_running = 0;
+    end
+    cycles = bist_cycles;
+    fail_flag = bist_fail;
+  endtask
+
+  // A BIST run leaves every memory at 0, so the model knows them all
+  task automatic bist_clear();
+    int cycles;
+    bit f;
+    set_bist_mode(1);
+    wait_clk(4);
+    bist_run(cycles, f);
+    check("bist_clean", f == 0, "BIST failed on clean memories");
+    set_bist_mode(0);
+    wait_clk(4);
+    model.bist_cleared();
+  endtask
+
+  // Tables: core half points 0..31, graphics half 32..63
+  typedef vf_entry_t table_t[64];
+
+  function automatic table_t monotonic_table(int code_base, int code_step, int ratio_base, int ratio_step, int ceil_base, int ceil_step);
+    table_t t;
+    for (int h = 0; h < 2; h++)
+      for (int p = 0; p < 32; p++) begin
+        t[h * 32 + p].code = code_base + code_step * p + 3 * h;
+        t[h * 32 + p].ratio = ratio_base + ratio_step * p + 2 * h;
+        t[h * 32 + p].ceiling = ceil_base + ceil_step * p;
+      end
+    return t;
+  endfunction
+
+  task automatic load_shadow(table_t t);
+    bit [15:0] addrs[$];
+    bit [31:0] values[$];
+    for (int a = 0; a < 64; a++) begin
+      addrs.push_back(A_SHADOW + a);
+      values.push_back({4'b0, t[a]});
+    end
+    stream_writes(addrs, values);
+    ring_sync();
+  endtask
+
+  task automatic load_weights(int point_lo, int point_hi, int wmin, int wmax);
+    bit [15:0] addrs[$];
+    bit [31:0] values[$];
+    for (int d = 0; d < 8; d++)
+      for (int p = point_lo; p <= point_hi; p++)
+        for (int pair = 0; pair < 8; pair++) begin
+          addrs.push_back(A_WEIGHT + 16'h100 * d + p * 8 + pair);
+          values.push_back({16'(rng.range(wmin, wmax)), 16'(rng.range(wmin, wmax))});
+        end
+    stream_writes(addrs, values);
+    ring_sync();
+  endtask
+
+  task automatic set_temperature(int d, bit [9:0] v);
+    @(negedge clk);
+    temp_value[d] = v;
+    h_temp[d].set(v, clk_edge + 1, clk_edge + 6);
+  endtask
+
+  // Wait until every goal has been reached by the pins
+  task automatic wait_commands_settled(int max_cycles);
+    int waited = 0;
+    while (waited < max_cycles && (replay_on || !cmd_live.settled_all())) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= max_cycles) fail("commands did not reach their goals");
+  endtask
+
+  // Read a register and compare one field directly
+  task automatic expect_field(input string name, input bit [15:0] a, input int lsb, input int width, input int want);
+    bit [31:0] v;
+    reg_read(a, v);
+    check(name, ((v >> lsb) & ((1 << width) - 1)) == want,
+          $sformatf("register %04h read %08h, field [%0d+:%0d] should be %0d", a, v, lsb, width, want));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  bit [2:0] zero_levels[8] = '{default: 3'b000};
+
+  function automatic bit [2:0] thermometer(int depth);
+    return (depth >= 3) ? 3'b111 : (depth == 2) ? 3'b011 : (depth == 1) ? 3'b001 : 3'b000;
+  endfunction
+
+  // Limiter set-up shared by the runs that use it
+  task automatic enable_limiter(table_t first, int settle);
+    reg_write(A_SETTLE, settle);
+    load_shadow(first);
+    reg_write(A_CONTROL, 32'h3, PH_STEP);
+    wait_intervals(2);
+  endtask
+
+  task automatic read_telemetry(int d, int a);
+    bit [31:0] v;
+    reg_read(A_TELEM + 16'h100 * d + a, v);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Workload: sustained traffic, estimates, commands, telemetry, figures
+
+  task automatic test_workload();
+    table_t t1;
+    table_t t2;
+    bit [31:0] v;
+    bit [15:0] reads[$];
+    int figure_estimate = -1;
+    longint first_n;
+    longint meas_n[32];
+    int intervals;
+    longint traffic_start;
+
+    require_check("estimate_read");
+    require_check("telemetry_read");
+    require_check("point_read");
+    require_check("average_read");
+    require_check("close_to_command");
+    require_check("all_domains_rise_latency");
+    require_check("estimate_slots");
+
+    power_on(zero_levels);
+    bist_clear();
+
+    // Configuration, weights and both tables
+    reg_write(A_K_DOMAIN, 2);
+    reg_write(A_K_PKG + 0, 1);
+    reg_write(A_K_PKG + 1, 3);
+    reg_write(A_K_PKG + 2, 5);
+    reg_write(A_PKG_MARGIN, 2_000_000);
+    reg_write(A_DOM_MARGIN, 8);
+    for (int d = 0; d < 8; d++) set_temperature(d, rng.range(200, 700));
+    load_weights(0, 31, 8192, 65535);
+    t1 = monotonic_table(40, 6, 10, 6, 40, 40);
+    t2 = t1;
+    for (int p = 8; p < 12; p++) t2[p].code = t1[p].code + 20;
+    t2[20].ratio = t1[20].ratio - 3;
+    enable_limiter(t1, 20);
+    load_shadow(t2);
+
+    // Sustained random traffic with limits moving both ways
+    for (int d = 0; d < 8; d++) evt_level[d] = rng.range(1, 3);
+    ready_mode = 2;
+    ready_percent = 92;
+    reads = '{A_ESTIMATE, A_POINT, A_ESTIMATE, A_DOMAIN_AVG, A_ESTIMATE, A_PKG_AVG, A_ESTIMATE, A_TEMP, A_ESTIMATE, A_STATUS,
+              A_ESTIMATE, A_TELEM_PTR};
+    intervals = 0;
+    traffic_start = clk_edge;
+    while (intervals < 150) begin
+      longint n0 = interval_of(clk_edge);
+      bit [15:0] a = reads[intervals % reads.size()];
+      int d = rng.range(0, 7);
+      if (a == A_PKG_AVG) a = a + rng.range(0, 2);
+      else if (a != A_STATUS && a != A_TELEM_PTR) a = a + d;
+      if (intervals % 5 == 0) evt_level[rng.range(0, 7)] = rng.range(1, 4);
+      if (intervals % 9 == 4) set_temperature(rng.range(0, 7), rng.range(0, 1023));
+      if (intervals % 12 == 3) reg_write(A_LIMIT + 1, rng.chance(50) ? 32'd150_000_000 : 32'd400_000_000, PH_STEP);
+      else if (intervals == 33 || intervals == 101) reg_write(A_CONTROL, 32'h3, PH_STEP);
+      else if (intervals % 12 == 7) reg_write(A_REQ_INDEX + d, rng.range(12, 31), PH_STEP);
+      else reg_read(a, v);
+      while (interval_of(clk_edge) == n0) @(negedge clk);
+      intervals++;
+    end
+
+    // Every domain rises in the same intervals
+    ready_mode = 0;
+    for (int d = 0; d < 8; d++) begin
+      evt_level[d] = 1;
+      reg_write(A_REQ_INDEX + d, 31, PH_STEP);
+    end
+    reg_write(A_LIMIT + 1, 32'hFFFF_FFFF, PH_STEP);
+    for (int i = 0; i < 40; i++) begin
+      bit all_top = 1;
+      for (int d = 0; d < 8; d++) if (last_cap[d] != 31) all_top = 0;
+      if (all_top) break;
+      wait_intervals(1);
+    end
+    reg_write(A_LIMIT + 0, 0, PH_STEP);
+    wait_intervals(4);
+    reg_write(A_LIMIT + 0, 32'hFFFF_FFFF, PH_STEP);
+    wait_intervals(6);
+    note($sformatf("close to command, worst so far %0d cycles", close_to_command));
+
+    // Slot measurement: one event on every counter in cycle x of an interval
+    for (int d = 0; d < 8; d++) evt_level[d] = 0;
+    wait_intervals(3);
+    for (int x = 0; x <= SLOTS + 1; x++) begin
+      longint n;
+      wait_cycle(40);
+      n = interval_of(clk_edge) + 1;
+      evt_single_parity = int'(n % 2);
+      evt_single_cycle = x;
+      meas_n[x] = n;
+      while (interval_of(clk_edge) < n + 1) @(negedge clk);
+      evt_single_cycle = -1;
+      wait_cycle(READY + 6);
+    end
+    for (int i = 0; i < 40; i++) begin
+      bit all_top = 1;
+      for (int d = 0; d < 8; d++) if (last_cap[d] != 31) all_top = 0;
+      if (all_top) break;
+      wait_intervals(1);
+    end
+    wait_intervals(1);
+    wait_commands_settled(64 * 10);
+    reg_write(A_CONTROL, 0, PH_STEP);
+    wait_intervals(1);
+
+    // Read back the measurement intervals: E(n) holds the pairs read after x
+    for (int x = 0; x <= SLOTS + 1; x++) begin
+      bit all_zero = 1;
+      for (int d = 0; d < 8; d++) begin
+        int a0 = telem_address(meas_n[x]);
+        int a1 = telem_address(meas_n[x] + 1);
+        reg_read(A_TELEM + 16'h100 * d + a0, v);
+        if (v[31:17] != 0) all_zero = 0;
+        reg_read(A_TELEM + 16'h100 * d + a1, v);
+        if (x >= SLOTS - 1) check("estimate_slots", v[31:17] != 0, $sformatf("domain %0d: event in cycle %0d missing from the next estimate", d, x));
+      end
+      if (all_zero && figure_estimate < 0) figure_estimate = x + 1;
+    end
+    check("estimate_slots", figure_estimate > 0, "an event late in the interval still reached the current estimate");
+    if (figure_estimate < 0) figure_estimate = SLOTS + 3;
+
+    // Telemetry of the traffic phase, all domains
+    for (longint n = interval_of(traffic_start) + 4; n < interval_of(traffic_start) + 52; n++)
+      if (telem_written.exists(n))
+        for (int d = 0; d < 8; d++) read_telemetry(d, telem_written[n]);
+
+    $display("FIGURE estimate_cycles %0d", figure_estimate);
+    $display("FIGURE close_to_command_cycles %0d", close_to_command);
+  endtask
+
+  // Telemetry address of an interval, from the commits
+  function automatic int telem_address(longint n);
+    if (!telem_written.exists(n)) begin
+      fail($sformatf("bench: interval %0d wrote no telemetry", n));
+      return 0;
+    end
+    return telem_written[n];
+  endfunction
+
+  // ------------------------------------------------------------------
+  // BIST: cycles, results over the ring while running and after
+
+  function automatic int fault_memory(string name);
+    string keys[3] = '{"g_weight[", "g_telem[", "g_table["};
+    int base[3] = '{0, 8, 16};
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i + keys[k].len() < name.len(); i++)
+        if (name.substr(i, i + keys[k].len() - 1) == keys[k])
+          return base[k] + (name.getc(i + keys[k].len()) - "0");
+    return -1;
+  endfunction
+
+  task automatic test_mbist(bit with_fault);
+    string fault_name = "";
+    int fault_index = -1;
+    bit [31:0] expect_mask = 0;
+    bit [31:0] v;
+    int cycles;
+    int cycles2;
+    bit f;
+    int pending_before;
+    bit [15:0] mem_addrs[4] = '{A_WEIGHT + 16'h0123, A_TELEM + 16'h0345, A_ACTIVE + 16'h0011, A_SHADOW + 16'h0022};
+
+    require_check("bist_result_running");
+    require_check("bist_result_done");
+    require_check("bist_memory_error");
+    require_check("access_outcome");
+    if (!with_fault) require_check("first_goal_on_cleared_tables");
+
+    if (with_fault) begin
+      void'($value$plusargs("sram_fault=%s", fault_name));
+      fault_index = fault_memory(fault_name);
+      if (fault_index < 0) fail($sformatf("bench: +sram_fault=%s names no memory", fault_name));
+      else expect_mask[fault_index] = 1;
+    end
+
+    power_on(zero_levels);
+    expect_field("bist_result_reset", A_BIST_RESULT, 0, 32, 0);
+    set_bist_mode(1);
+    wait_clk(8);
+
+    // LIMIT_EN is held at 0, STATUS shows the mode
+    reg_write(A_CONTROL, 1);
+    expect_field("bist_holds_limiter", A_CONTROL, 0, 1, 0);
+    expect_field("bist_holds_limiter", A_STATUS, 2, 2, 1);
+
+    // Memory accesses complete with ERROR at once
+    foreach (mem_addrs[i]) begin
+      bit [7:0] st;
+      pending_before = pending_count;
+      ring_access((i % 2) ? OP_WRITE : OP_READ, mem_addrs[i], 32'h1234_5678, st, v);
+      check("bist_memory_error", st == ST_ERROR && pending_count == pending_before,
+            $sformatf("memory access to %04h during BIST: %s after %0d PENDING", mem_addrs[i], status_name(st), pending_count - pending_before));
+    end
+
+    // Run, reading the result register while it runs
+    fork
+      bist_run(cycles, f);
+      begin
+        wait_clk(20);
+        while (bist_running) begin
+          longint issued = clk_edge;
+          reg_read(A_BIST_RESULT, v);
+          if (bist_running && issued > bist_start_edge + 8)
+            check("bist_result_running", v[31] && !v[30] && (v[17:0] & ~expect_mask[17:0]) == 0 && v[29:18] == 0,
+                  $sformatf("BIST_RESULT %08h while running", v));
+          wait_clk(400);
+        end
+      end
+    join
+    wait_clk(4);
+    reg_read(A_BIST_RESULT, v);
+    check("bist_result_done", v == {2'b01, 12'b0, expect_mask[17:0]}, $sformatf("BIST_RESULT %08h after the run, expected fail mask %05h", v, expect_mask[17:0]));
+    check("bist_result_done", bist_done === 1'b1 && bist_fail === (expect_mask != 0), $sformatf("bist_done %b bist_fail %b", bist_done, bist_fail));
+    check("bist_no_commands", !commands_during_bist, "command output during BIST");
+    $display("FIGURE mbist_cycles %0d", cycles);
+
+    if (!with_fault) begin
+      // A second run starts by dropping done and takes as long
+      bist_run(cycles2, f);
+      check("bist_repeatable", cycles2 == cycles && !f, $sformatf("second run %0d cycles, fail %b", cycles2, f));
+
+      // March C- ends with every word at 0
+      set_bist_mode(0);
+      wait_clk(8);
+      model.bist_cleared();
+      foreach (mem_addrs[i]) reg_read(mem_addrs[i] & 16'hFF3F, v);
+      reg_read(A_WEIGHT + 16'h07FF, v);
+      reg_read(A_SHADOW + 16'h003F, v);
+
+      // Limiter on cleared memories: every domain has room (0 <= 0), but the
+      // first update after reset never steps a cap up
+      first_vf_seen = 0;
+      first_vf_armed = 1;
+      reg_write(A_CONTROL, 1, PH_STEP);
+      wait_intervals(3);
+      first_vf_armed = 0;
+      for (int d = 0; d < 8; d++)
+        check("first_goal_on_cleared_tables", first_vf_seen[d] && first_vf_index[d] == 0,
+              $sformatf("domain %0d first ratio command went to point %0d (seen %0b)", d, first_vf_index[d], first_vf_seen[d]));
+    end else begin
+      // Done and fail hold until a reset
+      wait_clk(200);
+      check("bist_result_done", bist_done === 1'b1 && bist_fail === 1'b1, "done or fail did not hold");
+      pulse_resets(1, 0, 16);
+      wait_clk(10);
+      check("bist_result_reset", bist_done === 1'b0 && bist_fail === 1'b0, "done or fail survived rst_n");
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring: forwarding, statuses, register map, memories
+
+  task automatic other_node_packet(int gap_max);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] got;
+    longint at[8];
+    int node;
+    do node = rng.range(0, 15); while (node == NODE);
+    make_packet(node, rng.range(0, 15), rng.next(), rng.next(), tx);
+    tx[7] = rng.chance(50) ? 8'h00 : rng.next();
+    ring_packet(tx, 8, gap_max, rx, got, at);
+    check("other_node_unchanged", got == 8'hFF && rx == tx, "packet for another node changed or lost");
+  endtask
+
+  task automatic test_ring();
+    bit [31:0] v;
+    bit [7:0] st;
+    bit answered;
+    longint th;
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] got;
+    longint at[8];
+    bit [15:0] unmapped[$] = '{16'h0007, 16'h000E, 16'h000F, 16'h002E, 16'h002F, 16'h0053, 16'h0057, 16'h0062,
+                                16'h00FF, 16'h0800, 16'h0FFF, 16'h1800, 16'h1FFF, 16'h2800, 16'h3080, 16'h30FF, 16'h4000, 16'hFFFF};
+    bit [15:0] table_addrs[$];
+    bit [31:0] table_values[$];
+
+    require_check("ring_forwarding");
+    require_check("other_node_unchanged");
+    require_check("bad_op");
+    require_check("register_read");
+    require_check("access_outcome");
+    require_check("empty_after_reset");
+    require_check("memory_read");
+    require_check("result_repeatable");
+    require_check("cut_packet");
+    require_check("busy_outstanding");
+    require_check("temperature_read");
+    require_check("telemetry_read");
+
+    ring_junk = 1;
+    power_on(zero_levels);
+
+    // Register map: reset values, masks, read-only, unmapped
+    for (int a = 0; a <= 16'h0061; a++) begin
+      if (addr_kind(a) == K_UNMAPPED || a == A_BIST_RESULT) continue;
+      reg_read(a, v);
+    end
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], v);
+      reg_write(unmapped[i], rng.next());
+    end
+    for (int a = 0; a <= 16'h002D; a++) begin
+      if (addr_kind(a) != K_REG_RW || a == A_CONTROL || (a >= A_IDLE_CTRL && a < A_IDLE_CTRL + 8)) continue;
+      // Automatic idle stays off: only the ignored bits are set
+      if (a >= A_IDLE_AUTO && a < A_IDLE_AUTO + 8) reg_write(a, 32'hFFFF_FF00);
+      else reg_write(a, rng.next(), limiter_register(a) ? PH_STEP : PH_ANY);
+      reg_read(a, v);
+    end
+    foreach (unmapped[i]) if (i < 3) reg_write(A_ID + i * 2, rng.next());
+    reg_write(A_ESTIMATE + 3, 32'hFFFF_FFFF);
+    reg_write(A_TELEM + 16'h0101, 32'h1);
+    reg_write(A_ACTIVE + 16'h0005, 32'h1);
+    reg_read(A_ID, v);
+    reg_write(A_DOM_MARGIN, 32'h0000_0123);
+    reg_write(A_DOM_MARGIN, 32'h0000_0456);
+    expect_field("later_write_wins", A_DOM_MARGIN, 0, 12, 12'h456);
+
+    // Operations the node does not know, and the outcome they leave alone
+    for (int op = 0; op < 16; op++) begin
+      if (op == OP_READ || op == OP_WRITE || op == OP_RESULT) continue;
+      ring_request(op, rng.next(), rng.next(), 1, st, answered);
+      ring_result(st, v, answered, th);
+    end
+
+    // Packets for other nodes, stray bytes and cut packets, with gaps
+    for (int i = 0; i < 40; i++) begin
+      other_node_packet(i % 4);
+      if (i % 5 == 0) begin
+        // A cut request starts nothing: the last outcome stays
+        int nb = rng.range(1, 5);
+        make_packet(NODE, rng.chance(50) ? OP_WRITE : OP_READ, A_PKG_MARGIN, rng.next(), tx);
+        ring_packet(tx, nb, 1, rx, got, at);
+        check("cut_packet", got == (1 << nb) - 1, "cut packet bytes lost");
+        for (int b = 0; b < nb; b++) check("cut_packet", rx[b] == tx[b], "cut packet changed");
+        ring_result(st, v, answered, th);
+        check("cut_packet", answered && (st == ST_DONE || st == ST_ERROR), $sformatf("RESULT after a cut packet answered %s", status_name(st)));
+      end
+      if (i % 7 == 0) begin
+        // Stray bytes outside any packet
+        ring_stray(rng.range(1, 9));
+      end
+      if (i % 3 == 0) reg_read(A_SETTLE, v);
+    end
+    expect_field("cut_packet", A_PKG_MARGIN, 0, 32, model.rw_value(A_PKG_MARGIN));
+
+    // Back-to-back requests: the second finds the first outstanding
+    begin
+      int busy_before = busy_count;
+      bit [7:0] st2;
+      for (int i = 0; i < 8; i++) begin
+        ring_pair(i % 2 ? OP_WRITE : OP_READ, A_PKG_MARGIN, A_SETTLE, st, st2);
+        ring_sync();
+        if (i % 2) reg_read(A_SETTLE, v);
+      end
+
+      // A read of the active table waits while the limiter reads the table
+      for (int i = 0; i < 32; i++) begin
+        wait_cycle(2 * i);
+        ring_pair(OP_READ, A_ACTIVE + 16'(i), A_ID, st, st2);
+        ring_sync();
+      end
+      check("busy_outstanding", busy_count > busy_before, "no request found the one before it outstanding");
+      note($sformatf("BUSY seen %0d times, PENDING %0d times", busy_count - busy_before, pending_count));
+    end
+
+    // Memories: clear, load, read back, swap, telemetry
+    bist_clear();
+    for (int i = 0; i < 64; i++) begin
+      bit [15:0] a = A_WEIGHT + rng.range(0, 16'h7FF);
+      reg_write(a, rng.next());
+      reg_read(a, v);
+    end
+    for (int a = 0; a < 64; a++) begin
+      table_addrs.push_back(A_SHADOW + a);
+      table_values.push_back({4'b0, rng.next()} & 32'h0FFF_FFFF);
+    end
+    stream_writes(table_addrs, table_values);
+    ring_sync();
+    for (int a = 0; a < 64; a += 7) reg_read(A_SHADOW + a, v);
+
+    // The limiter runs on the loaded tables; ring reads of the active
+    // table meet its reads of the table
+    load_weights(0, 3, 1, 200);
+    for (int d = 0; d < 8; d++) begin
+      evt_level[d] = 2;
+      reg_write(A_REQ_INDEX + d, 3, PH_STEP);
+    end
+    reg_write(A_LIMIT, 0, PH_STEP);
+    reg_write(A_CONTROL, 32'h3, PH_STEP);
+    wait_intervals(2);
+    for (int i = 0; i < 24; i++) begin
+      wait_cycle(READY - 2 + 2 * (i % 8));
+      reg_read(A_ACTIVE + rng.range(0, 63), v);
+      reg_read(A_WEIGHT + 16'h100 * rng.range(0, 7) + rng.range(0, 31), v);
+    end
+
+    // Weight writes while the estimator runs, to points not in use
+    for (int i = 0; i < 16; i++) begin
+      wait_cycle(rng.range(0, 20));
+      reg_write(A_WEIGHT + 16'h100 * rng.range(0, 7) + 8 * rng.range(8, 31) + rng.range(0, 7), rng.next());
+    end
+
+    // Temperatures: agreement filter, one-cycle glitches ignored
+    for (int d = 0; d < 8; d++) set_temperature(d, rng.range(0, 1023));
+    wait_clk(20);
+    for (int d = 0; d < 8; d++) reg_read(A_TEMP + d, v);
+    for (int d = 0; d < 8; d++) begin
+      @(negedge clk);
+      temp_glitch_domain = d;
+      temp_glitch_value = ~temp_value[d];
+      wait_clk(12);
+      reg_read(A_TEMP + d, v);
+      check("temperature_glitch", v[9:0] == temp_value[d], $sformatf("TEMP %0d took a one-cycle glitch: %0h", d, v));
+    end
+
+    // Telemetry read while it is written
+    for (int i = 0; i < 16; i++) begin
+      int d = rng.range(0, 7);
+      wait_cycle(READY - 4 + (i % 8));
+      reg_read(A_TELEM + 16'h100 * d + ((model.telem_ptr + 255) % 256), v);
+    end
+    reg_write(A_CONTROL, 0, PH_STEP);
+    wait_intervals(1);
+    for (int i = 0; i < 16; i++) read_telemetry(rng.range(0, 7), (model.telem_ptr + 256 - 1 - i) % 256);
+    reg_read(A_TELEM_PTR, v);
+    ring_junk = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Table swap: non-monotonic table, code changed at an unchanged index
+
+  task automatic test_swap();
+    table_t t1;
+    table_t t2;
+    table_t t3;
+    bit [31:0] v;
+    int req[8] = '{10, 9, 5, 20, 31, 0, 15, 10};
+
+    require_check("swap_resend");
+    require_check("swap_order_kept");
+    require_check("swap_with_limiter_off");
+    require_check("point_read");
+
+    power_on(zero_levels);
+    bist_clear();
+    t1 = monotonic_table(30, 5, 20, 4, 4000, 1);
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, req[d], PH_STEP);
+    reg_write(A_DOM_MARGIN, 1);
+    enable_limiter(t1, 12);
+    wait_intervals(36);
+    wait_commands_settled(2000);
+
+    // Non-monotonic: point 9 needs more voltage than point 10, and some
+    // points change only their code or only their ratio
+    t2 = t1;
+    t2[9].code = t1[10].code + 7;
+    t2[9].ratio = t1[10].ratio + 3;
+    t2[5].code = t1[5].code + 9;
+    t2[20].code = t1[20].code - 4;
+    t2[31].ratio = t1[31].ratio - 1;
+    t2[15 + 32].code = t1[15 + 32].code + 2;
+    t2[0].code = t1[0].code + 1;
+    load_shadow(t2);
+    reg_write(A_CONTROL, 32'h3, PH_STEP);
+    wait_intervals(3);
+    wait_commands_settled(2000);
+    check("swap_resend", cmd_live.acc_code[2] == t2[5].code && cmd_live.acc_code[3] == t2[20].code &&
+                         cmd_live.sent_ratio[4] == t2[31].ratio && cmd_live.acc_code[6] == t2[15 + 32].code,
+          "a domain whose entry changed did not send its point again");
+    expect_field("point_read", A_ACTIVE + 9, 20, 8, t2[9].code);
+
+    // Step 10 to 9 across the non-monotonic pair: voltage goes first
+    reg_write(A_REQ_INDEX + 0, 9, PH_STEP);
+    reg_write(A_REQ_INDEX + 7, 9, PH_STEP);
+    wait_intervals(3);
+    wait_commands_settled(2000);
+    check("swap_resend", cmd_live.acc_code[0] == t2[9].code && cmd_live.sent_index[0] == 9, "step 10 to 9 not completed");
+
+    // A shadow write and a swap request sent one after the other keep their order
+    t3 = t2;
+    for (int a = 0; a < 64; a++) t3[a].ceiling = 4000 - a;
+    t3[9].code = t1[9].code;
+    load_shadow(t3);
+    reg_write(A_SHADOW + 9, {4'b0, t3[9]} ^ 32'h0000_0100, PH_STEP);
+    reg_write(A_CONTROL, 32'h3, PH_STEP);
+    wait_intervals(2);
+    reg_read(A_ACTIVE + 9, v);
+    check("swap_order_kept", v[27:0] == ({t3[9]} ^ 28'h0000100), $sformatf("active point 9 reads %07h after write then swap", v));
+
+    // With the limiter off, a swap still takes effect at the next step
+    wait_commands_settled(3000);
+    reg_write(A_CONTROL, 0, PH_STEP);
+    load_shadow(t1);
+    reg_read(A_STATUS, v);
+    reg_write(A_CONTROL, 32'h2, PH_STEP);
+    wait_intervals(2);
+    expect_field("swap_with_limiter_off", A_STATUS, 0, 2, {1'b0, !v[0]});
+    reg_write(A_CONTROL, 32'h1, PH_STEP);
+    wait_intervals(3);
+    wait_commands_settled(3000);
+    for (int d = 0; d < 8; d++) reg_read(A_POINT + d, v);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Idle sequencing
+
+  task automatic wait_pins(int d, bit [2:0] req, bit [2:0] ack, int max_cycles);
+    int waited = 0;
+    while ((req_of(d) != req || ack_of(d) != ack) && waited < max_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= max_cycles) fail($sformatf("domain %0d never reached requests %03b, acknowledges %03b", d, req, ack));
+  endtask
+
+  task automatic wait_idle_stable(int d, int max_cycles);
+    int waited = 0;
+    while (!(idle[d].stable() && !idle[d].goal_demands(clk_edge + 100)) && waited < max_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= max_cycles) fail($sformatf("domain %0d idle sequence never settled", d));
+  endtask
+
+  // Interrupt an entry (or exit) of domain d at pair p, in its handshake or its wait
+  task automatic idle_interrupt(int d, bit entering, int p, bit in_wait);
+    int steps0;
+    bit [2:0] start_levels = entering ? 3'b000 : 3'b111;
+    bit [2:0] req_at;
+    bit [2:0] ack_at;
+    int final_depth = entering ? 0 : 3;
+    int expect_steps = entering ? 2 * (p + 1) : 2 * (3 - p);
+    bit [31:0] v;
+
+    // Start from depth 0 or 3
+    reg_write(A_IDLE_CTRL + d, entering ? 0 : 1);
+    wait_pins(d, start_levels, start_levels, 4000);
+    wait_idle_stable(d, 4000);
+    steps0 = idle[d].steps;
+
+    // The request of pair p changes and its acknowledge is held
+    if (entering) begin
+      req_at = thermometer(p + 1);
+      ack_at = in_wait ? req_at : thermometer(p);
+    end else begin
+      req_at = thermometer(p);
+      ack_at = in_wait ? req_at : thermometer(p + 1);
+    end
+    if (!in_wait) ack_hold[d][p] = 1;
+    reg_write(A_IDLE_CTRL + d, entering ? 1 : 0);
+    wait_pins(d, req_at, ack_at, 4000);
+
+    // The opposite command lands while the pair is in progress
+    reg_write(A_IDLE_CTRL + d, entering ? 0 : 1);
+    if (!in_wait) begin
+      check("idle_interrupt", req_of(d) == req_at && ack_of(d) == ack_at, "state left before the command landed");
+      ack_hold[d][p] = 0;
+    end else begin
+      check("idle_interrupt", req_of(d) == req_at, "wait ended before the command landed");
+    end
+
+    wait_pins(d, start_levels, start_levels, 4000);
+    wait_idle_stable(d, 4000);
+    check("idle_interrupt", idle[d].steps - steps0 == expect_steps,
+          $sformatf("domain %0d %s interrupted at pair %0d%s took %0d steps, expected %0d", d, entering ? "entry" : "exit", p,
+                    in_wait ? " wait" : "", idle[d].steps - steps0, expect_steps));
+    expect_field("idle_interrupt", A_IDLE_STATE + d, 0, 3, final_depth);
+  endtask
+
+  task automatic test_idle();
+    bit [2:0] levels[8];
+    bit [31:0] v;
+    int waited;
+
+    require_check("idle_interrupt");
+    require_check("idle_auto");
+    require_check("idle_state_read");
+    require_check("power_on_requests_follow_acks");
+
+    // Random start state: each domain at some depth
+    for (int d = 0; d < 8; d++) levels[d] = thermometer(rng.range(0, 3));
+    levels[3] = 3'b111;
+    levels[0] = 3'b000;
+    power_on(levels);
+    for (int d = 0; d < 8; d++) reg_read(A_IDLE_STATE + d, v);
+
+    // Waits long enough that a command lands inside any of them
+    for (int i = 0; i < 6; i++) reg_write(A_T_WAIT + i, 120 + 10 * i);
+    ack_min = 20;
+    ack_max = 60;
+
+    // Plain entry and exit, with IDLE_STATE read on the way
+    reg_write(A_IDLE_CTRL + 0, 1);
+    for (int i = 0; i < 6; i++) begin
+      reg_read(A_IDLE_STATE + 0, v);
+      wait_clk(60);
+    end
+    wait_pins(0, 3'b111, 3'b111, 4000);
+    wait_idle_stable(0, 2000);
+    expect_field("idle_state_read", A_IDLE_STATE + 0, 0, 4, 3);
+    reg_write(A_IDLE_CTRL + 0, 1);
+    wait_clk(300);
+    reg_write(A_IDLE_CTRL + 0, 0);
+    wait_pins(0, 3'b000, 3'b000, 4000);
+    wait_idle_stable(0, 2000);
+    reg_write(A_IDLE_CTRL + 0, 0);
+    wait_clk(300);
+
+    // Interruptions in every state of entry and of exit
+    for (int p = 0; p < 3; p++)
+      for (int w = 0; w < 2; w++) begin
+        idle_interrupt(1 + (2 * p + w) % 6, 1, p, w);
+        idle_interrupt(1 + (2 * p + w + 3) % 6, 0, 2 - p, w);
+      end
+
+    // Automatic entry after three quiet intervals, on domain 6
+    for (int i = 0; i < 6; i++) reg_write(A_T_WAIT + i, 16);
+    ack_min = 1;
+    ack_max = 6;
+    reg_write(A_IDLE_CTRL + 6, 0);
+    reg_write(A_IDLE_CTRL + 7, 0);
+    wait_pins(6, 3'b000, 3'b000, 4000);
+    wait_pins(7, 3'b000, 3'b000, 4000);
+    evt_keep_boundary_quiet = 1;
+    evt_level[6] = 2;
+    evt_level[7] = 2;
+    reg_write(A_IDLE_AUTO + 6, 3);
+    reg_write(A_IDLE_AUTO + 7, 5);
+    wait_intervals(2);
+    wait_cycle(20);
+    evt_level[6] = 0;
+    evt_level[7] = 0;
+    waited = 0;
+    while (idle_clkstop_req[6] != 1 && waited < 64 * 8) begin
+      @(negedge clk);
+      waited++;
+    end
+    check("idle_auto", auto_entries >= 1 && idle_clkstop_req[6] == 1, "domain 6 did not enter idle automatically");
+
+    // Events on domain 7 before its count runs out start the count again
+    wait_intervals(2);
+    evt_level[7] = 1;
+    wait_intervals(1);
+    wait_cycle(20);
+    evt_level[7] = 0;
+    wait_pins(6, 3'b111, 3'b111, 4000);
+    wait_idle_stable(6, 2000);
+    expect_field("idle_auto", A_IDLE_STATE + 6, 0, 4, 4'b1011);
+    waited = 0;
+    while (idle_clkstop_req[7] != 1 && waited < 64 * 10) begin
+      @(negedge clk);
+      waited++;
+    end
+    check("idle_auto", idle_clkstop_req[7] == 1, "domain 7 did not enter idle automatically");
+    reg_write(A_IDLE_AUTO + 6, 0);
+    reg_write(A_IDLE_AUTO + 7, 0);
+    reg_write(A_IDLE_CTRL + 6, 0);
+    reg_write(A_IDLE_CTRL + 7, 0);
+    wait_pins(6, 3'b000, 3'b000, 4000);
+    wait_pins(7, 3'b000, 3'b000, 4000);
+    wait_idle_stable(6, 2000);
+    evt_keep_boundary_quiet = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Regulator backpressure with a long settle count
+
+  task automatic test_backpressure();
+    table_t t1;
+    bit [31:0] v;
+    longint accepted_at;
+    int dom = 3;
+    int waited;
+
+    require_check("settle_after_replace");
+    require_check("fall_under_backpressure");
+    require_check("commands_continue_when_limiter_off");
+    require_check("presented_command_held");
+    require_check("ratio_behind_voltage");
+
+    power_on(zero_levels);
+    bist_clear();
+    load_weights(0, 7, 1, 100);
+    t1 = monotonic_table(20, 7, 8, 6, 4000, 1);
+    for (int d = 0; d < 8; d++) evt_level[d] = 2;
+    enable_limiter(t1, 150);
+
+    // Caps climb to the top with the regulator accepting now and then
+    ready_mode = 2;
+    ready_percent = 30;
+    wait_intervals(34);
+
+    // Regulator stalled for 900 cycles while every cap falls
+    ready_mode = 1;
+    reg_write(A_LIMIT, 0, PH_STEP);
+    for (int i = 0; i < 14; i++) begin
+      longint n = interval_of(clk_edge) + 1;
+      while (interval_of(clk_edge) < n) @(negedge clk);
+      wait_cycle(CMD_BOUND + 1);
+      for (int d = 0; d < 8; d++)
+        if (last_goals[d].valid)
+          check("fall_under_backpressure", !(phys_sent_known[d] && last_goals[d].ratio < phys_sent_ratio[d]),
+                $sformatf("domain %0d fall to ratio %0d not sent by cycle %0d", d, last_goals[d].ratio, CMD_BOUND + 1));
+    end
+    reg_write(A_LIMIT, 32'hFFFF_FFFF, PH_STEP);
+    ready_mode = 2;
+    ready_percent = 50;
+    wait_intervals(6);
+    ready_mode = 0;
+    wait_commands_settled(6000);
+
+    // A rise 10 to 20 accepted with settle 800, then the target replaced by 19
+    reg_write(A_SETTLE, 800);
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 10, PH_STEP);
+    wait_intervals(3);
+    wait_commands_settled(4000);
+    reg_write(A_REQ_INDEX + dom, 20, PH_STEP);
+    waited = 0;
+    while (!(phys_acc_known[dom] && phys_acc_code[dom] == t1[20].code) && waited < 64 * 6) begin
+      @(negedge clk);
+      waited++;
+    end
+    check("settle_after_replace", phys_acc_code[dom] == t1[20].code, "rise to 20 not accepted");
+    accepted_at = phys_acc_edge[dom];
+    reg_write(A_REQ_INDEX + dom, 19, PH_STEP);
+    wait_intervals(16);
+    wait_commands_settled(4000);
+    check("settle_after_replace", cmd_live.sent_index[dom] == 19 && phys_acc_code[dom] == t1[19].code,
+          $sformatf("domain %0d ends at point %0d, accepted code %02h", dom, cmd_live.sent_index[dom], phys_acc_code[dom]));
+    note($sformatf("domain %0d: rise accepted at %0d, ratio 19 sent at %0d", dom, accepted_at, cmd_live.ratio_rise_edge[dom]));
+    check("settle_after_replace", cmd_live.ratio_rise_edge[dom] - accepted_at >= 800,
+          $sformatf("ratio 19 sent %0d cycles after the accepted command", cmd_live.ratio_rise_edge[dom] - accepted_at));
+
+    // Rises and falls interleaved with the regulator stalled across boundaries
+    reg_write(A_SETTLE, 100);
+    for (int i = 0; i < 12; i++) begin
+      int d = rng.range(0, 7);
+      ready_mode = (i % 3 == 0) ? 1 : 2;
+      ready_percent = 20;
+      reg_write(A_REQ_INDEX + d, rng.range(3, 31), PH_STEP);
+      wait_intervals(1);
+    end
+    ready_mode = 0;
+    wait_commands_settled(8000);
+
+    // The limiter switched off while a rise waits for its settle count: the
+    // goal stands, so its ratio still goes out. The domain with the highest
+    // cap jumps from point 3 to it.
+    begin
+      int top = 0;
+      int point;
+      for (int d = 0; d < 8; d++) if (last_cap[d] > last_cap[top]) top = d;
+      point = last_cap[top];
+      reg_write(A_REQ_INDEX + top, 3, PH_STEP);
+      wait_intervals(3);
+      wait_commands_settled(3000);
+      reg_write(A_SETTLE, 1500);
+      reg_write(A_REQ_INDEX + top, point, PH_STEP);
+      waited = 0;
+      while (!(phys_acc_known[top] && phys_acc_code[top] == t1[point + 32 * (top == 6)].code) && waited < 64 * 6) begin
+        @(negedge clk);
+        waited++;
+      end
+      reg_write(A_CONTROL, 0, PH_STEP);
+      check("commands_continue_when_limiter_off", point > 4 && phys_sent_ratio[top] != t1[point + 32 * (top == 6)].ratio,
+            $sformatf("domain %0d: no rise to point %0d pending when LIMIT_EN was cleared", top, point));
+      waited = 0;
+      while (phys_sent_ratio[top] != t1[point + 32 * (top == 6)].ratio && waited < 1800) begin
+        @(negedge clk);
+        waited++;
+      end
+      check("commands_continue_when_limiter_off", phys_sent_ratio[top] == t1[point + 32 * (top == 6)].ratio,
+            $sformatf("domain %0d ratio %0d not sent after LIMIT_EN was cleared; goal ratio %0d", top, phys_sent_ratio[top],
+                      t1[point + 32 * (top == 6)].ratio));
+    end
+
+    // A presented regulator command stays when the limiter is switched off
+    reg_write(A_SETTLE, 20);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    ready_mode = 1;
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 31, PH_STEP);
+    waited = 0;
+    while (!vreg_valid && waited < 64 * 6) begin
+      @(negedge clk);
+      waited++;
+    end
+    reg_write(A_CONTROL, 0, PH_STEP);
+    wait_clk(100);
+    check("presented_command_held", vreg_valid === 1'b1, "a presented regulator command was withdrawn when LIMIT_EN was cleared");
+    ready_mode = 0;
+    wait_clk(200);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_intervals(2);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Limiter corners
+
+  task automatic test_limits();
+    table_t t1;
+    bit [31:0] v;
+    bit [31:0] avg_before;
+    int dom = 2;
+    longint n0;
+
+    require_check("caps_hold_at_zero");
+    require_check("caps_hold_at_top");
+    require_check("average_read");
+    require_check("k_change_keeps_average");
+    require_check("throttle_below_request");
+    require_check("cap_follows_request");
+
+    power_on(zero_levels);
+    bist_clear();
+    load_weights(0, 31, 5, 15);
+    t1 = monotonic_table(10, 7, 10, 7, 10, 20);
+    t1[31].ceiling = 12'hFFF;
+    t1[63].ceiling = 12'hFFF;
+
+    // Zero limit: every cap stays at point 0
+    for (int d = 0; d < 8; d++) evt_level[d] = 3;
+    reg_write(A_LIMIT + 2, 0, PH_STEP);
+    enable_limiter(t1, 8);
+    wait_intervals(6);
+    for (int d = 0; d < 8; d++) expect_field("caps_hold_at_zero", A_POINT + d, 0, 5, 0);
+
+    // Headroom: caps climb to 31 and hold there
+    reg_write(A_LIMIT + 2, 32'hFFFF_FFFF, PH_STEP);
+    wait_intervals(36);
+    for (int d = 0; d < 8; d++) expect_field("caps_hold_at_top", A_POINT + d, 0, 5, 31);
+    wait_intervals(3);
+    for (int d = 0; d < 8; d++) expect_field("caps_hold_at_top", A_POINT + d, 8, 5, 31);
+
+    // Largest time constant with samples far below 2^k
+    reg_write(A_K_DOMAIN, 15, PH_BOUNDARY);
+    reg_write(A_K_PKG + 1, 15, PH_BOUNDARY);
+    for (int i = 0; i < 20; i++) begin
+      wait_intervals(1);
+      reg_read(A_DOMAIN_AVG + i % 8, v);
+      reg_read(A_PKG_AVG + 1, v);
+    end
+    check("small_samples_count", model.dom_avg[3] > 0 && model.estimate[3] < 32768 && model.k_dom_applied == 15,
+          $sformatf("model average %0d, estimate %0d: the case does not arise", model.dom_avg[3], model.estimate[3]));
+    reg_read(A_DOMAIN_AVG + 3, v);
+
+    // Constant estimates: a time constant change keeps the average
+    for (int d = 0; d < 8; d++) begin
+      evt_use_pattern[d] = 1;
+      evt_pattern[d] = rng.next();
+    end
+    reg_write(A_K_DOMAIN, 0, PH_BOUNDARY);
+    wait_intervals(3);
+    reg_write(A_K_DOMAIN, 4, PH_BOUNDARY);
+    wait_intervals(2);
+    reg_read(A_DOMAIN_AVG + dom, avg_before);
+    reg_write(A_K_DOMAIN, 8, PH_BOUNDARY);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycle(rng.range(0, 63));
+      reg_read(A_DOMAIN_AVG + dom, v);
+      check("k_change_keeps_average", v == avg_before, $sformatf("DOMAIN_AVG %0d went from %0d to %0d across a change of k", dom, avg_before, v));
+    end
+    for (int d = 0; d < 8; d++) evt_use_pattern[d] = 0;
+
+    // Requested index lowered under a high cap with the package over
+    reg_write(A_K_DOMAIN, 2, PH_BOUNDARY);
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 25, PH_STEP);
+    wait_intervals(3);
+    reg_write(A_LIMIT + 2, 0, PH_STEP);
+    reg_write(A_REQ_INDEX + dom, 10, PH_STEP);
+    while (model.req[dom] != 10) @(negedge clk);
+    begin
+      int steps0 = steps_observed;
+      while (steps_observed == steps0) @(negedge clk);
+    end
+    check("throttle_below_request", last_goals[dom].index == 9,
+          $sformatf("domain %0d point %0d in the first interval with the lowered request", dom, last_goals[dom].index));
+    wait_cycle(STEP_LAST + 4);
+    expect_field("throttle_below_request", A_POINT + dom, 8, 5, 9);
+
+    // Request held low from a low cap, then raised: the cap climbs one step per interval
+    wait_intervals(10);
+    reg_write(A_REQ_INDEX + dom, 4, PH_STEP);
+    reg_write(A_LIMIT + 2, 32'hFFFF_FFFF, PH_STEP);
+    wait_intervals(10);
+    expect_field("cap_follows_request", A_POINT + dom, 0, 5, 5);
+    reg_write(A_REQ_INDEX + dom, 31, PH_STEP);
+    for (int i = 0; i < 8; i++) begin
+      int before_cap = last_cap[dom];
+      int steps0 = steps_observed;
+      while (steps_observed == steps0) @(negedge clk);
+      check("cap_follows_request", last_cap[dom] <= before_cap + 1 && last_goals[dom].index <= last_cap[dom],
+            $sformatf("cap went from %0d to %0d in one interval", before_cap, last_cap[dom]));
+    end
+    wait_commands_settled(3000);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  // Reset during a write to a weight word, at an offset from its decision
+  task automatic reset_in_transfer(int kind, int offset);
+    bit [15:0] word = A_WEIGHT + 16'h0700 + 16'(rng.range(0, 255));
+    bit [31:0] value = {8'hA5, 8'(kind), 16'(offset)};
+    bit [31:0] value2 = rng.next();
+    bit [31:0] old_value;
+    bit known;
+    bit [7:0] st;
+    bit answered;
+    bit [31:0] v;
+    bit accepted_seen;
+    longint t6;
+    longint th;
+    bit done_seen = 0;
+    bit answered_request;
+    int pushed0;
+
+    old_value = model.memory_value(word, known);
+    pushed0 = packets_pushed;
+    fork
+      ring_request(OP_WRITE, word, value, 0, st, answered);
+      begin
+        while (packets_pushed == pushed0) @(negedge ring_clk);
+        t6 = last_push_edge + 7;
+        if (kind == 0) begin
+          while (ring_edges_now() < t6) @(posedge ring_clk);
+          wait_clk(offset);
+          @(negedge clk);
+          rst_n = 0;
+          wait_clk(16);
+          rst_n = 1;
+        end else begin
+          while (ring_edges_now() < t6 + offset) @(posedge ring_clk);
+          @(negedge ring_clk);
+          ring_rst_n = 0;
+          if (kind == 2) rst_n = 0;
+          #(16 * period_ns);
+          ring_rst_n = 1;
+          if (kind == 2) rst_n = 1;
+        end
+      end
+    join
+    accepted_seen = answered && st == ST_ACCEPTED;
+    answered_request = answered;
+    if (debug) note($sformatf("reset kind %0d offset %0d: request %s, t6 %0d, main reset at ring %0d, ring reset at %0d, has request %0b",
+                              kind, offset, answered ? status_name(st) : "unanswered", t6, mr_assert, r_assert, br_has_request));
+
+    // Wait until the bridge answers again, then ask for the outcome
+    repeat (3) begin
+      ring_result(st, v, answered, th);
+      if (answered && st == ST_DONE) done_seen = 1;
+    end
+    for (int i = 0; i < 30 && (!answered || st == ST_BUSY); i++) begin
+      ring_result(st, v, answered, th);
+      if (answered && st == ST_DONE) done_seen = 1;
+    end
+    check("no_request_after_reset", answered && (st == ST_EMPTY || st == ST_DONE),
+          $sformatf("RESULT after a reset of kind %0d at offset %0d answered %s", kind, offset, status_name(st)));
+
+    // The word holds the old value or the new one; a write reported ACCEPTED
+    // with the main domain running must not be lost
+    model.weight_known[word[10:8]][word[7:0]] = 0;
+    reg_read(word, v);
+    if (done_seen)
+      check("no_lost_write", v == value, $sformatf("write reported DONE lost after a reset of kind %0d at offset %0d (word %08h)", kind, offset, v));
+    else if (answered_request && !accepted_seen)
+      check("no_lost_write", !known || v == old_value, $sformatf("write answered BUSY ran after a reset of kind %0d at offset %0d (word %08h)", kind, offset, v));
+    else check("no_lost_write", v == value || !known || v == old_value, $sformatf("word %08h neither old nor new", v));
+    model.weight[word[10:8]][word[7:0]] = v;
+    model.weight_known[word[10:8]][word[7:0]] = 1;
+
+    // No replay: a later write stays
+    reg_write(word, value2);
+    wait_clk(200);
+    reg_read(word, v);
+    check("no_replay", v == value2, $sformatf("word changed to %08h after a later write (kind %0d, offset %0d)", v, kind, offset));
+
+    // No phantom: registers keep their values
+    reg_read(A_PKG_MARGIN, v);
+    reg_read(A_LIMIT + 1, v);
+    reg_read(A_SETTLE, v);
+  endtask
+
+  // An access whose status is decided in the first ring cycle after rst_n ends
+  task automatic main_reset_first_access();
+    bit [7:0] st;
+    bit answered;
+    int pushed0;
+    @(negedge clk);
+    rst_n = 0;
+    wait_clk(17);
+    pushed0 = packets_pushed;
+    fork
+      ring_request(OP_READ, A_ID, 0, 0, st, answered);
+      begin
+        while (packets_pushed == pushed0) @(negedge ring_clk);
+        while (ring_edges_now() < last_push_edge + 6) @(posedge ring_clk);
+        @(negedge ring_clk);
+        rst_n = 1;
+      end
+    join
+    check("busy_first_cycle", answered && st == ST_BUSY, $sformatf("request decided at the first edge after rst_n answered %s", status_name(st)));
+    ring_sync();
+  endtask
+
+  // An access whose header arrives in the first cycle the ring logic runs
+  task automatic ring_reset_first_access();
+    bit [7:0] st;
+    bit answered;
+    bit [31:0] v;
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    #(16 * period_ns);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    @(posedge ring_clk);
+    ring_request(OP_WRITE, A_PKG_MARGIN, 32'h0000_5A5A, 0, st, answered);
+    check("first_cycle_after_ring_reset", answered && (st == ST_ACCEPTED || st == ST_BUSY),
+          $sformatf("request in the first ring cycle after the reset answered %s", answered ? status_name(st) : "nothing"));
+    ring_sync();
+    reg_read(A_PKG_MARGIN, v);
+  endtask
+
+  task automatic test_reset();
+    bit [2:0] levels[8];
+    table_t t1;
+    bit [31:0] v;
+    int steps_before;
+
+    require_check("no_lost_write");
+    require_check("no_replay");
+    require_check("no_request_after_reset");
+    require_check("busy_first_cycle");
+    require_check("busy_in_reset");
+    require_check("no_command_in_reset");
+    require_check("first_after_reset_point0");
+    require_check("request_held_through_reset");
+    require_check("outputs_from_table");
+
+    for (int d = 0; d < 8; d++) levels[d] = thermometer(rng.range(0, 3));
+    levels[3] = 3'b111;
+    levels[4] = 3'b000;
+    power_on(levels);
+    bist_clear();
+    load_weights(0, 7, 1, 300);
+    t1 = monotonic_table(30, 6, 12, 5, 4000, 1);
+    for (int d = 0; d < 8; d++) evt_level[d] = rng.range(1, 3);
+    ready_mode = 2;
+    ready_percent = 80;
+    enable_limiter(t1, 16);
+    load_shadow(t1);
+    wait_intervals(20);
+
+    // Domain 4 raises its clock-stop request, which stays unacknowledged
+    ack_hold[4] = 3'b001;
+    reg_write(A_IDLE_CTRL + 4, 1);
+    wait_pins(4, 3'b001, 3'b000, 2000);
+
+    // rst_n alone in mid-traffic, at its minimum length
+    steps_before = idle[4].steps;
+    main_reset_first_access();
+    check("request_held_through_reset", req_of(4) == 3'b001 && req_of(3) == 3'b111, "idle requests changed through rst_n");
+    wait_clk(100);
+    ack_hold[4] = 0;
+    wait_clk(300);
+    check("request_held_through_reset", req_of(4) == 3'b001 && ack_of(4) == 3'b001 && idle[4].steps == steps_before,
+          "request withdrawn or pulsed again");
+    expect_field("request_held_through_reset", A_IDLE_STATE + 4, 0, 3, 1);
+    expect_field("request_held_through_reset", A_IDLE_STATE + 3, 0, 3, 3);
+
+    // After rst_n the first ratio of each domain is point 0's. The package
+    // is held over its limit for the first step, so that no cap can step up
+    // before the first target.
+    reg_write(A_SETTLE, 16);
+    reg_write(A_LIMIT, 0);
+    first_vf_seen = 0;
+    first_vf_armed = 1;
+    reg_write(A_CONTROL, 32'h1, PH_STEP);
+    wait_intervals(3);
+    first_vf_armed = 0;
+    for (int d = 0; d < 8; d++)
+      check("first_after_reset_point0", first_vf_seen[d] && first_vf_index[d] == 0,
+            $sformatf("domain %0d first ratio after rst_n went to point %0d (seen %0b)", d, first_vf_index[d], first_vf_seen[d]));
+    reg_write(A_LIMIT, 32'hFFFF_FFFF, PH_STEP);
+    wait_intervals(8);
+
+    // ring_rst_n alone in mid-traffic: the main domain goes on
+    ring_reset_first_access();
+    wait_intervals(4);
+
+    // Both resets together, at the minimum length, after random traffic
+    ack_hold[5] = 3'b011;
+    reg_write(A_IDLE_CTRL + 5, 1);
+    wait_clk(300);
+    pulse_resets(1, 1, 16);
+    wait_clk(40);
+    ack_hold[5] = 0;
+    wait_clk(100);
+
+    // Each reset in each cycle of a bridge transfer
+    for (int offset = 0; offset < 12; offset++) reset_in_transfer(1, offset);
+    for (int offset = 0; offset < 12; offset++) reset_in_transfer(2, offset);
+    for (int offset = 0; offset < 36; offset += 1) reset_in_transfer(0, offset);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Top-level sequence
+
+  initial begin
+    bit [2:0] levels[8];
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("trace_from=%d", trace_from));
+    void'($value$plusargs("trace_to=%d", trace_to));
+    rng = new(64'(seed) * 64'd1000003 + 64'(test_name.len()));
+    model = new();
+    cmd_live = new();
+    for (int d = 0; d < 8; d++) begin
+      idle[d] = new(d);
+      h_est[d] = new(0);
+      h_avg[d] = new(0);
+      h_cap[d] = new(0);
+      h_target[d] = new(0);
+      h_sent[d] = new(0);
+      h_temp[d] = new(0);
+      evt_level[d] = 0;
+      evt_pattern[d] = 0;
+      evt_use_pattern[d] = 0;
+      ack_hold[d] = 0;
+      temp_value[d] = 0;
+      quiet_count[d] = 0;
+      quiet_now[d] = 1;
+      pin_sent_index[d] = 0;
+      phys_sent_known[d] = 0;
+      phys_sent_ratio[d] = 0;
+      phys_acc_known[d] = 0;
+      phys_acc_code[d] = 0;
+      phys_acc_edge[d] = 0;
+      phys_acc_settle[d] = 0;
+      phys_exempt[d] = 1;
+      for (int p = 0; p < 3; p++) ack_delay[d][p] = -1;
+      last_cap[d] = 0;
+    end
+    for (int i = 0; i < 3; i++) h_pavg[i] = new(0);
+    h_active = new(0);
+    h_swap = new(0);
+    h_limit_en = new(0);
+    h_bist_mode = new(0);
+    h_ptr = new(0);
+    for (int i = 0; i < 4096; i++) begin
+      in_log[i].valid = 0;
+      in_log[i].frame = 0;
+      in_log[i].data = 0;
+      in_log[i].id = -1;
+      in_log[i].pos = 0;
+      ring_clk_at[i] = 0;
+    end
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns, %0d lanes", test_name, seed, period_ns, pmc_pkg::LANES));
+
+    case (test_name)
+      "workload": test_workload();
+      "mbist": test_mbist(0);
+      "mbist_fault": test_mbist(1);
+      "ring": test_ring();
+      "swap": test_swap();
+      "idle": test_idle();
+      "backpressure": test_backpressure();
+      "reset": test_reset();
+      "limits": test_limits();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog, about twice the longest run's simulated time
+  initial begin
+    longint limit_ns = 500_000;
+    void'($value$plusargs("watchdog_ns=%d", limit_ns));
+    #(limit_ns * 1.0);
+    fail($sformatf("watchdog: test %s still running after %0d ns", test_name, limit_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    finish_replay();
+    foreach (required_checks[i]) begin
+      string name = required_checks[i];
+      if (!check_pass.exists(name) && !check_fail.exists(name))
+        fail($sformatf("check %s never ran", name));
+    end
+    foreach (check_pass[name])
+      $display("CHECK %s passed %0d%s", name, check_pass[name],
+               check_fail.exists(name) ? $sformatf(", failed %0d", check_fail[name]) : "");
+    foreach (check_fail[name])
+      if (!check_pass.exists(name)) $display("CHECK %s passed 0, failed %0d", name, check_fail[name]);
+    $display("ratio commands %0d, regulator commands %0d, rising ratios %0d, goal taken %0d..%0d cycles after the boundary",
+             ratio_commands, regulator_commands, rise_ratio_count, goal_offset_min, goal_offset_max);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+endmodule
