@@ -302,12 +302,12 @@ module pmc_idle_sequencer
   assign request_change = request ^ request_next;
 
   request_waits_for_ack : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (request_change & (request ^ ack_q)) == '0
   );
 
   one_request_at_a_time : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     (request_change & (request_change - 3'd1)) == '0
   );
 

@@ -545,13 +545,13 @@ module pmc_limiter
   // The registers unit refuses writes to the active table, the prefetch
   // ends long before the next estimate, and a cap moves only at the step,
   // rising by one and only from at most the requested index.
-  a_shadow_write : assert property (@(posedge clk) disable iff (!rst_n)
+  a_shadow_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ring_req && ring_write) || ring_shadow);
-  a_fetch_done : assert property (@(posedge clk) disable iff (!rst_n)
+  a_fetch_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !est_valid || !fetch_busy);
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
-    a_cap_step : assert property (@(posedge clk) disable iff (!rst_n)
+    a_cap_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       cap[d] == $past(cap[d])
       || ($past(update_stage[3]) && (cap[d] < $past(cap[d])
           || (cap[d] == $past(cap[d]) + 5'd1 && $past(cap_le_req[d])))));

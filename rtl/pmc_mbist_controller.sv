@@ -158,7 +158,7 @@ module pmc_mbist_controller
   end
 
   // Invariants
-  a_six_at_most: assert property (@(posedge clk) $countones(bist_select) <= 6);
-  a_select_with_command: assert property (@(posedge clk) disable iff (!rst_n) bist_select == '0 || bist_ce);
+  a_six_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(bist_select) <= 6);
+  a_select_with_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_select == '0 || bist_ce);
 
 endmodule

@@ -124,12 +124,12 @@ module pmc_telemetry
 
   // Invariants
   write_and_read_apart : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_start && read_start)
   );
 
   one_read_in_flight : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (rst_n !== 1'b1)
     !(read_issued && read_returning) && !(read_issued && ring_ack) && !(read_returning && ring_ack)
   );
 

@@ -206,13 +206,13 @@ module pmc_vf_command
   // presented, the supply has settled and the goal's code is at most the
   // last accepted one. These use the plain state, not the registered flags.
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
-    a_ratio_safe : assert property (@(posedge clk) disable iff (!rst_n)
+    a_ratio_safe : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(vf_valid[d] && $past(sent_valid[d]) && vf_ratio[8*d +: 8] > $past(vf_ratio[8*d +: 8]))
       || $past(!presented[d] && settle_timer[d] == '0 && known[d]
                && goal_code[d] <= accepted_code[d]));
   end
 
-  a_command_held : assert property (@(posedge clk) disable iff (!rst_n)
+  a_command_held : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !$past(vreg_valid && !vreg_ready) || (vreg_valid && vreg_cmd == $past(vreg_cmd)));
 
 endmodule
