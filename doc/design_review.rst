@@ -8,7 +8,7 @@ plans, and the design's own hazards. A second reading of the plan added the
 cases R-1 to R-6. Each finding below shows a failing case of the plan as
 first written, and the plan or the specification was changed. The last
 column names the testbench run (``+test=NAME``), assertion or flow check
-that covers it, and its state on the design as it stands.
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ that covers it, and its state on the design as it stands.
      - The bridge is reset as one unit, each reset synchronized into the
        other clock; requests are answered BUSY until both halves are out of
        reset.
-     - ``resets``: each reset alone in every cycle of a bridge transfer,
-       then an access at once
+     - ``reset``: each reset alone and both together at every offset of a
+       ring write, then an access at once
    * - DR-2
      - A power-gated domain has its requests reset low, so
        ``idle_pgate_req`` and ``idle_clkstop_req`` fall together and the
@@ -38,16 +38,16 @@ that covers it, and its state on the design as it stands.
      - high
      - Requests hold through ``rst_n`` and the sequencer takes its depth
        from the acknowledge levels after reset (see also R-2).
-     - ``resets`` (one domain gated, one in mid-entry); four-state reset
-       check
+     - ``reset`` (one domain gated, one request unacknowledged); the
+       four-state reset check on the final netlist
    * - DR-3
      - Under a package limit of 0 the 5-bit cap wraps from 0 to 31; at cap
        31, ``cap + 1`` reads graphics point 0 for a core domain.
      - high
      - Caps saturate at 0 and 31 and every table address is clamped within
        the domain's half.
-     - ``workload`` (zero limit held for several intervals, cap 31 with
-       headroom), model comparison
+     - ``limits`` (a zero limit holding every cap at 0, headroom holding
+       caps at 31), model comparison
    * - DR-4
      - After a swap a lower index can have a higher voltage code, so an
        order chosen by index direction raises the ratio before the
@@ -58,7 +58,7 @@ that covers it, and its state on the design as it stands.
        a swap re-sends every changed point; after ``rst_n`` a domain first
        sends point 0's ratio, then the regulator command.
      - ``swap`` (non-monotonic table, changed code at an unchanged index),
-       ``resets``; bench assertion on every ratio command
+       ``reset``; bench check on every ratio command
    * - DR-5
      - After reset, during BIST and after it, the limiter acts on unloaded
        or March data and sends commands; ring reads of the BIST result wait
@@ -66,15 +66,15 @@ that covers it, and its state on the design as it stands.
      - high
      - LIMIT_EN resets to 0 and is cleared while ``bist_mode`` is 1; memory
        accesses during BIST complete with ERROR at once.
-     - ``mbist`` (no command during BIST, result read while running);
-       four-state reset check
+     - ``mbist`` (no command during BIST, result read while running,
+       memory access answered ERROR); the four-state reset check
    * - DR-6
      - ``avg += (sample >> k) - (avg >> k)`` adds 0 for any sample under
        ``2^k``, so a small average stays 0.
      - high
      - Averages keep ``k`` fraction bits and update as
        ``A += sample - (A >> k)``.
-     - ``workload`` at the largest ``k`` with small samples, model
+     - ``limits`` (``k`` of 15 with estimates under 2^15), model
        comparison
    * - DR-7
      - Overlapping transitions send a stale ratio on a lower voltage;
@@ -92,29 +92,30 @@ that covers it, and its state on the design as it stands.
      - The slot sequencer issues the weight address ahead of the counter
        read, and both meet in the lane's input registers with a domain
        tag.
-     - ``workload`` (every estimate against the model), ``estimate``
-       (one event pair active per domain)
+     - ``workload`` (every estimate against the model, single events in
+       each cycle of an interval to find every pair's slot)
    * - DR-9
      - A 45-bit telemetry record does not fit a 32-bit word; a 12-bit
        ceiling compared with a 28-bit average sends every cap to 0.
      - medium
      - Telemetry holds estimate bits 27:13 saturated; the ceiling is in
        units of 2^16 estimate units.
-     - ``workload`` (telemetry read back, a saturated estimate among them)
+     - ``workload`` (telemetry read back for every domain); a saturated
+       estimate cannot occur, since every estimate is below 2^28
    * - DR-10
      - With a low requested index the cap climbs to 31, and a request of 31
        then jumps the domain 27 points at once.
      - medium
      - A cap rises only while it is at most the requested index, so it
        never stands more than one point above it.
-     - ``workload`` (request held low, then raised to 31)
+     - ``limits`` (request held low, then raised)
    * - DR-11
      - 24 table reads from the boundary end after the cap step; a request
        outside ``cap - 1`` to ``cap + 1`` needs an entry never read.
      - high
      - After each cap update the swap, the request latch and four reads
        per domain (32 reads) run; ring reads of the active table wait.
-     - ``ring`` (active table read during the prefetch), ``workload``
+     - ``ring`` (active table read during the prefetch), ``limits``
        (request far from the cap)
    * - DR-12
      - A lane clock gate open only for the slots cuts the pipeline drain.
@@ -155,7 +156,7 @@ that covers it, and its state on the design as it stands.
      - Requests hold through ``rst_n`` alone; only a power-on reset (both
        resets asserted) loads them from the acknowledges; after reset the
        sequencer waits until every pair matches.
-     - ``resets`` (reset during a raised, unacknowledged request)
+     - ``reset`` (rst_n alone with a request raised and not acknowledged)
    * - R-3
      - With only release synchronized, ``rst_n`` falling just before an
        edge reaches the D logic of some flops and not others; part of a
@@ -164,8 +165,8 @@ that covers it, and its state on the design as it stands.
      - Both edges of each reset are synchronized by plain flops; the reset
        net is timed from the synchronizer like any data path; the minimum
        reset length covers the added cycles.
-     - timing sign-off of the reset nets; ``resets`` (no command code
-       outside the table at reset assertion)
+     - timing sign-off of the reset nets; ``reset`` (command buses take
+       only table values or their reset value of 0)
    * - R-4
      - With ``vreg_ready`` low, a domain that fell to 19 keeps ratio 19
        while its cap falls to 7, because new targets only overwrite a
@@ -181,8 +182,8 @@ that covers it, and its state on the design as it stands.
      - high
      - A new ``k`` is taken at the boundary and applied by shifting ``A``
        one bit per cycle before the update, so ``A >> k`` keeps its value.
-     - ``workload`` (k changed while enabled, average read before and
-       after)
+     - ``limits`` (``k`` changed 0 to 4 to 8 under constant estimates,
+       averages read before and after)
    * - R-6
      - A domain with cap 31 and request lowered to 10 runs at 10; under an
        excess the cap steps down one point per interval and the point
@@ -190,4 +191,4 @@ that covers it, and its state on the design as it stands.
      - medium
      - The cap steps down to ``min(cap, req) - 1`` (saturating at 0), and
        that entry is prefetched in place of ``cap - 1``.
-     - ``workload`` (request lowered under a high cap, package over)
+     - ``limits`` (request lowered under a high cap, package over)
