@@ -277,3 +277,4 @@ ci: ci-flow eqcheck
 .PHONY: ci
 
 include scripts/checks.mk
+include flow/handoff.mk
