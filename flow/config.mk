@@ -73,10 +73,11 @@ export PLACE_DENSITY ?= 0.60
 export SKIP_REPORT_METRICS = 1
 
 # Scan chains, stitched on the first global placement. The ring_clk chain
-# leaves through scan_out on a ring node register, because the bridge's
-# held words and toggles have crossings of their own.
+# leaves through scan_out on the ring node's input valid register, because
+# the bridge's held words and toggles have crossings of their own and a
+# register without a reset would leave scan_out unknown after reset.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PMC_SCAN_RING_END ?= u_ring_node.*
+export PMC_SCAN_RING_END ?= u_ring_node.in_valid*
 
 # Clock tree, routing and finish
 include $(FLOW_DIR)/backend.mk
