@@ -563,6 +563,7 @@ package pmc_model_pkg;
     bit vreg_ready;
     int settle_lo;
     int settle_hi;
+    int enable;
   } cmd_event_t;
 
   class command_rules;
@@ -705,11 +706,17 @@ package pmc_model_pkg;
         blocked[d] = ratio_needed(d) && ratio_safe(d, t) == NO && wants_first(d) == NO && wants_follow(d, t + 2) == NO;
       end
 
+      // Nor has a goal whose commands LIMIT_EN may have stopped
+      if (ev.enable != YES)
+        for (int d = 0; d < 8; d++)
+          if (first_command[d] < 0) blocked[d] = 1;
+
       // Ratio commands decided in the cycle before this edge
       for (int d = 0; d < 8; d++) begin
         bit need = ratio_needed(d);
         safe = ratio_safe(d, t);
         if (ev.vf_valid[d]) begin
+          if (ev.enable == NO) error(t, $sformatf("domain %0d ratio command while LIMIT_EN is 0", d));
           if (!need) error(t, $sformatf("domain %0d ratio command without a changed goal", d));
           else if (safe == NO) error(t, $sformatf("domain %0d ratio %0d sent while not safe (last sent %0d, accepted code %0h known %0b at %0d, goal code %0h)",
                                                   d, ev.vf_ratio[d], sent_ratio[d], acc_code[d], acc_known[d], acc_edge[d], goal[d].code));
@@ -721,7 +728,7 @@ package pmc_model_pkg;
           sent_ratio[d] = ev.vf_ratio[d];
           sent_edge[d] = t;
           if (first_command[d] < 0) first_command[d] = t;
-        end else if (need && safe == YES) begin
+        end else if (need && safe == YES && ev.enable == YES) begin
           error(t, $sformatf("domain %0d safe ratio command %0d/%0d not sent", d, goal[d].index, goal[d].ratio));
         end
       end
@@ -750,6 +757,7 @@ package pmc_model_pkg;
         end
         if (ev.vreg_valid) begin
           c = ev.vreg_cmd[15:13];
+          if (ev.enable == NO) error(t, $sformatf("regulator command %04h presented while LIMIT_EN is 0", ev.vreg_cmd));
           if (first_yes.size() > 0) begin
             if (rr_last >= 0 && c != first_yes[0])
               error(t, $sformatf("regulator channel chose domain %0d, round robin after %0d gives first command of %0d", c, rr_last, first_yes[0]));
@@ -771,7 +779,7 @@ package pmc_model_pkg;
             error(t, $sformatf("regulator command %04h, goal of domain %0d is %0d/%02h", ev.vreg_cmd, c, goal[c].index, goal[c].code));
           rr_last = c;
           if (first_command[c] < 0) first_command[c] = t;
-        end else if (first_yes.size() > 0 || follow_yes.size() > 0) begin
+        end else if ((first_yes.size() > 0 || follow_yes.size() > 0) && ev.enable == YES) begin
           error(t, $sformatf("regulator channel idle while domain %0d wants a command",
                              (first_yes.size() > 0) ? first_yes[0] : follow_yes[0]));
         end

@@ -530,6 +530,7 @@ module pmc_tb;
   // Pin rules that hold at every edge, independent of goals
   function automatic void check_outputs(longint k);
     bit in_reset = m_in_reset;
+    bit clearing;
 
     if ($isunknown({vf_valid, vreg_valid, idle_clkstop_req, idle_flush_req, idle_pgate_req, bist_done, bist_fail})) begin
       fail($sformatf("edge %0d: unknown control output after reset: vf_valid %b vreg_valid %b idle requests %b %b %b bist %b%b",
@@ -540,7 +541,10 @@ module pmc_tb;
     if (in_reset) begin
       if (vf_valid != 0 || vreg_valid) check("no_command_in_reset", 0, $sformatf("edge %0d: command output during reset", k));
       else check("no_command_in_reset", 1);
+      check("buses_cleared_in_reset", vf_index === '0 && vf_ratio === '0 && vreg_cmd === '0,
+            $sformatf("edge %0d: vf_index %h, vf_ratio %h, vreg_cmd %04h during reset", k, vf_index, vf_ratio, vreg_cmd));
     end
+    clearing = in_reset || (m_assert >= 0 && k >= m_assert && k <= m_assert + 2);
 
     // A held regulator command stays unchanged
     if (prev_vreg_valid && !vreg_ready_sampled && !in_reset && !(k <= m_assert + 1 && k >= m_assert && m_assert >= 0)) begin
@@ -571,7 +575,8 @@ module pmc_tb;
         phys_sent_ratio[d] = vf_ratio[8 * d +: 8];
         phys_exempt[d] = 0;
       end else if (outputs_judged && (vf_index[5 * d +: 5] !== prev_vf_index[5 * d +: 5] || vf_ratio[8 * d +: 8] !== prev_vf_ratio[8 * d +: 8])) begin
-        check("outputs_from_table", 0, $sformatf("edge %0d: domain %0d vf_index or vf_ratio changed without vf_valid", k, d));
+        check("outputs_from_table", clearing && vf_index[5 * d +: 5] === '0 && vf_ratio[8 * d +: 8] === '0,
+              $sformatf("edge %0d: domain %0d vf_index or vf_ratio changed without vf_valid", k, d));
       end
     end
 
@@ -585,7 +590,7 @@ module pmc_tb;
       regulator_commands++;
     end
     if (outputs_judged && vreg_cmd !== prev_vreg_cmd) begin
-      check("outputs_from_table", !$isunknown(vreg_cmd) && regulator_in_table(vreg_cmd),
+      check("outputs_from_table", !$isunknown(vreg_cmd) && (regulator_in_table(vreg_cmd) || (clearing && vreg_cmd === '0)),
             $sformatf("edge %0d: vreg_cmd changed to %04h, which is in no table entry", k, vreg_cmd));
     end
 
@@ -594,6 +599,18 @@ module pmc_tb;
     prev_vf_index = vf_index;
     prev_vf_ratio = vf_ratio;
     outputs_judged = 1;
+  endfunction
+
+  // LIMIT_EN as the command logic sees it: unsure from the moment a write
+  // of CONTROL is sent until its landing window has passed
+  int cmd_enable = NO;
+  int cmd_enable_final = NO;
+  longint cmd_enable_edge = -1;
+
+  function automatic void enable_unsure(int final_value, longint sure_after);
+    cmd_enable = MAYBE;
+    cmd_enable_final = final_value;
+    cmd_enable_edge = sure_after;
   endfunction
 
   bit first_vf_armed = 0;
@@ -619,6 +636,8 @@ module pmc_tb;
     ev.vreg_valid = vreg_valid;
     ev.vreg_cmd = vreg_cmd;
     ev.vreg_ready = vreg_ready_sampled;
+    if (cmd_enable == MAYBE && cmd_enable_edge >= 0 && k > cmd_enable_edge) cmd_enable = cmd_enable_final;
+    ev.enable = cmd_enable;
     if (k <= settle_window_hi) begin
       ev.settle_lo = (settle_old < settle_now) ? settle_old : settle_now;
       ev.settle_hi = (settle_old > settle_now) ? settle_old : settle_now;
@@ -791,6 +810,7 @@ module pmc_tb;
     if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) begin
       h_limit_en.set(model.limit_en, wr_lo, hi);
       h_swap.set(model.swap_pending, wr_lo, hi);
+      if (cmd_enable == MAYBE) enable_unsure(model.limit_en ? YES : NO, hi);
     end
     while (deferred.size() > 0) run_event(deferred.pop_front());
   endfunction
@@ -824,6 +844,8 @@ module pmc_tb;
     h_active.set(0, k - 1, k + 1);
     h_swap.set(0, k - 1, k + 1);
     h_limit_en.set(0, k - 1, k + 1);
+    cmd_enable = NO;
+    cmd_enable_edge = -1;
     h_ptr.set(0, k - 1, k + 1);
     settle_now = 256;
     settle_old = 256;
@@ -1221,9 +1243,21 @@ module pmc_tb;
     bit [7:0] rx[8];
     bit [7:0] got;
     longint at[8];
+    int enable_before = cmd_enable;
+    int final_before = cmd_enable_final;
+    longint edge_before = cmd_enable_edge;
+    bit control = (op == OP_WRITE && a == A_CONTROL);
     make_packet(NODE, op, a, data, tx);
+    if (control && cmd_enable != (data[0] ? YES : NO)) enable_unsure(-1, -1);
     srv_ring_packet(tx, 8, gap_max, rx, got, at);
     request_reply(op, a, data, tx, rx, got, at, status, answered);
+
+    // A write that was not accepted changed nothing
+    if (control && cmd_enable == MAYBE && cmd_enable_edge < 0 && !(answered && status == ST_ACCEPTED)) begin
+      cmd_enable = enable_before;
+      cmd_enable_final = final_before;
+      cmd_enable_edge = edge_before;
+    end
   endtask
 
   // Two requests sent back to back, the second deciding eight ring cycles
@@ -1441,6 +1475,7 @@ module pmc_tb;
       check("telemetry_read", ok, $sformatf("telemetry %0d word %0d read %08h, model %s", a[10:8], a[7:0], v, model.telemetry_text(a[10:8], a[7:0])));
       return;
     end else if (is_memory(a)) begin
+      if (observe_read) return;
       want = model.memory_value(a, known);
       ok = !known || v == want;
       check("memory_read", ok, $sformatf("memory %04h read %08h, model %08h", a, v, want));
@@ -1822,7 +1857,10 @@ module pmc_tb;
     bist_mode = mode;
     model.set_bist_mode(mode);
     h_bist_mode.set(mode, clk_edge, clk_edge + 4);
-    if (mode) h_limit_en.set(0, clk_edge, clk_edge + 4);
+    if (mode) begin
+      h_limit_en.set(0, clk_edge, clk_edge + 4);
+      if (cmd_enable != NO) enable_unsure(NO, clk_edge + 4);
+    end
   endtask
 
   // Full BIST run; returns its cycle count
@@ -2087,19 +2125,46 @@ module pmc_tb;
   // ------------------------------------------------------------------
   // BIST: cycles, results over the ring while running and after
 
-  function automatic int fault_memory(string name);
-    string keys[3] = '{"g_weight[", "g_telem[", "g_table["};
-    int base[3] = '{0, 8, 16};
-    for (int k = 0; k < 3; k++)
-      for (int i = 0; i + keys[k].len() < name.len(); i++)
-        if (name.substr(i, i + keys[k].len() - 1) == keys[k])
-          return base[k] + (name.getc(i + keys[k].len()) - "0");
-    return -1;
+  // Memories whose instance path contains the name, as the macro model
+  // matches it
+  function automatic bit [17:0] fault_memories(string name);
+    string groups[3] = '{"g_weight", "g_telem", "g_table"};
+    bit [17:0] mask = 0;
+    for (int m = 0; m < 18; m++) begin
+      string path = $sformatf("pmc_tb.dut.%s[%0d].u_collar.g_sram.u_sram.u_ram", groups[m / 8], m % 8);
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name) mask[m] = 1;
+    end
+    return mask;
   endfunction
+
+  // In test_mode a memory's read data comes from the collar's observation
+  // register, which holds the XOR of the macro's inputs in the read cycle:
+  // the request's data bytes, chip enable (bit 9), write enable (bit 8) and
+  // address. Estimates read in the meantime are left unchecked.
+  bit observe_read = 0;
+
+  task automatic test_mode_read(bit [15:0] a);
+    bit [7:0] st;
+    bit [31:0] v;
+    bit [31:0] pattern = rng.next();
+    longint n0 = interval_of(clk_edge);
+    @(negedge clk);
+    test_mode = 1;
+    observe_read = 1;
+    ring_access(OP_READ, a, pattern, st, v);
+    observe_read = 0;
+    @(negedge clk);
+    test_mode = 0;
+    for (int d = 0; d < 8; d++) est_doubt[d] = interval_of(clk_edge);
+    check("test_mode_observe", st == ST_DONE && v == (pattern ^ (32'h200 | 32'(a[7:0]))),
+          $sformatf("read of %04h in test_mode completed %s with %08h, data bytes %08h", a, status_name(st), v, pattern));
+    if (interval_of(clk_edge) > n0 + 1) fail("bench: the test_mode read took more than one interval");
+    wait_intervals(2);
+  endtask
 
   task automatic test_mbist(bit with_fault);
     string fault_name = "";
-    int fault_index = -1;
     bit [31:0] expect_mask = 0;
     bit [31:0] v;
     int cycles;
@@ -2113,12 +2178,12 @@ module pmc_tb;
     require_check("bist_memory_error");
     require_check("access_outcome");
     if (!with_fault) require_check("first_goal_on_cleared_tables");
+    if (!with_fault) require_check("test_mode_observe");
 
     if (with_fault) begin
       void'($value$plusargs("sram_fault=%s", fault_name));
-      fault_index = fault_memory(fault_name);
-      if (fault_index < 0) fail($sformatf("bench: +sram_fault=%s names no memory", fault_name));
-      else expect_mask[fault_index] = 1;
+      expect_mask[17:0] = fault_memories(fault_name);
+      if (expect_mask == 0) fail($sformatf("bench: +sram_fault=%s names no memory", fault_name));
     end
 
     power_on(zero_levels);
@@ -2174,6 +2239,7 @@ module pmc_tb;
       foreach (mem_addrs[i]) reg_read(mem_addrs[i] & 16'hFF3F, v);
       reg_read(A_WEIGHT + 16'h07FF, v);
       reg_read(A_SHADOW + 16'h003F, v);
+      test_mode_read(A_WEIGHT + 16'h0345);
 
       // Limiter on cleared memories: every domain has room (0 <= 0), but the
       // first update after reset never steps a cap up
@@ -2319,7 +2385,10 @@ module pmc_tb;
     for (int i = 0; i < 64; i++) begin
       bit [15:0] a = A_WEIGHT + rng.range(0, 16'h7FF);
       reg_write(a, rng.next());
-      reg_read(a, v);
+
+      // A read carries random data bytes, which must not reach the word
+      ring_access(OP_READ, a, rng.next(), st, v);
+      ring_access(OP_READ, a, rng.next(), st, v);
     end
     for (int a = 0; a < 64; a++) begin
       table_addrs.push_back(A_SHADOW + a);
@@ -2411,12 +2480,14 @@ module pmc_tb;
     t2[31].ratio = t1[31].ratio - 1;
     t2[15 + 32].code = t1[15 + 32].code + 2;
     t2[0].code = t1[0].code + 1;
+    t2[10].code = t1[10].code + 1;
     load_shadow(t2);
     reg_write(A_CONTROL, 32'h3, PH_STEP);
     wait_intervals(3);
     wait_commands_settled(2000);
     check("swap_resend", cmd_live.acc_code[2] == t2[5].code && cmd_live.acc_code[3] == t2[20].code &&
-                         cmd_live.sent_ratio[4] == t2[31].ratio && cmd_live.acc_code[6] == t2[15 + 32].code,
+                         cmd_live.sent_ratio[4] == t2[31].ratio && cmd_live.acc_code[6] == t2[15 + 32].code &&
+                         cmd_live.acc_code[5] == t2[0].code && cmd_live.acc_code[7] == t2[10].code,
           "a domain whose entry changed did not send its point again");
     expect_field("point_read", A_ACTIVE + 9, 20, 8, t2[9].code);
 
@@ -2525,6 +2596,7 @@ module pmc_tb;
 
     require_check("idle_interrupt");
     require_check("idle_auto");
+    require_check("idle_auto_all");
     require_check("idle_state_read");
     require_check("power_on_requests_follow_acks");
 
@@ -2610,6 +2682,40 @@ module pmc_tb;
     wait_pins(6, 3'b000, 3'b000, 4000);
     wait_pins(7, 3'b000, 3'b000, 4000);
     wait_idle_stable(6, 2000);
+
+    // Automatic entry on every domain: none enters while its own events go
+    // on, each enters once they stop, and every domain goes to depth 3
+    for (int d = 0; d < 6; d++) reg_write(A_IDLE_CTRL + d, 0);
+    for (int d = 0; d < 8; d++) begin
+      wait_pins(d, 3'b000, 3'b000, 4000);
+      wait_idle_stable(d, 2000);
+      evt_level[d] = 1;
+    end
+    for (int d = 0; d < 8; d++) reg_write(A_IDLE_AUTO + d, 2);
+    wait_intervals(4);
+    check("idle_auto_all", idle_clkstop_req == 0, $sformatf("clock-stop requests %08b while every domain has events", idle_clkstop_req));
+    for (int d = 0; d < 8; d++) begin
+      evt_level[d] = 0;
+      waited = 0;
+      while (idle_clkstop_req[d] != 1 && waited < 64 * 5) begin
+        @(negedge clk);
+        waited++;
+      end
+      check("idle_auto_all", idle_clkstop_req == 8'((1 << (d + 1)) - 1),
+            $sformatf("clock-stop requests %08b after the events of domains 0 to %0d stopped", idle_clkstop_req, d));
+    end
+    for (int d = 0; d < 8; d++) begin
+      wait_pins(d, 3'b111, 3'b111, 4000);
+      wait_idle_stable(d, 2000);
+      expect_field("idle_auto_all", A_IDLE_STATE + d, 0, 4, 4'b1011);
+    end
+    for (int d = 0; d < 8; d++) reg_write(A_IDLE_AUTO + d, 0);
+    for (int d = 0; d < 8; d++) reg_write(A_IDLE_CTRL + d, 0);
+    for (int d = 0; d < 8; d++) begin
+      wait_pins(d, 3'b000, 3'b000, 4000);
+      wait_idle_stable(d, 2000);
+      expect_field("idle_auto_all", A_IDLE_STATE + d, 0, 4, 4'b0000);
+    end
     evt_keep_boundary_quiet = 0;
   endtask
 
@@ -2622,10 +2728,12 @@ module pmc_tb;
     longint accepted_at;
     int dom = 3;
     int waited;
+    int accepted_before;
 
     require_check("settle_after_replace");
     require_check("fall_under_backpressure");
-    require_check("commands_continue_when_limiter_off");
+    require_check("limiter_off_holds_commands");
+    require_check("limiter_on_resumes_commands");
     require_check("presented_command_held");
     require_check("ratio_behind_voltage");
 
@@ -2695,13 +2803,17 @@ module pmc_tb;
     wait_commands_settled(8000);
 
     // The limiter switched off while a rise waits for its settle count: the
-    // goal stands, so its ratio still goes out. The domain with the highest
-    // cap jumps from point 3 to it.
+    // ratio waits as well, and goes out once LIMIT_EN is set again. The
+    // domain with the highest cap jumps from point 3 to it.
     begin
       int top = 0;
       int point;
+      int goal_ratio;
+      int ratios_before;
+      bit quiet = 1;
       for (int d = 0; d < 8; d++) if (last_cap[d] > last_cap[top]) top = d;
       point = last_cap[top];
+      goal_ratio = t1[point + 32 * (top == 6)].ratio;
       reg_write(A_REQ_INDEX + top, 3, PH_STEP);
       wait_intervals(3);
       wait_commands_settled(3000);
@@ -2713,21 +2825,32 @@ module pmc_tb;
         waited++;
       end
       reg_write(A_CONTROL, 0, PH_STEP);
-      check("commands_continue_when_limiter_off", point > 4 && phys_sent_ratio[top] != t1[point + 32 * (top == 6)].ratio,
+      check("limiter_off_holds_commands", point > 4 && phys_sent_ratio[top] != goal_ratio,
             $sformatf("domain %0d: no rise to point %0d pending when LIMIT_EN was cleared", top, point));
+      wait_clk(2);
+      ratios_before = ratio_commands;
+      for (int i = 0; i < 1800; i++) begin
+        @(negedge clk);
+        if (vreg_valid || vf_valid != 0) quiet = 0;
+      end
+      check("limiter_off_holds_commands", quiet && ratio_commands == ratios_before && phys_sent_ratio[top] != goal_ratio,
+            $sformatf("domain %0d: commands sent while LIMIT_EN was 0 (ratio %0d, goal ratio %0d)", top, phys_sent_ratio[top], goal_ratio));
+      reg_write(A_CONTROL, 1, PH_STEP);
       waited = 0;
-      while (phys_sent_ratio[top] != t1[point + 32 * (top == 6)].ratio && waited < 1800) begin
+      while (phys_sent_ratio[top] != goal_ratio && waited < 64 * 3) begin
         @(negedge clk);
         waited++;
       end
-      check("commands_continue_when_limiter_off", phys_sent_ratio[top] == t1[point + 32 * (top == 6)].ratio,
-            $sformatf("domain %0d ratio %0d not sent after LIMIT_EN was cleared; goal ratio %0d", top, phys_sent_ratio[top],
-                      t1[point + 32 * (top == 6)].ratio));
+      check("limiter_on_resumes_commands", phys_sent_ratio[top] == goal_ratio,
+            $sformatf("domain %0d ratio %0d not sent after LIMIT_EN was set again; goal ratio %0d", top, phys_sent_ratio[top], goal_ratio));
     end
 
-    // A presented regulator command stays when the limiter is switched off
+    // A presented regulator command stays when the limiter is switched off,
+    // and nothing follows it until the limiter is on again
     reg_write(A_SETTLE, 20);
-    reg_write(A_CONTROL, 1, PH_STEP);
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 3, PH_STEP);
+    wait_intervals(3);
+    wait_commands_settled(3000);
     ready_mode = 1;
     for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 31, PH_STEP);
     waited = 0;
@@ -2738,10 +2861,16 @@ module pmc_tb;
     reg_write(A_CONTROL, 0, PH_STEP);
     wait_clk(100);
     check("presented_command_held", vreg_valid === 1'b1, "a presented regulator command was withdrawn when LIMIT_EN was cleared");
+    accepted_before = regulator_commands;
     ready_mode = 0;
     wait_clk(200);
+    check("limiter_off_holds_commands", regulator_commands == accepted_before + 1 && !vreg_valid,
+          $sformatf("%0d regulator commands accepted after the held one while LIMIT_EN was 0", regulator_commands - accepted_before - 1));
+    accepted_before = regulator_commands;
     reg_write(A_CONTROL, 1, PH_STEP);
-    wait_intervals(2);
+    wait_commands_settled(3000);
+    check("limiter_on_resumes_commands", regulator_commands >= accepted_before + 7,
+          $sformatf("%0d regulator commands after LIMIT_EN was set again, with seven domains waiting", regulator_commands - accepted_before));
   endtask
 
   // ------------------------------------------------------------------
@@ -2800,9 +2929,13 @@ module pmc_tb;
       evt_pattern[d] = rng.next();
     end
     reg_write(A_K_DOMAIN, 0, PH_BOUNDARY);
+    reg_write(A_K_PKG + 1, 3, PH_BOUNDARY);
     wait_intervals(3);
+    reg_read(A_PKG_AVG + 1, v);
     reg_write(A_K_DOMAIN, 4, PH_BOUNDARY);
+    reg_write(A_K_PKG + 1, 6, PH_BOUNDARY);
     wait_intervals(2);
+    reg_read(A_PKG_AVG + 1, v);
     reg_read(A_DOMAIN_AVG + dom, avg_before);
     reg_write(A_K_DOMAIN, 8, PH_BOUNDARY);
     for (int i = 0; i < 6; i++) begin
@@ -2953,6 +3086,32 @@ module pmc_tb;
     ring_sync();
   endtask
 
+  // A ring reset while a read of the active table waits for the limiter's
+  // reads drops that read, and the next request runs on its own
+  task automatic ring_reset_in_table_wait(int offset);
+    bit [7:0] st;
+    bit answered;
+    bit [31:0] v;
+    int pushed0;
+    wait_cycle(offset);
+    pushed0 = packets_pushed;
+    fork
+      ring_request(OP_READ, A_ACTIVE + 16'(offset % 64), 0, 0, st, answered);
+      begin
+        while (packets_pushed == pushed0) @(negedge ring_clk);
+        while (ring_edges_now() < last_push_edge + 9) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_rst_n = 0;
+        #(16 * period_ns);
+        @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+    join
+    reg_read(A_ID, v);
+    check("request_after_dropped_read", v == ID_VALUE, $sformatf("ID read %08h after a dropped table read", v));
+    ring_sync();
+  endtask
+
   // An access whose header arrives in the first cycle the ring logic runs
   task automatic ring_reset_first_access();
     bit [7:0] st;
@@ -2986,8 +3145,12 @@ module pmc_tb;
     require_check("first_after_reset_point0");
     require_check("request_held_through_reset");
     require_check("outputs_from_table");
+    require_check("buses_cleared_in_reset");
+    require_check("request_after_dropped_read");
 
     for (int d = 0; d < 8; d++) levels[d] = thermometer(rng.range(0, 3));
+    levels[1] = 3'b111;
+    levels[2] = 3'b000;
     levels[3] = 3'b111;
     levels[4] = 3'b000;
     power_on(levels);
@@ -3001,22 +3164,43 @@ module pmc_tb;
     load_shadow(t1);
     wait_intervals(20);
 
-    // Domain 4 raises its clock-stop request, which stays unacknowledged
+    // Domain 4 raises its clock-stop request, which stays unacknowledged.
+    // Domain 2 enters and domain 1 leaves as far as the power-gate pair,
+    // whose acknowledges are held as well.
     ack_hold[4] = 3'b001;
     reg_write(A_IDLE_CTRL + 4, 1);
     wait_pins(4, 3'b001, 3'b000, 2000);
+    ack_hold[2] = 3'b100;
+    reg_write(A_IDLE_CTRL + 2, 1);
+    wait_pins(2, 3'b111, 3'b011, 2000);
+    ack_hold[1] = 3'b100;
+    reg_write(A_IDLE_CTRL + 1, 0);
+    wait_pins(1, 3'b011, 3'b111, 2000);
 
-    // rst_n alone in mid-traffic, at its minimum length
+    // rst_n alone in mid-traffic, at its minimum length. The steps cut by
+    // it end with their own pair and wait once the acknowledges arrive, and
+    // the domains then stay where they are.
     steps_before = idle[4].steps;
     main_reset_first_access();
-    check("request_held_through_reset", req_of(4) == 3'b001 && req_of(3) == 3'b111, "idle requests changed through rst_n");
+    check("request_held_through_reset", req_of(4) == 3'b001 && req_of(3) == 3'b111 && req_of(2) == 3'b111 && req_of(1) == 3'b011,
+          "idle requests changed through rst_n");
     wait_clk(100);
     ack_hold[4] = 0;
+    ack_hold[2] = 0;
+    ack_hold[1] = 0;
+    for (int i = 0; i < 6; i++) begin
+      reg_read(A_IDLE_STATE + 2, v);
+      reg_read(A_IDLE_STATE + 1, v);
+    end
     wait_clk(300);
     check("request_held_through_reset", req_of(4) == 3'b001 && ack_of(4) == 3'b001 && idle[4].steps == steps_before,
           "request withdrawn or pulsed again");
     expect_field("request_held_through_reset", A_IDLE_STATE + 4, 0, 3, 1);
     expect_field("request_held_through_reset", A_IDLE_STATE + 3, 0, 3, 3);
+    expect_field("request_held_through_reset", A_IDLE_STATE + 2, 0, 3, 3);
+    expect_field("request_held_through_reset", A_IDLE_STATE + 1, 0, 3, 2);
+    reg_write(A_IDLE_CTRL + 1, 0);
+    reg_write(A_IDLE_CTRL + 2, 0);
 
     // After rst_n the first ratio of each domain is point 0's. The package
     // is held over its limit for the first step, so that no cap can step up
@@ -3037,6 +3221,8 @@ module pmc_tb;
     // ring_rst_n alone in mid-traffic: the main domain goes on
     ring_reset_first_access();
     wait_intervals(4);
+    for (int offset = 56; offset < 72; offset += 4) ring_reset_in_table_wait(offset % 64);
+    wait_intervals(2);
 
     // Both resets together, at the minimum length, after random traffic
     ack_hold[5] = 3'b011;
