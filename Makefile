@@ -265,10 +265,10 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK) $(CHECK_DIR) $(EQUIV_RUN) $(PLACED_DEF) $(STITCHED) \
 	  $(FINAL_DEF) $(FINAL_GDS)
 
-# CI: the function checks of the sign-off command, the flow through
+# CI: the function checks of the sign-off command (coverage since RTL freeze), the flow through
 # detailed placement with its checks, the equivalence check, and the early
 # sign-off run on the placed DEF
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: ci-flow eqcheck
 	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function

@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=g_telem[5]",
+      "+test=mbist_fault +sram_fault=u_ram",
       "+test=ring",
       "+test=swap",
       "+test=idle",

@@ -33,6 +33,9 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1
 export PMC_UTILIZATION  ?= 52
 export PMC_UTILIZATION_TOLERANCE ?= 1.0
 export PMC_CELL_GROWTH  ?= 1.05
+
+# Outline frozen at RTL freeze: 52.2 % at the first placement
+export PMC_OUTLINE ?= 193.266 129.060
 export PMC_ASPECT       ?= 1.5
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
