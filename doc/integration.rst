@@ -5,7 +5,7 @@ The PMC is hardened as one flat block, ``pmc``, of 193.266 x 129.060 um
 (3:2, east-west long). Its ports, registers and behaviour are in the PMC
 interface document. This note gives what the SoC's floorplan, power grid,
 timing and test program need. Figures are those of the routed block of
-run 11 (``runs/11-routed.rst``); every figure that rests on the SRAM macros'
+run 15 (``runs/15-signoff.rst``); every figure that rests on the SRAM macros'
 typical-only views is an estimate.
 
 Outline and pins
@@ -36,7 +36,7 @@ Power
 
 VDD and VSS are brought out as M9 straps, which the SoC grid joins at M9.
 M8 straps lie under them, over M6 straps of the same net. The block's own
-static IR drop at the workload's power (72.5 mW, of which 61.3 mW is the
+static IR drop at the workload's power (72.2 mW, of which 61.3 mW is the
 estimated macro power: 1.2 mW for each 256x32 and 0.5 mW for each 64x28
 macro) is 2.07 % with ideal supplies on its M9 pins. The requirement of 3 %
 per rail is shared with the SoC grid above, since the drops add: the SoC
@@ -69,10 +69,10 @@ Clocks and resets
 
 ``clk`` runs at 800 MHz and ``ring_clk`` at 250 MHz, asynchronous to each
 other. In scan shift both run at 100 MHz, in phase. The ``clk`` tree has a
-mean insertion delay of 309 ps at the slow corner and 18 ps of skew at the
+mean insertion delay of 285 ps at the slow corner and 24 ps of skew at the
 registers; the macros' clock pins hang on the register tree. Port budgets
 count from the mean clock arrival, so the SoC balances its own flops
-against the block's ``clk`` pin plus 309 ps at the slow corner.
+against the block's ``clk`` pin plus 285 ps at the slow corner.
 
 Both resets are asserted and released asynchronously at the pins and
 synchronized inside. Each must stay low for at least 16 ``clk`` cycles and

@@ -122,6 +122,42 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,512
+   * - `12-own-checks.rst`
+     - own checks on the final database of run 11
+     - own checks
+     - macro paths +392 (mbist)
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `13-handoff.rst`
+     - hand-off views of the final database
+     - hand-off
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `14-clean-signoff.rst`
+     - clean checkout of ad11528
+     - sign-off
+     - +107.0
+     - 0
+     - +15.4
+     - 0
+     - 0 (router), drc pass
+     - 7,512
+   * - `15-signoff.rst`
+     - clean checkout of 9dea018, bench aligned, chain 7 end register
+     - sign-off, SIGNOFF PASS
+     - +79.1
+     - 0
+     - +15.7
+     - 0
+     - 0 (router), drc pass
+     - 7,494
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
