@@ -81,7 +81,7 @@ reset check finds all eleven control outputs known after release.
      - 2.07 %, 72.2 mW
    * - Bench, coverage, mutants
      - 2 runs failing
-     - 10 runs pass; 100 % lines, 99.6 % branches; 28 of 30, 17 of 20
+     - 10 runs pass; 100 % lines, 99.6 % branches; 29 of 30, 17 of 20
    * - Verdict
      - SIGNOFF FAIL
      - SIGNOFF PASS
