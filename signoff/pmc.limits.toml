@@ -77,10 +77,11 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Throughput and latency at four lanes, from the workload run
+# Throughput and latency from the workload run. One lane takes one event
+# pair a cycle, so 64 pairs take 16 cycles at four lanes and 8 at eight.
 [[goal]]
 figure = "bench_estimate_cycles"
-max = 16
+max = 8
 
 [[goal]]
 figure = "bench_close_to_command_cycles"
@@ -90,3 +91,9 @@ max = 40
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 9000
+
+# Outline fixed at RTL freeze: 193.266 x 129.060 um, 3:2, 52 % at first placement
+[[goal]]
+figure = "die_area_um2"
+min = 24942
+max = 24943
