@@ -58,7 +58,7 @@ ORFS_STEP = $(ORFS_CMD) do-$(1) > $(LOGS)/make_$(1).log 2>&1 || { tail -30 $(LOG
 CONFIG    := flow/config.mk flow/setRC.tcl
 
 .PHONY: all synth synth-odb floorplan global-place place reports ci-checks route-probe placed-def \
-        check-floorplan check-floorplan-fault ci-flow eqcheck stitched-netlist cts clock-report \
+        check-floorplan check-floorplan-fault ci-flow equivalence stitched-netlist cts clock-report \
         global-route route eco final check-routed layout-picture signoff signoff-quick clean
 
 all: place
@@ -255,7 +255,7 @@ stitched-netlist: place
 
 # Equivalence of the stitched netlist with the RTL, shift held off and the
 # scan outputs left out on both sides
-eqcheck: synth stitched-netlist
+equivalence: synth stitched-netlist
 	$(call stage,equivalence,$(STITCHED) $(RTL_SOURCES) $(EQUIV_JOB) tools/flow.mk,$(EQUIV_RUN)/report.json,\
 	  rm -rf $(EQUIV_RUN) && mkdir -p $(EQUIV_RUN)/in && ( $(call EQUIV_NET_CMD,$(STITCHED)) ) && \
 	  cp -r $(SYNTH_DIR)/stages $(EQUIV_RUN)/in/stages && ( $(EQUIV_REF_CMD) ) && ( $(EQUIV_JOB_CMD) ) && \
@@ -270,7 +270,7 @@ clean:
 # sign-off run on the placed DEF
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-flow eqcheck
+ci: ci-flow equivalence
 	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run signoff/pmc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 

@@ -1,7 +1,7 @@
 Equivalence of the synthesized netlist
 ======================================
 
-``make eqcheck`` proves the synthesized netlist against a reference written
+``make equivalence`` proves the synthesized netlist against a reference written
 from the RTL, with the 18 macros compared at their pins.
 
 The first job named the two clocks but no reset, and let an x of the

@@ -2,7 +2,7 @@ CI flow from an empty build
 ===========================
 
 With the build folder of the main run removed, ``make ci-flow`` took 62 s
-on 4 threads and ``make eqcheck`` 17 s. A second ``make ci-flow`` with
+on 4 threads and ``make equivalence`` 17 s. A second ``make ci-flow`` with
 every source touched but unchanged reran nothing::
 
   synth: inputs unchanged, kept

@@ -94,6 +94,6 @@ scan_en tree; repair after the clock tree recovered them (run 9).
      - +14.2
      - -637.7 (-74.1 on functional paths)
 
-``make eqcheck`` now proves the stitched netlist of the placed design
+``make equivalence`` now proves the stitched netlist of the placed design
 against the RTL, with scan_en held at 0 and scan_out taken off the
 reference and off the netlist's copy: equivalent in 25 s on 2 threads.

@@ -2,11 +2,11 @@ Global route overflow
 =====================
 
 The first global route of the clock-tree database ended with 22 gcell
-edges one track over the adjusted capacity (laypnr keeps a reserve of 25%
-on every layer for the detailed router)::
-
-  [INFO GRT-9010] 22 gcell edges exceed the adjusted capacity by 22 tracks; all have free tracks.
-  [INFO GRT-9011] Tightest area (134.5, 52.4) (136.8, 54.7) um: 105% of what detailed routing can fill
+edges one track over the adjusted capacity, which keeps a reserve of 25%
+on every layer for the detailed router. All of them still had free
+tracks, and the tightest area, (134.5, 52.4) to (136.8, 54.7) um, asked
+for 105% of what detailed routing can fill. The router's own lines are
+in the tools' log excerpts.
 
 Fourteen of them lay in the row channel over the column of domain 7
 (x 134 to 141 um, y 45 to 53 um), where the east-west wires between the
