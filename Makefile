@@ -182,7 +182,7 @@ FINAL_DEF := $(WORK)/final.def
 FINAL_GDS := $(WORK)/final.gds
 
 cts: place
-	$(call stage,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND) $(SDC) flow/cts_prepare.tcl \
+	$(call stage,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(BACKEND) $(SDC) flow/cts_prepare.tcl flow/clock_latency.tcl \
 	  flow/cts_finish.tcl,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc,\
 	  $(call ORFS_STEP,4_1_cts) && $(call ORFS_STEP,4_cts))
 
@@ -192,7 +192,7 @@ CLOCK_REPORT = $(call ORFS_RUN,scripts/clock_report.tcl,$(1),PMC_CLOCK_ODB=$(2) 
 
 clock-report: cts
 	@mkdir -p $(CHECK_DIR)
-	$(call stage,clock_cts,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc scripts/clock_report.tcl $(BACKEND),\
+	$(call stage,clock_cts,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc scripts/clock_report.tcl flow/clock_latency.tcl $(BACKEND),\
 	  $(CHECK_DIR)/clock_cts.txt,$(call CLOCK_REPORT,clock_cts,4_cts.odb,4_cts.sdc,placement))
 
 global-route: cts
@@ -222,7 +222,7 @@ final: eco
 	  $(ORFS_CMD) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=final_def \
 	    ODB_FILE=$(abspath $(RESULTS))/6_final.odb DEF_FILE=$(abspath $(FINAL_DEF)) \
 	    > $(LOGS)/make_final_def.log 2>&1 && test -s $(FINAL_DEF) && cp $(RESULTS)/6_final.gds $(FINAL_GDS))
-	$(call stage,clock_final,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc scripts/clock_report.tcl $(BACKEND),\
+	$(call stage,clock_final,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc scripts/clock_report.tcl flow/clock_latency.tcl $(BACKEND),\
 	  $(CHECK_DIR)/clock_final.txt,$(call CLOCK_REPORT,clock_final,6_final.odb,6_final.sdc,extracted))
 	$(call stage,cells_final,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc flow/report_cells.tcl $(BACKEND),\
 	  $(CHECK_DIR)/cells_final.txt,$(call ORFS_RUN,flow/report_cells.tcl,cells_final,\

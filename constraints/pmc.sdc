@@ -1,27 +1,30 @@
 # PMC timing constraints (ps, fF)
 
 # Mode
-# Sign-off sets PMC_MODE to func, mbist or shift. The flow leaves it unset and
-# reads the merged view: functional clocks with test_mode, scan_en and
-# bist_mode left free, so that the BIST and scan paths are repaired as well.
+# Sign-off sets PMC_MODE to func, mbist, shift or capture. The flow leaves it
+# unset and reads the merged view: functional clocks with test_mode, scan_en
+# and bist_mode left free, so that the BIST and scan paths are repaired as
+# well. Its last repair reads the test view, shift and capture together
+# with scan_en left free.
 set pmc_mode merged
 if {[info exists ::PMC_MODE]} {
   set pmc_mode $::PMC_MODE
 } elseif {[info exists ::env(PMC_MODE)]} {
   set pmc_mode $::env(PMC_MODE)
 }
-if {$pmc_mode ni {merged func mbist shift}} {
-  error "PMC_MODE is $pmc_mode, expected func, mbist or shift"
+if {$pmc_mode ni {merged test func mbist shift capture}} {
+  error "PMC_MODE is $pmc_mode, expected func, mbist, shift or capture"
 }
+set scan_modes {shift capture test}
 
 # Clocks
 # clk and ring_clk are asynchronous in func and mbist. Instead of clock
 # groups, every crossing gets a maximum delay below, so that any other path
 # between the two clocks stays timed and shows up.
-# In shift the tester runs both clocks in phase at 100 MHz, and the chain
-# from clk into the ring_clk registers is timed as an ordinary path.
+# In shift and capture the tester runs both clocks in phase at 100 MHz, and
+# every path between them is timed as an ordinary one.
 set shift_period 10000
-if {$pmc_mode eq "shift"} {
+if {$pmc_mode in $scan_modes} {
   set clk_period $shift_period
   set ring_period $shift_period
 } else {
@@ -57,6 +60,20 @@ switch $pmc_mode {
     # Shift mode: every scan flip-flop takes its scan input and every clock gate is open
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode: the tester keeps BIST off while shifting
+    set_case_analysis 0 [get_ports bist_mode]
+  }
+  capture {
+    # Capture mode: reset synchronizers bypassed, collars read the observation registers
+    set_case_analysis 1 [get_ports test_mode]
+    # Capture mode: every scan flip-flop takes its functional input
+    set_case_analysis 0 [get_ports scan_en]
+    # Capture mode: the owners drive the memories
+    set_case_analysis 0 [get_ports bist_mode]
+  }
+  test {
+    # Test view: shift and capture with the reset bypass on
+    set_case_analysis 1 [get_ports test_mode]
+    # Test view: the owners drive the memories
     set_case_analysis 0 [get_ports bist_mode]
   }
 }
@@ -126,85 +143,102 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # Each one is bounded by one functional clk period from the launching
 # register, or the pin, to the stage that takes it, without clock latency.
 # Hold is not checked on them, because the taking stage is a synchronizer
-# or the data has been held for several cycles of the taking clock.
+# or the data has been held for several cycles of the taking clock. In
+# shift and capture both clocks run in phase and the tester drives the
+# asynchronous pins like any other input, so none of this applies there.
 set crossing_bound 1250
+set async_inputs [get_ports {therm_temp[*] rst_n ring_rst_n}]
+if {$pmc_mode in $scan_modes} {
+  set_input_delay {*}$clk_outside -max $test_budget $async_inputs
+  set_input_delay {*}$clk_outside -min 0 $async_inputs
+} else {
+  # Thermal readings are quasi-static and enter the synchronizer first stages
+  set thermal_pins [get_ports {therm_temp[*]}]
+  set thermal_first [get_cells *u_thermal?u_sync?sync_meta*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $thermal_pins -to $thermal_first
+  # Thermal readings: synchronized, so no hold check
+  set_false_path -hold -from $thermal_pins -to $thermal_first
 
-# Thermal readings are quasi-static and enter the synchronizer first stages
-set thermal_pins [get_ports {therm_temp[*]}]
-set thermal_first [get_cells *u_thermal?u_sync?sync_meta*]
-set_max_delay $crossing_bound -ignore_clock_latency -from $thermal_pins -to $thermal_first
-# Thermal readings: synchronized, so no hold check
-set_false_path -hold -from $thermal_pins -to $thermal_first
+  # Main reset pin into its synchronizers in clk and ring_clk
+  set main_reset_first [get_cells {*u_main_reset?sync_meta* *u_main_reset_ring?sync_meta*}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $main_reset_first
+  # Main reset pin: synchronized, so no hold check
+  set_false_path -hold -from [get_ports rst_n] -to $main_reset_first
 
-# Main reset pin into its synchronizers in clk and ring_clk
-set main_reset_first [get_cells {*u_main_reset?sync_meta* *u_main_reset_ring?sync_meta*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n] -to $main_reset_first
-# Main reset pin: synchronized, so no hold check
-set_false_path -hold -from [get_ports rst_n] -to $main_reset_first
+  # Ring reset pin into its synchronizers in ring_clk and clk
+  set ring_reset_first [get_cells {*u_ring_reset?sync_meta* *u_ring_reset_main?sync_meta*}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
+  # Ring reset pin: synchronized, so no hold check
+  set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
 
-# Ring reset pin into its synchronizers in ring_clk and clk
-set ring_reset_first [get_cells {*u_ring_reset?sync_meta* *u_ring_reset_main?sync_meta*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_first
-# Ring reset pin: synchronized, so no hold check
-set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_first
+  # Ring bridge request toggle, ring_clk into the clk synchronizer
+  set request_toggle [get_cells *u_ring_bridge?request_toggle*]
+  set request_first [get_cells *u_ring_bridge?u_request_sync?sync_meta*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $request_toggle -to $request_first
+  # Request toggle: synchronized, so no hold check
+  set_false_path -hold -from $request_toggle -to $request_first
 
-# Ring bridge request toggle, ring_clk into the clk synchronizer
-set request_toggle [get_cells *u_ring_bridge?request_toggle*]
-set request_first [get_cells *u_ring_bridge?u_request_sync?sync_meta*]
-set_max_delay $crossing_bound -ignore_clock_latency -from $request_toggle -to $request_first
-# Request toggle: synchronized, so no hold check
-set_false_path -hold -from $request_toggle -to $request_first
+  # Ring bridge acknowledge toggle, clk into the ring_clk synchronizer
+  set ack_toggle [get_cells *u_ring_bridge?ack_toggle*]
+  set ack_first [get_cells *u_ring_bridge?u_ack_sync?sync_meta*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $ack_toggle -to $ack_first
+  # Acknowledge toggle: synchronized, so no hold check
+  set_false_path -hold -from $ack_toggle -to $ack_first
 
-# Ring bridge acknowledge toggle, clk into the ring_clk synchronizer
-set ack_toggle [get_cells *u_ring_bridge?ack_toggle*]
-set ack_first [get_cells *u_ring_bridge?u_ack_sync?sync_meta*]
-set_max_delay $crossing_bound -ignore_clock_latency -from $ack_toggle -to $ack_first
-# Acknowledge toggle: synchronized, so no hold check
-set_false_path -hold -from $ack_toggle -to $ack_first
+  # Held request words, ring_clk into the clk copy, which is loaded only after
+  # the request toggle has passed its synchronizer
+  set held_request [get_cells {*u_ring_bridge?held_write* *u_ring_bridge?held_addr* *u_ring_bridge?held_wdata*}]
+  set request_copy [get_cells {*u_ring_bridge?reg_write* *u_ring_bridge?reg_addr* *u_ring_bridge?reg_wdata*}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to $request_copy
+  # Held request words: stable while the copy is loaded, so no hold check
+  set_false_path -hold -from $held_request -to $request_copy
 
-# Held request words, ring_clk into the clk copy, which is loaded only after
-# the request toggle has passed its synchronizer
-set held_request [get_cells {*u_ring_bridge?held_write* *u_ring_bridge?held_addr* *u_ring_bridge?held_wdata*}]
-set request_copy [get_cells {*u_ring_bridge?reg_write* *u_ring_bridge?reg_addr* *u_ring_bridge?reg_wdata*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to $request_copy
-# Held request words: stable while the copy is loaded, so no hold check
-set_false_path -hold -from $held_request -to $request_copy
-
-# Held response, clk into the ring_clk result, which is loaded only after
-# the acknowledge toggle has passed its synchronizer
-set held_response [get_cells {*u_ring_bridge?response_rdata* *u_ring_bridge?response_error*}]
-set response_copy [get_cells {*u_ring_bridge?result_rdata* *u_ring_bridge?result_state*}]
-set_max_delay $crossing_bound -ignore_clock_latency -from $held_response -to $response_copy
-# Held response: stable while the result is loaded, so no hold check
-set_false_path -hold -from $held_response -to $response_copy
-
-# Scan paths outside shift
-# Once scan is inserted, the chain that ends in the ring_clk registers still
-# has timing arcs outside shift: from clk through its lockup latch into their
-# scan inputs, and from them to a scan_out pin timed on clk. Only shift moves
-# data on it, so we bound it there like a crossing. Before scan insertion the
-# registers have no scan input and these lines set nothing.
-if {$pmc_mode ne "shift"} {
-  set ring_scan_inputs [get_pins -quiet -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "name == SI"]
-  if {[llength $ring_scan_inputs]} {
-    # Chain from clk into the ring_clk registers: bounded like a crossing
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_scan_inputs
-    # Chain into the ring_clk registers: shift data only, so no hold check here
-    set_false_path -hold -from [get_clocks clk] -to $ring_scan_inputs
-    # Chain from the ring_clk registers to its scan_out pin: bounded like a crossing
-    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
-    # Chain out of the ring_clk registers: shift data only, so no hold check here
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
-  }
+  # Held response, clk into the ring_clk result, which is loaded only after
+  # the acknowledge toggle has passed its synchronizer
+  set held_response [get_cells {*u_ring_bridge?response_rdata* *u_ring_bridge?response_error*}]
+  set response_copy [get_cells {*u_ring_bridge?result_rdata* *u_ring_bridge?result_state*}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $held_response -to $response_copy
+  # Held response: stable while the result is loaded, so no hold check
+  set_false_path -hold -from $held_response -to $response_copy
 }
 
-# Test-mode reset bypass
-if {$pmc_mode in {shift merged}} {
-  # With test_mode high both reset pins drive the logic directly, past the
-  # synchronizers. The tester changes them only between shift cycles, so we
-  # bound them by one shift period.
+# Scan paths outside shift and capture
+# Once scan is inserted, chain 7 still has timing arcs between the two
+# clocks outside shift: from clk through its lockup latch into the scan
+# input of the first ring_clk register, and from the last ring_clk register
+# to its scan_out pin, which is timed on clk. Only shift moves data on them,
+# so we bound each like a crossing. Before scan insertion there is no
+# lockup latch and these lines set nothing.
+if {$pmc_mode ni $scan_modes && [llength [get_cells -quiet scan_lockup_latch]]} {
+  set ring_chain_in [get_fanout -from [get_pins scan_lockup_latch/Q] -endpoints_only -flat]
+  set ring_clock_pins [lmap pin [all_registers -clock ring_clk -edge_triggered -clock_pins] {get_full_name $pin}]
+  set ring_chain_out {}
+  foreach port [get_ports {scan_out[*]}] {
+    foreach start [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_full_name $start] in $ring_clock_pins} {
+        lappend ring_chain_out $port
+        break
+      }
+    }
+  }
+
+  # Lockup latch into the first ring_clk register: bounded like a crossing
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $ring_chain_in
+  # Lockup latch into the ring_clk registers: shift data only, so no hold check here
+  set_false_path -hold -from [get_clocks clk] -to $ring_chain_in
+  # Last ring_clk register to its scan_out pin: bounded like a crossing
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ring_clk] -to $ring_chain_out
+  # Last ring_clk register out of the chain: shift data only, so no hold check here
+  set_false_path -hold -from [get_clocks ring_clk] -to $ring_chain_out
+}
+
+# Test-mode reset bypass in the merged view
+if {$pmc_mode eq "merged"} {
+  # With test_mode free both reset pins also reach the logic past the
+  # synchronizers, with the functional clocks. Shift and capture time these
+  # paths at their own period, so here we only bound them by it.
   set_max_delay $shift_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-  # Reset pins in test mode: the tester holds them across each edge, so no hold check
+  # Reset pins through the bypass: timed for hold in shift and capture, not here
   set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 }
 
@@ -216,8 +250,10 @@ if {$pmc_mode eq "merged"} {
   set_max_delay $shift_period -ignore_clock_latency -from [get_ports {test_mode bist_mode}]
   # Static test inputs: held across every edge that uses them, so no hold check
   set_false_path -hold -from [get_ports {test_mode bist_mode}]
+}
 
-  # The tester switches scan_en against clk between shift and capture
+# The tester switches scan_en against clk between shift and capture
+if {$pmc_mode in {merged test}} {
   set_input_delay {*}$clk_outside -max $test_budget [get_ports scan_en]
   set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 }

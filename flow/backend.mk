@@ -8,6 +8,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
+export PMC_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_ARGS)
 
 # Repair after the tree and at global route

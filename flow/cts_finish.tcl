@@ -35,6 +35,42 @@ dict for {name peer} $::pmc_memory_clocks {
 }
 global_connect
 
+# ring_clk tree delayed to the latency of clk
+# In shift and capture both clocks run in phase, and the ring_clk tree, with
+# a few hundred registers, arrives far earlier than that of clk. Buffers
+# ahead of its root bring its mean latency to that of clk at the slow
+# corner, so that paths between the two trees need no hold repair in test.
+# Functional timing does not change: ring ports count from the ring_clk
+# registers' own mean arrival, and crossings ignore clock latency.
+source [file join [file dirname [info script]] clock_latency.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ring_port [$block findBTerm ring_clk]
+set ring_root [$ring_port getNet]
+set port_box [$ring_port getBBox]
+set delay_x [expr { [$port_box xMin] / double([$block getDbUnitsPerMicron]) }]
+set delay_y [expr { [$port_box yMax] / double([$block getDbUnitsPerMicron]) + 2.0 }]
+set clk_latency [mean_latency clk slow 16]
+set ring_latency [mean_latency ring_clk slow]
+set step 0.0
+set delay_buffers 0
+while { $clk_latency - $ring_latency > $step / 2.0 && $delay_buffers < 24 } {
+  insert_buffer -net [$ring_root getName] -buffer_cell $::env(PMC_CLOCK_DELAY_CELL) \
+    -buffer_name ring_clk_delay -net_name ring_clk_delayed -location [list $delay_x $delay_y]
+  incr delay_buffers
+  estimate_parasitics -placement
+  set latency [mean_latency ring_clk slow]
+  set step [expr { $latency - $ring_latency }]
+  set ring_latency $latency
+}
+foreach net [$block getNets] {
+  if { [string match ring_clk_delayed* [$net getName]] } {
+    $net setSigType CLOCK
+  }
+}
+puts [format "Clock tree: %d buffers ahead of ring_clk, mean latency %.1f ps against %.1f ps of clk at the slow corner" \
+  $delay_buffers $ring_latency $clk_latency]
+
 # Port delays count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $::env(PMC_CONSTRAINTS)

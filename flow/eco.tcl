@@ -1,23 +1,24 @@
 # Repairs on the routed database
 
-# The flow times the merged view, in which the ring_clk chain's way out to
-# scan_out has no hold check. Sign-off times shift on its own, where both
-# clocks run in phase and the short ring_clk tree launches ahead of the
-# clk registers that scan_out counts from. This round reads the shift
-# constraints, repairs hold there and routes the new cells.
+# The flow times the merged view, in which the paths between clk and
+# ring_clk have no hold check. Sign-off times shift and capture on their
+# own, with both clocks in phase. This round reads the test view, shift and
+# capture together with scan_en free, repairs hold there and routes the new
+# cells.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
-set ::PMC_MODE shift
+set ::PMC_MODE test
 set ::clock_tree_built 1
 read_sdc $::env(PMC_CONSTRAINTS)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 
-# Outside shift the same way out is bounded like a crossing: one clk
-# period (the crossing bound) less the output delay of half a period.
-# Shift puts the output delay at half its own period, so the bound here is
-# longer by that, and hold repair keeps within it.
+# Outside shift the ring_clk registers' way out to scan_out is bounded like
+# a crossing: one clk period (the crossing bound) less the output delay of
+# half a period. The test view puts the output delay at half its own
+# period, so the bound here is longer by that, and hold repair keeps within
+# it.
 set outside_budget [expr { $::crossing_bound / 2.0 }]
 set_max_delay [expr { $outside_budget + $::test_budget }] -ignore_clock_latency \
   -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
@@ -40,7 +41,7 @@ proc report_corners { title } {
   report_tns -min -digits 1
 }
 read_extracted_wires
-report_corners "shift before repair"
+report_corners "test view before repair"
 
 set block [ord::get_db_block]
 set before {}
@@ -96,7 +97,7 @@ global_connect
 check_placement
 
 read_extracted_wires
-report_corners "shift after repair"
+report_corners "test view after repair"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -17,20 +17,7 @@ switch $::env(PMC_CLOCK_PARASITICS) {
   }
 }
 
-# Latency of a clock pin: midway between its early and late arrival of the
-# rising edge, derates included
-proc pin_latency { pin clock corner } {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  set head "($clock ^) r "
-  set at [string first $head $text]
-  if { $at < 0 } {
-    return ""
-  }
-  if { [scan [string range $text [expr { $at + [string length $head] }] end] %f:%f early late] != 2 } {
-    return ""
-  }
-  return [expr { ($early + $late) / 2.0 }]
-}
+source [file join [file dirname [info script]] .. flow clock_latency.tcl]
 
 proc summary { values } {
   set count [llength $values]

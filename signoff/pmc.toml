@@ -23,6 +23,18 @@ name = "shift"
 sdc = ["constraints/pmc.sdc"]
 vars = { PMC_MODE = "shift" }
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/pmc.sdc"]
+vars = { PMC_MODE = "capture" }
+
+# Capture runs at the tester's shift rate, like shift
+[[timing.clock]]
+name = ["clk", "ring_clk"]
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
 # Test ports, which the specification leaves to us: half a clk period outside
 [[timing.port]]
 name = ["bist_start", "scan_in"]
@@ -36,43 +48,50 @@ output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = ["bist_start", "scan_in"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["bist_done", "bist_fail", "scan_out"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 5.0]
 
-# Functional ports in shift keep their functional budgets
+# The tester drives the reset and thermal pins like any other input in
+# shift and capture, half a period outside
+[[timing.port]]
+name = ["rst_n", "ring_rst_n", "therm_temp"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+
+# Functional ports in shift and capture keep their functional budgets
 [[timing.port]]
 name = ["evt_count", "idle_clkstop_ack", "idle_flush_ack", "idle_pgate_ack"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.680]
 
 [[timing.port]]
 name = ["idle_clkstop_req", "idle_flush_req", "idle_pgate_req"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.625]
 
 [[timing.port]]
 name = ["vf_index", "vf_ratio", "vf_valid", "vreg_cmd", "vreg_valid"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = ["vreg_ready"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = ["ring_in_data", "ring_in_frame", "ring_in_valid"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 1.600]
 
 [[timing.port]]
 name = ["ring_out_data", "ring_out_frame", "ring_out_valid"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 output_ns = [0.0, 1.600]
 
 # SRAM macros: the kit's views with our own simulation models
@@ -110,6 +129,12 @@ modes = ["func", "mbist"]
 reason = "Both reset pins are sampled by two-flop synchronizers in clk and in ring_clk, so assertion and release reach the logic synchronously"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "In capture test_mode bypasses the reset synchronizers, and the tester drives both reset pins as data in phase with both clocks; the SDC times them as inputs at the shift period"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ring_bridge*request_toggle*", "u_ring_bridge*ack_toggle*"]
 reason = "Ring bridge handshake: the request toggle passes a synchronizer into clk and the acknowledge toggle one into ring_clk"
@@ -123,8 +148,8 @@ reason = "Ring bridge words: the request is held in ring_clk registers and copie
 scheme = "other"
 from = ["u_*ring*"]
 to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "The scan chain that ends in the ring_clk registers leaves through a scan_out pin timed on clk. Outside shift that pin carries no data, and in shift both clocks run in phase."
+modes = ["func", "mbist", "capture"]
+reason = "The scan chain that ends in the ring_clk registers leaves through a scan_out pin timed on clk. In func and mbist that pin carries no data; in capture and shift both clocks run in phase at the shift period, and the SDC times the path like any other."
 
 # Power: the workload run gives the activity
 [power]
