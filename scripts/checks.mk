@@ -23,10 +23,12 @@ MACRO_SLACK_PS := 60
 OWN_PLACED     := $(if $(filter placed,$(OWN_FROM)),$(OWN_NETLIST))
 
 .PHONY: own-checks own-checks-fault macro-paths macro-paths-fault scan-shift scan-shift-fault \
-        reset-check reset-check-fault slvt-share slvt-share-fault utilization-fault
+        scan-capture scan-capture-fault reset-check reset-check-fault slvt-share slvt-share-fault \
+        utilization-fault
 
-own-checks: macro-paths scan-shift reset-check slvt-share
-own-checks-fault: macro-paths-fault scan-shift-fault reset-check-fault slvt-share-fault utilization-fault
+own-checks: macro-paths scan-shift scan-capture reset-check slvt-share
+own-checks-fault: macro-paths-fault scan-shift-fault scan-capture-fault reset-check-fault slvt-share-fault \
+  utilization-fault
 
 $(shell mkdir -p $(OWN_DIR)/logs $(OWN_DIR)/faults)
 
@@ -68,8 +70,8 @@ macro-paths-fault:
 	  { echo "macro-paths-fault: the check failed, but not on weight macro 3"; exit 1; }; \
 	echo "macro-paths-fault: the check failed on the slow path into weight macro 3, as it must"
 
-# Scan shift in Verilator, with cell models built from the slow Liberty
-# files and our own models of the macros, the clock gate, INV and AO22
+# Scan simulations in Verilator, with cell models built from the slow
+# Liberty files and our own models of the macros, the clock gate, INV and AO22
 SCAN_MODELS := $(addprefix tb/models/,ICGx1_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv AO22x1_ASAP7_75t_R.sv \
                  fakeram7_256x32.sv fakeram7_64x28.sv)
 
@@ -84,26 +86,47 @@ $(OWN_DIR)/cells/liberty_cells.v:
 EMPTY_CELLS = { grep -oE '^ *[A-Za-z0-9_]+ +[^ ]+ +\(\);' $(1) || true; } | awk '{print $$1}' | sort -u | \
   sed 's/.*/module &; endmodule/' > $(2)
 
-# $(call SCAN_SHIFT,NETLIST,FOLDER)
-SCAN_SHIFT = test -e $(1) || { echo "scan_shift: FAIL no netlist $(1)"; exit 1; }; \
-  rm -rf $(2) && mkdir -p $(2) && \
-  { python3 scripts/check_scan_shift.py trace $(1) $(2)/chains.json > $(2)/trace.log 2>&1 || \
-    { echo "scan_shift: FAIL the netlist could not be read, see $(2)/trace.log"; exit 1; }; } && \
-  $(call EMPTY_CELLS,$(1),$(2)/empty_cells.v) && \
-  { verilator --binary --timing -j $(NUM_CORES) --top-module pmc_scan_tb -Wno-fatal -Wno-lint -Wno-style \
-      --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-      -Mdir $(2)/obj $(OWN_DIR)/cells/liberty_cells.v $(2)/empty_cells.v $(SCAN_MODELS) $(1) \
-      tb/gate/pmc_scan_tb.sv > $(2)/build.log 2>&1 || \
-    { echo "scan_shift: FAIL the simulation did not build, see $(2)/build.log"; exit 1; }; } && \
-  { $(2)/obj/Vpmc_scan_tb +cycles=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["cycles"])' \
-      $(2)/chains.json) +verilator+rand+reset+2 +verilator+seed+7 > $(2)/shift.log 2>&1 || \
-    { echo "scan_shift: FAIL the simulation did not run, see $(2)/shift.log"; exit 1; }; } && \
-  python3 scripts/check_scan_shift.py compare $(2)/chains.json $(2)/shift.log
+# Scan description of the netlist under check: the file handed off, or one
+# written for the stitched placed netlist
+ifeq ($(OWN_FROM),placed)
+SCAN_DESCRIPTION ?= $(OWN_DIR)/placed/pmc_scan.txt
+else
+SCAN_DESCRIPTION ?= $(WORK)/handoff/pmc_scan.txt
+endif
 
-scan-shift: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED)
+$(OWN_DIR)/placed/pmc_scan.txt: $(OWN_DIR)/placed/pmc_stitched.v scripts/scan_description.py scripts/netlist.py
+	python3 scripts/scan_description.py $< $@
+
+# $(call GATE_SIM,NETLIST,FOLDER,TESTBENCH,CHECK): Verilator build of a
+# netlist with a testbench of tb/gate and the files written into FOLDER
+GATE_SIM = $(call EMPTY_CELLS,$(1),$(2)/empty_cells.v) && \
+  { verilator --binary --timing -j $(NUM_CORES) --top-module $(3) -Wno-fatal -Wno-lint -Wno-style \
+      --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+      -Mdir $(2)/obj +incdir+$(2) $(OWN_DIR)/cells/liberty_cells.v $(2)/empty_cells.v $(SCAN_MODELS) $(1) \
+      tb/gate/$(3).sv > $(2)/build.log 2>&1 || \
+    { echo "$(4): FAIL the simulation did not build, see $(2)/build.log"; exit 1; }; }
+
+# $(call SCAN_INPUTS,NETLIST,FOLDER,CHECK)
+SCAN_INPUTS = test -e $(1) || { echo "$(3): FAIL no netlist $(1)"; exit 1; }; \
+  test -e $(SCAN_DESCRIPTION) || { echo "$(3): FAIL no scan description $(SCAN_DESCRIPTION)"; exit 1; }; \
+  rm -rf $(2) && mkdir -p $(2)
+
+# Shift of patterns loaded and unloaded by the scan description, with the
+# cells' values read after each load: $(call SCAN_SHIFT,NETLIST,FOLDER)
+SCAN_SHIFT = $(call SCAN_INPUTS,$(1),$(2),scan_shift) && \
+  { python3 scripts/check_scan_shift.py prepare $(SCAN_DESCRIPTION) $(2) > $(2)/prepare.log 2>&1 || \
+    { echo "scan_shift: FAIL the scan description could not be read, see $(2)/prepare.log"; exit 1; }; } && \
+  $(call GATE_SIM,$(1),$(2),pmc_scan_tb,scan_shift) && \
+  { $(2)/obj/Vpmc_scan_tb +vectors=$(2)/vectors.txt +verilator+rand+reset+2 +verilator+seed+7 \
+      > $(2)/shift.log 2>&1 || \
+    { echo "scan_shift: FAIL the simulation did not run, see $(2)/shift.log"; exit 1; }; } && \
+  python3 scripts/check_scan_shift.py compare $(SCAN_DESCRIPTION) $(2)
+
+scan-shift: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED) $(SCAN_DESCRIPTION)
 	@$(call SCAN_SHIFT,$(OWN_NETLIST),$(OWN_DIR)/scan)
 
-scan-shift-fault: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED)
+# The broken netlist is shifted by the description of the good one
+scan-shift-fault: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED) $(SCAN_DESCRIPTION)
 	@test -e $(OWN_NETLIST) || { echo "scan-shift-fault: no netlist $(OWN_NETLIST)"; exit 1; }
 	python3 tests/cases/broken_chain/make_netlist.py $(OWN_NETLIST) $(OWN_DIR)/faults/broken_chain.v
 	@if ( $(call SCAN_SHIFT,$(OWN_DIR)/faults/broken_chain.v,$(OWN_DIR)/scan_fault) ) \
@@ -111,10 +134,42 @@ scan-shift-fault: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED)
 	  echo "scan-shift-fault: the check passed a netlist with broken chains"; exit 1; fi; \
 	cat $(OWN_DIR)/logs/scan_shift_fault.txt; \
 	grep -q 'FAIL chain 2:' $(OWN_DIR)/logs/scan_shift_fault.txt && \
-	grep -q 'FAIL the chains hold .* 1 in none' $(OWN_DIR)/logs/scan_shift_fault.txt && \
+	grep -q 'FAIL chain 5:' $(OWN_DIR)/logs/scan_shift_fault.txt && \
 	test $$(grep -c FAIL $(OWN_DIR)/logs/scan_shift_fault.txt) = 2 || \
-	  { echo "scan-shift-fault: the check did not fail exactly on the two faults"; exit 1; }; \
-	echo "scan-shift-fault: the check failed on chain 2 and on the flop outside the chains, as it must"
+	  { echo "scan-shift-fault: the check did not fail exactly on chains 2 and 5"; exit 1; }; \
+	echo "scan-shift-fault: the check failed on chain 2 and on chain 5, which lost a flop, as it must"
+
+# Capture through the memory collars: each macro's inputs reach its
+# observation register, and the word loaded there reaches the register that
+# reads the memory. $(call SCAN_CAPTURE,NETLIST,FOLDER)
+SCAN_CAPTURE = $(call SCAN_INPUTS,$(1),$(2),scan_capture) && \
+  { python3 scripts/check_scan_capture.py prepare $(SCAN_DESCRIPTION) $(1) $(2) > $(2)/prepare.log 2>&1 || \
+    { echo "scan_capture: FAIL the patterns could not be written, see $(2)/prepare.log"; exit 1; }; } && \
+  $(call GATE_SIM,$(1),$(2),pmc_capture_tb,scan_capture) && \
+  { $(2)/obj/Vpmc_capture_tb +vectors=$(2)/vectors.txt +forces=$(2)/read_force.hex \
+      +verilator+rand+reset+2 +verilator+seed+7 > $(2)/capture.log 2>&1 || \
+    { echo "scan_capture: FAIL the simulation did not run, see $(2)/capture.log"; exit 1; }; } && \
+  python3 scripts/check_scan_capture.py compare $(SCAN_DESCRIPTION) $(2)
+
+scan-capture: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED) $(SCAN_DESCRIPTION)
+	@$(call SCAN_CAPTURE,$(OWN_NETLIST),$(OWN_DIR)/capture)
+
+# One collar whose read data select passes the macro's output in test mode
+CAPTURE_FAULT_COLLAR := g_weight[5]
+
+scan-capture-fault: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED) $(SCAN_DESCRIPTION)
+	@test -e $(OWN_NETLIST) || { echo "scan-capture-fault: no netlist $(OWN_NETLIST)"; exit 1; }
+	python3 tests/cases/collar_select_tied/make_netlist.py $(OWN_NETLIST) $(OWN_DIR)/faults/collar_select_tied.v \
+	  '$(CAPTURE_FAULT_COLLAR)'
+	@if ( $(call SCAN_CAPTURE,$(OWN_DIR)/faults/collar_select_tied.v,$(OWN_DIR)/capture_fault) ) \
+	  > $(OWN_DIR)/logs/scan_capture_fault.txt; then \
+	  echo "scan-capture-fault: the check passed a netlist with a tied read data select"; exit 1; fi; \
+	grep FAIL $(OWN_DIR)/logs/scan_capture_fault.txt; \
+	grep -qF 'FAIL $(CAPTURE_FAULT_COLLAR): not controllable' $(OWN_DIR)/logs/scan_capture_fault.txt && \
+	test $$(grep -c FAIL $(OWN_DIR)/logs/scan_capture_fault.txt) = 2 || \
+	  { echo "scan-capture-fault: the check did not fail on the controllability of $(CAPTURE_FAULT_COLLAR) alone"; \
+	    exit 1; }; \
+	echo "scan-capture-fault: the check failed on the controllability of $(CAPTURE_FAULT_COLLAR) alone, as it must"
 
 # Four-state reset check with the kit's cell models, one copy for each
 # threshold, and our own macro models

@@ -1,14 +1,16 @@
-// Scan shift through all eight chains of the netlist
+// Scan shift through all eight chains of the netlist, by the scan description
 `timescale 1ps / 1ps
 
 module pmc_scan_tb;
 
   localparam int SHIFT_PERIOD = 10000;
 
-  logic         clk = 1'b0;
-  logic [7:0]   scan_in = '0;
-  logic [7:0]   scan_out;
-  int           cycles;
+  logic       clk = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+  string      vectors;
+  string      line;
+  int         file;
 
   // Both clocks run in phase in shift
   always #(SHIFT_PERIOD / 2) clk = !clk;
@@ -48,18 +50,34 @@ module pmc_scan_tb;
     .bist_fail        ()
   );
 
-  // Each line holds the bits applied before the next rising edge and the
-  // scan outputs seen at the same time, in the low phase
+  // show_state(): the value held by every cell of each chain, position 0
+  // first, written for this netlist from its scan description
+  `include "scan_cells.svh"
+
+  // A vector line holds the scan inputs of one cycle, applied in the low
+  // phase and printed with the scan outputs seen at the same time. A line
+  // "state" prints the cells' values after the last edge.
   initial begin
-    if (!$value$plusargs("cycles=%d", cycles)) begin
-      $fatal(1, "pmc_scan_tb: +cycles=N is missing");
+    if (!$value$plusargs("vectors=%s", vectors)) begin
+      $fatal(1, "pmc_scan_tb: +vectors=FILE is missing");
     end
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk);
-      #(SHIFT_PERIOD / 4);
-      scan_in = 8'($urandom);
-      $display("shift %b %b", scan_in, scan_out);
+    file = $fopen(vectors, "r");
+    if (file == 0) begin
+      $fatal(1, "pmc_scan_tb: cannot open %s", vectors);
     end
+    while ($fgets(line, file) > 0) begin
+      if (line.substr(0, 4) == "state") begin
+        @(posedge clk);
+        #(SHIFT_PERIOD / 4);
+        show_state();
+      end else begin
+        @(negedge clk);
+        #(SHIFT_PERIOD / 4);
+        void'($sscanf(line, "%b", scan_in));
+        $display("shift %b %b", scan_in, scan_out);
+      end
+    end
+    $fclose(file);
     $finish;
   end
 

@@ -7,17 +7,17 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", "..", "scripts"))
-from check_scan_shift import trace  # noqa: E402
 from netlist import INSTANCE, Netlist  # noqa: E402
+from scan_description import trace  # noqa: E402
 
 source, target = sys.argv[1:3]
 netlist = Netlist(source)
 
 # Chain 2: the 100th flop's scan enable tied low, so it captures in shift
-stuck = trace(netlist, 2)[0][99]
+stuck = trace(netlist, 2)[0][99][0]
 # Chain 5: the 201st flop takes the output of the 199th, and the 200th
 # takes a constant
-flops = trace(netlist, 5)[0]
+flops = [name for name, _, _ in trace(netlist, 5)[0]]
 skipped = flops[199]
 bypass = flops[200]
 
