@@ -3,16 +3,16 @@
 HANDOFF_DIR        := $(WORK)/handoff
 HANDOFF_DB         := $(RESULTS)/6_final.odb
 HANDOFF_CORNERS    := slow typical fast
-HANDOFF_MODES      := func mbist shift
+HANDOFF_MODES      := func mbist shift capture
 HANDOFF_VIEWS_MODE ?= func
 
 include tools/handoff.mk
 
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pmc_$(corner).lib)
-HANDOFF_SPEF   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pmc_$(corner).spef)
+HANDOFF_SPEF   := $(HANDOFF_DIR)/pmc.spef
 HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pmc_$(mode).sdc)
 HANDOFF_FILES  := $(HANDOFF_DIR)/pmc.gds $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/pmc.v \
-                  $(HANDOFF_TIMING) $(HANDOFF_SPEF) $(HANDOFF_SDC)
+                  $(HANDOFF_TIMING) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/pmc_scan.txt
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fault
 
@@ -33,19 +33,30 @@ $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/pmc.v &: $(HANDOFF_DB) flow/handoff_layout
 	$(call HANDOFF_RUN,flow/handoff_layout.tcl,handoff_layout)
 	@grep '^handoff:' $(HANDOFF_DIR)/logs/handoff_layout.log
 
+# One extraction: the kit has one set of RC rules for every corner
+$(HANDOFF_SPEF): $(HANDOFF_DB) flow/handoff_spef.tcl $(CONFIG)
+	$(call HANDOFF_RUN,flow/handoff_spef.tcl,handoff_spef)
+
 # One session a corner
-$(HANDOFF_DIR)/pmc_%.lib $(HANDOFF_DIR)/pmc_%.spef: $(HANDOFF_DB) $(SDC) flow/handoff_timing.tcl $(CONFIG)
+$(HANDOFF_DIR)/pmc_%.lib: $(HANDOFF_DB) $(SDC) $(HANDOFF_SPEF) flow/handoff_timing.tcl $(CONFIG)
 	$(call HANDOFF_RUN,flow/handoff_timing.tcl,handoff_timing_$*,\
 	  PMC_HANDOFF_CORNER=$* PMC_HANDOFF_MODE=$(HANDOFF_VIEWS_MODE))
 
-# The typical corner's wires place the reference pins of the port delays
-$(HANDOFF_DIR)/pmc_%.sdc: $(HANDOFF_DB) $(SDC) flow/handoff_sdc.tcl $(HANDOFF_DIR)/pmc_typical.spef
+# The extracted wires place the reference pins of the port delays
+$(HANDOFF_DIR)/pmc_%.sdc: $(HANDOFF_DB) $(SDC) flow/handoff_sdc.tcl $(HANDOFF_SPEF)
 	$(call HANDOFF_RUN,flow/handoff_sdc.tcl,handoff_sdc_$*,PMC_HANDOFF_MODE=$*)
+
+# Scan chains, shift and capture conditions for the test program. The scan
+# checks simulate this same file.
+$(HANDOFF_DIR)/pmc_scan.txt: $(FINAL_NETLIST) scripts/scan_description.py scripts/netlist.py
+	python3 scripts/scan_description.py $< $@
+
+include scripts/mbist.mk
 
 # Pins of the abstract and of each timing view against the netlist's ports
 HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(1) --lef $(2) $(foreach lib,$(3),--liberty $(lib))
 
-handoff-check: handoff-views
+handoff-check: handoff-views mbist-description-check
 	@$(call HANDOFF_CHECK,$(HANDOFF_DIR)/pmc.v,$(HANDOFF_DIR)/pmc.lef,$(HANDOFF_TIMING))
 
 # The same check on an abstract with a pin removed must fail

@@ -9,7 +9,7 @@ foreach lib [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
   read_liberty -corner typical $lib
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $out_dir/pmc_typical.spef
+read_spef $out_dir/pmc.spef
 
 # The port delays count from the register whose clock arrives nearest the
 # mean, so the clock tree is read as built before the constraints are

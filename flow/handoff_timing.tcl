@@ -1,4 +1,4 @@
-# Timing view and parasitics of the final layout at one corner
+# Timing view of the final layout at one corner
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -38,11 +38,8 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-# Extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/pmc_$corner.spef
-read_spef -corner $corner $out_dir/pmc_$corner.spef
+# Extracted wires, the same at every corner
+read_spef -corner $corner $out_dir/pmc.spef
 
 report_checks -path_delay max -scenes $corner -digits 1 -format end -group_path_count 3
 report_checks -path_delay min -scenes $corner -digits 1 -format end -group_path_count 3
