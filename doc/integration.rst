@@ -5,8 +5,8 @@ The PMC is hardened as one flat block, ``pmc``, of 193.266 x 129.060 um
 (3:2, east-west long). Its ports, registers and behaviour are in the PMC
 interface document. This note gives what the SoC's floorplan, power grid,
 timing and test program need. Figures are those of the routed block of
-run 15 (``runs/15-signoff.rst``); every figure that rests on the SRAM macros'
-typical-only views is an estimate.
+run 17 (``runs/17-release.rst``); every figure that rests on the SRAM
+macros' typical-only views is an estimate.
 
 Outline and pins
 ----------------
@@ -68,11 +68,14 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 800 MHz and ``ring_clk`` at 250 MHz, asynchronous to each
-other. In scan shift both run at 100 MHz, in phase. The ``clk`` tree has a
-mean insertion delay of 285 ps at the slow corner and 24 ps of skew at the
-registers; the macros' clock pins hang on the register tree. Port budgets
-count from the mean clock arrival, so the SoC balances its own flops
-against the block's ``clk`` pin plus 285 ps at the slow corner.
+other. In scan shift and capture both run at 100 MHz, in phase. The ``clk``
+tree has a mean insertion delay of 285 ps at the slow corner and about
+20 ps of skew at the registers; the macros' clock pins hang on the register
+tree. The ``ring_clk`` tree is delayed by buffers ahead of its root to
+about the same mean latency (305 ps at the slow corner), so that the paths
+between the two trees meet hold when they run in phase. Port budgets count
+from the mean clock arrival of each clock's registers, so the SoC balances
+its own flops against the block's clock pins plus these latencies.
 
 Both resets are asserted and released asynchronously at the pins and
 synchronized inside. Each must stay low for at least 16 ``clk`` cycles and
@@ -84,45 +87,514 @@ Timing constraints
 ------------------
 
 ``constraints/pmc.sdc`` gives each mode when read with the Tcl or
-environment variable ``PMC_MODE`` set to ``func``, ``mbist`` or ``shift``
-(without it, the merged view that the flow uses). Every crossing and
-asynchronous input has a ``set_max_delay`` bound with a written reason.
+environment variable ``PMC_MODE`` set to ``func``, ``mbist``, ``shift`` or
+``capture`` (without it, the merged view that the flow uses). The hand-off
+SDC files are the same constraints as read on the final layout, one for
+each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``bist_mode``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1,250 ps, ``ring_clk`` 4,000 ps, asynchronous
+   * - mbist
+     - 0
+     - 0
+     - 1
+     - as func
+   * - shift
+     - 1
+     - 1
+     - 0
+     - both 10 ns, in phase
+   * - capture
+     - 1
+     - 0
+     - 0
+     - both 10 ns, in phase
+
 The test pins that the requirements leave open are budgeted at half a
-``clk`` period (625 ps) in func and mbist and at 5 ns in shift.
+``clk`` period (625 ps) in func and mbist and at 5 ns in shift and capture.
+In shift and capture the reset and thermal pins are inputs like any other,
+5 ns outside, and the functional pins keep their functional budgets.
+
+The Liberty views are written in func, and their timing model keeps no
+bound that ends on a register inside the block. The SoC must apply these
+bounds on its side, at the block's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Modes
+     - Bound
+     - Reason
+   * - ``therm_temp[*]``
+     - func, mbist
+     - at most 1,250 ps from the pin, clock latency ignored, no hold check
+     - each bit enters a two-flop synchronizer
+   * - ``rst_n``, ``ring_rst_n``
+     - func, mbist
+     - at most 1,250 ps from the pin, clock latency ignored, no hold check
+     - asserted and released asynchronously, synchronized in both clocks
+   * - ``scan_out[7]``
+     - func, mbist
+     - at most 1,250 ps from ``ring_clk``, clock latency ignored, no hold
+       check
+     - the chain that ends in the ``ring_clk`` registers leaves here, and
+       carries no data outside shift
+   * - every pin
+     - shift, capture
+     - none beyond the port budgets
+     - both clocks run in phase and every path is timed as an ordinary one
+
+The crossings inside the block (the ring bridge's toggles and held words)
+are bounded by the block's own constraints and need nothing from the SoC.
 
 Memory BIST
 -----------
 
-1. Hold ``bist_mode`` at 1 (the limiter stops, and ring access to the
-   memories answers ERROR).
-2. Give ``bist_start`` a rising edge.
-3. Wait for ``bist_done``: 7,685 ``clk`` cycles from the start edge, at
-   most 9,000.
-4. ``bist_fail`` is 1 if any memory failed. BIST_RESULT (register 0x0060)
-   gives one bit per memory: 0 to 7 weights, 8 to 15 telemetry, 16 table A
-   and 17 table B, and can be read over the ring during and after the run.
+Each of the 18 memories sits behind a collar that hands it to the BIST
+controller while ``bist_mode`` is 1. The controller runs March C- over all
+of them, six memories at a time, and reports the outcome on two pins and in
+the register BIST_RESULT, one bit per memory. ``make handoff`` writes what a
+test program needs into ``pmc_mbist.txt`` beside the other views, from the
+final netlist and the RTL.
 
-March C- clears every memory, so the weights and tables must be loaded
-again after BIST.
+Running BIST
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Level or event
+   * - ``clk``
+     - running at 800 MHz
+   * - ``rst_n``
+     - 1
+   * - ``bist_mode``
+     - 1, from at least 8 ``clk`` cycles before the start to the end of the run
+   * - ``test_mode``, ``scan_en``
+     - 0
+   * - ``bist_start``
+     - a rising edge starts a run (sampled 0 at one ``clk`` edge and 1 at
+       the next)
+   * - ``bist_done``
+     - 0 during the run, 1 from its end until the next start or reset
+   * - ``bist_fail``
+     - 1 if any memory failed, valid while ``bist_done`` is 1
+
+A run is timed in ``clk`` cycles from the first edge that samples
+``bist_start`` at 1. The timing constraints treat ``bist_mode`` as static,
+so it is set 8 cycles ahead of the start edge to be settled everywhere.
+``bist_start`` can be dropped at any time after that edge, but a second
+rising edge starts the run again from the beginning.
+
+.. list-table:: Cycles of a run
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - start edge seen by the controller
+     - 1
+   * - session 0 (weights 0 to 5)
+     - 2,560
+   * - session 1 (weights 6 and 7, telemetry 0 to 3)
+     - 2,560
+   * - session 2 (telemetry 4 to 7, tables A and B)
+     - 2,560
+   * - last compare (collar register, macro read, compare, result)
+     - 4
+   * - total, until ``bist_done`` rises
+     - 7,685
+
+March C- makes 10 operations per word, one per cycle, and each session sweeps
+all 256 addresses. The 64-word tables take part only at addresses below 64,
+so the third session takes as long as the others. March C- leaves every word
+at 0, so the weights and tables must be loaded again after BIST.
+
+.. list-table:: Changes during a run
+   :header-rows: 1
+
+   * - Change
+     - Outcome
+   * - ``rst_n`` low (at least 16 ``clk`` and 4 ``ring_clk`` cycles)
+     - the run stops, ``bist_done``, ``bist_fail`` and BIST_RESULT are
+       cleared, and a new rising edge of ``bist_start`` after the reset is
+       needed
+   * - ``bist_mode`` to 0
+     - the run stops, ``bist_done`` stays 0, the fail bits are kept
+   * - a rising edge of ``bist_start``
+     - the run starts again, the results are cleared
+   * - ``ring_rst_n`` low
+     - the run goes on, ring requests are answered BUSY until both sides of
+       the bridge are out of reset
+
+Reading the result
+~~~~~~~~~~~~~~~~~~
+
+``bist_fail`` tells whether anything failed. BIST_RESULT tells which
+memories, and can be read over the register ring at any time, during the
+run as well, because only memory accesses are refused while ``bist_mode`` is
+1.
+
+.. list-table:: BIST_RESULT, register 0x0060
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 17:0
+     - fail, one bit per memory (0 to 7 weights, 8 to 15 telemetry, 16 table
+       A, 17 table B), set at the first failing compare and held
+   * - 30
+     - done
+   * - 31
+     - running
+
+A read takes two packets to node 3, as the PMC interface document gives in
+section Register ring. The READ packet ``31 00 60 00 00 00 00 00`` answers
+ACCEPTED (0x01) in its status byte, or BUSY (0x02), in which case it is
+sent again. A RESULT packet ``33 00 00 00 00 00 00 00`` sent after it
+answers DONE (0x03) with the register in bytes 3 to 6, most significant byte
+first, or PENDING (0x05) while the read is still under way.
+
+.. list-table:: Values of BIST_RESULT
+   :header-rows: 1
+
+   * - State
+     - Value
+   * - running
+     - bit 31 set, bit 30 clear, fail bits of the memories failed so far
+   * - passed
+     - 0x40000000
+   * - failed
+     - 0x40000000 with the fail bits set, for example 0x40002000 when
+       telemetry 5 failed
+
+The description file
+~~~~~~~~~~~~~~~~~~~~
+
+``pmc_mbist.txt`` is plain text, one record a line. The first line names
+the format and its version (``PMC-MBIST 1``), and ``#`` starts a comment. A
+record is split on blanks: the first word is its kind, a second word
+without ``=`` is its name, and every other word is a ``NAME=VALUE`` field.
+Values hold no blanks, and lists within a value are separated by commas.
+The last record, ``end`` with the number of memory records, shows that the
+file is complete. The file is generated and its header says so. The
+generator stops without writing a file when the final netlist lacks a
+memory that the RTL expects or holds one more, or when a constant it needs
+cannot be read from the RTL, the constraints or the PMC interface document.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Name
+     - Fields
+   * - ``netlist``
+     - file name
+     - ``sha256``, ``top``
+   * - ``clock``
+     - port
+     - ``frequency_mhz``, ``period_ps``
+   * - ``hold``
+     - port
+     - ``value`` held from step 1 to the end of the run
+   * - ``input``, ``output``
+     - port
+     - ``edge``, ``active``, ``valid``
+   * - ``step``
+     - number
+     - one of ``set`` (``PORT:VALUE`` list), ``wait`` (cycles), ``until``
+       with ``cycles``, ``expect``, ``read`` with ``value`` and ``mask``
+   * - ``event``
+     - port
+     - ``run`` (stops, restarts, continues), ``clears``, ``keeps``
+   * - ``march``
+     - algorithm
+     - ``addresses``, ``operations_per_word``
+   * - ``element``
+     - number, in order
+     - ``direction`` (up or down), ``operations`` (``w0`` writes 0 to every
+       bit, ``r1`` reads and expects 1 in every bit)
+   * - ``session``
+     - number, in order
+     - ``memories``, ``result_bits`` (mask of BIST_RESULT)
+   * - ``memory``
+     - instance path in the final netlist
+     - ``name``, ``macro``, ``words``, ``bits``, ``session``, ``register``,
+       ``bit``
+   * - ``cycles``
+     - start, session N, drain, total
+     - ``count``; the total is the sum of the others
+   * - ``register``
+     - BIST_RESULT
+     - ``address``, ``fail``, ``done``, ``running``
+   * - ``ring``, ``ring_packet``, ``reading``
+     -
+     - node, packets and status codes of a read, register values by state
+
+An excerpt:
+
+.. code-block:: text
+
+   PMC-MBIST 1
+   # Memory BIST of pmc, generated by scripts/mbist_description.py from 6_final.v and the RTL.
+   # Do not edit: the file is written again from each final netlist.
+   clock clk frequency_mhz=800 period_ps=1250
+   hold bist_mode value=1
+   step 3 set=bist_start:1
+   step 4 until=bist_done:1 cycles=7685
+   element 3 direction=down operations=r0,w1
+   session 2 memories=6 result_bits=0x3f000
+   memory g_telem[5].u_collar.g_sram.u_sram.u_ram name=telemetry5 macro=fakeram7_256x32 words=256 bits=32 session=2 register=0x0060 bit=13
+   memory g_table[0].u_collar.g_sram.u_sram.u_ram name=tableA macro=fakeram7_64x28 words=64 bits=28 session=2 register=0x0060 bit=16
+   cycles total count=7685 limit=9000
+   ring_packet read bytes=0x31,0x00,0x60,0x00,0x00,0x00,0x00,0x00 accepted=0x01 busy=0x02
+   end 18
+
+The total is computed from March C- and the sweep of each session, and
+``make mbist-description-check`` holds it to the cycle count that the
+testbench prints in its BIST run. ``make mbist-description-check-fault``
+shows the generator refusing a netlist without telemetry memory 5 and the
+check refusing a description one cycle off.
 
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,126 or 1,127
-flops each. Shift with ``test_mode`` = 1 and ``scan_en`` = 1 and both clocks
-at 100 MHz in phase. ASAP7's scan flop has only an inverting output, so
-every chain inverts from flop to flop; a pattern comes out after exactly
-the chain's length in cycles, with the polarity of the chain's length. The
-218 ``ring_clk`` flops sit at the end of chain 7 behind the lockup latch
-``scan_lockup_latch``. ``test_mode`` bypasses the reset synchronizers and
-makes every memory's read data come from a register that captures the XOR
-of the memory's inputs, so the memories are transparent to capture. The
-chain order is written by the flow to ``scan_chains.txt`` in the build's
-reports.
+The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
+with 1,126 or 1,127 scan cells each and 9,012 in all. They are stitched by
+location in the layout, so their order changes with every layout. ASAP7's
+scan flop has only an inverting output, which means that a bit changes
+polarity at every cell it passes. The 218 ``ring_clk`` flops sit at the
+end of chain 7, behind the lockup latch ``scan_lockup_latch``. The latch
+is open while ``clk`` is low and adds no shift cycle.
+
+The test program takes the chains from the scan description
+``pmc_scan.txt``, which comes with the other hand-off views. It is written
+from the final netlist by ``scripts/scan_description.py``, and the scan
+shift and capture simulations of the block load and unload their patterns
+by this same file. The generator stops without writing a file if a chain
+does not close, if a scan cell is in no chain, or if it meets a cell type
+it does not know.
+
+Pin settings
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+   * - ``test_mode``
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+   * - ``bist_mode``
+     - 0
+     - 0
+   * - ``rst_n``, ``ring_rst_n``
+     - 1
+     - 1
+   * - ``clk``, ``ring_clk``
+     - 100 MHz, in phase
+     - one pulse of each, in phase
+
+``test_mode`` bypasses both reset synchronizers, so the reset pins act on
+the logic directly, and it makes every memory's read data come from the
+collar's observation register. Both resets are held at 1, because the
+logic uses a synchronous reset and a reset pin at 0 would clear the
+registers in capture. All other inputs are held constant through a
+capture.
+
+Scan description
+~~~~~~~~~~~~~~~~
+
+The file is plain text. Its first line names the format and its version
+(``PMC-SCAN 1``). Every other line is blank, a comment that starts with
+``#``, or a record made of a keyword and fields separated by blanks, so a
+reader can drop the comments and split each line on white space. The last
+record is ``end`` with the number of cell records, which lets a reader
+notice a file that was cut short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``netlist``
+     - name, SHA-256
+     - netlist the chains were read from
+   * - ``clock``
+     - port, period, rise, fall (ns)
+     - clock waveform in shift and capture
+   * - ``pin``
+     - port, shift value, capture value
+     - static input
+   * - ``capture``
+     - ports
+     - clocks that give one pulse in capture
+   * - ``chain``
+     - chain, scan input, scan output, length, inverting
+     - one chain, whose length counts its scan cells and so its shift
+       cycles
+   * - ``segment``
+     - chain, first position, last position, clock
+     - cells of the chain that run on one clock port
+   * - ``lockup``
+     - chain, position, instance, clock, open level
+     - lockup latch between the given position and the next
+   * - ``cell``
+     - chain, position, instance, load, unload
+     - one scan cell
+   * - ``end``
+     - number of cells
+     - last record
+
+Position 0 is the first cell after ``scan_in``. The load field is 1 where a
+bit applied at ``scan_in`` arrives inverted in the cell, and the unload
+field is 1 where the cell's value is seen inverted at ``scan_out``. The
+inverting field of a chain is 1 where a bit comes out of the chain
+inverted, which is load xor unload of any of its cells. Each cell's clock
+was found by tracing its clock pin back to a port through buffers and
+clock gates. Instance names are those of the netlist without the Verilog
+escape. An excerpt from the run 15 netlist:
+
+.. code-block:: text
+
+   PMC-SCAN 1
+   # Scan chains of pmc, generated by scripts/scan_description.py from 6_final.v.
+   # Do not edit: the file is written again from each final netlist.
+   ...
+   clock clk 10.0 0.0 5.0
+   clock ring_clk 10.0 0.0 5.0
+   pin test_mode 1 1
+   pin scan_en 1 0
+   pin bist_mode 0 0
+   pin rst_n 1 1
+   pin ring_rst_n 1 1
+   capture clk ring_clk
+   ...
+   chain 7 scan_in[7] scan_out[7] 1126 0
+   segment 7 0 907 clk
+   segment 7 908 1125 ring_clk
+   lockup 7 907 scan_lockup_latch clk low
+   cell 7 0 u_vf_command.sent_ratio[57]$_SDFF_PP0_ 0 0
+   cell 7 1 u_vf_command.goal_ratio[58]$_SDFF_PP0_ 1 1
+   ...
+   cell 7 1125 u_ring_node.in_valid$_SDFF_PP0_ 1 1
+
+   end 9012
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+All chains shift together, so a load takes as many cycles as the longest
+chain (1,127 at run 15). Cycles are counted from 0. In a load of ``m``
+cycles, the value ``v`` reaches position ``p`` if ``v xor load`` is applied
+at the chain's ``scan_in`` before shift edge ``m - 1 - p``. Shorter chains
+take their first bits from cycles that are pushed out of the chain again.
+For example, to set position 1 of chain 7 to 1 in a 1,127-cycle load, we
+apply 0 (1 xor the load field of 1) at ``scan_in[7]`` before edge 1,125.
+
+A pattern is applied in four steps:
+
+1. Set the pins to their shift values and run 1,127 shift cycles with the
+   new pattern at the scan inputs.
+2. Set ``scan_en`` to 0 and give one rising edge on both clocks.
+3. Set ``scan_en`` back to 1 and run 1,127 shift cycles again, with the
+   next pattern at the scan inputs.
+4. Before shift edge ``k`` of this unload, ``scan_out`` of a chain of
+   length ``n`` shows the captured value of position ``n - 1 - k`` xor its
+   unload field.
+
+Capture check
+~~~~~~~~~~~~~
+
+The capture simulation (``make scan-capture``) runs this procedure on the
+final netlist, with the cells loaded and unloaded by the scan description,
+for 32 patterns of random values with a fixed seed. The expected values
+come from the description and from the collar's function (the PMC
+specification, section Memories and BIST), not from the netlist. For each of the 18 memories it shows
+the following:
+
+- The observation register takes ``wdata xor {ce, we, addr}`` from the
+  memory's own pins at the capture edge, for every bit in every pattern.
+  The pins are sampled at the macro in the simulation, and the check fails
+  unless every address, data, chip enable and write enable pin takes both
+  values over the patterns. The memory's inputs are therefore observable
+  through scan.
+- The register that reads the memory takes the word loaded into the
+  observation register. The readers are the estimator lane's weight
+  register for a weight memory, the telemetry read register for a telemetry
+  memory and the limiter's ring read register for a table, each loaded
+  with the select values that make it read that memory. While the capture
+  edge comes, the memory's read data is driven to the inverse of the
+  loaded word, so a read data select that still passes the memory in test
+  mode fails on every bit. The memory's outputs are therefore controllable
+  through scan.
+
+The scan shift simulation (``make scan-shift``) loads three patterns by the
+description, reads back every cell's value after each load and checks each
+unload against the description, so it proves the order, the length and
+the inversions of every chain.
+
+The capture check does not prove everything a test program relies on. It
+runs in zero-delay simulation, so the timing of shift and capture is left
+to the shift and capture modes of the timing sign-off. Each memory's read
+data is followed to one reader only, while other readers of the same
+memory (for example the estimator's ring read register) are not checked.
+The memories themselves are not tested by scan, which is the task of BIST.
+No fault coverage is claimed: the patterns are random and only the collar
+paths are compared.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the abstract LEF, Liberty views at the
-slow, typical and fast corners, the final netlist, SPEF for each corner and
-the SDC of each mode into ``build/pmc/handoff/``.
+``make handoff`` builds these files into ``build/pmc/handoff/`` from the
+final database and netlist, and checks that the abstract and the three
+timing views have exactly the netlist's ports and that the MBIST
+description's cycle count is the one the bench prints. The files of this
+release come from run 17 (``runs/17-release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents and use
+   * - ``pmc.gds``
+     - the layout, merged with the kit's cells, for the chip's GDS
+   * - ``pmc.lef``
+     - the abstract: outline, pins, obstructions and the M9 supply pins,
+       for the SoC floorplan and router
+   * - ``pmc.v``
+     - the final netlist, with the scan chains, for chip-level simulation,
+       equivalence and LVS
+   * - ``pmc_slow.lib``, ``pmc_typical.lib``, ``pmc_fast.lib``
+     - timing views in func, each written in a session with its corner
+       alone, from constraints without the driving cell
+   * - ``pmc.spef``
+     - the block's extracted wires. The kit has one set of extraction
+       rules, so the wires are the same at every corner and one file
+       serves all three
+   * - ``pmc_func.sdc``, ``pmc_mbist.sdc``, ``pmc_shift.sdc``,
+       ``pmc_capture.sdc``
+     - the block's constraints of each mode, with propagated clocks, for
+       flat timing of the chip
+   * - ``pmc_scan.txt``
+     - the scan description (section Scan)
+   * - ``pmc_mbist.txt``
+     - the MBIST description (section Memory BIST)

@@ -158,6 +158,15 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,494
+   * - `16-capture-mode.rst`
+     - capture mode, ring_clk tree delayed to clk, exceptions narrowed
+     - sign-off timing and crossings
+     - +84.6
+     - 0
+     - +15.9
+     - 0
+     - not run
+     - 
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
