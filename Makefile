@@ -59,7 +59,7 @@ CONFIG    := flow/config.mk flow/setRC.tcl
 
 .PHONY: all synth synth-odb floorplan global-place place reports ci-checks route-probe placed-def \
         check-floorplan check-floorplan-fault ci-flow equivalence stitched-netlist cts clock-report \
-        global-route route eco final check-routed layout-picture signoff signoff-quick clean
+        global-route route eco final check-routed layout-picture signoff signoff-release signoff-quick clean
 
 all: place
 
@@ -236,11 +236,17 @@ layout-picture: final
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # Sign-off of the whole design, from RTL to GDS; the quick run judges slack
-# and electrical rules alone, between layouts
+# and electrical rules alone, between layouts. SIGNOFF_FLAGS=--record
+# writes the figures to runs/signoff.csv; signoff-release runs the release
+# bars on the same build.
 SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
 signoff: final synth
-	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/pmc; status=$$?; \
+	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+
+signoff-release: final synth
+	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 
 signoff-quick: final synth
 	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
