@@ -53,8 +53,7 @@
       "tb/models/fakeram7_256x32.sv",
       "tb/models/fakeram7_64x28.sv",
       "tb/pmc_model.sv",
-      "tb/pmc_tb.sv",
-      "tb/pmc_bridge_checks.sv"
+      "tb/pmc_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -159,6 +159,19 @@ module pmc_ring_bridge
     end
   end
 
+  // The crossing bounds drop hold on the held words. The request words stay
+  // unchanged while a request is outstanding, and the response over the two
+  // ring_clk cycles before the ring half takes it.
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst_n && $past(ring_rst_n) && $past(outstanding && !accept)) begin
+      assert ({held_write, held_addr, held_wdata} == $past({held_write, held_addr, held_wdata}));
+    end
+    if (ring_rst_n && main_rst_n && complete) begin
+      assert ({response_error, response_rdata} == $past({response_error, response_rdata}) &&
+              $past({response_error, response_rdata}) == $past({response_error, response_rdata}, 2));
+    end
+  end
+
   // The register request is held with its words until acknowledged
   always_ff @(posedge clk) begin
     if (main_rst_n && $past(main_rst_n) && $past(reg_req && !reg_ack)) begin

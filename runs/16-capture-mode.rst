@@ -137,16 +137,16 @@ cover the same endpoints.
      - 0
      - 0
      - The words are stable while a request is outstanding. The crossings
-       check (qualified by the request toggle) and the bench assertion
-       ``a_held_stable`` in every run.
+       check (qualified by the request toggle) and an assertion in the
+       ring bridge, which every bench run evaluates.
    * - Held response into the ring_clk result
      - 33
      - 33
      - 0
      - 0
      - The response is stable over the two ring_clk cycles before it is
-       taken. The crossings check and the bench assertion
-       ``a_response_stable``.
+       taken. The crossings check and a second assertion in the ring
+       bridge.
    * - Lockup latch into the first ring_clk scan input
      - 1
      - 1
@@ -169,7 +169,9 @@ inputs, ``scan_en`` into the ring registers' enables, and the ring
 registers' way out to ``scan_out`` during the last repair); sign-off reads
 none of them.
 
-Each bench assertion was seen to fail once: on a ring bridge whose held
-data toggles while a request is outstanding (``a_held_stable``, at
-154 us of the ring run) and on one whose response counts between
-acknowledges (``a_response_stable``, at 166 us).
+The two ring bridge assertions were added to the RTL for this record (the
+sign-off design check refuses a bench that binds into the design). Each was
+seen to fail once, in the ring, workload, mbist and reset runs: on a copy of
+the bridge whose held data toggles while a request is outstanding (at
+154 us) and on one whose response counts between acknowledges (at
+166 us). The unchanged bridge passes the same runs.
