@@ -319,6 +319,16 @@ stage. Clock gates take ``scan_en`` on their test enable. ASAP7's scan flop
 has an inverting output, so the chains invert between flops, which the
 test program takes into account.
 
+Shift and capture run both clocks at 100 MHz in phase, and every path
+between the two clocks is then an ordinary one. The ``ring_clk`` tree
+serves a few hundred registers and would arrive well ahead of the ``clk``
+tree, so the flow delays it at its root to the latency of ``clk``. Paths
+from ``ring_clk`` into ``clk`` then need no hold repair in test, and
+functional timing is unchanged, because the ring ports count from the ring
+registers' own clock arrival and the crossings ignore latency. The
+procedures and the scan and MBIST description files are given in the
+integration notes.
+
 Floorplan
 ---------
 
