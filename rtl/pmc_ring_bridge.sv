@@ -161,14 +161,15 @@ module pmc_ring_bridge
 
   // The crossing bounds drop hold on the held words. The request words stay
   // unchanged while a request is outstanding, and the response over the two
-  // ring_clk cycles before the ring half takes it.
+  // ring_clk cycles before the ring half takes it. The comparison is exact,
+  // since a read of a word never written returns x in simulation.
   always_ff @(posedge ring_clk) begin
     if (ring_rst_n && $past(ring_rst_n) && $past(outstanding && !accept)) begin
-      assert ({held_write, held_addr, held_wdata} == $past({held_write, held_addr, held_wdata}));
+      assert ({held_write, held_addr, held_wdata} === $past({held_write, held_addr, held_wdata}));
     end
     if (ring_rst_n && main_rst_n && complete) begin
-      assert ({response_error, response_rdata} == $past({response_error, response_rdata}) &&
-              $past({response_error, response_rdata}) == $past({response_error, response_rdata}, 2));
+      assert ({response_error, response_rdata} === $past({response_error, response_rdata}) &&
+              $past({response_error, response_rdata}) === $past({response_error, response_rdata}, 2));
     end
   end
 
