@@ -271,16 +271,50 @@ clean:
 	rm -rf $(STAMPS) $(SYNTH_DIR) $(ORFS_WORK) $(CHECK_DIR) $(EQUIV_RUN) $(PLACED_DEF) $(STITCHED) \
 	  $(FINAL_DEF) $(FINAL_GDS)
 
+# Every bench run in the simulator, in four states and with the RTL's own
+# assertions, which the sign-off bench leaves out
+BENCH_DIR  := $(WORK)/bench
+BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
+                for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+bench-sim:
+	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR); status=0; \
+	for run in $(BENCH_RUNS); do \
+	  plusargs="$${run//,/ }"; name=$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_'); \
+	  python3 scripts/mbist_description.py bench --run "$$plusargs" --output $(BENCH_DIR)/$$name.f || status=1; \
+	  if ( $(call BENCH_SIM,$(BENCH_DIR)/$$name.f,$(BENCH_DIR)/$$name.log) ) && \
+	     grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log; then \
+	    echo "bench_sim: PASS $$plusargs"; \
+	  else \
+	    echo "bench_sim: FAIL $$plusargs, see $(BENCH_DIR)/$$name.log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# The same bench on a ring bridge whose held data toggles while a request
+# is outstanding must stop on the bridge's assertion
+bench-sim-fault:
+	@mkdir -p $(BENCH_DIR)/fault
+	python3 tests/cases/bridge_held_toggle/make_rtl.py rtl/pmc_ring_bridge.sv $(BENCH_DIR)/fault/pmc_ring_bridge.sv
+	python3 scripts/mbist_description.py bench --run +test=ring --output $(BENCH_DIR)/fault/ring.f
+	sed -i 's|^rtl/pmc_ring_bridge.sv$$|$(BENCH_DIR)/fault/pmc_ring_bridge.sv|' $(BENCH_DIR)/fault/ring.f
+	@grep -q '^$(BENCH_DIR)/fault/pmc_ring_bridge.sv$$' $(BENCH_DIR)/fault/ring.f || \
+	  { echo "bench-sim-fault: the bridge copy is not in the file list"; exit 1; }
+	@if ( $(call BENCH_SIM,$(BENCH_DIR)/fault/ring.f,$(BENCH_DIR)/fault/ring.log) ); then \
+	  echo "bench-sim-fault: the bench passed a bridge whose held data toggles"; exit 1; fi; \
+	grep -m 1 -i 'pmc_ring_bridge.sv:[0-9]*:.*assert' $(BENCH_DIR)/fault/ring.log || \
+	  { echo "bench-sim-fault: the bench failed, but not on the bridge's assertion"; exit 1; }; \
+	echo "bench-sim-fault: the bench stopped on the held-word assertion, as it must"
+
 # CI: the function checks of the sign-off command (coverage since RTL freeze), the flow through
 # detailed placement with its checks, the equivalence check, and the early
 # sign-off run on the placed DEF
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: ci-flow equivalence
+ci: bench-sim bench-sim-fault ci-flow equivalence
 	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run signoff/pmc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-.PHONY: ci
+.PHONY: ci bench-sim bench-sim-fault
 
 include scripts/checks.mk
 include flow/handoff.mk

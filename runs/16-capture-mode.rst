@@ -138,7 +138,7 @@ cover the same endpoints.
      - 0
      - The words are stable while a request is outstanding. The crossings
        check (qualified by the request toggle) and an assertion in the
-       ring bridge, which every bench run evaluates.
+       ring bridge, which ``make bench-sim`` evaluates in every bench run.
    * - Held response into the ring_clk result
      - 33
      - 33
@@ -170,8 +170,14 @@ registers' way out to ``scan_out`` during the last repair); sign-off reads
 none of them.
 
 The two ring bridge assertions were added to the RTL for this record (the
-sign-off design check refuses a bench that binds into the design). Each was
-seen to fail once, in the ring, workload, mbist and reset runs: on a copy of
-the bridge whose held data toggles while a request is outstanding (at
-154 us) and on one whose response counts between acknowledges (at
-166 us). The unchanged bridge passes the same runs.
+sign-off design check refuses a bench that binds into the design). The
+sign-off bench builds without assertions, so ``make bench-sim``, which CI
+runs, takes every bench run through the four-state simulator with the
+RTL's assertions on. There the response assertion first failed on read
+data that was x and stable (a word never written), so both compare
+exactly (``===``). Each was seen to fail once, in the ring, workload,
+mbist and reset runs of a two-state build with assertions: on a copy of the
+bridge whose held data toggles while a request is outstanding (at 154 us)
+and on one whose response counts between acknowledges (at 166 us). The
+unchanged bridge passes the same runs, and ``make bench-sim-fault`` repeats
+the first fault in CI.
