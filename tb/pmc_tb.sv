@@ -2141,14 +2141,18 @@ module pmc_tb;
   // In test_mode a memory's read data comes from the collar's observation
   // register, which holds the XOR of the macro's inputs in the read cycle:
   // the request's data bytes, chip enable (bit 9), write enable (bit 8) and
-  // address. Estimates read in the meantime are left unchecked.
+  // address. Estimates read in the meantime are left unchecked. The read
+  // starts once the interval's estimate is taken, so that it ends within
+  // the next interval.
   bit observe_read = 0;
 
   task automatic test_mode_read(bit [15:0] a);
     bit [7:0] st;
     bit [31:0] v;
     bit [31:0] pattern = rng.next();
-    longint n0 = interval_of(clk_edge);
+    longint n0;
+    wait_cycle(READY);
+    n0 = interval_of(clk_edge);
     @(negedge clk);
     test_mode = 1;
     observe_read = 1;
@@ -2161,6 +2165,34 @@ module pmc_tb;
           $sformatf("read of %04h in test_mode completed %s with %08h, data bytes %08h", a, status_name(st), v, pattern));
     if (interval_of(clk_edge) > n0 + 1) fail("bench: the test_mode read took more than one interval");
     wait_intervals(2);
+  endtask
+
+  // Cycles of one BIST session: March C- makes 10 operations per word
+  localparam int SESSION_CYCLES = 10 * 256;
+
+  // Weight memories 0 to 5 run in the first session, 6 and 7 in the second.
+  // A memory outside its session is never accessed, so its read data hold
+  // the 0 of the session's last read (March C- ends with r0) and the
+  // estimator multiplies every count by 0 until the run ends. Checking
+  // starts three intervals after a session ends, so that the estimate read
+  // has taken all its weights after it.
+  task automatic idle_weight_estimates();
+    int reads = 0;
+    bit [31:0] v;
+    longint first_over;
+    longint second_over;
+    wait_clk(20);
+    first_over = bist_start_edge + SESSION_CYCLES + 3 * 64;
+    second_over = first_over + SESSION_CYCLES;
+    while (bist_running && clk_edge < first_over) @(negedge clk);
+    while (bist_running) begin
+      int d = (clk_edge >= second_over) ? reads % 8 : reads % 6;
+      reg_read(A_ESTIMATE + d, v);
+      check("estimate_after_session", v == 0,
+            $sformatf("ESTIMATE %0d read %0d in BIST after its weight memory's session, %0d cycles after the start",
+                      d, v, clk_edge - bist_start_edge));
+      reads++;
+    end
   endtask
 
   task automatic test_mbist(bit with_fault);
@@ -2179,6 +2211,7 @@ module pmc_tb;
     require_check("access_outcome");
     if (!with_fault) require_check("first_goal_on_cleared_tables");
     if (!with_fault) require_check("test_mode_observe");
+    if (!with_fault) require_check("estimate_after_session");
 
     if (with_fault) begin
       void'($value$plusargs("sram_fault=%s", fault_name));
@@ -2205,7 +2238,10 @@ module pmc_tb;
             $sformatf("memory access to %04h during BIST: %s after %0d PENDING", mem_addrs[i], status_name(st), pending_count - pending_before));
     end
 
-    // Run, reading the result register while it runs
+    // Run, reading the result register while it runs. Every event count
+    // is 3 meanwhile, so that a weight memory accessed outside its session
+    // shows in the estimates.
+    if (!with_fault) for (int d = 0; d < 8; d++) evt_level[d] = 4;
     fork
       bist_run(cycles, f);
       begin
@@ -2219,7 +2255,9 @@ module pmc_tb;
           wait_clk(400);
         end
       end
+      if (!with_fault) idle_weight_estimates();
     join
+    for (int d = 0; d < 8; d++) evt_level[d] = 0;
     wait_clk(4);
     reg_read(A_BIST_RESULT, v);
     check("bist_result_done", v == {2'b01, 12'b0, expect_mask[17:0]}, $sformatf("BIST_RESULT %08h after the run, expected fail mask %05h", v, expect_mask[17:0]));
