@@ -241,7 +241,7 @@ slvt-share-fault:
 
 # Utilization at the first placement is held by the floorplan check on the
 # placed DEF; it must fail on a copy with extra cells
-utilization-fault:
+utilization-fault: placed-def
 	@test -e $(PLACED_DEF) || { echo "utilization-fault: no placed DEF $(PLACED_DEF)"; exit 1; }
 	tclsh tests/cases/utilization_high/make_def.tcl $(PLACED_DEF) $(OWN_DIR)/faults/utilization_high.def
 	@if $(call OWN_RUN,scripts/check_floorplan.tcl,utilization_fault,OPENROAD_EXE=$(OPENROAD) \
