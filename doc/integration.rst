@@ -471,7 +471,7 @@ inverting field of a chain is 1 where a bit comes out of the chain
 inverted, which is load xor unload of any of its cells. Each cell's clock
 was found by tracing its clock pin back to a port through buffers and
 clock gates. Instance names are those of the netlist without the Verilog
-escape. An excerpt from the run 15 netlist:
+escape. An excerpt from the run 17 netlist:
 
 .. code-block:: text
 
@@ -503,7 +503,7 @@ Shift and capture
 ~~~~~~~~~~~~~~~~~
 
 All chains shift together, so a load takes as many cycles as the longest
-chain (1,127 at run 15). Cycles are counted from 0. In a load of ``m``
+chain (1,127 at run 17). Cycles are counted from 0. In a load of ``m``
 cycles, the value ``v`` reaches position ``p`` if ``v xor load`` is applied
 at the chain's ``scan_in`` before shift edge ``m - 1 - p``. Shorter chains
 take their first bits from cycles that are pushed out of the chain again.

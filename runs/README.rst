@@ -167,6 +167,15 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - not run
      - 
+   * - `17-release.rst`
+     - clean checkout of c774c1b, release 1.0
+     - sign-off and release run, SIGNOFF PASS
+     - +84.6
+     - 0
+     - +15.9
+     - 0
+     - 0 (router), drc pass
+     - 7,511
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the

@@ -2,16 +2,16 @@ name,figure,value
 pmc,bench_close_to_command_cycles,28
 pmc,bench_estimate_cycles,8
 pmc,bench_mbist_cycles,7685
-pmc,cell_area_um2,7494.47
+pmc,cell_area_um2,7510.68
 pmc,core_area_um2,24942.9
 pmc,die_area_um2,24942.9
-pmc,excepted_endpoints,10934
-pmc,exceptions,29
-pmc,hold_slack_ns,0.015707
-pmc,max_delays_ns,11.25
+pmc,excepted_endpoints,680
+pmc,exceptions,30
+pmc,hold_slack_ns,0.015918
+pmc,max_delays_ns,1.25
 pmc,period_ns,1.25
-pmc,power_mw,72.1748
-pmc,setup_slack_ns,0.079125
+pmc,power_mw,72.1847
+pmc,setup_slack_ns,0.084621
 pmc,synth_cells,43066
-pmc,timed_endpoints,56824
-pmc,wire_length_um,372196
+pmc,timed_endpoints,75721
+pmc,wire_length_um,372630
