@@ -13,6 +13,7 @@ RTL_DIR      ?= rtl
 RTL_INCLUDE  ?= $(RTL_DIR)
 RTL_SOURCES  ?= $(wildcard $(RTL_DIR)/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SDC          ?= constraints/pmc.sdc
+DESIGN_JSON  ?= design.json
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
 
@@ -235,18 +236,21 @@ layout-picture: final
 	  PICTURE_FILE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
-# Sign-off of the whole design, from RTL to GDS; the quick run judges slack
-# and electrical rules alone, between layouts. SIGNOFF_FLAGS=--record
-# writes the figures to runs/signoff.csv; signoff-release runs the release
-# bars on the same build.
+# Sign-off of the whole design, from RTL to GDS, release 1.0 and then the
+# thermal ECO of release 1.1 on it; the quick run judges slack and
+# electrical rules alone, between layouts. SIGNOFF_FLAGS=--record writes
+# the figures to runs/signoff.csv; signoff-release runs the release bars
+# of both on the same build.
 SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 signoff: final synth
 	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory thermal-signoff || status=1; exit $$status
 
 signoff-release: final synth
-	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
+	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release; status=$$?; \
+	$(MAKE) --no-print-directory thermal-signoff-release || status=1; exit $$status
 
 signoff-quick: final synth
 	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
@@ -275,13 +279,14 @@ clean:
 # assertions, which the sign-off bench leaves out
 BENCH_DIR  := $(WORK)/bench
 BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
-                for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+                for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 bench-sim:
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR); status=0; \
 	for run in $(BENCH_RUNS); do \
 	  plusargs="$${run//,/ }"; name=$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_'); \
-	  python3 scripts/mbist_description.py bench --run "$$plusargs" --output $(BENCH_DIR)/$$name.f || status=1; \
+	  python3 scripts/mbist_description.py bench --design $(DESIGN_JSON) --run "$$plusargs" \
+	    --output $(BENCH_DIR)/$$name.f || status=1; \
 	  if ( $(call BENCH_SIM,$(BENCH_DIR)/$$name.f,$(BENCH_DIR)/$$name.log) ) && \
 	     grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log; then \
 	    echo "bench_sim: PASS $$plusargs"; \
@@ -306,11 +311,12 @@ bench-sim-fault:
 	echo "bench-sim-fault: the bench stopped on the held-word assertion, as it must"
 
 # CI: the function checks of the sign-off command (coverage since RTL freeze), the flow through
-# detailed placement with its checks, the equivalence check, and the early
-# sign-off run on the placed DEF
+# detailed placement with its checks, the equivalence check, the early
+# sign-off run on the placed DEF, and the bench of release 1.1 on its
+# patched sources
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: bench-sim bench-sim-fault ci-flow equivalence
+ci: bench-sim bench-sim-fault ci-flow equivalence thermal-ci
 	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run signoff/pmc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
@@ -318,3 +324,4 @@ ci: bench-sim bench-sim-fault ci-flow equivalence
 
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/thermal/thermal.mk
