@@ -20,6 +20,8 @@ endif
 OWN_SPEF ?=
 
 MACRO_SLACK_PS := 60
+# Constraints that the cell report loads with the database
+OWN_SDC        ?= $(RESULTS)/2_floorplan.sdc
 OWN_PLACED     := $(if $(filter placed,$(OWN_FROM)),$(OWN_NETLIST))
 
 .PHONY: own-checks own-checks-fault macro-paths macro-paths-fault scan-shift scan-shift-fault \
@@ -213,8 +215,9 @@ reset-check-fault: $(OWN_DIR)/kit_cells/cells.f $(OWN_PLACED)
 # SLVT share of the logic cells, by the flow's cell report, which stops
 # over PMC_SLVT_LIMIT: $(call SLVT_SHARE,DATABASE,FOLDER)
 SLVT_SHARE = test -e $(1) || { echo "slvt_share: FAIL no database $(1)"; exit 1; }; \
+  test -e $(OWN_SDC) || { echo "slvt_share: FAIL no constraints $(OWN_SDC)"; exit 1; }; \
   mkdir -p $(2) && ln -sf $(abspath $(1)) $(2)/check.odb && \
-  ln -sf $(abspath $(RESULTS))/2_floorplan.sdc $(2)/check.sdc && rm -f $(2)/cells.txt && \
+  ln -sf $(abspath $(OWN_SDC)) $(2)/check.sdc && rm -f $(2)/cells.txt && \
   if $(call OWN_RUN,flow/report_cells.tcl,$(notdir $(2)),RESULTS_DIR=$(abspath $(2)) PMC_CELLS_ODB=check.odb \
        PMC_CELLS_SDC=check.sdc PMC_CELLS_REPORT=$(abspath $(2))/cells.txt) && grep -q SLVT $(2)/cells.txt; then \
     echo "slvt_share: PASS $$(grep -h '^logic cells' $(2)/cells.txt), $$(grep -h SLVT $(2)/cells.txt | xargs)"; \
