@@ -2,7 +2,7 @@
 
 MBIST_DESCRIPTION := $(HANDOFF_DIR)/pmc_mbist.txt
 MBIST_DIR         := $(WORK)/mbist
-MBIST_INPUTS      := scripts/mbist_description.py $(RTL_SOURCES) design.json doc/interface.rst $(SDC)
+MBIST_INPUTS      := scripts/mbist_description.py $(RTL_SOURCES) $(DESIGN_JSON) doc/interface.rst $(SDC)
 
 .PHONY: mbist-description mbist-description-check mbist-description-check-fault
 
@@ -13,7 +13,7 @@ mbist-description: $(MBIST_DESCRIPTION)
 
 # $(call MBIST_WRITE,NETLIST,OUTPUT)
 MBIST_WRITE = python3 scripts/mbist_description.py write --netlist $(1) --output $(2) --rtl $(RTL_DIR) \
-  --constraints $(SDC)
+  --design $(DESIGN_JSON) --constraints $(SDC)
 
 $(MBIST_DESCRIPTION): $(FINAL_NETLIST) $(MBIST_INPUTS)
 	@$(call MBIST_WRITE,$<,$@)
@@ -22,7 +22,7 @@ $(MBIST_DESCRIPTION): $(FINAL_NETLIST) $(MBIST_INPUTS)
 # against the description's total: $(call MBIST_CHECK,DESCRIPTION,FOLDER)
 MBIST_CHECK = test -e $(1) || { echo "mbist_description: FAIL no description $(1)"; exit 1; }; \
   rm -rf $(2) && mkdir -p $(2) && \
-  python3 scripts/mbist_description.py bench --output $(2)/bench.f && \
+  python3 scripts/mbist_description.py bench --design $(DESIGN_JSON) --output $(2)/bench.f && \
   { $(call BENCH_SIM,$(2)/bench.f,$(2)/sim.log) || \
     { echo "mbist_description: FAIL the testbench run stopped, see $(2)/sim.log"; exit 1; }; } && \
   python3 scripts/mbist_description.py check --description $(1) --log $(2)/sim.log

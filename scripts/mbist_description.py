@@ -617,7 +617,7 @@ def bench(args):
         design = json.loads(read(args.design))
         run = design["bench"]
         need(args.run in run["plusargs"], f"design.json: the testbench has no run {args.run}")
-        models = sorted(str(path) for path in Path("tb/models").glob("*.sv"))
+        models = sorted(str(path) for path in (Path(args.design).parent / "tb" / "models").glob("*.sv"))
         files = design["files"] + [model for model in models if model not in run["files"]] + run["files"]
         for file in files:
             need(Path(file).is_file(), f"design.json names {file}, which is missing")
