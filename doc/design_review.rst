@@ -192,3 +192,74 @@ that covers it.
      - The cap steps down to ``min(cap, req) - 1`` (saturating at 0), and
        that entry is prefetched in place of ``cap - 1``.
      - ``limits`` (request lowered under a high cap, package over)
+
+Release 1.1
+-----------
+
+The plan for the thermal throttle of release 1.1, built as an ECO on the
+signed-off 1.0 database, was later reviewed in the same way. The fixes are
+in the specification, sections Thermal throttle and Release 1.1 as an ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-15
+     - A hot flag placed beside the register file is hung on the nearest
+       clock leaf, which lies under the register file's write gate and
+       pulses only for a ring write. In an interval without a write the
+       flag sees no edge at the update, so a domain above TRIP never turns
+       hot and its cap never steps down. A THERM_LIMIT flop can land on an
+       ungated leaf in the same way, and an equivalence check of register
+       next states sees neither.
+     - high
+     - Each new flop is connected to the clock net that the patched
+       netlist gives it, THERM_LIMIT on the register file's gated write
+       clock and the hot flags on the free ``clk``. A new or changed
+       clock-gate enable cone is copied like a register cone, and the
+       frozen clock-tree exceptions name each new flop with its clock.
+     - ``thermal`` on the ECO's final netlist (the gate-level simulation
+       of the ``pmc-thermal`` sign-off), with a domain turning hot in an
+       interval without a ring write. ``make eco-clock-check``
+   * - DR-16
+     - The twenty THERM_LIMIT flops all join the nearest leaf of the write
+       clock, whose delay and slew then rise for every 1.0 sink it drives.
+       A hold path into one of those sinks at FF, or a V-F table clocked
+       from the same leaf, loses margin, and a repair of the touched nets
+       alone never looks at it.
+     - medium
+     - An existing leaf buffer takes at most two added clock pins, and
+       beyond that the new sinks get a new BUFx4 leaf driven from the
+       leaf's input net. After the ECO the whole design is timed again in
+       every mode and corner, clock-pin slew included, and any path that
+       moved is repaired.
+     - the ECO's sign-off run (slack, clocks and electrical rules in the
+       four modes at SS, TT and FF) and the macro-path check on the ECO's
+       database
+   * - DR-17
+     - The 1.0 final database is filled, and locking every 1.0 cell locks
+       the fillers too, so the new cones find no legal site. Filling again
+       after the ECO moves fillers, which the frozen placement comparison
+       then reports.
+     - medium
+     - The fillers are removed before placement, every other 1.0 cell is
+       locked, and the design is filled again after routing. The frozen
+       table leaves fillers out of the placement comparison, with that
+       reason.
+     - the frozen check of ``pmc-thermal``, with cells_moved at 0 for
+       every non-filler 1.0 cell
+   * - DR-18
+     - The ECO adds and removes nets and clock sinks, so a 1.0 SPEF or
+       Liberty read with the 1.1 netlist leaves nets without parasitics
+       and stale arrivals at the port registers.
+     - low
+     - make builds every hand-off view and both test descriptions of
+       release 1.1 from the ECO's database.
+     - ``make handoff`` with its pin check, and ``make
+       handoff-spef-check`` (a timing session that reads the 1.1 netlist
+       with the 1.1 SPEF reports no unannotated net)

@@ -7,6 +7,10 @@ and memory map, the word layouts of the tables and the telemetry, and the
 outcome of every case in which two requests meet on one resource. The
 testbench and the reference model are written from it.
 
+It describes release 1.1, which adds the thermal throttle (section Thermal
+throttle, registers THERM_LIMIT and THERM_HOT) to release 1.0. Everything
+else is the same in both releases.
+
 Domain ``d`` occupies bits ``[W*d +: W]`` of every per-domain bus. Domains 0
 to 5 are the core clusters, 6 is graphics and 7 is the uncore.
 
@@ -334,6 +338,12 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - RW
      - 0x0100
      - bits 15:0 regulator settle count, ``clk`` cycles
+   * - 0x000E
+     - THERM_LIMIT
+     - RW
+     - 0x03FF03FF
+     - added in release 1.1. bits 9:0 TRIP, bits 25:16 RELEASE, both in
+       the units of TEMP (see Thermal throttle)
    * - 0x0010 + d
      - REQ_INDEX
      - RW
@@ -400,6 +410,14 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - RO
      - 0
      - bits 7:0 the telemetry address written next
+   * - 0x0062
+     - THERM_HOT
+     - RO
+     - 0
+     - added in release 1.1. bit ``d`` (bits 7:0) hot flag of domain ``d``
+
+THERM_LIMIT and THERM_HOT are mapped from release 1.1 on. In release 1.0
+both addresses are unmapped, so every access to them completes with ERROR.
 
 .. list-table:: Memories
    :header-rows: 1
@@ -512,15 +530,18 @@ these steps in order. ``>>`` is a logical shift, sums are exact.
 3. Each package average is updated, ``P(i) += S - (P(i) >> kp(i))``, and read
    as ``pavg(i) = P(i) >> kp(i)``.
 4. LIMIT0 to LIMIT2, PKG_MARGIN and DOM_MARGIN are read when the estimates
-   are ready. The package is *over* when some ``pavg(i) > LIMIT(i)``, and has
-   *headroom* when every ``pavg(i) + PKG_MARGIN <= LIMIT(i)``.
+   are ready, and in release 1.1 the hot flags are updated at the same
+   edge (see Thermal throttle). The package is *over* when some
+   ``pavg(i) > LIMIT(i)``, and has *headroom* when every
+   ``pavg(i) + PKG_MARGIN <= LIMIT(i)``.
 5. For each domain, with ``m = min(cap, req)`` and the ceilings of the
    active table: the domain is over its ceiling when
    ``avg(d) > ceiling(m) * 2^16``, and has room when
    ``avg(d) + DOM_MARGIN * 2^16 <= ceiling(cap+1) * 2^16``.
 6. The cap steps down to ``max(m - 1, 0)`` when the package or the domain
-   is over. Otherwise it steps up by one when the package has headroom, the
-   domain has room, ``cap < 31`` and ``cap <= req``. Otherwise it holds.
+   is over, or the domain is hot (release 1.1). Otherwise it steps up by
+   one when the package has headroom, the domain has room, ``cap < 31`` and
+   ``cap <= req``. Otherwise it holds.
 7. The target is ``min(cap, req)`` with the new cap. Its voltage code and
    ratio come from the active table and go to the command logic.
 8. A pending swap takes effect (the shadow table becomes active), and each
@@ -647,6 +668,41 @@ Each ``therm_temp`` bit passes a two-flop synchronizer. A domain's filtered
 temperature takes the synchronized 10-bit value when two consecutive samples
 agree, and holds otherwise.
 
+Thermal throttle
+----------------
+
+Release 1.1 gives each domain a hot flag, which THERM_HOT reads. A hot
+domain's cap steps down at step 6 of the limiter as if the domain were over
+its ceiling, so while the flag is set the cap falls in every interval until
+it reaches 0, and it never rises.
+
+The flags are updated only at the update edge ``U(n) = B(n) + 64/L + 7``,
+the first edge after the estimate registers change (edge 23 after the
+boundary at four lanes). This is the edge at which LIMIT0 to LIMIT2 are
+taken for step 4. A flag is updated only when LIMIT_EN is 1 in the cycle
+that ``U(n)`` ends. Let ``T`` be the filtered temperature that TEMP ``d``
+holds in that cycle, and TRIP and RELEASE the fields of the value that
+THERM_LIMIT holds in that cycle. At ``U(n)`` the flag of domain ``d``
+becomes
+
+- 1 when ``T > TRIP``,
+- 0 when ``T <= RELEASE`` and ``T <= TRIP``,
+- and otherwise keeps its value.
+
+A RELEASE at or above TRIP therefore gives no hysteresis. A TRIP of 1023
+never sets a flag, and a TRIP of 0 sets it for every ``T`` above 0. The flag
+written at ``U(n)`` is the one that step 6 of the same interval uses. A
+THERM_LIMIT write that the register takes at ``U(n)`` itself is not seen by
+that update, which uses the old value, and is used from the next interval
+on.
+
+``rst_n`` clears every flag and sets THERM_LIMIT to 0x03FF03FF. While
+LIMIT_EN is 0, as it is whenever ``bist_mode`` is 1, the flags hold. With
+the reset value no 10-bit reading exceeds TRIP, so no flag is set and
+the PMC behaves exactly as release 1.0 until a lower TRIP is written. The
+flags move no step of the limiter to another cycle, so the timing of
+estimates and commands given above holds in both releases.
+
 Memory BIST
 -----------
 
@@ -696,5 +752,14 @@ Shared resources
      - the written command wins
    * - REQ_INDEX or K register written during an interval
      - used from the next interval's step that reads it
+   * - THERM_LIMIT written during an interval (release 1.1)
+     - used from the next update edge ``U(n)``. A write that the register
+       takes at ``U(n)`` itself is used from ``U(n+1)`` on
+   * - hot domain whose package or ceiling compare is also over
+     - one step down, to ``max(min(cap, req) - 1, 0)``
+   * - hot domain with package headroom and room under its ceiling
+     - the cap steps down, never up
+   * - ring write of THERM_HOT
+     - ERROR, the flags are unchanged
    * - two writes to one register
      - in ring order, the later wins

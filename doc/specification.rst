@@ -14,7 +14,9 @@ are built in.
 
 Everything visible at the pins is specified in the PMC interface document.
 This document gives the structure behind it, the clocks and resets, the
-floorplan, and the sizes and margins that follow from the requirements.
+floorplan, and the sizes and margins that follow from the requirements. It
+ends with the way release 1.1, which adds a thermal throttle, is built on
+the signed-off database of release 1.0.
 
 Data flow
 ---------
@@ -50,7 +52,7 @@ of quiet intervals.
    * - ``pmc_limiter``
      - 1
      - domain and package averages, limit compare, caps, table swap and
-       prefetch, ring access to the tables
+       prefetch, ring access to the tables, hot flags (release 1.1)
    * - ``pmc_vf_command``
      - 1
      - per-domain ratio outputs and the shared regulator channel
@@ -196,6 +198,46 @@ settled. A regulator command is presented with the goal of that moment and
 stays unchanged until it is accepted. These rules close the hazards of a
 replaced rise, of a busy regulator and of non-monotonic tables (design
 review table, DR-4, DR-7 and the later cases).
+
+Thermal throttle
+----------------
+
+Release 1.1 lets the limiter throttle a domain that runs hot. In release
+1.0 the filtered temperatures only reach the TEMP registers and the
+telemetry. Each domain gets a hot flag, which is set when the domain's
+filtered temperature rises above TRIP and cleared when it falls to RELEASE
+or below (and not above TRIP). A RELEASE below TRIP gives the flag
+hysteresis. While its flag is set, a domain's cap steps down in every
+interval as if the domain were over its ceiling, and it never steps up. The
+package limits, the ceilings and everything else in the limiter work as
+before. The exact rule is in the interface document, section Thermal
+throttle.
+
+The eight flags are registers in the limiter. They are updated at the edge
+at which the limiter takes its copy of LIMIT0 to LIMIT2 for the limit
+compare (the end of cycle 23 at four lanes), from the TEMP values and the
+THERM_LIMIT value of that cycle. The flags are therefore registered well
+before the limit compare in cycle 26 and the cap step in cycle 27, which
+read them. No step of the latency table above moves, so the latency from
+the interval's close to the goals stays at 28 cycles, and the bench's
+figures close_to_command_cycles (28) and estimate_cycles (8) must read the
+same as in release 1.0.
+
+``rst_n`` clears the flags and resets THERM_LIMIT to 0x03FF03FF, that is
+TRIP and RELEASE both 1023. No 10-bit reading exceeds 1023, so no flag can
+be set, and after reset the block behaves exactly as release 1.0 until
+software writes a lower TRIP. While LIMIT_EN is 0 the flags hold, like the
+caps, and THERM_HOT shows them as they were at the last update.
+
+As an example, take TRIP 600 and RELEASE 560 (THERM_LIMIT 0x02300258) and
+a domain with cap 20 and requested index 31. While its temperature stays at
+or below 600 the flag stays clear. At the first update at which TEMP reads
+603 the flag is set, and the cap steps down to 19 in the same interval,
+then to 18, 17 and so on, one point per interval. When the domain has
+cooled to 575 it is still hot, because 575 is above RELEASE. At the first
+update at which TEMP reads 560 or less the flag clears, and from that
+interval on the cap follows the power limits again, rising at most one
+point per interval.
 
 Idle sequencers
 ---------------
@@ -417,3 +459,76 @@ flip-flop, so each budget covers a wire and at most a buffer tree.
 Requirements for paths into and out of the macros (60 ps of setup slack at
 SS with BIST and scan inserted) are met by registering the address beside
 the macro and the read data in the consumer's first stage.
+
+Release 1.1 as an ECO
+---------------------
+
+Release 1.1 is built as a functional ECO on the signed-off release 1.0
+database, so the 1.0 layout stays in place except where the thermal
+throttle needs new logic. The 1.0 RTL, testbench, constraints and flow
+scripts stay as they are, and make still builds release 1.0 from them.
+The change is held as patches in ``eco/thermal`` (one for the RTL, one for
+the reference model and the testbench), which make applies to a copy of
+the sources under ``build/``. The ECO script then works on the routed 1.0
+database in these steps:
+
+1. Synthesize the patched RTL with the project's synthesis script.
+2. Find the changed registers. A register-by-register equivalence check
+   of the 1.0 and the patched synthesized netlists gives the registers
+   whose next state differs (``refused`` of the register file), and every
+   register whose input cone reaches a new register is changed too (the
+   20 THERM_LIMIT and THERM_HOT bits of the read value, and the step-down
+   and step-up flags of the eight domains).
+3. Copy the fan-in cones of the new and changed registers into the 1.0
+   database, matching registers by name and ending each cone on the nets
+   of 1.0 registers, ports and macro outputs. A new or changed clock-gate
+   enable cone would be copied like a register cone; this patch has none.
+   Each 1.0 net that the copied cones read gets a buffer of its own beside
+   its driver, so that a 1.0 path sees one added pin and no added wire.
+4. Sweep the gates that are left without a load.
+5. Remove the filler cells, and lock every other 1.0 cell until the end.
+6. Place the new cells, each first at the centre of the cells it connects
+   to, then spread into the free sites by the global placer with the 1.0
+   cells as obstacles, and legalized.
+7. Connect each new flip-flop to the clock net that the patched netlist
+   gives it. THERM_LIMIT goes on the register file's gated write clock and
+   the hot flags on the free ``clk``. An existing leaf buffer of the clock
+   tree takes at most two added clock pins, because every added pin raises
+   the delay and slew of that leaf for all the 1.0 sinks it already drives.
+   Where the nearest leaf of the right clock net would take more, the new
+   sinks get a new leaf buffer of the BUFx4 class that the tree uses,
+   driven from that leaf's input net.
+8. Stitch each new flip-flop into the scan chain just ahead of the nearest
+   1.0 ``clk`` flip-flop, taking over its scan input and enable. The chains
+   stay within 10% of each other in length.
+9. Route the touched nets, extract, and repair timing in two rounds, with
+   every 1.0 cell kept as it is, so that only new buffers and the sizes of
+   new cells change. Setup is repaired to a margin of 10 ps and hold to
+   5 ps, so that 1.0 paths that the change did not move keep what they
+   have. The last hold repair of release 1.0 then runs in the test view
+   with the same 5 ps margin.
+10. Route incrementally, fill again and write the GDS.
+
+The whole design is then timed again in all four modes at SS, TT and FF,
+clock-pin slew included, because added clock load moves the arrival of the
+old sinks too.
+
+The ECO has its own sign-off configuration, ``pmc-thermal``
+(``signoff/pmc_thermal.toml``). It includes
+the same locked limits as release 1.0 and adds a frozen table against the
+1.0 final database, which compares the ports, the pins and their order,
+the outline, the placement and the clock tree. The table names its
+exceptions with their reason: the swept gates, which have lost their
+loads, and the new flip-flops and leaf buffers, which are new clock-tree
+sinks and cells. The fillers are removed and placed again, and the
+placement comparison leaves them out. The table is written from the ECO
+script's record by ``eco/thermal/frozen_table.py``, and the sign-off run
+holds the committed copy to the one it builds. Its goals are that no non-filler 1.0
+cell moves and that the ECO adds at most twice the patch estimate in
+cells. The estimate is the number of cells in
+the copied cones of the patched synthesis, with the new registers: 2,851
+cells, so at most 5,702 may be added (run 18, ``runs/18-thermal-eco.rst``). Every hand-off view of release 1.1 (GDS,
+LEF, Liberty, netlist, SPEF and SDC) and both test descriptions are built
+from the ECO's database, never mixed with those of release 1.0. ``make
+signoff`` builds release 1.0, applies the ECO and runs both sign-off
+configurations.
