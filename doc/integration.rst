@@ -564,11 +564,25 @@ paths are compared.
 Hand-off views
 --------------
 
-``make handoff`` builds these files into ``build/pmc/handoff/`` from the
-final database and netlist, and checks that the abstract and the three
-timing views have exactly the netlist's ports and that the MBIST
-description's cycle count is the one the bench prints. The files of this
-release come from run 17 (``runs/17-release.rst``).
+``make handoff`` builds these files for each release from that release's
+own final database and netlist: release 1.0 into ``build/pmc/handoff/``
+and release 1.1, the thermal ECO, into ``build/eco/thermal/handoff/``. A
+view of one release is never combined with those of the other, because the
+ECO adds and removes nets and clock sinks. For each release it checks that
+the abstract and the three timing views have exactly the netlist's ports,
+that the MBIST description's cycle count is the one the bench prints, and
+that a timing session reading ``pmc.v`` with ``pmc.spef`` finds no net
+without parasitics (``handoff-spef-check``; reading the 1.1 netlist with
+the 1.0 SPEF fails it, as ``thermal-handoff-fault`` shows). The files of
+release 1.0 come from run 17 (``runs/17-release.rst``), those of release
+1.1 from run 19 (``runs/19-release-1.1.rst``).
+
+Release 1.1 keeps the outline, the pins and their order, the power grid
+and the M7 bands of 1.0. What changes for the SoC is the register map
+(THERM_LIMIT at 0x000E and THERM_HOT at 0x0062, which 1.0 refuses), the
+timing views and SPEF, and the scan chains, which hold the 28 new
+flip-flops, so a test program must take ``pmc_scan.txt`` of the release it
+tests.
 
 .. list-table::
    :header-rows: 1

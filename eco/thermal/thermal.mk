@@ -26,7 +26,7 @@ PMC_ECO_DENSITY      ?= 0.70
 PMC_ECO_HOLD_MARGIN  ?= 5
 
 .PHONY: thermal-source thermal-synth thermal-patch thermal-patch-files thermal-layout thermal-layout-steps \
-        thermal thermal-ci thermal-signoff thermal-signoff-release
+        thermal thermal-ci thermal-signoff thermal-signoff-release thermal-layout-picture
 
 THERMAL_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) design.json \
                    $(THERMAL_DIR)/rtl.patch $(THERMAL_DIR)/bench.patch $(THERMAL_DIR)/make_source.py
@@ -113,6 +113,12 @@ thermal-signoff: thermal
 
 thermal-signoff-release: thermal
 	signoff run signoff/pmc_thermal.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/pmc-thermal-release
+
+# Picture of the routed layout of release 1.1 for the documents
+thermal-layout-picture: thermal
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(THERMAL_WORK))/final.def PICTURE_WIDTH=800 \
+	  PICTURE_FILE=$(CURDIR)/doc/layout-1.1.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(THERMAL_WORK)/layout_picture.log 2>&1
 
 include $(THERMAL_DIR)/checks.mk
 include $(THERMAL_DIR)/own.mk
