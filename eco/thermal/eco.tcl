@@ -84,7 +84,10 @@ foreach cell $eco_cells {
   if { $master == "NULL" } {
     error "ECO: no master $master_name for $name"
   }
-  odb::dbInst_create $block $master $name
+  # Bus brackets inside an instance name are escaped in the database, as
+  # the netlist reader does for the 1.0 registers; a bare bracket reads as
+  # a bus bit in the parasitics and the pins go unannotated
+  odb::dbInst_create $block $master [string map {[ \\[ ] \\]} $name]
 }
 foreach connection $eco_connections {
   lassign $connection name pin net_name
