@@ -260,6 +260,7 @@ in the specification, sections Thermal throttle and Release 1.1 as an ECO.
      - low
      - make builds every hand-off view and both test descriptions of
        release 1.1 from the ECO's database.
-     - ``make handoff`` with its pin check, and ``make
-       handoff-spef-check`` (a timing session that reads the 1.1 netlist
-       with the 1.1 SPEF reports no unannotated net)
+     - ``make handoff`` with its pin check, and its parasitics check of
+       release 1.1 (``handoff-spef-check`` in ``make thermal-handoff``: a
+       timing session that reads the 1.1 netlist with the 1.1 SPEF reports
+       no unannotated net; with the 1.0 SPEF it fails, run 19)

@@ -5,7 +5,9 @@ The PMC is hardened as one flat block, ``pmc``, of 193.266 x 129.060 um
 (3:2, east-west long). Its ports, registers and behaviour are in the PMC
 interface document. This note gives what the SoC's floorplan, power grid,
 timing and test program need. Figures are those of the routed block of
-run 17 (``runs/17-release.rst``); every figure that rests on the SRAM
+release 1.0 in run 17 (``runs/17-release.rst``), which run 19 repeated;
+where release 1.1 differs, its own figures from run 19
+(``runs/19-release-1.1.rst``) are given. Every figure that rests on the SRAM
 macros' typical-only views is an estimate.
 
 Outline and pins
@@ -372,8 +374,10 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``,
-with 1,126 or 1,127 scan cells each and 9,012 in all. They are stitched by
-location in the layout, so their order changes with every layout. ASAP7's
+with 1,126 or 1,127 scan cells each and 9,012 in all in release 1.0. Release
+1.1 adds its 28 new flip-flops to chains 4 and 5, which then hold 1,135 and
+1,145 cells (9,040 in all). The chains are stitched by location in the
+layout, so their order changes with every layout. ASAP7's
 scan flop has only an inverting output, which means that a bit changes
 polarity at every cell it passes. The 218 ``ring_clk`` flops sit at the
 end of chain 7, behind the lockup latch ``scan_lockup_latch``. The latch

@@ -176,6 +176,24 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,511
+   * - `18-thermal-eco.rst`
+     - release 1.1 thermal throttle as an ECO on run 17's database
+     - ECO routed, partial sign-off
+     - +36.0
+     - 0
+     - +9.2
+     - 0
+     - not run
+     - 7,768
+   * - `19-release-1.1.rst`
+     - clean checkout of 78fccf4, releases 1.0 and 1.1
+     - sign-off and release runs of both, SIGNOFF PASS
+     - +36.0
+     - 0
+     - +9.2
+     - 0
+     - 0 (router), drc pass
+     - 7,768
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the

@@ -15,3 +15,19 @@ pmc,setup_slack_ns,0.084621
 pmc,synth_cells,43066
 pmc,timed_endpoints,75721
 pmc,wire_length_um,372630
+pmc-thermal,bench_close_to_command_cycles,28
+pmc-thermal,bench_estimate_cycles,8
+pmc-thermal,bench_mbist_cycles,7685
+pmc-thermal,cell_area_um2,7768.03
+pmc-thermal,core_area_um2,24942.9
+pmc-thermal,die_area_um2,24942.9
+pmc-thermal,excepted_endpoints,680
+pmc-thermal,exceptions,30
+pmc-thermal,hold_slack_ns,0.009195
+pmc-thermal,max_delays_ns,1.25
+pmc-thermal,period_ns,1.25
+pmc-thermal,power_mw,72.2121
+pmc-thermal,setup_slack_ns,0.036004
+pmc-thermal,synth_cells,43347
+pmc-thermal,timed_endpoints,75945
+pmc-thermal,wire_length_um,399680
