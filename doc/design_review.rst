@@ -234,7 +234,8 @@ in the specification, sections Thermal throttle and Release 1.1 as an ECO.
        alone never looks at it.
      - medium
      - An existing leaf buffer takes at most two added clock pins, and
-       beyond that the new sinks get a new BUFx4 leaf driven from the
+       beyond that the new sinks get a new leaf buffer, the same cell as the
+       nearest leaf's, driven from the
        leaf's input net. After the ECO the whole design is timed again in
        every mode and corner, clock-pin slew included, and any path that
        moved is repaired.

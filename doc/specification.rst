@@ -496,7 +496,8 @@ database in these steps:
    tree takes at most two added clock pins, because every added pin raises
    the delay and slew of that leaf for all the 1.0 sinks it already drives.
    Where the nearest leaf of the right clock net would take more, the new
-   sinks get a new leaf buffer of the BUFx4 class that the tree uses,
+   sinks get a new leaf buffer, the same cell as that leaf's driver (BUFx4
+   or BUFx8 in this tree),
    driven from that leaf's input net.
 8. Stitch each new flip-flop into the scan chain just ahead of the nearest
    1.0 ``clk`` flip-flop, taking over its scan input and enable. The chains
