@@ -123,3 +123,4 @@ thermal-layout-picture: thermal
 include $(THERMAL_DIR)/checks.mk
 include $(THERMAL_DIR)/own.mk
 include $(THERMAL_DIR)/handoff.mk
+include $(THERMAL_DIR)/picture.mk
