@@ -50,21 +50,37 @@ Reserved M7 tracks
 M7 carries no power in the block. One third of its tracks is left free for
 the SoC fabric buses, in 21 vertical bands over the full height of the
 block, each 48 tracks wide (the track pitch is 0.064 um from x = 0.016 um).
-The block puts no M7 shape inside a band. The bands, in um from the west
-edge, are:
+The block puts no M7 shape inside a band. Because M7 runs north-south and
+every layer below it is obstructed, a fabric bus crosses the block from
+south to north (or back), one wire per band track. A bus from west to east
+must go round the block.
+
+The abstract (``pmc.lef``) leaves an opening in its M7 obstruction over each
+band. The opening is wider than the band by 0.056 um on either side, so
+that a chip wire on a band's outer track keeps the M7 spacing to the
+block (the specification, section Clocks, power and layers, derives it).
+In um from the west edge:
 
 .. list-table::
    :header-rows: 1
 
    * - Band
-     - x from
-     - x to
-   * - 0 to 20
+     - Tracks
+     - Band from
+     - Band to
+     - Opening from
+     - Opening to
+   * - n = 0 to 20
+     - 48 + 144 n to 95 + 144 n
      - 3.056 + 9.216 n
      - 6.128 + 9.216 n
+     - 3.000 + 9.216 n
+     - 6.184 + 9.216 n
 
-The same list, band by band, is written by ``make floorplan`` and kept in
-``runs/m7_reserved_bands.txt``.
+The band list, band by band, is written by ``make floorplan`` and kept in
+``runs/m7_reserved_bands.txt``. ``make handoff`` checks that the abstract
+obstructs M1 to M6 over the whole die and M7 everywhere but the openings
+(``abstract-check``).
 
 Clocks and resets
 -----------------

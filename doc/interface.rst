@@ -703,6 +703,55 @@ the PMC behaves exactly as release 1.0 until a lower TRIP is written. The
 flags move no step of the limiter to another cycle, so the timing of
 estimates and commands given above holds in both releases.
 
+The flags meet the rest of the PMC in five cases that need a word of their
+own. These outcomes are stated from release 1.1.1 on and hold for the 1.1
+RTL unchanged.
+
+LIMIT_EN written on the update edge
+    The value that CONTROL holds in the cycle that ``U(n)`` ends decides, and
+    a write that the register takes at ``U(n)`` counts from the next cycle.
+    When LIMIT_EN goes from 0 to 1 at ``U(n)``, no flag changes at ``U(n)``
+    and interval ``n`` makes no step, so the caps hold and no target or
+    command is issued. Flags and caps are updated from ``U(n+1)`` on. When
+    LIMIT_EN goes from 1 to 0 at ``U(n)``, the flags are still updated at
+    ``U(n)`` and THERM_HOT shows the new values, but the limiter stops at
+    once: no cap steps, no target or command is issued and the averages go
+    to 0. The flags then hold until LIMIT_EN is set again.
+
+THERM_LIMIT write cut by ``rst_n``
+    Whether the write had already run or not, THERM_LIMIT reads 0x03FF03FF
+    and every flag is 0 after the reset, and a write that the reset cut off
+    is never run later. No flag can then be set, whatever the temperatures,
+    until a lower TRIP is written. The ring answers as for any request that
+    a reset meets (section Clocks and resets).
+
+Both resets together with a flag set
+    The outcome is that of ``rst_n``: every flag is 0, THERM_HOT reads 0,
+    THERM_LIMIT reads 0x03FF03FF and every cap is 0. A domain that is still
+    above the old TRIP is not flagged until THERM_LIMIT is written again,
+    and is then flagged at the first update with LIMIT_EN set.
+
+During and after memory BIST
+    LIMIT_EN is cleared at the first ``clk`` edge at which ``bist_mode`` is
+    1, and stays 0 after ``bist_mode`` falls until it is written again. The
+    flags therefore keep their values through a BIST run and after it,
+    whatever the temperatures and THERM_LIMIT do, and BIST traffic on the
+    weight and table memories cannot change them. THERM_HOT stays readable
+    over the ring during BIST and shows the held flags. Since BIST destroys
+    the tables, software reloads them before it sets LIMIT_EN again, and the
+    first update after that sets every flag from the temperatures of its
+    cycle. An update whose cycle sees LIMIT_EN still at 1 while ``bist_mode``
+    rises is carried out.
+
+Hot domain at a table swap
+    A swap takes effect at step 8, after the cap step and the target of the
+    same interval. In the interval whose step 8 makes the shadow table
+    active, a hot domain steps down to ``max(min(cap, req) - 1, 0)`` with
+    the entry of the old table, and that interval's voltage code and ratio
+    come from the old table. From the next interval on the cap keeps falling
+    by one index per interval and its entries come from the new table. The
+    cap is an index, so the swap itself does not change it.
+
 Memory BIST
 -----------
 
@@ -761,5 +810,12 @@ Shared resources
      - the cap steps down, never up
    * - ring write of THERM_HOT
      - ERROR, the flags are unchanged
+   * - CONTROL write taken at the update edge ``U(n)`` (release 1.1)
+     - the flags follow the LIMIT_EN value before the write, and the caps
+       step in that interval only if LIMIT_EN is 1 before and after it
+       (section Thermal throttle)
+   * - hot domain when a table swap takes effect (release 1.1)
+     - that interval's step and target use the old table, later ones the
+       new table
    * - two writes to one register
      - in ring order, the later wins

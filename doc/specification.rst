@@ -239,6 +239,18 @@ update at which TEMP reads 560 or less the flag clears, and from that
 interval on the cap follows the power limits again, rising at most one
 point per interval.
 
+Five interactions of the flags with the rest of the PMC are stated in the
+interface document, section Thermal throttle, and the bench checks each of
+them. They all follow from two facts of the structure. The flags load only
+on the update edge and only with LIMIT_EN set in that cycle, and the update
+stages that lead to the cap step are cleared as soon as LIMIT_EN is 0. So a
+LIMIT_EN that falls on the update edge still lets the flags load but stops
+the cap step, one that rises there starts neither before the next
+interval, a BIST run (which clears LIMIT_EN) freezes the flags, and either
+reset clears them together with THERM_LIMIT. The table
+swap sits at step 8, after the step and the target, so a hot domain's step
+in the swap interval still uses the old table's entry.
+
 Idle sequencers
 ---------------
 
@@ -428,6 +440,24 @@ reserved M7 bands, where the M7 landing pads take no reserved track.
 Signals route on M2 to M7. Static IR drop is at most 3% on each rail at the
 workload's power, with 1.2 mW on each 256x32 macro and 0.5 mW on each 64x28
 macro.
+
+The bands are kept open in the abstract that the SoC's router reads. It
+obstructs M1 to M6 over the whole die, and M7 everywhere except one opening
+over each band, over the full height of the block. The opening's edges come
+from the M7 track grid (pitch 0.064 um, first track at x = 0.016 um) and the
+technology's M7 rules, so that a chip wire of the default width (0.032 um)
+on a band's outer track keeps its spacing to the block's obstruction. The
+technology spaces an obstruction by its real width, and at over 2.7 um the
+obstruction is a wide shape, for which the spacing table asks 0.072 um at
+every parallel run length. An opening therefore reaches 0.016 + 0.072 =
+0.088 um beyond the centres of the band's outer tracks, rounded outwards to
+the 0.001 um manufacturing grid, which puts band ``k`` (0 to 20) at 3.000 +
+9.216 ``k`` to 6.184 + 9.216 ``k`` um from the west edge. Each opening also
+covers the block track next to the band on either side. The router leaves
+those tracks empty, because the band's routing blockage is a wide shape too,
+and the abstract's script stops if any M7 wire, via or pin of the block lies
+in an opening. In both releases the nearest block M7 shape is 0.024 um
+outside.
 
 Timing budgets
 --------------
