@@ -196,40 +196,45 @@ puts [format "handoff: %d block shapes on M7, none in an opening, smallest margi
 
 # Obstructions
 # The abstract blocks every layer in use over the whole die, the supply
-# layers and implants too. Only M1 to M7 are kept, because an obstruction
-# over the M8 and M9 pins would hide them from the chip's router. M7 takes
-# the rectangles between the openings instead.
-set obstructed {M1 M2 M3 M4 M5 M6 M7}
+# layers and implants too, and bloats the rectangles 0.023 um past the
+# north and south edges, where they would cover the way into the M4 and M5
+# pins. M1 to M6 are therefore written as the die itself, and M7 takes the
+# rectangles between the openings. Layers above M7 are left out, because
+# an obstruction over the M8 and M9 pins would hide them from the chip's
+# router.
+set die_rect [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set obstructions [dict create]
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  dict set obstructions $layer [list $die_rect]
+}
+dict set obstructions M7 $m7_rects
+
 set source [open $raw_lef r]
 set target [open $out_dir/pmc.lef w]
 set in_obs 0
-set keep 1
-set m7_layers 0
+set written {}
 while { [gets $source line] >= 0 } {
   if { [regexp {^\s*OBS\s*$} $line] } {
     set in_obs 1
+    puts $target $line
   } elseif { $in_obs && [regexp {^\s*END\s*$} $line] } {
     set in_obs 0
-    set keep 1
+    puts $target $line
   } elseif { $in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
-    set keep [expr { $layer in $obstructed }]
-    if { $layer eq "M7" } {
+    if { [dict exists $obstructions $layer] } {
       puts $target $line
-      foreach rect $m7_rects {
+      foreach rect [dict get $obstructions $layer] {
         puts $target "     RECT  [lmap value $rect { expr { $value / double($dbu) } }] ;"
       }
-      incr m7_layers
-      set keep 0
-      continue
+      lappend written $layer
     }
-  }
-  if { !$in_obs || $keep || [regexp {^\s*OBS\s*$} $line] } {
+  } elseif { !$in_obs } {
     puts $target $line
   }
 }
 close $source
 close $target
-if { $m7_layers != 1 } {
-  utl::error FLW 963 "the abstract has $m7_layers M7 obstructions instead of one"
+if { [lsort $written] ne [lsort [dict keys $obstructions]] } {
+  utl::error FLW 963 "the abstract has obstructions on {$written} instead of M1 to M7, one each"
 }
 file delete $raw_lef

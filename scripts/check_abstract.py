@@ -257,8 +257,11 @@ def main():
             notes.append("has no obstruction")
         elif layer in CLOSED_LAYERS:
             uncovered = difference([die], rects)
+            off_die = difference(rects, [die])
             if uncovered:
                 notes.append(f"leaves {describe(uncovered, dbu)} of the die uncovered")
+            if off_die:
+                notes.append(f"obstructs {describe(off_die, dbu)} off the die, over the way into the edge pins")
         else:
             extra = difference(rects, expected)
             off_die = difference(extra, [die])
