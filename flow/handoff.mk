@@ -56,6 +56,7 @@ $(HANDOFF_DIR)/pmc_scan.txt: $(FINAL_NETLIST) scripts/scan_description.py script
 
 include scripts/mbist.mk
 include flow/abstract.mk
+include flow/view_compare.mk
 include trial/trial.mk
 
 # Pins of the abstract and of each timing view against the netlist's ports
