@@ -593,9 +593,20 @@ the abstract and the three timing views have exactly the netlist's ports,
 that the MBIST description's cycle count is the one the bench prints, and
 that a timing session reading ``pmc.v`` with ``pmc.spef`` finds no net
 without parasitics (``handoff-spef-check``; reading the 1.1 netlist with
-the 1.0 SPEF fails it, as ``thermal-handoff-fault`` shows). The files of
-release 1.0 come from run 17 (``runs/17-release.rst``), those of release
-1.1 from run 19 (``runs/19-release-1.1.rst``).
+the 1.0 SPEF fails it, as ``thermal-handoff-fault`` shows). From release
+1.1.1 on it also checks the abstract's obstructions (``abstract-check``),
+routes the chip-level trial below (``chip-trial``), and compares each
+timing view with flat timing of the layout (``view-compare``). The views
+of release 1.1.1 are those of 1.0 and 1.1 with the corrected abstract.
+
+The chip-level trial routes a small top of the project's own from the
+abstract alone: the block placed on the M7 track grid, a net from a top
+pin to each of its 560 signal pins, and a 128-net fabric bus from the
+top's south edge to its north edge, on M2 to M7. It passes when every net
+is routed with no violation of the router's rules and every shape over the
+block is an M7 wire inside a band opening. With M7 closed over the block,
+as the 1.1 abstract had it, the bus cannot be routed
+(``chip-trial-fault``). ``doc/chip-trial.png`` shows the routed top.
 
 Release 1.1 keeps the outline, the pins and their order, the power grid
 and the M7 bands of 1.0. What changes for the SoC is the register map
@@ -619,7 +630,8 @@ tests.
        equivalence and LVS
    * - ``pmc_slow.lib``, ``pmc_typical.lib``, ``pmc_fast.lib``
      - timing views in func, each written in a session with its corner
-       alone, from constraints without the driving cell
+       alone, from constraints without the driving cell. They hold to
+       the layout within 5 ps under the conditions given below
    * - ``pmc.spef``
      - the block's extracted wires. The kit has one set of extraction
        rules, so the wires are the same at every corner and one file
@@ -632,3 +644,34 @@ tests.
      - the scan description (section Scan)
    * - ``pmc_mbist.txt``
      - the MBIST description (section Memory BIST)
+
+Using the timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` times every port of each release twice at each corner,
+with that corner alone loaded: flat, from ``pmc.v`` with ``pmc.spef``, and
+through the corner's view, both under one set of clocks, driving cells,
+loads, derates and port delays (``view-compare``). Setup and hold at each
+input and clock to output at each output agree within 5 ps, rise and fall
+apart. The worst port is ``scan_in[1]``, a long input wire without a
+buffer, which the view sees as one lumped capacitance (4.2 ps at most).
+Every other input agrees within 2.2 ps and every output within 0.9 ps.
+
+That agreement holds under three conditions, which the chip's timing must
+keep:
+
+* The block's instance takes the chip's cell-delay derates, early 0.95 and
+  late 1.05 as in the block's own sign-off. The views' setup and hold
+  arcs already hold the block's derated inner paths, but their clock to
+  output arcs do not, so a top that leaves the instance out of its
+  derates reads clock to output up to 32 ps early at the slow corner.
+* The port delays of the hand-off SDC are measured from internal clock
+  pins (``-reference_pin``), which a top that reads the views cannot name.
+  The comparison measures them from the clock ports instead.
+* The views carry no exception. ``therm_temp``, ``rst_n`` and
+  ``ring_rst_n`` are bounded in the block by a maximum delay without the
+  clock latency and have no hold check, and ``scan_out[7]`` leaves on a
+  ``ring_clk`` path bounded by a maximum delay. A top must apply the same
+  bounds (section Timing constraints), since the views time these pins as
+  ordinary clocked paths. The clock ports and the pins held by case analysis
+  (``bist_mode``, ``scan_en``, ``test_mode``) are not compared either.

@@ -490,6 +490,18 @@ Requirements for paths into and out of the macros (60 ps of setup slack at
 SS with BIST and scan inserted) are met by registering the address beside
 the macro and the read data in the consumer's first stage.
 
+The timing views that the SoC reads in place of the layout must agree
+with flat timing of the layout within 5 ps of slack at every port they
+carry, for setup, hold and clock to output, rise and fall apart, at each
+corner. A view gives each input one lumped pin capacitance and reads its
+check tables between slew points, where the layout has the port wire's
+resistance, so the driving cell and the check differ slightly. On the
+long unbuffered input ``scan_in[1]`` (15 fF in the view) this comes to
+4.2 ps at most, every other input stays within 2.2 ps and every output
+within 0.9 ps. The 5 ps limit covers that and still fails a view written
+at the wrong corner (over 300 ps) or one without the block's derates (up
+to 32 ps).
+
 Release 1.1 as an ECO
 ---------------------
 
