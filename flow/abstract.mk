@@ -13,7 +13,7 @@ $(HANDOFF_DIR)/pmc.lef: flow/m7_bands.tcl flow/config.mk
 abstract-check: $(HANDOFF_DIR)/pmc.lef
 	@$(call ABSTRACT_CHECK,$<)
 
-handoff-check: abstract-check
+handoff-check: abstract-check abstract-check-fault
 
 # The same check on an abstract with M7 closed over the whole die, as
 # release 1.1 shipped it, must fail on M7 alone

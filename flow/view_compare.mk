@@ -13,7 +13,7 @@ VIEW_COMPARE_TOLERANCE ?= 5
 
 .PHONY: view-compare view-compare-prepare view-compare-fault
 
-handoff-check: view-compare
+handoff-check: view-compare view-compare-fault
 
 # $(call VIEW_COMPARE_RUN,SESSION,CORNER,VIEW,REPORT,LOG)
 VIEW_COMPARE_RUN = $(call HANDOFF_RUN,flow/view_compare.tcl,$(5),PMC_VIEW_SESSION=$(1) PMC_VIEW_CORNER=$(2) \
