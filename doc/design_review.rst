@@ -265,3 +265,51 @@ in the specification, sections Thermal throttle and Release 1.1 as an ECO.
        release 1.1 (``handoff-spef-check`` in ``make thermal-handoff``: a
        timing session that reads the 1.1 netlist with the 1.1 SPEF reports
        no unannotated net; with the 1.0 SPEF it fails, run 19)
+   * - DR-19
+     - The abstract obstructs every layer up to M7 over the whole die, so
+       the SoC's router finds M7 closed from edge to edge and cannot take
+       a fabric bus across the block through the 21 bands that the
+       integration notes offer. Its obstructions also reach 0.023 um past
+       the north and south edges, over the way into the edge pins.
+     - high
+     - M1 to M6 are obstructed over exactly the die, and M7 everywhere but
+       one opening per band over the full height, its edges 0.088 um
+       beyond the band's outer track centres (half the wire width plus
+       the wide-shape spacing). The abstract's script stops if any M7
+       shape of the block lies in an opening. The same script writes the
+       views of every release.
+     - ``abstract-check`` (obstruction against the bands, fails on the
+       1.1 abstract and on ``abstract-check-fault``) and ``chip-trial``
+       (128-net bus across the block from the abstract alone, fails with
+       M7 closed in ``chip-trial-fault``), both in ``make handoff``
+   * - DR-20
+     - The timing views are checked only for their pins. A view written
+       under a wrong condition (clock driving cell, missing SPEF, wrong
+       corner or mode) shifts every arc, and the chip then closes against
+       a block that does not exist.
+     - medium
+     - Each port is timed flat from the final netlist and SPEF and through
+       the view, one corner a session, under the same clocks, driving
+       cells, loads, derates and port delays. The specification sets a
+       tolerance of 5 ps. Ports the views cannot carry are listed with
+       their cause.
+     - ``view-compare`` in ``make handoff`` for both releases and all three
+       corners (worst 4.2 ps), failing in ``view-compare-fault`` with the
+       fast view against the slow layout
+   * - DR-21
+     - The 1.1 bench leaves five interactions of the throttle untested: a
+       CONTROL write on the update edge, a THERM_LIMIT write cut by
+       ``rst_n``, both resets together with a flag set, the flags during
+       and after BIST, and a hot domain at a table swap. Whether a hot
+       domain at a swap steps with the old table's entry or the new one,
+       and whether a flag can move while BIST holds the memories, is
+       stated nowhere.
+     - medium
+     - The interface document states the outcome of each case (section
+       Thermal throttle). All five hold for the 1.1 RTL, so the RTL and
+       the layouts are unchanged; the model gets the one rule it lacked,
+       a LIMIT_EN that falls on the update edge.
+     - sections ``therm_control_on_update``, ``therm_write_cut`` and
+       ``therm_power_on_reset`` of ``+test=thermal_reset``, and
+       ``therm_bist_hold`` and ``therm_swap_hot`` of ``+test=thermal``,
+       each seen to fail on a hand-made mutant (bench notes of the ECO)

@@ -78,7 +78,65 @@ fails rather than passes if no try lands on the edge.
 Both runs fail on the 1.0 RTL (both addresses answer ERROR), and each
 catches a limiter whose hot flag never steps the cap down and one whose
 flags follow the temperature in every cycle instead of only at the update.
-Not covered: a CONTROL write landing on the update edge, a THERM_LIMIT
-write cut by ``rst_n``, both resets together with a flag set, flags during
-BIST, and a hot domain during a table swap. While the package is over its
-limit a hot flag changes nothing, so the flags are not observable there.
+While the package is over its limit a hot flag changes nothing, so the
+flags are not observable there.
+
+Interactions
+~~~~~~~~~~~~
+
+From release 1.1.1 the two runs also check the five interactions that the
+interface document states (section Thermal throttle), each in a section of
+its own. The RTL is that of release 1.1, unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section
+     - Run
+     - What it checks
+   * - ``therm_control_on_update``
+     - ``thermal_reset``
+     - CONTROL written from the cycle found to land on the update edge,
+       after a TELEMETRY_PTR read from that cycle shows that update's
+       address. Cleared there, LIMIT_EN still lets the update set a flag,
+       but no cap steps, the averages clear and no command goes out; set
+       there, that update changes no flag or cap and the next one does
+       both
+   * - ``therm_write_cut``
+     - ``thermal_reset``
+     - a THERM_LIMIT write with a lower TRIP cut by ``rst_n`` at each of
+       16 cycles, from before the register takes it to after; each time
+       RESULT answers EMPTY, THERM_LIMIT reads 0x03FF03FF and stays
+       there, and no flag sets until a lower TRIP is written again
+   * - ``therm_power_on_reset``
+     - ``thermal_reset``
+     - both resets at their minimum length with a flag set clear the
+       flags, THERM_LIMIT and the caps; the first update holds every cap
+       at 0 and each first command goes to point 0; the flag returns at
+       the first update after THERM_LIMIT is written
+   * - ``therm_bist_hold``
+     - ``thermal``
+     - ``bist_mode`` raised in the cycle that ends an update, which still
+       sets a flag but steps no cap; then a BIST run while temperatures,
+       THERM_LIMIT and CONTROL change and THERM_HOT is read over the ring
+       (a weight read answers ERROR); no flag moves until LIMIT_EN is
+       written after the run and the tables are reloaded, and that update
+       takes the flags from its own temperatures
+   * - ``therm_swap_hot``
+     - ``thermal``
+     - table B with every code 3 and every ratio 2 above table A; a
+       domain already hot and one turning hot in the swap interval both
+       step down with table A's entry there and with table B's in the
+       next, checked on ``vf_index``, ``vf_ratio`` and the accepted
+       regulator code as well as in the model
+
+The model steps on one LIMIT_EN value per update, so it gets a flag that
+says when LIMIT_EN falls on the update edge itself: the update then sets
+the flags and stops, as the interface document states. Each section was
+seen to fail on a hand-made mutant of the RTL: flags updated with
+LIMIT_EN ignored (sections 1 and 4), flags updated a cycle late (1 and 4),
+THERM_LIMIT or the flags not reset by ``rst_n`` (2 and 3), ``bist_mode``
+no longer clearing LIMIT_EN (4), and the hot step held or the new table
+used in the swap interval (5). Every run passes with seeds 2, 3 and 7 as
+well. The twelve runs take about 10 s of simulation together, within the
+40 s allowed.
