@@ -7,6 +7,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from lef import layer_rects
+
 BUS_NETS = 64
 FAULTS_SHOWN = 10
 
@@ -62,16 +64,7 @@ def read_tech(path, units):
         }
     vias = {}
     for name, body in re.findall(r"^VIA\s+(\S+)[^\n]*$(.*?)^END\s+\1\s*$", text, re.S | re.M):
-        shapes = []
-        layer = None
-        for line in body.splitlines():
-            found = re.match(r"\s*LAYER\s+(\S+)", line)
-            if found:
-                layer = found.group(1)
-            found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
-            if found:
-                shapes.append((layer, tuple(dbu(value, units) for value in found.groups())))
-        vias[name] = shapes
+        vias[name] = layer_rects(body, units)
     return layers, vias
 
 
@@ -87,16 +80,7 @@ def read_block(path, units):
         use = re.search(r"USE\s+(\w+)", body)
         if use and use.group(1) != "SIGNAL":
             continue
-        shapes = []
-        layer = None
-        for line in body.splitlines():
-            found = re.match(r"\s*LAYER\s+(\S+)", line)
-            if found:
-                layer = found.group(1)
-            found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
-            if found:
-                shapes.append((layer, tuple(dbu(value, units) for value in found.groups())))
-        pins[name] = shapes
+        pins[name] = layer_rects(body, units)
     return macro.group(1), (dbu(size.group(1), units), dbu(size.group(2), units)), pins
 
 

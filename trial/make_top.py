@@ -7,6 +7,8 @@ import re
 import sys
 from pathlib import Path
 
+from lef import layer_rects
+
 BLOCK = "pmc"
 TOP = "pmc_trial_top"
 INSTANCE = "u_pmc"
@@ -47,15 +49,7 @@ def block_abstract(lef):
         if use and use.group(1) != "SIGNAL":
             continue
         direction = re.search(r"DIRECTION\s+(\w+)", body).group(1).lower()
-        shapes = []
-        layer = None
-        for line in body.splitlines():
-            found = re.match(r"\s*LAYER\s+(\S+)", line)
-            if found:
-                layer = found.group(1)
-            found = re.match(r"\s*RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", line)
-            if found:
-                shapes.append((layer, *(round(float(value) * 1000) for value in found.groups())))
+        shapes = [(layer, *rect) for layer, rect in layer_rects(body, 1000)]
         if len(shapes) != 1:
             sys.exit(f"make_top: pin {name} has {len(shapes)} shapes, one expected")
         pins.append((name, direction, shapes[0]))

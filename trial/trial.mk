@@ -8,7 +8,7 @@ TRIAL_TOP       := pmc_trial_top
 TRIAL_TECH_LEF  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TRIAL_TRACKS    := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 TRIAL_BANDS     := runs/m7_reserved_bands.txt
-TRIAL_FILES     := trial/make_top.py trial/route_top.tcl trial/check_trial.py $(TRIAL_BANDS)
+TRIAL_FILES     := trial/make_top.py trial/lef.py trial/route_top.tcl trial/check_trial.py $(TRIAL_BANDS)
 
 # Top: fabric nets across the block, margins for the pin nets (um)
 TRIAL_BUS_WIDTH ?= 128
