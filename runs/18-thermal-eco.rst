@@ -111,3 +111,33 @@ for the others (within 10 %).
 
 Not run here: the whole sign-off, the hand-off views and the DRC deck,
 which run 19 covers from a clean checkout.
+
+Where the patch went
+--------------------
+
+.. image:: ../doc/layout-eco-1.1.png
+   :width: 720
+   :alt: Cells added by the thermal ECO, coloured by class, over the grey
+         1.0 placement, with lines from each added net's driver to its pins
+
+``make thermal-eco-picture`` draws the cells that the final 1.1 DEF has and
+the 1.0 DEF lacks (fillers, decaps and taps left out), classed from the
+ECO's record: 2,823 copied cone cells, 1,775 tap buffers, 28 new flops, 4
+new clock leaf buffers and 58 repair buffers (20 hold, 38 load and slew).
+The copied read multiplexer and limiter cones fill the east region, from
+the top right down the east side, with a strip along the channel between
+the two macro rows. The tap buffers sit beside their 1.0 drivers, most
+around the cones and some out in the west and south channels. The new
+flops and leaf buffers lie just east of the easternmost macro column. The
+dark lines are the 233 new nets that span more than 50 um: fans from the
+cones to the status registers between the macros, about 140 um to the west
+and south-west.
+
+Of the 6,593 nets that hold an added cell, 4,776 are new. Their routed
+length is 3.2 um at the median, 35.5 um at the 90th percentile and 221.7 um
+at most (``net10613``, a load and slew buffer's net of 33 pins), 54,165 um
+in all. On the 1,817 nets of 1.0 that gained a pin, the added pin is at
+most 35.8 um from the driver (the root net of the register file's write
+gate, where three new leaf buffers hang). The figures are those of the
+picture's summary on the release 1.1 databases of run 19, which run 20
+rebuilt unchanged.
