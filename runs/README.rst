@@ -194,6 +194,15 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,768
+   * - `20-release-1.1.1.rst`
+     - clean checkout of eced38b, release 1.1.1 (hand-off and bench)
+     - sign-off and release runs of both, SIGNOFF PASS; hand-off checks
+     - +36.0
+     - 0
+     - +9.2
+     - 0
+     - 0 (router), drc pass
+     - 7,768
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
