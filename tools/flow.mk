@@ -8,6 +8,12 @@ EQUIV_EXE ?= eqcheck
 TOOL_VERSIONS := $(shell $(SYNTH_EXE) --version 2>/dev/null; $(PNR_EXE) -version 2>/dev/null; \
                    $(EQUIV_EXE) --version 2>/dev/null)
 
+# Main clock period for the constraints (ps). It goes into the commands
+# only where it is set, so that a build at the default period keeps its
+# commands and stage hashes.
+PMC_CLK_PERIOD ?=
+PERIOD_SETTING  = $(if $(PMC_CLK_PERIOD),PMC_CLK_PERIOD=$(PMC_CLK_PERIOD) )
+
 # Synthesis
 SYNTH_VTS      ?= RVT LVT SLVT
 SYNTH_LIB_DIR  := $(PLATFORM_DIR)/lib/NLDM
@@ -29,7 +35,7 @@ SYNTH_CMD = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(RTL_SOURCES
   SYNTH_INCLUDE=$(RTL_INCLUDE) SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
   SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) \
   NUM_CORES=$(NUM_CORES) \
-  $(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+  $(PERIOD_SETTING)$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
   || { grep -E '^(ERROR|Warning: \[SDC)' $(SYNTH_DIR)/synth.log | head -20; tail -3 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # laypnr's tree builder trades skew for setup slack unless -max_skew
@@ -40,10 +46,13 @@ PNR_CTS_ARGS ?= -max_skew 25
 ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(ORFS_WORK)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PMC_NETLIST=$(abspath $(NETLIST)) \
-  PMC_SDC=$(abspath $(SDC)) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' $(FLOW_SETTINGS)
+  PMC_SDC=$(abspath $(SDC)) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' $(PERIOD_SETTING)$(FLOW_SETTINGS)
 
 # Messages that mean a constraint matched nothing when the layout tool read it
 SDC_UNMATCHED_PATTERN := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Global route summary lines: overflow by round and the tightest area
+GRT_SUMMARY_PATTERN := GRT-9038|GRT-9011
 
 # Equivalence of the synthesized netlist with the RTL. eqcheck refuses
 # paths through links and inputs in its own folder, so it runs in the real
