@@ -17,6 +17,18 @@ if {$pmc_mode ni {merged test func mbist shift capture}} {
 }
 set scan_modes {shift capture test}
 
+# Main clock period in ps, read like PMC_MODE: 1250 for the 800 MHz
+# releases, 1000 for the 1.0 GHz grade
+set main_period 1250
+if {[info exists ::PMC_CLK_PERIOD]} {
+  set main_period $::PMC_CLK_PERIOD
+} elseif {[info exists ::env(PMC_CLK_PERIOD)]} {
+  set main_period $::env(PMC_CLK_PERIOD)
+}
+if {$main_period ni {1250 1000}} {
+  error "PMC_CLK_PERIOD is $main_period, expected 1250 or 1000"
+}
+
 # Clocks
 # clk and ring_clk are asynchronous in func and mbist. Instead of clock
 # groups, every crossing gets a maximum delay below, so that any other path
@@ -28,7 +40,7 @@ if {$pmc_mode in $scan_modes} {
   set clk_period $shift_period
   set ring_period $shift_period
 } else {
-  set clk_period 1250
+  set clk_period $main_period
   set ring_period 4000
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -93,7 +105,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
 
-# Port delays count from the mean clock arrival at the registers
+# Port delays count from the mean clock arrival at the registers. They stay
+# the same at either period, because the SoC's wires to the block do not
+# change with the clock.
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -146,7 +160,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # or the data has been held for several cycles of the taking clock. In
 # shift and capture both clocks run in phase and the tester drives the
 # asynchronous pins like any other input, so none of this applies there.
-set crossing_bound 1250
+# The bound follows the period: a signal that reaches a first stage within
+# one clk period adds at most one clk cycle to its synchronizer, and the
+# held words below are taken two clk edges, or two ring_clk edges, after
+# their toggle is first sampled, so one period leaves a cycle to spare at
+# 1000 ps as at 1250 ps.
+set crossing_bound $main_period
 set async_inputs [get_ports {therm_temp[*] rst_n ring_rst_n}]
 if {$pmc_mode in $scan_modes} {
   set_input_delay {*}$clk_outside -max $test_budget $async_inputs
@@ -186,7 +205,9 @@ if {$pmc_mode in $scan_modes} {
   set_false_path -hold -from $ack_toggle -to $ack_first
 
   # Held request words, ring_clk into the clk copy, which is loaded only after
-  # the request toggle has passed its synchronizer
+  # the request toggle has passed its synchronizer. Words and toggle leave on
+  # one ring_clk edge, and the copy loads on the second clk edge after the
+  # toggle's first stage, so a word within one clk period has a cycle spare.
   set held_request [get_cells {*u_ring_bridge?held_write* *u_ring_bridge?held_addr* *u_ring_bridge?held_wdata*}]
   set request_copy [get_cells {*u_ring_bridge?reg_write* *u_ring_bridge?reg_addr* *u_ring_bridge?reg_wdata*}]
   set_max_delay $crossing_bound -ignore_clock_latency -from $held_request -to $request_copy
@@ -194,7 +215,8 @@ if {$pmc_mode in $scan_modes} {
   set_false_path -hold -from $held_request -to $request_copy
 
   # Held response, clk into the ring_clk result, which is loaded only after
-  # the acknowledge toggle has passed its synchronizer
+  # the acknowledge toggle has passed its synchronizer, two ring_clk edges
+  # after its first stage, so one clk period is well inside that
   set held_response [get_cells {*u_ring_bridge?response_rdata* *u_ring_bridge?response_error*}]
   set response_copy [get_cells {*u_ring_bridge?result_rdata* *u_ring_bridge?result_state*}]
   set_max_delay $crossing_bound -ignore_clock_latency -from $held_response -to $response_copy

@@ -78,9 +78,11 @@ set_propagated_clock [all_clocks]
 
 # The merged view times scan_en into the ring_clk registers against clk,
 # two unrelated clocks. Sign-off times that path in shift, where both run
-# in phase, so the flow bounds it like a crossing.
+# in phase, so the flow bounds it like a crossing, by one clk period (the
+# constraints' crossing bound, which follows PMC_CLK_PERIOD). That is what
+# scan_en has into the clk registers, half a period outside and half inside.
 set ring_enables [get_pins -of_objects [all_registers -clock ring_clk -edge_triggered] -filter "name == SE"]
-set_max_delay 1250 -ignore_clock_latency -from [get_ports scan_en] -to $ring_enables
+set_max_delay $::crossing_bound -ignore_clock_latency -from [get_ports scan_en] -to $ring_enables
 set_false_path -hold -from [get_ports scan_en] -to $ring_enables
 estimate_parasitics -placement
 
