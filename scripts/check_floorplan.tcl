@@ -421,7 +421,7 @@ proc next_scan_stage { net chain } {
       }
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|DHL|DLL)} [[$inst getMaster] getName]] } {
+        if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB|DHL|DLL)} [[$inst getMaster] getName]] } {
           continue
         }
         foreach output [$inst getITerms] {
