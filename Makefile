@@ -325,3 +325,4 @@ ci: bench-sim bench-sim-fault ci-flow equivalence thermal-ci
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/thermal/thermal.mk
+include flow/pmc_1g.mk
