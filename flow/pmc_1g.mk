@@ -141,3 +141,24 @@ pmc-1g-sweep-files:
 	$(call SWEEP_STAGE,58)
 	$(call SWEEP_STAGE,60)
 	$(call SWEEP_STAGE,62)
+
+# Congestion map of the global route: the guides' wires over the tracks that
+# the router left free in each gcell, on the signal layers of flow/config.mk.
+# It reads the saved route and builds nothing.
+.PHONY: pmc-1g-congestion
+
+PMC_1G_GRT_RESULTS    := $(PMC_1G_WORK)/orfs/results/asap7/$(TOP)/base
+PMC_1G_CONGESTION_DIR ?= $(PMC_1G_REPORTS)/congestion
+PMC_1G_CONGESTION     ?= doc/congestion-1g-trial.png
+
+pmc-1g-congestion:
+	@test -s $(PMC_1G_GRT_RESULTS)/5_1_grt.odb && test -s $(PMC_1G_GRT_RESULTS)/route.guide || \
+	  { echo "pmc-1g-congestion: no global route of the trial, run make pmc-1g-layout"; exit 1; }
+	@mkdir -p $(PMC_1G_CONGESTION_DIR)
+	PMC_CONGESTION_ODB=$(abspath $(PMC_1G_GRT_RESULTS))/5_1_grt.odb \
+	  PMC_CONGESTION_GRID=$(abspath $(PMC_1G_CONGESTION_DIR))/grid.txt PMC_CONGESTION_LAYERS="M2 M3 M4 M5 M6 M7" \
+	  $(PNR_EXE) -no_splash -threads $(PMC_1G_CORES) -exit flow/congestion_map.tcl \
+	  > $(PMC_1G_CONGESTION_DIR)/grid.log 2>&1 || { tail -5 $(PMC_1G_CONGESTION_DIR)/grid.log; exit 1; }
+	python3 scripts/congestion_map.py --grid $(PMC_1G_CONGESTION_DIR)/grid.txt \
+	  --guides $(PMC_1G_GRT_RESULTS)/route.guide --layer M6 --output $(PMC_1G_CONGESTION) \
+	  --report $(PMC_1G_CONGESTION_DIR)/congestion.txt
