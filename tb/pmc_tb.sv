@@ -112,15 +112,75 @@ module pmc_tb;
   // ------------------------------------------------------------------
   // Clocks
 
-  initial begin
+  // Both clocks run from schedules in whole picoseconds, so that the bench
+  // knows the time of every edge ahead. The ring period is ring_step_ps
+  // longer than 4 ns for ring_sweep cycles and as much shorter for as many
+  // again. The ring edges thereby drift against clk by one ring period and
+  // back, through every phase of clk and every cycle of an interval, while
+  // the mean period stays at 4 ns. +ring_step_ps=0 gives a fixed ring clock
+  // 0.3 ns off the clk edges.
+  localparam longint RING_FIRST_PS = 2300;
+  localparam longint RING_PERIOD_PS = 4000;
+
+  // A ring edge that would fall within this of a clk edge is moved past
+  // it. Coincident edges would race in a zero-delay simulation, and the
+  // bench could not tell which side of the edge a synchronizer took.
+  localparam longint EDGE_GUARD_PS = 5;
+
+  longint clk_half_ps = 625;
+  longint ring_step_ps = 12;
+  longint ring_sweep = 105;
+
+  function automatic void read_clock_plusargs();
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    clk_half_ps = longint'(period_ns * 500.0);
+    ring_step_ps = 2 * ((clk_half_ps / 100 > 1) ? clk_half_ps / 100 : 1);
+    void'($value$plusargs("ring_step_ps=%d", ring_step_ps));
+    ring_step_ps = ring_step_ps / 2 * 2;
+    ring_sweep = (ring_step_ps > 0) ? RING_PERIOD_PS / ring_step_ps : 1;
+  endfunction
+
+  // Through a variable: one simulator truncates $realtime to the time unit
+  // inside a cast
+  function automatic longint now_ps();
+    real t = $realtime;
+    return longint'(t * 1000.0);
+  endfunction
+
+  // Offset of ring posedge c + 1 from the fixed clock, a triangle in c
+  function automatic longint ring_wander(longint c);
+    longint m = c % (2 * ring_sweep);
+    return ring_step_ps * ((m < ring_sweep) ? m : 2 * ring_sweep - m);
+  endfunction
+
+  function automatic longint clear_of_clk(longint t);
+    longint r = t % clk_half_ps;
+    if (r < EDGE_GUARD_PS) return t + EDGE_GUARD_PS - r;
+    if (r > clk_half_ps - EDGE_GUARD_PS) return t + clk_half_ps - r + EDGE_GUARD_PS;
+    return t;
+  endfunction
+
+  function automatic longint ring_rise_ps(longint j);
+    return clear_of_clk(RING_FIRST_PS + RING_PERIOD_PS * (j - 1) + ring_wander(j - 1));
+  endfunction
+
+  function automatic longint ring_fall_ps(longint j);
+    longint rise = RING_FIRST_PS + RING_PERIOD_PS * (j - 1) + ring_wander(j - 1);
+    longint next = RING_FIRST_PS + RING_PERIOD_PS * j + ring_wander(j);
+    return clear_of_clk((rise + next) / 2);
+  endfunction
+
+  initial begin
+    read_clock_plusargs();
+    forever #(clk_half_ps / 1000.0) clk = ~clk;
   end
 
-  // The ring clock is offset so that no edge of it meets an edge of clk
   initial begin
-    #0.3;
-    forever #2.0 ring_clk = ~ring_clk;
+    read_clock_plusargs();
+    for (longint j = 1; ; j++) begin
+      #((ring_rise_ps(j) - now_ps()) / 1000.0) ring_clk = 1;
+      #((ring_fall_ps(j) - now_ps()) / 1000.0) ring_clk = 0;
+    end
   end
 
   longint clk_edge = 0;
@@ -148,20 +208,106 @@ module pmc_tb;
     return ring_clk_at[r % 4096];
   endfunction
 
-  // Edge times: clk posedge k at (k - 1/2) periods, ring posedge j at 0.3 + 4 (j - 1) ns
+  // Edge times: clk posedge k at (k - 1/2) periods, ring posedge j from the schedule
   function automatic real ring_time(longint j);
-    return 0.3 + 4.0 * (j - 1);
+    return ring_rise_ps(j) / 1000.0;
   endfunction
 
   // Ring posedges so far, free of the order in which processes wake at an edge
   function automatic longint ring_edges_now();
-    if ($realtime < 0.3) return 0;
-    return longint'($floor(($realtime - 0.3) / 4.0 + 1.0e-6)) + 1;
+    longint t = now_ps();
+    longint j;
+    if (t < ring_rise_ps(1)) return 0;
+    j = (t - RING_FIRST_PS) / RING_PERIOD_PS + 1;
+    while (ring_rise_ps(j + 1) <= t) j++;
+    while (j > 0 && ring_rise_ps(j) > t) j--;
+    return j;
   endfunction
 
   function automatic longint clk_edges_at(real t);
-    if (t < period_ns / 2.0) return 0;
-    return longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
+    longint t_ps = longint'(t * 1000.0);
+    if (t_ps < clk_half_ps) return 0;
+    return (t_ps - clk_half_ps) / (2 * clk_half_ps) + 1;
+  endfunction
+
+  // Clock cycles that a time in ns spans at the run's period, rounded up
+  function automatic int clk_cycles_of(real ns);
+    return int'((longint'(ns * 1000.0) + 2 * clk_half_ps - 1) / (2 * clk_half_ps));
+  endfunction
+
+  function automatic real clk_period_ns();
+    return 2 * clk_half_ps / 1000.0;
+  endfunction
+
+  // Clock cycles of the 12 ring cycles of a bridge write, from its byte 6
+  // on, that the reset sweep covers
+  function automatic int transfer_cycles();
+    return clk_cycles_of(12 * RING_PERIOD_PS / 1000.0);
+  endfunction
+
+  // Ring cycles never run longer than this
+  function automatic longint ring_period_max_ps();
+    return RING_PERIOD_PS + ring_step_ps + 2 * EDGE_GUARD_PS;
+  endfunction
+
+  // Shortest reset of the interface: 16 clk cycles and 4 ring cycles,
+  // whichever is longer, in clk cycles
+  function automatic int reset_cycles();
+    int ring_part = clk_cycles_of(4 * ring_period_max_ps() / 1000.0);
+    return (ring_part > 16) ? ring_part : 16;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clock alignment at the crossings. The phase of a ring event is its
+  // offset after the last clk rising edge, in eighths of the clk period.
+  // The request synchronizer takes the phase of the ring edge that flips
+  // the request toggle (two edges after byte 6), the acknowledge
+  // synchronizer those of the ring edges from the next one to the header
+  // of the RESULT that reports the request complete, the ring_clk
+  // synchronizer of rst_n that of the first ring edge after each change
+  // of rst_n, and the clk synchronizer of ring_rst_n that of each change
+  // of ring_rst_n, which the bench makes on a ring edge.
+
+  localparam int SYNC_REQUEST = 0;
+  localparam int SYNC_ACK = 1;
+  localparam int SYNC_MAIN_RESET = 2;
+  localparam int SYNC_RING_RESET = 3;
+  string sync_names[4] = '{"request", "acknowledge", "rst_n", "ring_rst_n"};
+  int phase_count[4][8];
+  int phase_events[4];
+
+  function automatic int phase_of(longint t);
+    longint period = 2 * clk_half_ps;
+    longint offset = (t - clk_half_ps) % period;
+    if (offset < 0) offset += period;
+    return int'(offset * 8 / period);
+  endfunction
+
+  function automatic bit all_phases(int sync);
+    for (int b = 0; b < 8; b++) if (phase_count[sync][b] == 0) return 0;
+    return 1;
+  endfunction
+
+  function automatic void phase_seen(int sync, bit [7:0] seen_bins);
+    phase_events[sync]++;
+    for (int b = 0; b < 8; b++) if (seen_bins[b]) phase_count[sync][b]++;
+  endfunction
+
+  always @(rst_n) if (started) phase_seen(SYNC_MAIN_RESET, 8'(1) << phase_of(ring_rise_ps(ring_edges_now() + 1)));
+  always @(ring_rst_n) if (started) phase_seen(SYNC_RING_RESET, 8'(1) << phase_of(now_ps()));
+
+  function automatic void report_phases();
+    for (int s = 0; s < 4; s++) begin
+      string line = "";
+      int seen = 0;
+      for (int b = 0; b < 8; b++) begin
+        line = {line, $sformatf(" %0d", phase_count[s][b])};
+        if (phase_count[s][b] > 0) seen++;
+      end
+      $display("PHASES %s: %0d of 8 seen in %0d crossings, per eighth of the clk period:%s", sync_names[s], seen, phase_events[s], line);
+      if (s <= SYNC_ACK)
+        check("clock_phases", seen == 8, $sformatf("the %s synchronizer saw %0d of 8 phases in %0d crossings", sync_names[s], seen, phase_events[s]));
+    end
   endfunction
 
   // ------------------------------------------------------------------
@@ -672,7 +818,7 @@ module pmc_tb;
     for (int d = 0; d < 8; d++) begin
       for (int j = 0; j < 16; j++) counts[j] = window_counts[n % 4][d][j];
       e[d] = model.domain_estimate(d, counts, est_index[n % 2][d], known);
-      if (est_doubt[d] == n) known = 0;
+      if (est_doubt[d] == n || (n >= observe_from && n <= observe_to)) known = 0;
       h_est[d].set(known ? e[d] : UNKNOWN, b + READY, b + READY);
       if (!known && model.limit_en) fail($sformatf("bench: estimate of domain %0d in interval %0d uses weights the model does not know", d, n));
     end
@@ -734,6 +880,8 @@ module pmc_tb;
   model_event_t deferred[$];
   int waits_now[6];
   longint est_doubt[8] = '{default: -1};
+  longint observe_from = -1;
+  longint observe_to = -1;
   bit wr_inflight = 0;
   bit [15:0] wr_addr = 0;
   bit [31:0] wr_data = 0;
@@ -827,6 +975,10 @@ module pmc_tb;
     power_on_reset = both;
     forget_inflight_write();
     finish_replay();
+    // Interval numbers start again after the reset
+    for (int d = 0; d < 8; d++) est_doubt[d] = -1;
+    observe_from = -1;
+    observe_to = -1;
     model.reset_main();
     cmd_live.reset();
     tel_pending = 0;
@@ -1334,6 +1486,7 @@ module pmc_tb;
       br_last_data = data;
       br_lo = clk_of_ring(t6) + 1;
       br_t7 = t7;
+      phase_seen(SYNC_REQUEST, 8'(1) << phase_of(ring_rise_ps(t6 + 2)));
       request_accepted(op, a, data, br_lo, clk_edges_at(ring_time(t7 + 10)));
     end else if (status == ST_BUSY) begin
       busy_count++;
@@ -1394,6 +1547,11 @@ module pmc_tb;
           br_complete_seen = 1;
           br_outcome = status;
           br_outcome_data = rdata;
+          begin
+            bit [7:0] seen_bins = 0;
+            for (longint r = br_t7 + 2; r <= t_header; r++) seen_bins[phase_of(ring_rise_ps(r))] = 1;
+            phase_seen(SYNC_ACK, seen_bins);
+          end
           judge_outcome(status, rdata, br_lo, clk_of_ring(t_header));
           complete_write(clk_of_ring(t_header));
         end else begin
@@ -1709,7 +1867,24 @@ module pmc_tb;
     ring_access(OP_READ, a, 0, st, data);
   endtask
 
-  // Wait for a ring posedge from which a request lands clear of the zones
+  // Ring edges from byte 7 of a request to the header of the RESULT that
+  // follows it: the request's bytes come back two edges after they are
+  // sampled, and the server queues the RESULT at the next edge
+  localparam int RESULT_TURNAROUND = 5;
+
+  function automatic longint result_header(longint t7);
+    return t7 + ((result_delay > RESULT_TURNAROUND) ? result_delay : RESULT_TURNAROUND);
+  endfunction
+
+  // When they are set, a slot must also start after slot_after and end
+  // before slot_deadline
+  longint slot_after = -1;
+  longint slot_deadline = -1;
+
+  // Wait for a ring posedge from which a request lands clear of the zones.
+  // The request is queued at the next posedge, so byte 6 is sampled 8 ring
+  // edges from now and byte 7 at 9; the window runs from the clk edge
+  // after byte 6 to the header of the RESULT that completes it.
   task automatic wait_write_slot(int phase);
     longint lo;
     longint hi;
@@ -1717,12 +1892,14 @@ module pmc_tb;
     forever begin
       @(posedge ring_clk);
       if (!m_active || boundary0 < 0) return;
-      // Pushed at the next posedge: byte 6 sampled 8 ring edges from now,
-      // the completing RESULT header result_delay edges after byte 7
-      lo = clk_edges_at(ring_time(ring_edges_now() + 8));
-      hi = clk_edges_at(ring_time(ring_edges_now() + 9 + result_delay)) + 2;
+      lo = clk_edges_at(ring_time(ring_edges_now() + 8)) + 1;
+      hi = clk_edges_at(ring_time(result_header(ring_edges_now() + 9)));
       if (debug) note($sformatf("write slot at ring edge %0d: predicted [%0d,%0d], result delay %0d", ring_edges_now(), lo, hi, result_delay));
-      if (phase == PH_STEP && !meets_step_zone(lo, hi)) return;
+      if (slot_deadline >= 0 && hi >= slot_deadline) begin
+        fail($sformatf("bench: no slot ends before edge %0d", slot_deadline));
+        return;
+      end
+      if (phase == PH_STEP && !meets_step_zone(lo, hi) && lo > slot_after) return;
       if (phase == PH_BOUNDARY && !meets_boundary(lo, hi)) return;
       guard++;
       if (guard > 200) begin
@@ -1827,7 +2004,7 @@ module pmc_tb;
     rst_n = 0;
     ring_rst_n = 0;
     started = 1;
-    wait_clk(20);
+    wait_clk(reset_cycles() + 4);
     @(negedge clk);
     ring_rst_n = 1;
     rst_n = 1;
@@ -1845,8 +2022,9 @@ module pmc_tb;
       check("empty_after_reset", answered && st == ST_EMPTY, $sformatf("first RESULT answered %s", status_name(st)));
     end
 
-    // A few reads find how soon a register access completes
-    for (int i = 0; i < 6; i++) begin
+    // Reads find how soon a register access completes, at every alignment
+    // of the two clocks
+    for (int i = 0; i < 64 && (i < 6 || !all_phases(SYNC_REQUEST)); i++) begin
       bit [31:0] v;
       reg_read(A_ID, v);
     end
@@ -1957,6 +2135,22 @@ module pmc_tb;
           $sformatf("register %04h read %08h, field [%0d+:%0d] should be %0d", a, v, lsb, width, want));
   endtask
 
+  // The same, read after the steps of interval n and before those of the
+  // next. A read takes about as long as an interval at 1 ns, so the slot
+  // is chosen ahead.
+  task automatic expect_field_between_steps(input string name, input bit [15:0] a, input int lsb, input int width, input int want,
+                                            input longint n);
+    bit [7:0] st;
+    bit [31:0] v;
+    slot_after = boundary(n) + zone_end();
+    slot_deadline = boundary(n + 1) + READY - 2;
+    ring_access(OP_READ, a, 0, st, v, PH_STEP);
+    slot_after = -1;
+    slot_deadline = -1;
+    check(name, ((v >> lsb) & ((1 << width) - 1)) == want,
+          $sformatf("register %04h read %08h, field [%0d+:%0d] should be %0d", a, v, lsb, width, want));
+  endtask
+
   // ------------------------------------------------------------------
   // Tests
 
@@ -1972,6 +2166,28 @@ module pmc_tb;
     load_shadow(first);
     reg_write(A_CONTROL, 32'h3, PH_STEP);
     wait_intervals(2);
+  endtask
+
+  // Every cap falls for some intervals under a zero limit, with the
+  // regulator slow, then climbs back to where it was with the regulator
+  // ready. Events stop for the climb, so that no domain is held by its own
+  // average.
+  task automatic fall_and_climb(int limit, int intervals);
+    int start_cap[8] = last_cap;
+    ready_mode = 2;
+    ready_percent = 60;
+    reg_write(A_LIMIT + limit, 0, PH_STEP);
+    wait_intervals(intervals);
+    ready_mode = 0;
+    for (int d = 0; d < 8; d++) evt_level[d] = 0;
+    reg_write(A_LIMIT + limit, 32'hFFFF_FFFF, PH_STEP);
+    for (int i = 0; i < 40; i++) begin
+      bit back = 1;
+      for (int d = 0; d < 8; d++) if (last_cap[d] < start_cap[d]) back = 0;
+      if (back) break;
+      wait_intervals(1);
+    end
+    wait_commands_settled(64 * 10);
   endtask
 
   task automatic read_telemetry(int d, int a);
@@ -2109,6 +2325,11 @@ module pmc_tb;
       if (telem_written.exists(n))
         for (int d = 0; d < 8; d++) read_telemetry(d, telem_written[n]);
 
+    // From the top once more
+    reg_write(A_CONTROL, 32'h1, PH_STEP);
+    for (int d = 0; d < 8; d++) evt_level[d] = 1;
+    fall_and_climb(0, 10);
+
     $display("FIGURE estimate_cycles %0d", figure_estimate);
     $display("FIGURE close_to_command_cycles %0d", close_to_command);
   endtask
@@ -2141,9 +2362,9 @@ module pmc_tb;
   // In test_mode a memory's read data comes from the collar's observation
   // register, which holds the XOR of the macro's inputs in the read cycle:
   // the request's data bytes, chip enable (bit 9), write enable (bit 8) and
-  // address. Estimates read in the meantime are left unchecked. The read
-  // starts once the interval's estimate is taken, so that it ends within
-  // the next interval.
+  // address. The estimates of every interval that test_mode meets are left
+  // unchecked. The read starts once the interval's estimate is taken, and
+  // a ring read of 30 ring cycles bounds its length.
   bit observe_read = 0;
 
   task automatic test_mode_read(bit [15:0] a);
@@ -2151,8 +2372,11 @@ module pmc_tb;
     bit [31:0] v;
     bit [31:0] pattern = rng.next();
     longint n0;
+    int most = 1 + clk_cycles_of(30 * RING_PERIOD_PS / 1000.0) / 64;
     wait_cycle(READY);
     n0 = interval_of(clk_edge);
+    observe_from = n0 + 1;
+    observe_to = n0 + 1000;
     @(negedge clk);
     test_mode = 1;
     observe_read = 1;
@@ -2160,10 +2384,10 @@ module pmc_tb;
     observe_read = 0;
     @(negedge clk);
     test_mode = 0;
-    for (int d = 0; d < 8; d++) est_doubt[d] = interval_of(clk_edge);
+    observe_to = interval_of(clk_edge);
     check("test_mode_observe", st == ST_DONE && v == (pattern ^ (32'h200 | 32'(a[7:0]))),
           $sformatf("read of %04h in test_mode completed %s with %08h, data bytes %08h", a, status_name(st), v, pattern));
-    if (interval_of(clk_edge) > n0 + 1) fail("bench: the test_mode read took more than one interval");
+    if (interval_of(clk_edge) > n0 + most) fail($sformatf("bench: the test_mode read took more than %0d intervals", most));
     wait_intervals(2);
   endtask
 
@@ -2192,6 +2416,20 @@ module pmc_tb;
             $sformatf("ESTIMATE %0d read %0d in BIST after its weight memory's session, %0d cycles after the start",
                       d, v, clk_edge - bist_start_edge));
       reads++;
+    end
+  endtask
+
+  // BIST_RESULT read while a run goes on
+  task automatic running_results(bit [31:0] expect_mask);
+    bit [31:0] v;
+    wait_clk(20);
+    while (bist_running) begin
+      longint issued = clk_edge;
+      reg_read(A_BIST_RESULT, v);
+      if (bist_running && issued > bist_start_edge + 8)
+        check("bist_result_running", v[31] && !v[30] && (v[17:0] & ~expect_mask[17:0]) == 0 && v[29:18] == 0,
+              $sformatf("BIST_RESULT %08h while running", v));
+      wait_clk(300);
     end
   endtask
 
@@ -2244,17 +2482,7 @@ module pmc_tb;
     if (!with_fault) for (int d = 0; d < 8; d++) evt_level[d] = 4;
     fork
       bist_run(cycles, f);
-      begin
-        wait_clk(20);
-        while (bist_running) begin
-          longint issued = clk_edge;
-          reg_read(A_BIST_RESULT, v);
-          if (bist_running && issued > bist_start_edge + 8)
-            check("bist_result_running", v[31] && !v[30] && (v[17:0] & ~expect_mask[17:0]) == 0 && v[29:18] == 0,
-                  $sformatf("BIST_RESULT %08h while running", v));
-          wait_clk(400);
-        end
-      end
+      running_results(expect_mask);
       if (!with_fault) idle_weight_estimates();
     join
     for (int d = 0; d < 8; d++) evt_level[d] = 0;
@@ -2267,7 +2495,13 @@ module pmc_tb;
 
     if (!with_fault) begin
       // A second run starts by dropping done and takes as long
-      bist_run(cycles2, f);
+      for (int d = 0; d < 8; d++) evt_level[d] = 4;
+      fork
+        bist_run(cycles2, f);
+        running_results(expect_mask);
+        idle_weight_estimates();
+      join
+      for (int d = 0; d < 8; d++) evt_level[d] = 0;
       check("bist_repeatable", cycles2 == cycles && !f, $sformatf("second run %0d cycles, fail %b", cycles2, f));
 
       // March C- ends with every word at 0
@@ -2293,7 +2527,7 @@ module pmc_tb;
       // Done and fail hold until a reset
       wait_clk(200);
       check("bist_result_done", bist_done === 1'b1 && bist_fail === 1'b1, "done or fail did not hold");
-      pulse_resets(1, 0, 16);
+      pulse_resets(1, 0, reset_cycles());
       wait_clk(10);
       check("bist_result_reset", bist_done === 1'b0 && bist_fail === 1'b0, "done or fail survived rst_n");
     end
@@ -2315,15 +2549,29 @@ module pmc_tb;
     check("other_node_unchanged", got == 8'hFF && rx == tx, "packet for another node changed or lost");
   endtask
 
+  // A cut request starts nothing: the last outcome stays
+  task automatic cut_request(int nb);
+    bit [7:0] tx[8];
+    bit [7:0] rx[8];
+    bit [7:0] got;
+    longint at[8];
+    bit [7:0] st;
+    bit [31:0] v;
+    bit answered;
+    longint th;
+    make_packet(NODE, rng.chance(50) ? OP_WRITE : OP_READ, A_PKG_MARGIN, rng.next(), tx);
+    ring_packet(tx, nb, 1, rx, got, at);
+    check("cut_packet", got == (1 << nb) - 1, "cut packet bytes lost");
+    for (int b = 0; b < nb; b++) check("cut_packet", rx[b] == tx[b], "cut packet changed");
+    ring_result(st, v, answered, th);
+    check("cut_packet", answered && (st == ST_DONE || st == ST_ERROR), $sformatf("RESULT after a cut packet answered %s", status_name(st)));
+  endtask
+
   task automatic test_ring();
     bit [31:0] v;
     bit [7:0] st;
     bit answered;
     longint th;
-    bit [7:0] tx[8];
-    bit [7:0] rx[8];
-    bit [7:0] got;
-    longint at[8];
     bit [15:0] unmapped[$] = '{16'h0007, 16'h000E, 16'h000F, 16'h002E, 16'h002F, 16'h0053, 16'h0057, 16'h0062,
                                 16'h00FF, 16'h0800, 16'h0FFF, 16'h1800, 16'h1FFF, 16'h2800, 16'h3080, 16'h30FF, 16'h4000, 16'hFFFF};
     bit [15:0] table_addrs[$];
@@ -2380,21 +2628,18 @@ module pmc_tb;
     // Packets for other nodes, stray bytes and cut packets, with gaps
     for (int i = 0; i < 40; i++) begin
       other_node_packet(i % 4);
-      if (i % 5 == 0) begin
-        // A cut request starts nothing: the last outcome stays
-        int nb = rng.range(1, 5);
-        make_packet(NODE, rng.chance(50) ? OP_WRITE : OP_READ, A_PKG_MARGIN, rng.next(), tx);
-        ring_packet(tx, nb, 1, rx, got, at);
-        check("cut_packet", got == (1 << nb) - 1, "cut packet bytes lost");
-        for (int b = 0; b < nb; b++) check("cut_packet", rx[b] == tx[b], "cut packet changed");
-        ring_result(st, v, answered, th);
-        check("cut_packet", answered && (st == ST_DONE || st == ST_ERROR), $sformatf("RESULT after a cut packet answered %s", status_name(st)));
-      end
+      if (i % 5 == 0) cut_request(rng.range(1, 5));
       if (i % 7 == 0) begin
         // Stray bytes outside any packet
         ring_stray(rng.range(1, 9));
       end
       if (i % 3 == 0) reg_read(A_SETTLE, v);
+    end
+
+    // Every cut length four times, each before a packet for another node
+    for (int i = 0; i < 20; i++) begin
+      cut_request(1 + i % 5);
+      other_node_packet(i % 4);
     end
     expect_field("cut_packet", A_PKG_MARGIN, 0, 32, model.rw_value(A_PKG_MARGIN));
 
@@ -2481,6 +2726,7 @@ module pmc_tb;
     wait_intervals(1);
     for (int i = 0; i < 16; i++) read_telemetry(rng.range(0, 7), (model.telem_ptr + 256 - 1 - i) % 256);
     reg_read(A_TELEM_PTR, v);
+    for (int a = 3; a < 64; a += 7) reg_read(A_SHADOW + a, v);
     ring_junk = 0;
   endtask
 
@@ -2645,8 +2891,9 @@ module pmc_tb;
     power_on(levels);
     for (int d = 0; d < 8; d++) reg_read(A_IDLE_STATE + d, v);
 
-    // Waits long enough that a command lands inside any of them
-    for (int i = 0; i < 6; i++) reg_write(A_T_WAIT + i, 120 + 10 * i);
+    // Waits long enough that a command lands inside any of them: an access
+    // takes about 26 ring cycles until its RESULT is back
+    for (int i = 0; i < 6; i++) reg_write(A_T_WAIT + i, clk_cycles_of(150.0) + 10 * i);
     ack_min = 20;
     ack_max = 60;
 
@@ -2990,14 +3237,17 @@ module pmc_tb;
     reg_write(A_LIMIT + 2, 0, PH_STEP);
     reg_write(A_REQ_INDEX + dom, 10, PH_STEP);
     while (model.req[dom] != 10) @(negedge clk);
-    begin
-      int steps0 = steps_observed;
-      while (steps_observed == steps0) @(negedge clk);
-    end
-    check("throttle_below_request", last_goals[dom].index == 9,
-          $sformatf("domain %0d point %0d in the first interval with the lowered request", dom, last_goals[dom].index));
-    wait_cycle(STEP_LAST + 4);
-    expect_field("throttle_below_request", A_POINT + dom, 8, 5, 9);
+    n0 = interval_of(clk_edge);
+    if (clk_edge >= boundary(n0) + READY - 2) n0++;
+    fork
+      begin
+        int steps0 = steps_observed;
+        while (steps_observed == steps0) @(negedge clk);
+        check("throttle_below_request", last_goals[dom].index == 9,
+              $sformatf("domain %0d point %0d in the first interval with the lowered request", dom, last_goals[dom].index));
+      end
+      expect_field_between_steps("throttle_below_request", A_POINT + dom, 8, 5, 9, n0);
+    join
 
     // Request held low from a low cap, then raised: the cap climbs one step per interval
     wait_intervals(10);
@@ -3013,6 +3263,7 @@ module pmc_tb;
       check("cap_follows_request", last_cap[dom] <= before_cap + 1 && last_goals[dom].index <= last_cap[dom],
             $sformatf("cap went from %0d to %0d in one interval", before_cap, last_cap[dom]));
     end
+    fall_and_climb(2, 10);
     wait_commands_settled(3000);
   endtask
 
@@ -3048,14 +3299,14 @@ module pmc_tb;
           wait_clk(offset);
           @(negedge clk);
           rst_n = 0;
-          wait_clk(16);
+          wait_clk(reset_cycles());
           rst_n = 1;
         end else begin
           while (ring_edges_now() < t6 + offset) @(posedge ring_clk);
           @(negedge ring_clk);
           ring_rst_n = 0;
           if (kind == 2) rst_n = 0;
-          #(16 * period_ns);
+          #(reset_cycles() * clk_period_ns());
           ring_rst_n = 1;
           if (kind == 2) rst_n = 1;
         end
@@ -3131,6 +3382,7 @@ module pmc_tb;
     bit answered;
     bit [31:0] v;
     int pushed0;
+    longint start;
     wait_cycle(offset);
     pushed0 = packets_pushed;
     fork
@@ -3139,9 +3391,9 @@ module pmc_tb;
         while (packets_pushed == pushed0) @(negedge ring_clk);
         while (ring_edges_now() < last_push_edge + 9) @(posedge ring_clk);
         @(negedge ring_clk);
+        start = now_ps();
         ring_rst_n = 0;
-        #(16 * period_ns);
-        @(negedge ring_clk);
+        while (now_ps() < start + reset_cycles() * 2 * clk_half_ps) @(negedge ring_clk);
         ring_rst_n = 1;
       end
     join
@@ -3150,20 +3402,43 @@ module pmc_tb;
     ring_sync();
   endtask
 
-  // An access whose header arrives in the first cycle the ring logic runs
+  // An access whose header arrives in the first cycle the ring logic runs.
+  // PKG_MARGIN is a limiter register, so the reset is placed to let the
+  // write land clear of the limiter's steps. ring_rst_n falls at the
+  // negedge after ring edge p and rises at the first negedge q that ends
+  // a shortest reset; the request queued there has byte 6 at q + 9 and
+  // byte 7 at q + 10. Its RESULT job follows a cycle or two after the
+  // request's, so the header comes 7 edges after byte 7 at the earliest.
   task automatic ring_reset_first_access();
     bit [7:0] st;
     bit answered;
     bit [31:0] v;
+    longint length = reset_cycles() * 2 * clk_half_ps;
+    longint start;
+    for (int guard = 0; ; guard++) begin
+      longint p;
+      longint q;
+      longint header;
+      @(posedge ring_clk);
+      p = ring_edges_now();
+      q = p + 1;
+      while (ring_fall_ps(q) < ring_fall_ps(p) + length) q++;
+      header = (result_header(q + 10) > q + 17) ? result_header(q + 10) : q + 17;
+      if (!m_active || boundary0 < 0 || !meets_step_zone(clk_edges_at(ring_time(q + 9)) + 1, clk_edges_at(ring_time(header)))) break;
+      if (guard > 200) begin
+        fail("bench: no slot for the access after a ring reset");
+        break;
+      end
+    end
     @(negedge ring_clk);
+    start = now_ps();
     ring_rst_n = 0;
-    #(16 * period_ns);
-    @(negedge ring_clk);
+    while (now_ps() < start + length) @(negedge ring_clk);
     ring_rst_n = 1;
-    @(posedge ring_clk);
     ring_request(OP_WRITE, A_PKG_MARGIN, 32'h0000_5A5A, 0, st, answered);
     check("first_cycle_after_ring_reset", answered && (st == ST_ACCEPTED || st == ST_BUSY),
           $sformatf("request in the first ring cycle after the reset answered %s", answered ? status_name(st) : "nothing"));
+    if (answered && st == ST_ACCEPTED) while (ring_edges_now() < result_header(br_t7) - 3) @(negedge ring_clk);
     ring_sync();
     reg_read(A_PKG_MARGIN, v);
   endtask
@@ -3266,7 +3541,7 @@ module pmc_tb;
     ack_hold[5] = 3'b011;
     reg_write(A_IDLE_CTRL + 5, 1);
     wait_clk(300);
-    pulse_resets(1, 1, 16);
+    pulse_resets(1, 1, reset_cycles());
     wait_clk(40);
     ack_hold[5] = 0;
     wait_clk(100);
@@ -3274,7 +3549,7 @@ module pmc_tb;
     // Each reset in each cycle of a bridge transfer
     for (int offset = 0; offset < 12; offset++) reset_in_transfer(1, offset);
     for (int offset = 0; offset < 12; offset++) reset_in_transfer(2, offset);
-    for (int offset = 0; offset < 36; offset += 1) reset_in_transfer(0, offset);
+    for (int offset = 0; offset < transfer_cycles(); offset++) reset_in_transfer(0, offset);
   endtask
 
   // ------------------------------------------------------------------
@@ -3282,6 +3557,7 @@ module pmc_tb;
 
   initial begin
     bit [2:0] levels[8];
+    read_clock_plusargs();
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     debug = $test$plusargs("debug");
@@ -3331,6 +3607,8 @@ module pmc_tb;
       ring_clk_at[i] = 0;
     end
     note($sformatf("test %s, seed %0d, clk period %0.3f ns, %0d lanes", test_name, seed, period_ns, pmc_pkg::LANES));
+    note($sformatf("ring period 4 ns, changing by %0d ps a cycle over sweeps of %0d cycles", ring_step_ps, ring_sweep));
+    require_check("clock_phases");
 
     case (test_name)
       "workload": test_workload();
@@ -3358,6 +3636,7 @@ module pmc_tb;
 
   task automatic finish_run();
     finish_replay();
+    report_phases();
     foreach (required_checks[i]) begin
       string name = required_checks[i];
       if (!check_pass.exists(name) && !check_fail.exists(name))
