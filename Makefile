@@ -276,22 +276,28 @@ clean:
 	  $(FINAL_DEF) $(FINAL_GDS)
 
 # Every bench run in the simulator, in four states and with the RTL's own
-# assertions, which the sign-off bench leaves out
-BENCH_DIR  := $(WORK)/bench
-BENCH_RUNS  = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
-                for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
+# assertions, which the sign-off bench leaves out. BENCH_PERIOD_NS sets the
+# clk period of the runs, by default that of the design description; CI
+# also runs them at the period of the 1.0 GHz grade.
+DESIGN_CLK_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] \
+                     for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"))')
+BENCH_PERIOD_NS ?= $(DESIGN_CLK_NS)
+CI_PERIOD_NS    := 1.0
+BENCH_DIR       ?= $(WORK)/bench/clk-$(BENCH_PERIOD_NS)
+BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
+                     for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 bench-sim:
 	@rm -rf $(BENCH_DIR) && mkdir -p $(BENCH_DIR); status=0; \
 	for run in $(BENCH_RUNS); do \
 	  plusargs="$${run//,/ }"; name=$$(echo "$$run" | tr -c 'A-Za-z0-9_\n' '_'); \
 	  python3 scripts/mbist_description.py bench --design $(DESIGN_JSON) --run "$$plusargs" \
-	    --output $(BENCH_DIR)/$$name.f || status=1; \
+	    --period-ns $(BENCH_PERIOD_NS) --output $(BENCH_DIR)/$$name.f || status=1; \
 	  if ( $(call BENCH_SIM,$(BENCH_DIR)/$$name.f,$(BENCH_DIR)/$$name.log) ) && \
 	     grep -q '^BENCH PASS' $(BENCH_DIR)/$$name.log; then \
-	    echo "bench_sim: PASS $$plusargs"; \
+	    echo "bench_sim: PASS $$plusargs at $(BENCH_PERIOD_NS) ns"; \
 	  else \
-	    echo "bench_sim: FAIL $$plusargs, see $(BENCH_DIR)/$$name.log"; status=1; \
+	    echo "bench_sim: FAIL $$plusargs at $(BENCH_PERIOD_NS) ns, see $(BENCH_DIR)/$$name.log"; status=1; \
 	  fi; \
 	done; exit $$status
 
@@ -300,7 +306,7 @@ bench-sim:
 bench-sim-fault:
 	@mkdir -p $(BENCH_DIR)/fault
 	python3 tests/cases/bridge_held_toggle/make_rtl.py rtl/pmc_ring_bridge.sv $(BENCH_DIR)/fault/pmc_ring_bridge.sv
-	python3 scripts/mbist_description.py bench --run +test=ring --output $(BENCH_DIR)/fault/ring.f
+	python3 scripts/mbist_description.py bench --run +test=ring --period-ns $(BENCH_PERIOD_NS) --output $(BENCH_DIR)/fault/ring.f
 	sed -i 's|^rtl/pmc_ring_bridge.sv$$|$(BENCH_DIR)/fault/pmc_ring_bridge.sv|' $(BENCH_DIR)/fault/ring.f
 	@grep -q '^$(BENCH_DIR)/fault/pmc_ring_bridge.sv$$' $(BENCH_DIR)/fault/ring.f || \
 	  { echo "bench-sim-fault: the bridge copy is not in the file list"; exit 1; }
@@ -313,16 +319,20 @@ bench-sim-fault:
 # CI: the function checks of the sign-off command (coverage since RTL freeze), the flow through
 # detailed placement with its checks, the equivalence check, the early
 # sign-off run on the placed DEF, and the bench of release 1.1 on its
-# patched sources
+# patched sources; both benches also run at CI_PERIOD_NS, in the simulator
+# and in the sign-off command
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: bench-sim bench-sim-fault ci-flow equivalence thermal-ci
+	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
+	$(MAKE) --no-print-directory bench-signoff BENCH_PERIOD_NS=$(CI_PERIOD_NS)
 	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run signoff/pmc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 .PHONY: ci bench-sim bench-sim-fault
 
 include scripts/checks.mk
+include scripts/bench.mk
 include flow/handoff.mk
 include eco/thermal/thermal.mk
 include flow/pmc_1g.mk

@@ -621,7 +621,7 @@ def bench(args):
         files = design["files"] + [model for model in models if model not in run["files"]] + run["files"]
         for file in files:
             need(Path(file).is_file(), f"design.json names {file}, which is missing")
-        period = design["clocks"][0]["period_ns"]
+        period = args.period_ns if args.period_ns is not None else design["clocks"][0]["period_ns"]
     except (DescriptionError, KeyError, IndexError, ValueError) as error:
         print(f"mbist_description: FAIL {error}")
         return 1
@@ -653,6 +653,7 @@ def main():
     arguments.add_argument("--output", required=True)
     arguments.add_argument("--design", default="design.json")
     arguments.add_argument("--run", default="+test=mbist")
+    arguments.add_argument("--period-ns", type=float, help="clk period of the run, default the description's")
     arguments.set_defaults(handler=bench)
 
     args = parser.parse_args()

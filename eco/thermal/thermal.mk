@@ -99,10 +99,12 @@ thermal: thermal-layout
 	@cmp -s $(THERMAL_FROZEN_TABLE) signoff/pmc_thermal.frozen.toml || \
 	  echo "thermal: signoff/pmc_thermal.frozen.toml differs from $(THERMAL_FROZEN_TABLE); sign-off's rebuilt check will fail"
 
-# CI: the patched copy's bench runs, in the four-state simulator and in
-# the sign-off command's bench
+# CI: the patched copy's bench runs, in the four-state simulator at the
+# description's period and at CI_PERIOD_NS, and in the sign-off command's
+# bench
 thermal-ci: thermal-source
 	@$(THERMAL_MAKE) bench-sim
+	@$(THERMAL_MAKE) bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
 	signoff run signoff/pmc_thermal.toml --only lock,design,bench --out $(BUILD)/signoff/ci-thermal
 
 # Sign-off of release 1.1 and the project's own checks on its database
