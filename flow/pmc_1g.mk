@@ -1,6 +1,6 @@
 # Release 2.0 trial at 1.0 GHz
 #
-# The 1.1.1 function, the RTL with the thermal ECO's patch, synthesized at
+# The 1.1.1 function, the sources with the thermal ECO's patches, synthesized at
 # 1.0 ns and laid out with the 1.x floorplan and settings, none of them
 # changed, in a make of its own with WORK set to PMC_1G_WORK.
 
@@ -20,10 +20,10 @@ PMC_1G_CORES       ?= 4
 .PHONY: pmc-1g-source pmc-1g-source-files pmc-1g-trial pmc-1g-layout pmc-1g-reports pmc-1g-report-files \
         pmc-1g-early pmc-1g-picture pmc-1g-picture-file
 
-# The trial runs no bench, so it takes the RTL patch alone, and a change to
-# the bench or its patch does not start it again
-PMC_1G_SOURCES := $(sort $(wildcard rtl/*.sv)) design.json eco/thermal/rtl.patch eco/thermal/make_source.py \
-                  scripts/design_clock.py
+# Both patches, so that the description holds the twelve bench runs of
+# 1.1.1; synthesis reads the RTL alone and stays as it is when the bench moves
+PMC_1G_SOURCES := $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)) design.json eco/thermal/rtl.patch \
+                  eco/thermal/bench.patch eco/thermal/make_source.py scripts/design_clock.py
 
 pmc-1g-source:
 	@$(PMC_1G_MAKE) pmc-1g-source-files
@@ -31,7 +31,7 @@ pmc-1g-source:
 pmc-1g-source-files:
 	@mkdir -p $(STAMPS)
 	$(call stage,pmc_1g_source,$(PMC_1G_SOURCES),$(PMC_1G_SRC)/design.json $(PMC_1G_DESIGN),\
-	  python3 eco/thermal/make_source.py --patch rtl.patch --output $(PMC_1G_SRC) && \
+	  python3 eco/thermal/make_source.py --output $(PMC_1G_SRC) && \
 	  python3 scripts/design_clock.py --design $(PMC_1G_SRC)/design.json --period-ns 1.0 --output $(PMC_1G_DESIGN))
 
 # Layout: every stage of 1.x through global route, each saving its
