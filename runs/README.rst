@@ -203,6 +203,24 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,768
+   * - `21-bench-any-period.rst`
+     - the bench of 1.0 and 1.1.1 at any ``clk`` period, RTL unchanged
+     - bench, simulation, mutants and coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `22-trial-1g.rst`
+     - release 1.1.1 function at 1.0 ns on the 1.x floorplan
+     - global route (estimated wires), early sign-off
+     - +8.8
+     - 0
+     - +12.2
+     - 0
+     - not run
+     - 7,574
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
