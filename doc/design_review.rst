@@ -313,3 +313,96 @@ in the specification, sections Thermal throttle and Release 1.1 as an ECO.
        ``therm_power_on_reset`` of ``+test=thermal_reset``, and
        ``therm_bist_hold`` and ``therm_swap_hot`` of ``+test=thermal``,
        each seen to fail on a hand-made mutant (bench notes of the ECO)
+
+Release 2.0
+-----------
+
+The plan for the 1.0 GHz speed grade, the function of release 1.1.1 cycle
+for cycle in the same outline and pins, was reviewed in the same way, with
+one bench run at 1.0 ns. Release 2.0 takes up each fix. The two steps that
+come before the speed work, a bench that holds at any clock period and a
+first placement at 1.0 ns, are done on the 1.1 source without an RTL
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-22
+     - North and east port budgets scaled with the period (north input
+       544 ps, output 500 ps, east output 448 ps, ``vreg_ready`` 400 ps)
+       give the block more room than the SoC's unchanged wires leave.
+       ``idle_clkstop_ack`` to the idle request took about 265 to 305 ps
+       at SS in 1.0 and ``vreg_ready`` to the command channel about 560 to
+       600 ps, so the block would pass its own sign-off and the chip would
+       miss.
+     - high
+     - The 2.0 limits keep the external delays of 1.x (680, 625, 560 and
+       500 ps, ring 1.6 ns), so the block's share of each path shrinks by
+       the 250 ps that the period loses. The late ports get a late-arrival
+       structure where the trial shows the need.
+     - Release 2.0. First figures from the trial at 1.0 ns (run 22): the
+       north idle inputs are the worst class at global route (+8.8 ps)
+       and ``vreg_ready`` into the command channel reads +48.4 ps, both on
+       estimated wires
+   * - DR-23
+     - At 1.0 ns the 1.1.1 bench fails three of twelve runs on unchanged
+       RTL (``reset``, ``thermal``, ``limits``), because it places ring
+       writes by times that hold only at 1.25 ns. With ``ring_clk`` at
+       exactly four ``clk`` periods every crossing sees one alignment, and
+       the reset sweep of 36 ``clk`` offsets covers 36 ns of a 48 ns
+       transfer.
+     - high
+     - The bench places writes by cycle against the model's work, walks
+       the ring clock through the ``clk`` period in every run, prints the
+       phases each crossing saw, and sizes the reset sweep from the
+       period. No check is removed or loosened.
+     - Run 21: every run at 1.25, 1.0 and 0.9 ns on the 1.0 source and
+       the 1.1 copy, in the sign-off bench and the four-state simulator,
+       with the check ``clock_phases`` (fails with ``+ring_step_ps=0``);
+       no check's pass count lower; mutants 29 of 30 and 18 of 20 and
+       100 % of lines in both configurations. CI runs both benches at
+       1.0 ns too
+   * - DR-24
+     - Cycle for cycle, every count of cycles is 20 % shorter in time: an
+       interval is 64 ns, SETTLE's reset value 256 ns, and an unchanged
+       LIMIT lets the package draw 1.25 times the power.
+     - medium
+     - The integration notes list every time-based register with its
+       meaning at 1.0 GHz and the value firmware must write; reset values
+       stay.
+     - Release 2.0 (integration notes); the bench checks the reset values
+   * - DR-25
+     - Once the 2.0 limits and the bench are locked, the release commits
+       of 1.0 and 1.1.1 fail the sign-off command's lock check, so their
+       passing runs cannot be repeated from the commit alone.
+     - medium
+     - The README names each release by its commit and says how to sign
+       an old release off again against the lock of its own time, which
+       holds ``signoff/pmc.limits.toml`` alone.
+     - Release 2.0 (README)
+   * - DR-26
+     - The 1.0 placement gave 52.0 to 52.3 % of the outline, and the
+       floorplan check holds 52 plus or minus 1 %. The 1.1.1 logic,
+       synthesis at 1.0 ns, duplicated registers and hold buffers all add
+       cells, so a drop-in that routes cleanly would fail the check.
+     - medium
+     - For 2.0 the floorplan check holds the outline and pins equal to
+       1.1.1 and reports the utilization, with a ceiling set from the
+       trial at 1.0 ns and judged by global-route overflow.
+     - Release 2.0. First figures from the trial at 1.0 ns (run 22):
+       52.7 % at the first placement and 54.1 % at global route with no
+       overflow, which stays clean up to 62 % in a buffer sweep, so a
+       ceiling of 58 % is proposed
+   * - DR-27
+     - The sign-off size check allows 1.5 times the limits' cell count,
+       so 96,000 admits 144,000 synthesized cells.
+     - low
+     - ``size_ratio = 1.0`` in the 2.0 limits.
+     - Release 2.0; the size check of ``pmc_1g`` on the trial's netlist
+       holds 43,837 cells to 96,000 (run 22)

@@ -70,10 +70,15 @@ Run               What it checks
                   by the next update, one sent a cycle earlier by this one
 ================= ============================================================
 
-The ring cannot place a write on a chosen cycle, so ``thermal_reset``
-sweeps the cycle it sends from and, where no cycle lands on the update edge,
-shifts the ring's phase with a longer ``rst_n`` pulse and tries again. It
-fails rather than passes if no try lands on the edge.
+The ring cannot place a write on a chosen cycle, so ``thermal_reset`` places
+each access by the clk edge that takes its request, which the bench knows
+ahead from its clock schedule. It first measures, over all 64 cycles of an
+interval, the cycle from which a write lands on the update edge, then writes
+in the three cycles before it, in it and in the two after. It fails rather
+than passes if no cycle lands on the edge. Two more ``rst_n`` pulses each
+find THERM_HOT clear, after which the limiter is armed again with domain 5
+hot for 12 intervals and the regulator accepting half the cycles, and
+THERM_HOT is read back.
 
 Both runs fail on the 1.0 RTL (both addresses answer ERROR), and each
 catches a limiter whose hot flag never steps the cap down and one whose
