@@ -14,7 +14,7 @@ RTL bug.
 The bench was run with ``make bench-signoff BENCH_PERIOD_NS=P`` (the sign-off
 command's design and bench checks, Verilator, on the 1.0 source and the
 patched 1.1 copy) and ``make bench-sim BENCH_PERIOD_NS=P`` (the four-state
-simulator with the RTL's assertions), on the work tree of this change.
+simulator with the RTL's assertions), on the bench of commit f06dd3a.
 
 Failures and fixes
 ------------------
