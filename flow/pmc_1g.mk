@@ -39,13 +39,14 @@ pmc-1g-source-files:
 pmc-1g-layout: pmc-1g-source
 	@$(PMC_1G_MAKE) placed-def route-probe global-route
 
-# Everything but the early sign-off run, which takes a few minutes
-pmc-1g-trial: pmc-1g-layout
+# Everything but the early sign-off run, which takes a few minutes. The IR
+# estimate is set beside release 1.0's, so 1.0 is built first.
+pmc-1g-trial: pmc-1g-layout final
 	@$(PMC_1G_MAKE) -k reports pmc-1g-report-files pmc-1g-sweep-files pmc-1g-picture-file
 
 # Reports of the trial: cells, timing by path class at each stage, one
 # corner a session, the floorplan check and the IR estimate
-pmc-1g-reports: pmc-1g-source
+pmc-1g-reports: pmc-1g-source final
 	@$(PMC_1G_MAKE) -k reports pmc-1g-report-files
 
 PATH_CLASSES = $(call ORFS_RUN,flow/path_classes.tcl,$(1),PMC_CLASS_ODB=$(2) PMC_CLASS_MODE=$(3) \
