@@ -27,7 +27,11 @@ targets are in ``flow/pmc_1g.mk``::
   make pmc-1g-early                   # signoff --early -j 4 on the placed DEF
 
 ``make pmc-1g-trial NUM_CORES=4`` runs the first four. Every run of the
-trial used 4 threads, so its figures repeat exactly.
+trial used 4 threads, so its figures repeat exactly: from a clean clone of
+commit 1ba7e4d with an empty build folder, ``make pmc-1g-trial
+pmc-1g-congestion NUM_CORES=4`` wrote every report of this record, the
+layout picture and the congestion map again, equal to these byte for byte
+but for the paths they name.
 
 The layout took 86 s from synthesis to global route, the reports about a
 minute, and the early sign-off run 4 minutes. For comparison the same
