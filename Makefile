@@ -19,7 +19,7 @@ MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fake
 
 # Build folders
 BUILD        ?= build
-WORK         ?= $(BUILD)/pmc
+WORK         ?= $(BUILD)/pmc_1g
 STAMPS       := $(WORK)/stamps
 SYNTH_DIR    := $(WORK)/synth
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
@@ -231,29 +231,31 @@ final: eco
 	  && cat $(CHECK_DIR)/cells_final.txt)
 
 # Picture of the routed layout for the documents
+LAYOUT_PICTURE ?= doc/layout-2.0.png
+
 layout-picture: final
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(FINAL_DEF)) PICTURE_WIDTH=800 \
-	  PICTURE_FILE=$(CURDIR)/doc/layout.png QT_QPA_PLATFORM=offscreen \
+	  PICTURE_FILE=$(CURDIR)/$(LAYOUT_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
-# Sign-off of the whole design, from RTL to GDS, release 1.0 and then the
-# thermal ECO of release 1.1 on it; the quick run judges slack and
-# electrical rules alone, between layouts. SIGNOFF_FLAGS=--record writes
-# the figures to runs/signoff.csv; signoff-release runs the release bars
-# of both on the same build.
-SIGNOFF_CORES ?= 4
-SIGNOFF_FLAGS ?=
+# Sign-off of the whole design, from RTL to GDS, with the project's own
+# checks on the final database; the quick run judges slack and electrical
+# rules alone, between layouts. SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv; signoff-release runs the release bars on the same
+# build. Releases 1.0, 1.1 and 1.1.1 are built from their own commit (see
+# the README).
+SIGNOFF_CONFIG ?= signoff/pmc_1g.toml
+SIGNOFF_CORES  ?= 4
+SIGNOFF_FLAGS  ?=
 signoff: final synth
-	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory thermal-signoff || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks check-routed || status=1; exit $$status
 
 signoff-release: final synth
-	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release; status=$$?; \
-	$(MAKE) --no-print-directory thermal-signoff-release || status=1; exit $$status
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 
 signoff-quick: final synth
-	signoff run signoff/pmc.toml -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
 
 # Netlist of the placed design, with its scan chains
 STITCHED := $(WORK)/stitched.v
@@ -278,11 +280,11 @@ clean:
 # Every bench run in the simulator, in four states and with the RTL's own
 # assertions, which the sign-off bench leaves out. BENCH_PERIOD_NS sets the
 # clk period of the runs, by default that of the design description; CI
-# also runs them at the period of the 1.0 GHz grade.
+# also runs them at the 800 MHz period of releases 1.x.
 DESIGN_CLK_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] \
                      for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"))')
 BENCH_PERIOD_NS ?= $(DESIGN_CLK_NS)
-CI_PERIOD_NS    := 1.0
+CI_PERIOD_NS    := 1.25
 BENCH_DIR       ?= $(WORK)/bench/clk-$(BENCH_PERIOD_NS)
 BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
                      for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
@@ -316,23 +318,20 @@ bench-sim-fault:
 	  { echo "bench-sim-fault: the bench failed, but not on the bridge's assertion"; exit 1; }; \
 	echo "bench-sim-fault: the bench stopped on the held-word assertion, as it must"
 
-# CI: the function checks of the sign-off command (coverage since RTL freeze), the flow through
-# detailed placement with its checks, the equivalence check, the early
-# sign-off run on the placed DEF, and the bench of release 1.1 on its
-# patched sources; both benches also run at CI_PERIOD_NS, in the simulator
-# and in the sign-off command
+# CI: the function checks of the sign-off command (coverage since RTL
+# freeze), the bench in the four-state simulator at the design's period and
+# at CI_PERIOD_NS, the flow through detailed placement with its checks, the
+# equivalence check, and the early sign-off run on the placed DEF
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: bench-sim bench-sim-fault ci-flow equivalence thermal-ci
+ci: bench-sim bench-sim-fault ci-flow equivalence
 	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
-	$(MAKE) --no-print-directory bench-signoff BENCH_PERIOD_NS=$(CI_PERIOD_NS)
-	signoff run signoff/pmc.toml --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
-	signoff run signoff/pmc.toml --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
 .PHONY: ci bench-sim bench-sim-fault
 
 include scripts/checks.mk
 include scripts/bench.mk
 include flow/handoff.mk
-include eco/thermal/thermal.mk
-include flow/pmc_1g.mk
+include flow/closure.mk

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "ring_clk",
@@ -68,7 +68,9 @@
       "+test=idle",
       "+test=backpressure",
       "+test=reset",
-      "+test=limits"
+      "+test=limits",
+      "+test=thermal",
+      "+test=thermal_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -17,9 +17,9 @@ if {$pmc_mode ni {merged test func mbist shift capture}} {
 }
 set scan_modes {shift capture test}
 
-# Main clock period in ps, read like PMC_MODE: 1250 for the 800 MHz
-# releases, 1000 for the 1.0 GHz grade
-set main_period 1250
+# Main clock period in ps, read like PMC_MODE: 1000 for the 1.0 GHz grade
+# (release 2.0, the default), 1250 for the 800 MHz releases
+set main_period 1000
 if {[info exists ::PMC_CLK_PERIOD]} {
   set main_period $::PMC_CLK_PERIOD
 } elseif {[info exists ::env(PMC_CLK_PERIOD)]} {

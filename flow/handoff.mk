@@ -18,12 +18,9 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/pmc.gds $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/p
 
 # The views run in a make of their own once final is done, so that they
 # never read a database that is still being written. handoff-views builds
-# them from the final results as they stand. Release 1.1's views follow,
-# each from the thermal ECO's database.
+# them from the final results as they stand.
 handoff: final
 	@$(MAKE) --no-print-directory handoff-check
-	@$(MAKE) --no-print-directory thermal-layout
-	@$(MAKE) --no-print-directory thermal-handoff
 
 handoff-views: $(HANDOFF_FILES)
 

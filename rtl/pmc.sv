@@ -172,12 +172,15 @@ module pmc
   logic [DOMAINS-1:0]        idle_cmd_enter;
   logic [DOMAINS-1:0][7:0]   idle_auto;
   logic [5:0][11:0]          idle_timers;
+  logic [9:0]                therm_trip;
+  logic [9:0]                therm_release;
 
   // Status
   logic [DOMAINS-1:0][1:0]   idle_depth;
   logic [DOMAINS-1:0]        idle_busy;
   logic [DOMAINS-1:0]        idle_auto_entered;
   logic [DOMAINS-1:0][9:0]   temperature;
+  logic [DOMAINS-1:0]        therm_hot;
   logic [7:0]                telemetry_ptr;
   logic [MEMORIES-1:0]       bist_result;
   logic                      bist_running;
@@ -223,6 +226,9 @@ module pmc
     .boundary       (boundary),
     .est_valid      (est_valid),
     .estimate       (estimate),
+    .temperature    (temperature),
+    .therm_trip     (therm_trip),
+    .therm_release  (therm_release),
     .tab_ce         (tab_ce),
     .tab_we         (tab_we),
     .tab_addr       (tab_addr),
@@ -240,6 +246,7 @@ module pmc
     .target_code    (target_code),
     .target_ratio   (target_ratio),
     .cap            (cap),
+    .hot            (therm_hot),
     .domain_avg     (domain_avg),
     .pkg_avg        (pkg_avg),
     .active_table   (active_table),
@@ -401,6 +408,8 @@ module pmc
     .idle_cmd_enter    (idle_cmd_enter),
     .idle_auto         (idle_auto),
     .idle_timers       (idle_timers),
+    .therm_trip        (therm_trip),
+    .therm_release     (therm_release),
     .active_table      (active_table),
     .swap_pending      (swap_pending),
     .idle_depth        (idle_depth),
@@ -413,6 +422,7 @@ module pmc
     .sent_index        (sent_index),
     .pkg_avg           (pkg_avg),
     .temperature       (temperature),
+    .therm_hot         (therm_hot),
     .telemetry_ptr     (telemetry_ptr),
     .bist_result       (bist_result),
     .bist_done         (bist_done),

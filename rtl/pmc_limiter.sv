@@ -23,6 +23,9 @@ module pmc_limiter
   input  logic                      boundary,
   input  logic                      est_valid,
   input  logic [DOMAINS-1:0][31:0]  estimate,
+  input  logic [DOMAINS-1:0][9:0]   temperature,
+  input  logic [9:0]                therm_trip,
+  input  logic [9:0]                therm_release,
   output logic [1:0]                tab_ce,
   output logic [1:0]                tab_we,
   output logic [1:0][5:0]           tab_addr,
@@ -40,6 +43,7 @@ module pmc_limiter
   output logic [DOMAINS-1:0][7:0]   target_code,
   output logic [DOMAINS-1:0][7:0]   target_ratio,
   output logic [DOMAINS-1:0][4:0]   cap,
+  output logic [DOMAINS-1:0]        hot,
   output logic [DOMAINS-1:0][31:0]  domain_avg,
   output logic [2:0][31:0]          pkg_avg,
   output logic                      active_table,
@@ -392,6 +396,21 @@ module pmc_limiter
     end
   end
 
+  // Hot flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hot <= '0;
+    end else if (est_valid && limit_en) begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        if (temperature[d] > therm_trip) begin
+          hot[d] <= 1'b1;
+        end else if (temperature[d] <= therm_release) begin
+          hot[d] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Limit compare
   logic                pkg_over;
   logic                pkg_headroom;
@@ -417,10 +436,10 @@ module pmc_limiter
       for (int d = 0; d < DOMAINS; d++) begin
         logic [11:0] ceiling_now;
         ceiling_now = cap_le_req[d] ? ceiling_cap[d] : ceiling_req[d];
-        step_down[d] <= pkg_over || domain_avg[d] > {4'd0, ceiling_now, 16'd0};
+        step_down[d] <= pkg_over || hot[d] || domain_avg[d] > {4'd0, ceiling_now, 16'd0};
         step_up[d] <= pkg_headroom
                       && {1'b0, domain_avg[d]} + {5'd0, dom_margin_held, 16'd0} <= {5'd0, ceiling_up[d], 16'd0}
-                      && cap[d] != TOP_POINT && cap_le_req[d];
+                      && cap[d] != TOP_POINT && cap_le_req[d] && !hot[d];
       end
     end
   end
@@ -544,7 +563,8 @@ module pmc_limiter
   // Invariants
   // The registers unit refuses writes to the active table, the prefetch
   // ends long before the next estimate, and a cap moves only at the step,
-  // rising by one and only from at most the requested index.
+  // rising by one and only from at most the requested index. A hot
+  // domain's cap never rises.
   a_shadow_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(ring_req && ring_write) || ring_shadow);
   a_fetch_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -555,6 +575,8 @@ module pmc_limiter
       cap[d] == $past(cap[d])
       || ($past(update_stage[3]) && (cap[d] < $past(cap[d])
           || (cap[d] == $past(cap[d]) + 5'd1 && $past(cap_le_req[d])))));
+    a_hot_cap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !$past(hot[d]) || cap[d] <= $past(cap[d]));
   end
 
 endmodule

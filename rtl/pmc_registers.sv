@@ -35,6 +35,8 @@ module pmc_registers
   output logic [DOMAINS-1:0]       idle_cmd_enter,
   output logic [DOMAINS-1:0][7:0]  idle_auto,
   output logic [5:0][11:0]         idle_timers,
+  output logic [9:0]               therm_trip,
+  output logic [9:0]               therm_release,
 
   // Status
   input  logic                     active_table,
@@ -49,6 +51,7 @@ module pmc_registers
   input  logic [DOMAINS-1:0][4:0]  sent_index,
   input  logic [2:0][31:0]         pkg_avg,
   input  logic [DOMAINS-1:0][9:0]  temperature,
+  input  logic [DOMAINS-1:0]       therm_hot,
   input  logic [7:0]               telemetry_ptr,
   input  logic [MEMORIES-1:0]      bist_result,
   input  logic                     bist_done,
@@ -88,6 +91,7 @@ module pmc_registers
   localparam logic [6:0] ADDR_PKG_MARGIN = 7'h0B;
   localparam logic [6:0] ADDR_DOM_MARGIN = 7'h0C;
   localparam logic [6:0] ADDR_SETTLE = 7'h0D;
+  localparam logic [6:0] ADDR_THERM_LIMIT = 7'h0E;
   localparam logic [6:0] ADDR_REQ_INDEX = 7'h10;
   localparam logic [6:0] ADDR_IDLE_CTRL = 7'h18;
   localparam logic [6:0] ADDR_IDLE_AUTO = 7'h20;
@@ -146,14 +150,18 @@ module pmc_registers
         register_mapped = addr[2:0] != 3'd7;
         register_writable = addr[2:0] == 3'd1 || (addr[2:0] >= 3'd3 && addr[2:0] <= 3'd6);
       end
-      4'h1, 4'h5: begin
+      4'h1: begin
+        register_mapped = addr[2:0] <= 3'd6;
+        register_writable = addr[2:0] <= 3'd6;
+      end
+      4'h5: begin
         register_mapped = addr[2:0] <= 3'd5;
         register_writable = addr[2:0] <= 3'd5;
       end
       4'h2, 4'h3, 4'h4: register_writable = 1'b1;
       4'h6, 4'h7, 4'h8, 4'h9, 4'hB: register_mapped = 1'b1;
       4'hA: register_mapped = addr[2:0] <= 3'd2;
-      4'hC: register_mapped = addr[2:0] <= 3'd1;
+      4'hC: register_mapped = addr[2:0] <= 3'd2;
       default: register_mapped = 1'b0;
     endcase
   end
@@ -180,6 +188,7 @@ module pmc_registers
           3'd3: register_value = pkg_margin;
           3'd4: register_value[11:0] = dom_margin;
           3'd5: register_value[15:0] = settle;
+          3'd6: register_value[25:0] = {therm_release, 6'd0, therm_trip};
           default: register_value = '0;
         endcase
       end
@@ -205,6 +214,7 @@ module pmc_registers
         case (entry)
           3'd0: register_value = {bist_running, bist_done, 12'h000, bist_result};
           3'd1: register_value[7:0] = telemetry_ptr;
+          3'd2: register_value[DOMAINS-1:0] = therm_hot;
           default: register_value = '0;
         endcase
       end
@@ -366,6 +376,8 @@ module pmc_registers
       idle_cmd_enter <= '0;
       idle_auto <= '0;
       idle_timers <= {6{12'd16}};
+      therm_trip <= 10'h3FF;
+      therm_release <= 10'h3FF;
     end else if (register_write) begin
       if (register_addr == ADDR_K_DOMAIN) begin
         k_domain <= wdata[3:0];
@@ -386,6 +398,10 @@ module pmc_registers
       end
       if (register_addr == ADDR_SETTLE) begin
         settle <= wdata[15:0];
+      end
+      if (register_addr == ADDR_THERM_LIMIT) begin
+        therm_trip <= wdata[9:0];
+        therm_release <= wdata[25:16];
       end
       for (int d = 0; d < DOMAINS; d++) begin
         if (register_addr == ADDR_REQ_INDEX + 7'(d)) begin

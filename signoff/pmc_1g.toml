@@ -1,35 +1,35 @@
 # Power management controller, 1.0 GHz speed grade: the 1.1.1 function
-# from the patched sources, with clk at 1.0 ns
+# with clk at 1.0 ns (release 2.0)
 include = "signoff/pmc_1g.limits.toml"
 name = "pmc_1g"
-design = "build/pmc_1g/design.json"
+design = "design.json"
 
 [files]
 synth = "build/pmc_1g/synth/pmc.v"
 def = "build/pmc_1g/final.def"
 gds = "build/pmc_1g/final.gds"
 
-# Modes: one constraint file, the mode chosen by PMC_MODE and the main
-# clock by PMC_CLK_PERIOD (ps)
+# Modes: one constraint file, the mode chosen by PMC_MODE; the main clock
+# takes the constraints' default period of 1.0 ns
 [[mode]]
 name = "func"
 sdc = ["constraints/pmc.sdc"]
-vars = { PMC_MODE = "func", PMC_CLK_PERIOD = "1000" }
+vars = { PMC_MODE = "func" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/pmc.sdc"]
-vars = { PMC_MODE = "mbist", PMC_CLK_PERIOD = "1000" }
+vars = { PMC_MODE = "mbist" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pmc.sdc"]
-vars = { PMC_MODE = "shift", PMC_CLK_PERIOD = "1000" }
+vars = { PMC_MODE = "shift" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/pmc.sdc"]
-vars = { PMC_MODE = "capture", PMC_CLK_PERIOD = "1000" }
+vars = { PMC_MODE = "capture" }
 
 # Capture runs at the tester's shift rate, like shift, whatever the grade
 [[timing.clock]]

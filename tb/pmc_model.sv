@@ -28,6 +28,7 @@ package pmc_model_pkg;
   localparam bit [15:0] A_PKG_MARGIN = 16'h000B;
   localparam bit [15:0] A_DOM_MARGIN = 16'h000C;
   localparam bit [15:0] A_SETTLE = 16'h000D;
+  localparam bit [15:0] A_THERM_LIMIT = 16'h000E;
   localparam bit [15:0] A_REQ_INDEX = 16'h0010;
   localparam bit [15:0] A_IDLE_CTRL = 16'h0018;
   localparam bit [15:0] A_IDLE_AUTO = 16'h0020;
@@ -40,6 +41,7 @@ package pmc_model_pkg;
   localparam bit [15:0] A_TEMP = 16'h0058;
   localparam bit [15:0] A_BIST_RESULT = 16'h0060;
   localparam bit [15:0] A_TELEM_PTR = 16'h0061;
+  localparam bit [15:0] A_THERM_HOT = 16'h0062;
   localparam bit [15:0] A_WEIGHT = 16'h1000;
   localparam bit [15:0] A_TELEM = 16'h2000;
   localparam bit [15:0] A_ACTIVE = 16'h3000;
@@ -70,6 +72,10 @@ package pmc_model_pkg;
   localparam int READY = SLOTS + 6;
   localparam int CMD_BOUND = 40 + ((SLOTS > 16) ? SLOTS - 16 : 0);
 
+  // Edge at which the limiter samples its limits and the hot flags are
+  // updated: the one ending the cycle after the estimates change
+  localparam int UPDATE = READY + 1;
+
   // Cycles after READY in which the limiter may take its steps: every
   // domain must have sent its first command by CMD_BOUND, so the goal is
   // taken by then.
@@ -92,13 +98,13 @@ package pmc_model_pkg;
     if (a == A_ID || a == A_STATUS) return K_REG_RO;
     if (a == A_CONTROL || a == A_K_DOMAIN) return K_REG_RW;
     if (a >= 16'h0004 && a <= 16'h0006) return K_REG_RW;
-    if (a >= 16'h0008 && a <= 16'h000D) return K_REG_RW;
+    if (a >= 16'h0008 && a <= 16'h000E) return K_REG_RW;
     if (a >= 16'h0010 && a <= 16'h0027) return K_REG_RW;
     if (a >= 16'h0028 && a <= 16'h002D) return K_REG_RW;
     if (a >= 16'h0030 && a <= 16'h004F) return K_REG_RO;
     if (a >= 16'h0050 && a <= 16'h0052) return K_REG_RO;
     if (a >= 16'h0058 && a <= 16'h005F) return K_REG_RO;
-    if (a == A_BIST_RESULT || a == A_TELEM_PTR) return K_REG_RO;
+    if (a == A_BIST_RESULT || a == A_TELEM_PTR || a == A_THERM_HOT) return K_REG_RO;
     if (a >= 16'h1000 && a <= 16'h17FF) return K_WEIGHT;
     if (a >= 16'h2000 && a <= 16'h27FF) return K_TELEM;
     if (a >= 16'h3000 && a <= 16'h303F) return K_ACTIVE;
@@ -119,6 +125,7 @@ package pmc_model_pkg;
     if (a >= 16'h0008 && a <= 16'h000B) return 32'hFFFF_FFFF;
     if (a == A_DOM_MARGIN) return 32'hFFF;
     if (a == A_SETTLE) return 32'hFFFF;
+    if (a == A_THERM_LIMIT) return 32'h03FF_03FF;
     if (a >= 16'h0010 && a <= 16'h0017) return 32'h1F;
     if (a >= 16'h0018 && a <= 16'h001F) return 32'h1;
     if (a >= 16'h0020 && a <= 16'h0027) return 32'hFF;
@@ -131,6 +138,7 @@ package pmc_model_pkg;
     if (a >= 16'h0004 && a <= 16'h0006) return 32'd4;
     if (a >= 16'h0008 && a <= 16'h000A) return 32'hFFFF_FFFF;
     if (a == A_SETTLE) return 32'h0100;
+    if (a == A_THERM_LIMIT) return 32'h03FF_03FF;
     if (a >= 16'h0010 && a <= 16'h0017) return 32'd31;
     if (a >= 16'h0028 && a <= 16'h002D) return 32'd16;
     return 32'h0;
@@ -212,6 +220,14 @@ package pmc_model_pkg;
       return v;
     endfunction
 
+    // Value in force at edge t, taking only the changes certain by then
+    function bit [63:0] settled(longint t);
+      bit [63:0] v = entries[0].value;
+      for (int i = 0; i < entries.size(); i++)
+        if (entries[i].start_hi <= t) v = entries[i].value;
+      return v;
+    endfunction
+
     function string describe(longint lo, longint hi);
       string s = "";
       for (int i = 0; i < entries.size(); i++) begin
@@ -265,6 +281,22 @@ package pmc_model_pkg;
     int goal_table_prev;
     bit updated;
 
+    // Hot flags, and the temperatures of the update cycle that the bench
+    // passes in before each step: the latest and the earliest value the
+    // filter may hold then
+    bit [7:0] hot;
+    bit [7:0] hot_doubt;
+    bit hot_doubt_used;
+    bit [9:0] temp_late[8];
+    bit [9:0] temp_early[8];
+
+    // LIMIT_EN cleared at the update edge itself, by a CONTROL write or by
+    // bist_mode taken there: the flags still take that update, but the
+    // limiter stops before its averages and caps. The bench sets it before
+    // the step; update_taken tells whether the update ran.
+    bit stop_after_update;
+    bit update_taken;
+
     function new();
       for (int d = 0; d < 8; d++)
         for (int a = 0; a < 256; a++) begin
@@ -307,6 +339,15 @@ package pmc_model_pkg;
       end
       over = 0;
       headroom = 0;
+      hot = 0;
+      hot_doubt = 0;
+      hot_doubt_used = 0;
+      stop_after_update = 0;
+      update_taken = 0;
+      for (int d = 0; d < 8; d++) begin
+        temp_late[d] = 0;
+        temp_early[d] = 0;
+      end
       steps_run = 0;
       goal_table = 0;
       goal_table_prev = 0;
@@ -468,6 +509,28 @@ package pmc_model_pkg;
       return value >> (k_old - k_new);
     endfunction
 
+    // Hot flag rule: set above TRIP, cleared at or below both RELEASE and
+    // TRIP, held otherwise
+    function bit hot_next(bit now, bit [9:0] t);
+      bit [9:0] trip = regs[A_THERM_LIMIT][9:0];
+      bit [9:0] clear = regs[A_THERM_LIMIT][25:16];
+      if (t > trip) return 1;
+      if (t <= clear) return 0;
+      return now;
+    endfunction
+
+    // Flags at the update; a flag that the temperature or an earlier doubt
+    // leaves open keeps its latest value and is marked in hot_doubt
+    function void update_hot();
+      for (int d = 0; d < 8; d++) begin
+        bit late = hot_next(hot[d], temp_late[d]);
+        bit sure = late == hot_next(hot[d], temp_early[d]);
+        if (hot_doubt[d]) sure = sure && late == hot_next(!hot[d], temp_late[d]) && late == hot_next(!hot[d], temp_early[d]);
+        hot[d] = late;
+        hot_doubt[d] = !sure;
+      end
+    endfunction
+
     // The eight limiter steps of one interval. Returns 0 when the limiter
     // is off.
     function bit step(longint unsigned e[8]);
@@ -479,7 +542,10 @@ package pmc_model_pkg;
       vf_entry_t ent;
 
       for (int d = 0; d < 8; d++) estimate[d] = e[d];
-      if (!limit_en) begin
+      update_taken = limit_en;
+      if (limit_en) update_hot();
+      if (!limit_en || stop_after_update) begin
+        stop_after_update = 0;
         for (int d = 0; d < 8; d++) begin
           dom_acc[d] = 0;
           dom_avg[d] = 0;
@@ -516,12 +582,14 @@ package pmc_model_pkg;
       // Caps and targets
       goal_table_prev = goal_table;
       goal_table = active;
+      hot_doubt_used = 0;
       for (int d = 0; d < 8; d++) begin
         m = (cap[d] < req[d]) ? cap[d] : req[d];
         up = (cap[d] < 31) ? cap[d] + 1 : 31;
         dom_over = dom_avg[d] > ({52'b0, entry(active, d, m).ceiling} << 16);
         room = dom_avg[d] + ({52'b0, regs[A_DOM_MARGIN][11:0]} << 16) <= ({52'b0, entry(active, d, up).ceiling} << 16);
-        if (over || dom_over) cap[d] = (m > 0) ? m - 1 : 0;
+        if (hot_doubt[d] && !over && !dom_over) hot_doubt_used = 1;
+        if (over || dom_over || hot[d]) cap[d] = (m > 0) ? m - 1 : 0;
         else if (headroom && room && cap[d] < 31 && cap[d] <= req[d] && updated) cap[d] = cap[d] + 1;
         m = (cap[d] < req[d]) ? cap[d] : req[d];
         ent = entry(active, d, m);

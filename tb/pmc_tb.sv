@@ -329,6 +329,7 @@ module pmc_tb;
   value_history h_limit_en;
   value_history h_bist_mode;
   value_history h_ptr;
+  value_history h_hot;
 
   localparam bit [63:0] UNKNOWN = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -387,6 +388,12 @@ module pmc_tb;
   bit [9:0] temp_value[8];
   int temp_glitch_domain = -1;
   bit [9:0] temp_glitch_value;
+
+  // A domain whose temperature alternates every interval, changed in cycle
+  // 40 so that the update after it takes a hot reading in odd intervals
+  int temp_toggle_domain = -1;
+  bit [9:0] temp_toggle_hot;
+  bit [9:0] temp_toggle_cold;
 
   bit ring_junk = 0;
 
@@ -457,6 +464,10 @@ module pmc_tb;
     endcase
 
     // Temperatures, with an optional one-cycle glitch
+    if (temp_toggle_domain >= 0 && c == 40) begin
+      temp_value[temp_toggle_domain] = (n % 2 == 0) ? temp_toggle_hot : temp_toggle_cold;
+      h_temp[temp_toggle_domain].set(temp_value[temp_toggle_domain], k, k + 5);
+    end
     for (int d = 0; d < 8; d++) therm_temp[10 * d +: 10] = temp_value[d];
     if (temp_glitch_domain >= 0) begin
       therm_temp[10 * temp_glitch_domain +: 10] = temp_glitch_value;
@@ -807,6 +818,19 @@ module pmc_tb;
   int steps_observed = 0;
   goal_t last_goals[8];
   int last_cap[8];
+  bit [7:0] hot_of[longint];
+  longint unsigned est_of[longint];
+
+  // Caps and goals of each step, and the interval whose step swapped the
+  // tables
+  bit [7:0][4:0] caps_of[longint];
+  bit [7:0][4:0] index_of[longint];
+  bit [7:0][7:0] code_of[longint];
+  bit [7:0][7:0] ratio_of[longint];
+  longint swap_at = -1;
+
+  // Interval whose update is the last before LIMIT_EN falls
+  longint stop_at_step = -1;
 
   function automatic void interval_step(longint n);
     longint b = boundary(n);
@@ -814,6 +838,11 @@ module pmc_tb;
     longint unsigned counts[16];
     bit known;
     bit ran;
+    int was_active;
+    bit [7:0][4:0] caps;
+    bit [7:0][4:0] index;
+    bit [7:0][7:0] code;
+    bit [7:0][7:0] ratio;
 
     for (int d = 0; d < 8; d++) begin
       for (int j = 0; j < 16; j++) counts[j] = window_counts[n % 4][d][j];
@@ -823,13 +852,32 @@ module pmc_tb;
       if (!known && model.limit_en) fail($sformatf("bench: estimate of domain %0d in interval %0d uses weights the model does not know", d, n));
     end
 
+    // Temperatures as the filter may hold them in the update cycle
+    for (int d = 0; d < 8; d++) begin
+      model.temp_late[d] = h_temp[d].at(b + UPDATE - 1);
+      model.temp_early[d] = h_temp[d].settled(b + UPDATE - 1);
+    end
+    was_active = model.active;
+    model.stop_after_update = (n == stop_at_step);
     ran = model.step(e);
+    if (model.active != was_active) swap_at = n;
+    if (model.hot_doubt_used) fail($sformatf("bench: a hot flag the model cannot tell decides a cap in interval %0d", n));
+    h_hot.set(model.hot, b + UPDATE, b + UPDATE);
+    hot_of[n] = model.hot;
+    est_of[n] = e[0];
     if (debug) note($sformatf("step of interval %0d at edge %0d: limiter %0b, goal 0 %0d/%0h/%0d", n, b, ran, model.goal[0].index, model.goal[0].code, model.goal[0].ratio));
     for (int d = 0; d < 8; d++) h_avg[d].set(model.dom_avg[d], b + READY, b + STEP_LAST);
     for (int i = 0; i < 3; i++) h_pavg[i].set(model.pkg_avg[i], b + READY, b + STEP_LAST);
     set_replay_goals(b, model.goal);
     h_active.set(model.active, b + READY, b + STEP_LAST);
     h_swap.set(model.swap_pending, b + READY, b + STEP_LAST);
+
+    // Telemetry written in the cycle after the estimates
+    if (model.update_taken) begin
+      tel_pending = 1;
+      tel_interval = n;
+      tel_estimate = e;
+    end
     if (!ran) return;
 
     steps_observed++;
@@ -837,12 +885,15 @@ module pmc_tb;
       h_cap[d].set(model.cap[d], b + READY, b + STEP_LAST);
       h_target[d].set(model.target_of(d), b + READY, b + STEP_LAST);
       last_cap[d] = model.cap[d];
+      caps[d] = model.cap[d];
+      index[d] = model.goal[d].index;
+      code[d] = model.goal[d].code;
+      ratio[d] = model.goal[d].ratio;
     end
-
-    // Telemetry written in the cycle after the estimates
-    tel_pending = 1;
-    tel_interval = n;
-    tel_estimate = e;
+    caps_of[n] = caps;
+    index_of[n] = index;
+    code_of[n] = code;
+    ratio_of[n] = ratio;
 
     last_goals = model.goal;
   endfunction
@@ -888,6 +939,13 @@ module pmc_tb;
   longint wr_lo = 0;
   int result_delay = 4;
 
+  // A test that knows which step first sees its next write sets
+  // write_seen_by to that interval; the write then needs no clear window.
+  // That step and the model work after it wait from then on, since the
+  // step may come before the bench learns that the write was accepted.
+  longint write_seen_by = -1;
+  longint wr_seen_by = -1;
+
   function automatic void run_event(model_event_t e);
     case (e.kind)
       EV_BOUNDARY: model.boundary();
@@ -898,9 +956,10 @@ module pmc_tb;
 
   function automatic void schedule_event(int kind, longint n);
     model_event_t e;
+    longint seen_by = (write_seen_by >= 0) ? write_seen_by : (wr_inflight ? wr_seen_by : -1);
     e.kind = kind;
     e.n = n;
-    if (wr_inflight || deferred.size() > 0) deferred.push_back(e);
+    if ((wr_inflight && wr_seen_by < 0) || (seen_by >= 0 && kind == EV_STEP && n >= seen_by) || deferred.size() > 0) deferred.push_back(e);
     else run_event(e);
   endfunction
 
@@ -943,6 +1002,13 @@ module pmc_tb;
     if (!wr_inflight) return;
     if (debug) note($sformatf("write %04h=%08h landed in [%0d,%0d], %0d events waiting, byte 7 at ring edge %0d", wr_addr, wr_data, wr_lo, hi, deferred.size(), br_t7));
     wr_inflight = 0;
+    if (wr_seen_by >= 0) begin
+      while (deferred.size() > 0 && !(deferred[0].kind == EV_STEP && deferred[0].n >= wr_seen_by)) run_event(deferred.pop_front());
+      if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) control_written(hi);
+      wr_seen_by = -1;
+      while (deferred.size() > 0) run_event(deferred.pop_front());
+      return;
+    end
     while (deferred.size() > 0) begin
       relevant = event_zone(deferred[0], wr_addr, z0, z1);
       if (z1 >= wr_lo) break;
@@ -955,12 +1021,14 @@ module pmc_tb;
         else fail($sformatf("bench: write of %04h landed in [%0d,%0d], which meets model work in [%0d,%0d]", wr_addr, wr_lo, hi, z0, z1));
       end
     end
-    if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) begin
-      h_limit_en.set(model.limit_en, wr_lo, hi);
-      h_swap.set(model.swap_pending, wr_lo, hi);
-      if (cmd_enable == MAYBE) enable_unsure(model.limit_en ? YES : NO, hi);
-    end
+    if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) control_written(hi);
     while (deferred.size() > 0) run_event(deferred.pop_front());
+  endfunction
+
+  function automatic void control_written(longint hi);
+    h_limit_en.set(model.limit_en, wr_lo, hi);
+    h_swap.set(model.swap_pending, wr_lo, hi);
+    if (cmd_enable == MAYBE) enable_unsure(model.limit_en ? YES : NO, hi);
   endfunction
 
   function automatic int zone_end();
@@ -999,6 +1067,15 @@ module pmc_tb;
     cmd_enable = NO;
     cmd_enable_edge = -1;
     h_ptr.set(0, k - 1, k + 1);
+    h_hot.set(0, k - 1, k + 1);
+    hot_of.delete();
+    est_of.delete();
+    caps_of.delete();
+    index_of.delete();
+    code_of.delete();
+    ratio_of.delete();
+    swap_at = -1;
+    stop_at_step = -1;
     settle_now = 256;
     settle_old = 256;
     settle_window_hi = -1;
@@ -1299,6 +1376,7 @@ module pmc_tb;
   bit [31:0] br_outcome_data = 0;
   longint br_lo = 0;
   longint br_t7 = 0;
+  longint br_take = 0;
   longint br_reset_ring = -1000;
   bit br_write_applied = 0;
   int busy_count = 0;
@@ -1341,9 +1419,11 @@ module pmc_tb;
   localparam int PH_ANY = 0;
   localparam int PH_STEP = 1;
   localparam int PH_BOUNDARY = 2;
+  localparam int PH_OFFSET = 3;
+  localparam int PH_DECISION = 4;
 
   function automatic bit limiter_register(bit [15:0] a);
-    return a == A_CONTROL || (a >= A_LIMIT && a <= A_DOM_MARGIN) || (a >= A_REQ_INDEX && a < A_REQ_INDEX + 8) ||
+    return a == A_CONTROL || (a >= A_LIMIT && a <= A_DOM_MARGIN) || a == A_THERM_LIMIT || (a >= A_REQ_INDEX && a < A_REQ_INDEX + 8) ||
            addr_kind(a) == K_SHADOW;
   endfunction
 
@@ -1378,6 +1458,8 @@ module pmc_tb;
     wr_addr = a;
     wr_data = data;
     wr_lo = lo;
+    wr_seen_by = write_seen_by;
+    write_seen_by = -1;
     if (addr_kind(a) != K_REG_RW) return;
     if (a == A_SETTLE) begin
       settle_old = settle_now;
@@ -1486,6 +1568,7 @@ module pmc_tb;
       br_last_data = data;
       br_lo = clk_of_ring(t6) + 1;
       br_t7 = t7;
+      br_take = take_edge(t6);
       phase_seen(SYNC_REQUEST, 8'(1) << phase_of(ring_rise_ps(t6 + 2)));
       request_accepted(op, a, data, br_lo, clk_edges_at(ring_time(t7 + 10)));
     end else if (status == ST_BUSY) begin
@@ -1628,6 +1711,10 @@ module pmc_tb;
       return;
     end else if (a == A_TELEM_PTR) begin
       ok = h_ptr.holds(v, lo, hi);
+    end else if (a == A_THERM_HOT) begin
+      ok = h_hot.holds(v[7:0], lo, hi, {56'b0, ~model.hot_doubt}) && v[31:8] == 0;
+      check("therm_hot_read", ok, $sformatf("THERM_HOT read %08h, model%s", v, h_hot.describe(lo, hi)));
+      return;
     end else if (k == K_TELEM) begin
       ok = model.telemetry_matches(a[10:8], a[7:0], v);
       check("telemetry_read", ok, $sformatf("telemetry %0d word %0d read %08h, model %s", a[10:8], a[7:0], v, model.telemetry_text(a[10:8], a[7:0])));
@@ -1762,7 +1849,10 @@ module pmc_tb;
       end
       case (j.kind)
         JOB_ACCESS: srv_ring_access(j.op, j.addr, j.data, r.status, r.rdata, j.phase);
-        JOB_REQUEST: srv_ring_request(j.op, j.addr, j.data, j.gap, r.status, r.answered);
+        JOB_REQUEST: begin
+          if (j.phase != PH_ANY) wait_write_slot(j.phase);
+          srv_ring_request(j.op, j.addr, j.data, j.gap, r.status, r.answered);
+        end
         JOB_RESULT: srv_ring_result(r.status, r.rdata, r.answered, r.t_header);
         JOB_PACKET: srv_ring_packet(j.tx, j.nbytes, j.gap, r.rx, r.got, r.at);
         JOB_STRAY: srv_ring_stray(j.nbytes);
@@ -1789,9 +1879,10 @@ module pmc_tb;
   endtask
 
   task automatic ring_request(input bit [3:0] op, input bit [15:0] a, input bit [31:0] data, input int gap_max,
-                              output bit [7:0] status, output bit answered);
+                              output bit [7:0] status, output bit answered, input int phase = PH_ANY);
     ring_job_t j = new_job(JOB_REQUEST);
     ring_reply_t r;
+    j.phase = phase;
     j.op = op;
     j.addr = a;
     j.data = data;
@@ -1881,6 +1972,39 @@ module pmc_tb;
   longint slot_after = -1;
   longint slot_deadline = -1;
 
+  // Predicted end of the last slot chosen, and how many were chosen
+  longint slot_hi = -1;
+  int slots_chosen = 0;
+
+  // Accesses placed by the clk edge that takes their request toggle, the
+  // first after ring edge t6 + 2. For PH_OFFSET, slot_offsets holds the
+  // cycles of the interval at which that edge may come, and for
+  // PH_DECISION those of the clk edge after byte 6; the slot chosen
+  // leaves its interval and cycle in slot_interval and slot_cycle, and
+  // sets write_seen_by to slot_interval + slot_seen_shift when that is
+  // set. A PH_STEP slot with slot_sees_next_step sets write_seen_by to the
+  // first step after it, so that the write needs no RESULT.
+  localparam int NO_SHIFT = -1000;
+  bit slot_sees_next_step = 0;
+  bit [63:0] slot_offsets = 0;
+  longint slot_interval = -1;
+  int slot_cycle = -1;
+  int slot_seen_shift = NO_SHIFT;
+
+  function automatic longint take_edge(longint t6);
+    return clk_edges_at(ring_time(t6 + 2)) + 1;
+  endfunction
+
+  // First ring posedge from j on from which a request is taken at one of
+  // the cycles in offsets
+  function automatic longint offset_slot(bit [63:0] offsets, longint j);
+    for (int i = 0; i < 4000; i++, j++) begin
+      longint take = take_edge(j + 8);
+      if (take >= boundary0 && offsets[cycle_of(take)]) return j;
+    end
+    return -1;
+  endfunction
+
   // Wait for a ring posedge from which a request lands clear of the zones.
   // The request is queued at the next posedge, so byte 6 is sampled 8 ring
   // edges from now and byte 7 at 9; the window runs from the clk edge
@@ -1899,10 +2023,26 @@ module pmc_tb;
         fail($sformatf("bench: no slot ends before edge %0d", slot_deadline));
         return;
       end
-      if (phase == PH_STEP && !meets_step_zone(lo, hi) && lo > slot_after) return;
-      if (phase == PH_BOUNDARY && !meets_boundary(lo, hi)) return;
+      slot_hi = hi;
+      if (phase == PH_OFFSET && offset_slot(slot_offsets, ring_edges_now()) == ring_edges_now()) begin
+        longint take = take_edge(ring_edges_now() + 8);
+        slot_interval = interval_of(take);
+        slot_cycle = int'(cycle_of(take));
+        if (slot_seen_shift != NO_SHIFT) write_seen_by = slot_interval + slot_seen_shift;
+        slots_chosen++;
+        return;
+      end
+      if ((phase == PH_STEP && !meets_step_zone(lo, hi) && lo > slot_after) || (phase == PH_BOUNDARY && !meets_boundary(lo, hi)) ||
+          (phase == PH_DECISION && slot_offsets[cycle_of(lo)])) begin
+        if (phase == PH_STEP && slot_sees_next_step) begin
+          write_seen_by = interval_of(hi);
+          if (hi >= boundary(write_seen_by) + READY - 2) write_seen_by++;
+        end
+        slots_chosen++;
+        return;
+      end
       guard++;
-      if (guard > 200) begin
+      if (guard > ((phase == PH_OFFSET) ? 4000 : 200)) begin
         fail("bench: no write slot found");
         return;
       end
@@ -3553,6 +3693,910 @@ module pmc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Thermal throttle
+
+  // Clock cycles after byte 6 of a THERM_LIMIT write at which rst_n is
+  // asserted: from the decision to beyond the register's write
+  localparam int CUT_OFFSETS = 16;
+
+  function automatic bit [31:0] therm_limit(int clear, int trip);
+    return {6'b0, 10'(clear), 6'b0, 10'(trip)};
+  endfunction
+
+  // Wait until the model has taken more limiter steps
+  task automatic wait_steps(int count);
+    int steps0 = steps_observed;
+    while (steps_observed < steps0 + count) @(negedge clk);
+  endtask
+
+  // Wait for steps counted from before a write, since the write's
+  // completion may let the first of them through at once
+  task automatic wait_steps_since(int steps0, int count);
+    while (steps_observed < steps0 + count) @(negedge clk);
+  endtask
+
+  // Temperatures changed in cycle 40, well clear of the update
+  task automatic set_temperatures_clear(int domains[$], bit [9:0] v);
+    wait_cycle(40);
+    foreach (domains[i]) set_temperature(domains[i], v);
+  endtask
+
+  task automatic expect_hot(string name, bit [7:0] want);
+    expect_field(name, A_THERM_HOT, 0, 32, want);
+  endtask
+
+  task automatic test_thermal();
+    table_t t1;
+    bit [31:0] v;
+    int cap0;
+    int steps0;
+
+    require_check("therm_limit_reset");
+    require_check("therm_limit_mask");
+    require_check("therm_hot_read");
+    require_check("therm_hysteresis");
+    require_check("therm_cap_steps_down");
+    require_check("therm_no_hysteresis");
+    require_check("therm_below_request");
+    require_check("therm_trip_zero");
+    require_check("therm_trip_top");
+    require_check("therm_enable_hold");
+    require_check("therm_update_only");
+    require_check("therm_bist_at_update");
+    require_check("therm_bist_hold");
+    require_check("therm_bist_after");
+    require_check("therm_swap_hot");
+    require_check("access_outcome");
+    require_check("point_read");
+
+    power_on(zero_levels);
+    bist_clear();
+    load_weights(0, 0, 1, 300);
+    t1 = monotonic_table(30, 6, 12, 5, 4000, 1);
+    for (int d = 0; d < 8; d++) begin
+      set_temperature(d, 100);
+      evt_level[d] = rng.range(1, 3);
+    end
+    ready_mode = 2;
+    ready_percent = 85;
+
+    // Register map: reset value, writable bits, read-only flags
+    expect_field("therm_limit_reset", A_THERM_LIMIT, 0, 32, 32'h03FF_03FF);
+    expect_hot("therm_limit_reset", 0);
+    reg_write(A_THERM_LIMIT, 32'hFFFF_FFFF);
+    expect_field("therm_limit_mask", A_THERM_LIMIT, 0, 32, 32'h03FF_03FF);
+    reg_write(A_THERM_LIMIT, 32'hFC00_FC00 | therm_limit(10'h155, 10'h2AA));
+    expect_field("therm_limit_mask", A_THERM_LIMIT, 0, 32, therm_limit(10'h155, 10'h2AA));
+    reg_write(A_THERM_HOT, 32'hFF);
+    expect_hot("therm_limit_mask", 0);
+    reg_write(A_THERM_LIMIT, 32'h03FF_03FF);
+
+    enable_limiter(t1, 16);
+    wait_intervals(12);
+
+    // Hysteresis: set above TRIP, held between, cleared at RELEASE
+    reg_write(A_THERM_LIMIT, therm_limit(400, 600), PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_hysteresis", 0);
+
+    // Domain 1 turns hot with no ring access at all for five updates: its
+    // cap steps down by one at each of them
+    wait_cycle(40);
+    cap0 = last_cap[1];
+    set_temperature(1, 700);
+    wait_steps(5);
+    expect_field("therm_cap_steps_down", A_POINT + 1, 0, 5, (cap0 > 5) ? cap0 - 5 : 0);
+    check("therm_cap_steps_down", cap0 >= 5, $sformatf("domain 1 cap %0d too low to show five steps", cap0));
+    expect_hot("therm_hysteresis", 8'h02);
+    set_temperatures_clear('{1}, 500);
+    wait_steps(2);
+    expect_hot("therm_hysteresis", 8'h02);
+    set_temperatures_clear('{1}, 401);
+    wait_steps(1);
+    expect_hot("therm_hysteresis", 8'h02);
+    set_temperatures_clear('{1}, 400);
+    wait_steps(1);
+    expect_hot("therm_hysteresis", 0);
+    set_temperatures_clear('{1}, 600);
+    wait_steps(2);
+    expect_hot("therm_hysteresis", 0);
+    set_temperatures_clear('{1}, 601);
+    wait_steps(1);
+    expect_hot("therm_hysteresis", 8'h02);
+    set_temperatures_clear('{1}, 100);
+    wait_steps(1);
+    expect_hot("therm_hysteresis", 0);
+
+    // No hysteresis: RELEASE at TRIP, then above it
+    reg_write(A_THERM_LIMIT, therm_limit(600, 600), PH_STEP);
+    set_temperatures_clear('{1}, 601);
+    wait_steps(1);
+    expect_hot("therm_no_hysteresis", 8'h02);
+    set_temperatures_clear('{1}, 600);
+    wait_steps(1);
+    expect_hot("therm_no_hysteresis", 0);
+    reg_write(A_THERM_LIMIT, therm_limit(800, 600), PH_STEP);
+    set_temperatures_clear('{1}, 700);
+    wait_steps(1);
+    expect_hot("therm_no_hysteresis", 8'h02);
+    set_temperatures_clear('{1}, 600);
+    wait_steps(1);
+    expect_hot("therm_no_hysteresis", 0);
+
+    // A hot domain whose request lies under its cap steps below the request
+    reg_write(A_REQ_INDEX + 6, 4, PH_STEP);
+    wait_steps(2);
+    check("therm_below_request", last_cap[6] > 4, $sformatf("domain 6 cap %0d not above its request", last_cap[6]));
+    set_temperatures_clear('{6}, 900);
+    wait_steps(1);
+    steps0 = steps_observed;
+    expect_field("therm_below_request", A_POINT + 6, 0, 13, {5'd3, 3'd0, 5'd3});
+    wait_steps(1);
+    cap0 = 3 - (steps_observed - steps0);
+    expect_field("therm_below_request", A_POINT + 6, 0, 13, (cap0 << 8) | cap0);
+    set_temperatures_clear('{6}, 100);
+    reg_write(A_REQ_INDEX + 6, 31, PH_STEP);
+
+    // TRIP 0: every reading above 0 is hot
+    set_temperatures_clear('{4}, 0);
+    reg_write(A_THERM_LIMIT, therm_limit(0, 0), PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_trip_zero", 8'hEF);
+    set_temperatures_clear('{4}, 1);
+    wait_steps(1);
+    expect_hot("therm_trip_zero", 8'hFF);
+    set_temperatures_clear('{4, 5}, 0);
+    wait_steps(1);
+    expect_hot("therm_trip_zero", 8'hCF);
+
+    // TRIP 1023: no reading sets a flag, and one already set clears only
+    // at RELEASE
+    set_temperatures_clear('{5, 6}, 1023);
+    wait_steps(1);
+    expect_hot("therm_trip_top", 8'hEF);
+    reg_write(A_THERM_LIMIT, therm_limit(1000, 1023), PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_trip_top", 8'h60);
+    set_temperatures_clear('{6}, 100);
+    wait_steps(1);
+    expect_hot("therm_trip_top", 8'h20);
+    set_temperatures_clear('{6}, 1023);
+    wait_steps(2);
+    expect_hot("therm_trip_top", 8'h20);
+    reg_write(A_THERM_LIMIT, therm_limit(1023, 1023), PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_trip_top", 0);
+    set_temperatures_clear('{4, 5, 6}, 100);
+
+    // Flags hold while LIMIT_EN is 0
+    reg_write(A_THERM_LIMIT, therm_limit(400, 600), PH_STEP);
+    set_temperatures_clear('{1}, 700);
+    wait_steps(1);
+    expect_hot("therm_enable_hold", 8'h02);
+    reg_write(A_CONTROL, 0, PH_STEP);
+    set_temperatures_clear('{1}, 100);
+    set_temperatures_clear('{2}, 700);
+    wait_intervals(3);
+    expect_hot("therm_enable_hold", 8'h02);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_enable_hold", 8'h04);
+    set_temperatures_clear('{2}, 100);
+    wait_steps(1);
+    expect_hot("therm_enable_hold", 0);
+
+    // A reading that crosses a threshold between two updates and is back
+    // before the next is never seen, here above TRIP from a clear flag
+    // and under RELEASE from a set one
+    wait_intervals(6);
+    set_temperatures_clear('{3}, 500);
+    wait_steps(1);
+    wait_cycle(UPDATE + 4);
+    set_temperature(3, 700);
+    fork
+      expect_hot("therm_update_only", 0);
+      begin
+        wait_cycle(4);
+        set_temperature(3, 500);
+      end
+    join
+    wait_steps(1);
+    expect_hot("therm_update_only", 0);
+    set_temperatures_clear('{3}, 700);
+    wait_steps(1);
+    set_temperatures_clear('{3}, 500);
+    wait_steps(1);
+    wait_cycle(UPDATE + 4);
+    set_temperature(3, 300);
+    fork
+      expect_hot("therm_update_only", 8'h08);
+      begin
+        wait_cycle(4);
+        set_temperature(3, 500);
+      end
+    join
+    wait_steps(1);
+    expect_hot("therm_update_only", 8'h08);
+
+    // Back to the reset value: every flag clears and the block runs as before
+    reg_write(A_THERM_LIMIT, 32'h03FF_03FF, PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_update_only", 0);
+    wait_intervals(4);
+    wait_commands_settled(3000);
+    for (int d = 0; d < 8; d++) reg_read(A_POINT + d, v);
+
+    // Flags through a BIST run, then a hot domain during a table swap
+    therm_bist_hold(t1);
+    therm_swap_hot(t1);
+    therm_fall_and_climb(12);
+  endtask
+
+  // Every domain hot for some updates with the regulator slow, so that
+  // every cap steps down, then cool, and the caps climb back with the
+  // regulator ready
+  task automatic therm_fall_and_climb(int updates);
+    int start_cap[8] = last_cap;
+    ready_mode = 2;
+    ready_percent = 60;
+    set_temperatures_clear('{0, 1, 2, 3, 4, 5, 6, 7}, 800);
+    wait_steps(updates);
+    ready_mode = 0;
+    set_temperatures_clear('{0, 1, 2, 3, 4, 5, 6, 7}, 100);
+    for (int i = 0; i < 40; i++) begin
+      bit back = 1;
+      for (int d = 0; d < 8; d++) if (last_cap[d] < start_cap[d]) back = 0;
+      if (back) break;
+      wait_intervals(1);
+    end
+    wait_commands_settled(64 * 10);
+  endtask
+
+  // bist_mode rises in the cycle that ends an update while LIMIT_EN is 1:
+  // that update still sets the flag of domain 2, which turns hot at it, and
+  // LIMIT_EN is cleared at that edge, so no cap steps. Through the run
+  // domain 1 cools below RELEASE, domain 3 heats above TRIP, THERM_LIMIT and
+  // CONTROL are written and every memory is tested, and no flag changes.
+  // They hold after bist_mode falls until LIMIT_EN is written, and the first
+  // update after that takes them from its own temperatures.
+  task automatic therm_bist_hold(table_t t1);
+    longint n;
+    int cap2;
+    int cycles;
+    bit fail_flag;
+    bit [7:0] st;
+    bit [31:0] v;
+
+    reg_write(A_THERM_LIMIT, therm_limit(400, 600), PH_STEP);
+    set_temperatures_clear('{1}, 700);
+    wait_steps(1);
+    expect_hot("therm_bist_hold", 8'h02);
+
+    // bist_mode taken at U(n), domain 2 hot from that update
+    wait_steps(1);
+    set_temperatures_clear('{2}, 700);
+    cap2 = last_cap[2];
+    n = interval_of(clk_edge) + 1;
+    stop_at_step = n;
+    while (clk_edge < boundary(n) + READY - 1) @(negedge clk);
+    if (wr_inflight || deferred.size() > 0) fail("bench: model work waits at the update that bist_mode meets");
+    set_bist_mode(1);
+    check("therm_bist_at_update", hot_of.exists(n) && hot_of[n] == 8'h06 && !caps_of.exists(n),
+          $sformatf("model: flags of interval %0d not taken, or a step ran", n));
+    expect_field("therm_bist_at_update", A_CONTROL, 0, 1, 0);
+    expect_hot("therm_bist_at_update", 8'h06);
+    expect_field("therm_bist_at_update", A_POINT + 2, 0, 5, cap2);
+    reg_read(A_TELEM_PTR, v);
+
+    // The run, with temperatures, THERM_LIMIT and CONTROL changed
+    fork
+      bist_run(cycles, fail_flag);
+      begin
+        wait_clk(20);
+        set_temperature(1, 100);
+        set_temperature(3, 900);
+        reg_write(A_THERM_LIMIT, therm_limit(1023, 1023));
+        reg_write(A_CONTROL, 1);
+        expect_field("therm_bist_hold", A_CONTROL, 0, 1, 0);
+        while (bist_running) begin
+          expect_hot("therm_bist_hold", 8'h06);
+          ring_access(OP_READ, A_WEIGHT + 16'h0310, 0, st, v);
+          check("therm_bist_hold", st == ST_ERROR, $sformatf("weight read during BIST completed %s", status_name(st)));
+          wait_clk(1500);
+        end
+      end
+    join
+    check("therm_bist_hold", !fail_flag, "BIST failed on clean memories");
+    expect_hot("therm_bist_hold", 8'h06);
+
+    // After the run: LIMIT_EN stays 0 and the flags hold until it is written
+    set_bist_mode(0);
+    wait_clk(8);
+    model.bist_cleared();
+    expect_field("therm_bist_hold", A_CONTROL, 0, 1, 0);
+    reg_write(A_THERM_LIMIT, therm_limit(400, 600));
+    load_weights(0, 0, 1, 300);
+    load_shadow(t1);
+    reg_write(A_CONTROL, 32'h2, PH_STEP);
+    load_shadow(t1);
+    wait_intervals(2);
+    expect_hot("therm_bist_hold", 8'h06);
+    reg_write(A_CONTROL, 32'h1, PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_bist_after", 8'h0C);
+    set_temperatures_clear('{2, 3}, 100);
+    wait_steps(1);
+  endtask
+
+  // A hot domain while the shadow table is swapped in. Domain 7 is hot
+  // already and domain 1 turns hot at the update of the interval whose step
+  // 8 swaps the tables. In that interval both step down from min(cap, req)
+  // with the entries of the old table, and in the next one they step down
+  // again with those of the new table, which differ in every code and
+  // ratio. The caps keep counting across the swap.
+  task automatic therm_swap_hot(table_t t1);
+    table_t t2 = monotonic_table(33, 6, 14, 5, 4000, 1);
+    int hot_domains[2] = '{1, 7};
+    longint first;
+    bit [4:0] pin_index[2][2];
+    bit [7:0] pin_ratio[2][2];
+    bit [7:0] pin_code[2][2];
+    bit [31:0] v;
+
+    ready_mode = 0;
+    load_shadow(t2);
+    for (int i = 0; i < 12 && (last_cap[1] < 4 || last_cap[7] < 4); i++) wait_steps(1);
+    if (last_cap[1] < 4 || last_cap[7] < 4) fail($sformatf("bench: caps %0d and %0d too low to step twice", last_cap[1], last_cap[7]));
+    set_temperatures_clear('{7}, 800);
+    wait_steps(1);
+
+    // Swap requested after this update, domain 1 hot from the update of
+    // the step that first sees the swap, once the slot of the write is
+    // chosen
+    wait_cycle(UPDATE + 2);
+    fork
+      reg_write(A_CONTROL, 32'h3, PH_STEP);
+      begin
+        int chosen = slots_chosen;
+        longint seen;
+        while (slots_chosen == chosen) @(negedge clk);
+        seen = interval_of(slot_hi);
+        if (slot_hi >= boundary(seen) + READY - 2) seen++;
+        while (clk_edge < boundary(seen - 1) + 40) @(negedge clk);
+        set_temperature(1, 800);
+      end
+    join
+
+    // Pins once the commands of the swap interval and the next have gone out
+    for (int k = 0; k < 2; k++) begin
+      wait_cycle(60);
+      if (k == 0) first = interval_of(clk_edge);
+      foreach (hot_domains[i]) begin
+        int d = hot_domains[i];
+        pin_index[k][i] = vf_index[5 * d +: 5];
+        pin_ratio[k][i] = vf_ratio[8 * d +: 8];
+        pin_code[k][i] = phys_acc_code[d];
+      end
+    end
+    reg_read(A_POINT + 1, v);
+    reg_read(A_POINT + 7, v);
+    check("therm_swap_hot", swap_at == first && hot_of.exists(first - 1) && !hot_of[first - 1][1] && hot_of[first][1],
+          $sformatf("bench: swap in interval %0d, domain 1 hot from %0d on", swap_at, first));
+
+    foreach (hot_domains[i]) begin
+      int d = hot_domains[i];
+      int cap_before = caps_of[first - 1][d];
+      int step0 = (cap_before > 0) ? cap_before - 1 : 0;
+      int step1 = (step0 > 0) ? step0 - 1 : 0;
+      vf_entry_t old_entry = t1[step0];
+      vf_entry_t new_entry = t2[step1];
+      check("therm_swap_hot", hot_of[first][d] && hot_of[first + 1][d] && caps_of[first][d] == step0 && caps_of[first + 1][d] == step1 &&
+                              index_of[first][d] == step0 && index_of[first + 1][d] == step1 &&
+                              code_of[first][d] == old_entry.code && ratio_of[first][d] == old_entry.ratio &&
+                              code_of[first + 1][d] == new_entry.code && ratio_of[first + 1][d] == new_entry.ratio,
+            $sformatf("model: domain %0d from cap %0d stepped to %0d and %0d with codes %02h and %02h", d, cap_before,
+                      caps_of[first][d], caps_of[first + 1][d], code_of[first][d], code_of[first + 1][d]));
+      check("therm_swap_hot", t1[step0].code != t2[step0].code && t1[step0].ratio != t2[step0].ratio,
+            "bench: tables alike at the swap point");
+      check("therm_swap_hot", pin_index[0][i] == step0 && pin_ratio[0][i] == old_entry.ratio && pin_code[0][i] == old_entry.code,
+            $sformatf("domain %0d in the swap interval sent point %0d ratio %0d code %02h, old table point %0d has ratio %0d code %02h",
+                      d, pin_index[0][i], pin_ratio[0][i], pin_code[0][i], step0, old_entry.ratio, old_entry.code));
+      check("therm_swap_hot", pin_index[1][i] == step1 && pin_ratio[1][i] == new_entry.ratio && pin_code[1][i] == new_entry.code,
+            $sformatf("domain %0d after the swap sent point %0d ratio %0d code %02h, new table point %0d has ratio %0d code %02h",
+                      d, pin_index[1][i], pin_ratio[1][i], pin_code[1][i], step1, new_entry.ratio, new_entry.code));
+    end
+    set_temperatures_clear('{1, 7}, 100);
+    ready_mode = 2;
+    wait_intervals(2);
+    wait_commands_settled(3000);
+  endtask
+
+  // An access whose status is decided in the first ring cycle after rst_n
+  // rises, then the first accesses that run
+  task automatic therm_reset_first_access();
+    bit [7:0] st;
+    bit answered;
+    int pushed0;
+    longint released;
+    @(negedge clk);
+    rst_n = 0;
+    wait_clk(17);
+    pushed0 = packets_pushed;
+    fork
+      ring_request(OP_READ, A_THERM_HOT, 0, 0, st, answered);
+      begin
+        while (packets_pushed == pushed0) @(negedge ring_clk);
+        while (ring_edges_now() < last_push_edge + 6) @(posedge ring_clk);
+        @(negedge ring_clk);
+        rst_n = 1;
+        released = ring_edges_now();
+      end
+    join
+    check("busy_first_cycle", answered && st == ST_BUSY, $sformatf("request decided at the first edge after rst_n answered %s", status_name(st)));
+    expect_hot("therm_reset_clears", 0);
+    note($sformatf("first access after rst_n accepted %0d ring cycles after the release", br_t7 - 1 - released));
+    expect_field("therm_reset_clears", A_THERM_LIMIT, 0, 32, 32'h03FF_03FF);
+  endtask
+
+  // Where an access whose request is taken at cycle c of interval n takes
+  // its register: a read of ESTIMATE 0 returns the estimate of interval
+  // n + shift, so the access lands between the updates of n + shift and
+  // n + shift + 1, and a write taken there is first seen by the step of
+  // n + shift + 1. Every cycle of the interval is measured, in the order
+  // in which the ring offers them.
+  task automatic therm_landings(output int shifts[64], output bit [63:0] known);
+    bit [7:0] st;
+    bit [31:0] v;
+    known = 0;
+    for (int tries = 0; tries < 256 && known != '1; tries++) begin
+      int hits = 0;
+      int shift = 0;
+      longint n;
+      slot_offsets = ~known;
+      ring_access(OP_READ, A_ESTIMATE + 0, 0, st, v, PH_OFFSET);
+      slot_offsets = 0;
+      n = slot_interval;
+      if (br_take != boundary(n) + slot_cycle) fail($sformatf("bench: ESTIMATE read taken at edge %0d, placed for %0d", br_take, boundary(n) + slot_cycle));
+      for (longint m = n - 1; m <= n + 2; m++)
+        if (est_of.exists(m) && est_of[m] == 64'(v)) begin
+          hits++;
+          shift = int'(m - n);
+        end
+      if (hits == 1) begin
+        shifts[slot_cycle] = shift;
+        known[slot_cycle] = 1;
+      end
+    end
+    if (known != '1) fail($sformatf("bench: ESTIMATE reads matched no single interval for cycles %h", ~known));
+  endtask
+
+  // THERM_LIMIT from A to B, taken at cycle c: domain 3 turns hot at the
+  // first step that sees the write, which the model takes from the landing
+  task automatic therm_write_at(int c, int shift, bit [31:0] limit_a, bit [31:0] limit_b);
+    bit [7:0] st;
+    bit [31:0] v;
+    longint seen_by;
+    slot_offsets = 64'(1) << c;
+    slot_seen_shift = shift + 1;
+    ring_access(OP_WRITE, A_THERM_LIMIT, limit_b, st, v, PH_OFFSET);
+    slot_offsets = 0;
+    slot_seen_shift = NO_SHIFT;
+    seen_by = slot_interval + shift + 1;
+    if (br_take != boundary(slot_interval) + c)
+      fail($sformatf("bench: THERM_LIMIT write taken at edge %0d, placed for %0d", br_take, boundary(slot_interval) + c));
+    while (!hot_of.exists(seen_by)) @(negedge clk);
+    check("therm_write_landing", hot_of.exists(seen_by - 1) && !hot_of[seen_by - 1][3] && hot_of[seen_by][3],
+          $sformatf("model: domain 3 not hot exactly from the step of interval %0d", seen_by));
+    expect_field("therm_write_landing", A_THERM_HOT, 3, 1, 1);
+    reg_write(A_THERM_LIMIT, limit_a, PH_STEP);
+    wait_steps(4);
+  endtask
+
+  task automatic test_thermal_reset();
+    table_t t1;
+    bit [31:0] v;
+    bit [31:0] limit_a = therm_limit(600, 600);
+    bit [31:0] limit_b = therm_limit(300, 450);
+    bit [7:0] st;
+    bit exact = 0;
+    int exact_cycle = -1;
+    int exact_shift = 0;
+
+    require_check("busy_first_cycle");
+    require_check("therm_reset_flag_set");
+    require_check("therm_ring_reset_keeps");
+    require_check("therm_reset_clears");
+    require_check("therm_reset_as_before");
+    require_check("therm_hot_read");
+    require_check("therm_write_landing");
+    require_check("therm_write_at_update_edge");
+    require_check("no_command_in_reset");
+    require_check("first_cycle_after_ring_reset");
+    require_check("therm_enable_off_at_update");
+    require_check("therm_enable_hold_at_update");
+    require_check("therm_enable_on_at_update");
+    require_check("therm_cut_write");
+    require_check("therm_power_on_reset");
+
+    power_on(zero_levels);
+    bist_clear();
+    load_weights(0, 0, 1, 300);
+    t1 = monotonic_table(30, 6, 12, 5, 4000, 1);
+    for (int d = 0; d < 8; d++) begin
+      set_temperature(d, 100);
+      evt_level[d] = rng.range(1, 3);
+    end
+    evt_level[0] = 3;
+    set_temperature(5, 800);
+    ready_mode = 2;
+    ready_percent = 80;
+    reg_write(A_REQ_INDEX + 0, 0, PH_STEP);
+    enable_limiter(t1, 16);
+    load_shadow(t1);
+    reg_write(A_THERM_LIMIT, therm_limit(300, 500), PH_STEP);
+    wait_intervals(4);
+    expect_hot("therm_reset_flag_set", 8'h20);
+
+    // ring_rst_n alone: the main domain keeps its flags and THERM_LIMIT
+    ring_reset_first_access();
+    wait_intervals(2);
+    expect_hot("therm_ring_reset_keeps", 8'h20);
+    expect_field("therm_ring_reset_keeps", A_THERM_LIMIT, 0, 32, therm_limit(300, 500));
+
+    // rst_n alone in mid-traffic with the flag of domain 5 set
+    wait_cycle(30);
+    therm_reset_first_access();
+
+    // Afterwards the block runs as release 1.0 until THERM_LIMIT is written
+    reg_write(A_SETTLE, 16);
+    reg_write(A_REQ_INDEX + 0, 0, PH_STEP);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_intervals(5);
+    expect_hot("therm_reset_as_before", 0);
+    check("therm_reset_as_before", last_cap[5] >= 2, $sformatf("domain 5 cap %0d after five intervals", last_cap[5]));
+    reg_write(A_THERM_LIMIT, therm_limit(300, 500), PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_reset_as_before", 8'h20);
+    set_temperatures_clear('{5}, 100);
+
+    // A THERM_LIMIT write whose register changes at the update edge is not
+    // seen by that update. Accesses whose requests are taken at the same
+    // cycle of an interval take their registers at the same edge, whatever
+    // the ring's phase. ESTIMATE changes one edge before the update and
+    // THERM_HOT at it, so an access lands exactly on the update edge when
+    // its ESTIMATE read is already new and its THERM_HOT read still old;
+    // domain 2 changes its flag at every update for that.
+    temp_toggle_hot = 900;
+    temp_toggle_cold = 100;
+    temp_toggle_domain = 2;
+    set_temperatures_clear('{3}, 500);
+    reg_write(A_THERM_LIMIT, limit_a, PH_STEP);
+    wait_intervals(2);
+    begin
+      int shifts[64];
+      bit [63:0] known;
+      int flip = -1;
+      longint n1;
+
+      // First cycle whose access lands one update later than the cycle
+      // before it
+      therm_landings(shifts, known);
+      for (int c = 1; c < 64 && flip < 0; c++)
+        if (known[c] && known[c - 1] && shifts[c] == shifts[c - 1] + 1) flip = c;
+
+      // THERM_HOT taken there: still the flag from before the update
+      if (flip < 3 || flip > 61) fail($sformatf("bench: the cycle after which accesses land past the update is %0d", flip));
+      else begin
+        slot_offsets = 64'(1) << flip;
+        ring_access(OP_READ, A_THERM_HOT, 0, st, v, PH_OFFSET);
+        slot_offsets = 0;
+        n1 = slot_interval;
+        if (hot_of.exists(n1 + shifts[flip] - 1) && hot_of.exists(n1 + shifts[flip]) &&
+            hot_of[n1 + shifts[flip] - 1][2] != hot_of[n1 + shifts[flip]][2])
+          exact = v[2] == hot_of[n1 + shifts[flip] - 1][2];
+        else fail("bench: domain 2 did not change its flag at the updates around the landing");
+        note($sformatf("accesses taken from cycle %0d on land past the update, %s", flip,
+                       exact ? "the first exactly at the update edge" : "after the update edge"));
+
+        // Writes taken in the three cycles before, seen by that update, and
+        // from the flip cycle on, seen only by the next
+        for (int c = flip - 3; c < flip + 3; c++) therm_write_at(c, shifts[c], limit_a, limit_b);
+        exact_cycle = flip;
+        exact_shift = shifts[flip];
+      end
+    end
+    check("therm_write_at_update_edge", exact, "no THERM_LIMIT write landed exactly at the update edge");
+
+    // CONTROL written on the update edge, from the cycle found above
+    if (exact) therm_control_on_update(exact_cycle, exact_shift);
+    temp_toggle_domain = -1;
+    wait_intervals(2);
+    wait_commands_settled(3000);
+
+    // rst_n alone twice more, one and two cycles longer than the shortest
+    for (int i = 1; i <= 2; i++) therm_reset_climb(reset_cycles() + i, limit_a);
+
+    // THERM_LIMIT writes cut by rst_n, then both resets with a flag set
+    therm_cut_writes();
+    therm_power_on_reset();
+  endtask
+
+  // CONTROL taken at cycle c of interval n, so that it lands on the update
+  // edge U(n + shift). Clearing LIMIT_EN there still lets that update set
+  // the flag of domain 5, which turns hot at it, but no cap steps and the
+  // averages go to 0; the flags then hold. Setting LIMIT_EN there leaves
+  // that update out: domains 3 and 4 are hot and domain 5 cold at it, and
+  // domains 4 and 5 move into the hysteresis band before the next update,
+  // which therefore keeps 4 clear and 5 set, sets 3 and steps its cap down
+  // once. Temperatures change in cycle 40 of the interval before U(m).
+  task automatic therm_control_on_update(int c, int shift);
+    longint n;
+    longint m;
+    longint slot;
+    int cap3;
+    int cap5;
+    bit [7:0] st;
+    bit [31:0] v;
+
+    ready_mode = 0;
+
+    // The landing does not rest on the flags alone: TELEMETRY_PTR, which
+    // advances at the update edge, still reads the address written there
+    slot_offsets = 64'(1) << c;
+    ring_access(OP_READ, A_TELEM_PTR, 0, st, v, PH_OFFSET);
+    slot_offsets = 0;
+    n = slot_interval;
+    check("therm_enable_off_at_update", telem_written.exists(n + shift) && v == telem_written[n + shift],
+          $sformatf("TELEMETRY_PTR read %0d taken at cycle %0d, address %0d written at the update it lands on", v, c,
+                    telem_written.exists(n + shift) ? telem_written[n + shift] : -1));
+    reg_write(A_THERM_LIMIT, therm_limit(300, 600), PH_STEP);
+
+    // Domain 3 a few points down, so that its cap can step either way. The
+    // ring may offer cycle c only some intervals later, so the slot of the
+    // next write is chosen first and the cap brought down just before it.
+    slot = control_slot(c, shift, 16, n);
+    m = n + shift;
+    while (clk_edge < boundary(m - 13) + 40) @(negedge clk);
+    set_temperature(3, 800);
+    wait_steps(8);
+    set_temperatures_clear('{3}, 100);
+    wait_steps(1);
+    set_temperatures_clear('{3}, 500);
+    wait_steps(1);
+    expect_field("therm_enable_off_at_update", A_THERM_HOT, 3, 3, 0);
+
+    // LIMIT_EN 1 to 0 on U(m)
+    stop_at_step = m;
+    fork
+      control_write_at(c, shift, 0, slot, n, 1);
+      begin
+        while (clk_edge < boundary(m - 1) + 40) @(negedge clk);
+        cap5 = last_cap[5];
+        set_temperature(5, 800);
+      end
+    join
+    check("therm_enable_off_at_update", hot_of.exists(m - 1) && hot_of.exists(m) && !hot_of[m - 1][5] && hot_of[m][5] && !caps_of.exists(m),
+          $sformatf("model: domain 5 not set by the update of interval %0d, or a step ran", m));
+    expect_field("therm_enable_off_at_update", A_THERM_HOT, 5, 1, 1);
+    expect_field("therm_enable_off_at_update", A_POINT + 5, 0, 5, cap5);
+    expect_field("therm_enable_off_at_update", A_DOMAIN_AVG + 5, 0, 32, 0);
+    expect_field("therm_enable_off_at_update", A_CONTROL, 0, 1, 0);
+    reg_read(A_TELEM_PTR, v);
+
+    // The flags hold while LIMIT_EN is 0
+    wait_cycle(40);
+    set_temperature(5, 100);
+    set_temperature(4, 800);
+    wait_intervals(2);
+    expect_field("therm_enable_hold_at_update", A_THERM_HOT, 4, 2, 2'b10);
+    expect_field("therm_enable_hold_at_update", A_POINT + 5, 0, 5, cap5);
+
+    // LIMIT_EN 0 to 1 on U(m)
+    slot = control_slot(c, shift, 1, n);
+    m = n + shift;
+    fork
+      control_write_at(c, shift, 1, slot, n, 0);
+      begin
+        while (clk_edge < boundary(m - 1) + 40) @(negedge clk);
+        cap3 = last_cap[3];
+        if (cap3 < 2 || cap3 > 30) fail($sformatf("bench: domain 3 cap %0d cannot show a step either way", cap3));
+        set_temperature(3, 800);
+        while (clk_edge < boundary(m) + 40) @(negedge clk);
+        set_temperature(4, 500);
+        set_temperature(5, 500);
+      end
+    join
+    fork
+      begin
+        wait_steps(1);
+        check("therm_enable_on_at_update", hot_of.exists(m) && hot_of.exists(m + 1) && hot_of[m][5:3] == 3'b100 && hot_of[m + 1][5:3] == 3'b101 &&
+              !caps_of.exists(m) && caps_of.exists(m + 1) && caps_of[m + 1][3] == cap3 - 1,
+              $sformatf("model: flags or cap of domain 3 wrong around the update of interval %0d", m));
+      end
+      expect_field_between_steps("therm_enable_on_at_update", A_POINT + 3, 0, 5, cap3 - 1, m + 1);
+    join
+    expect_field("therm_enable_on_at_update", A_THERM_HOT, 3, 3, 3'b101);
+    set_temperatures_clear('{3, 4, 5}, 100);
+    ready_mode = 2;
+  endtask
+
+  // The next ring posedge from which a request is taken at cycle c of an
+  // interval n whose update U(n + shift) comes at least ahead intervals
+  // from now, and after cycle 40 of the interval before it
+  function automatic longint control_slot(int c, int shift, int ahead, output longint n);
+    longint j = ring_edges_now() + 2;
+    for (int i = 0; i < 1000; i++) begin
+      j = offset_slot(64'(1) << c, j);
+      if (j < 0) break;
+      n = interval_of(take_edge(j + 8));
+      if (boundary(n + shift - 1) + 40 > clk_edge + 2 && n + shift >= interval_of(clk_edge) + ahead) return j;
+      j++;
+    end
+    fail($sformatf("bench: no ring edge takes a request at cycle %0d", c));
+    return -1;
+  endfunction
+
+  // CONTROL written from the ring posedge slot, which takes it at cycle c
+  // of interval n; the steps up to that of n + shift see the old value.
+  // Without a RESULT, the next access can follow it sooner.
+  task automatic control_write_at(int c, int shift, bit [31:0] value, longint slot, longint n, bit result);
+    bit [7:0] st;
+    bit [31:0] v;
+    bit answered;
+    if (ring_edges_now() >= slot - 1) fail($sformatf("bench: CONTROL write for ring edge %0d sent at %0d", slot, ring_edges_now()));
+    while (ring_edges_now() < slot - 2) @(negedge ring_clk);
+    slot_offsets = 64'(1) << c;
+    slot_seen_shift = shift + 1;
+    if (result) ring_access(OP_WRITE, A_CONTROL, value, st, v, PH_OFFSET);
+    else begin
+      ring_request(OP_WRITE, A_CONTROL, value, 0, st, answered, PH_OFFSET);
+      if (!answered || st != ST_ACCEPTED) fail($sformatf("bench: CONTROL write answered %s", status_name(st)));
+    end
+    slot_offsets = 0;
+    slot_seen_shift = NO_SHIFT;
+    if (slot_interval != n || br_take != boundary(n) + c)
+      fail($sformatf("bench: CONTROL write taken at edge %0d, placed for %0d from ring edge %0d", br_take, boundary(n) + c, slot));
+  endtask
+
+  // A THERM_LIMIT write with a lower TRIP cut by rst_n at offset clk
+  // cycles after its byte 6, while the flag of domain 5 is set. Afterwards
+  // RESULT answers EMPTY, THERM_LIMIT reads its reset value and keeps it,
+  // no flag is set, and with the limiter on again no flag sets until a
+  // lower TRIP is written.
+  task automatic therm_write_cut(int offset);
+    bit [7:0] st;
+    bit answered;
+    bit [31:0] v;
+    longint th;
+    int pushed0;
+    int steps0;
+
+    // Decided so that rst_n acts after the commands of this interval and
+    // before those of the next, whatever the offset
+    pushed0 = packets_pushed;
+    slot_offsets = 0;
+    for (int c = CMD_BOUND + 16 - 1; c < 64 + READY - 1 - CUT_OFFSETS - 2; c++) slot_offsets[c] = 1;
+    fork
+      ring_request(OP_WRITE, A_THERM_LIMIT, therm_limit(100, 200), 0, st, answered, PH_DECISION);
+      begin
+        while (packets_pushed == pushed0) @(negedge ring_clk);
+        while (ring_edges_now() < last_push_edge + 7) @(posedge ring_clk);
+        wait_clk(offset);
+        @(negedge clk);
+        rst_n = 0;
+        wait_clk(reset_cycles());
+        rst_n = 1;
+      end
+    join
+    slot_offsets = 0;
+    for (int i = 0; i < 30 && (i == 0 || !answered || st == ST_BUSY); i++) ring_result(st, v, answered, th);
+    check("therm_cut_write", answered && st == ST_EMPTY,
+          $sformatf("RESULT after a THERM_LIMIT write cut %0d cycles after its byte 6 answered %s", offset, status_name(st)));
+    expect_field("therm_cut_write", A_THERM_LIMIT, 0, 32, 32'h03FF_03FF);
+    expect_hot("therm_cut_write", 0);
+
+    reg_write(A_SETTLE, 16);
+    reg_write(A_REQ_INDEX + 0, 0, PH_STEP);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_steps(2);
+    expect_hot("therm_cut_write", 0);
+    expect_field("therm_cut_write", A_THERM_LIMIT, 0, 32, 32'h03FF_03FF);
+    steps0 = steps_observed;
+    reg_write(A_THERM_LIMIT, therm_limit(300, 500), PH_STEP);
+    wait_steps_since(steps0, 1);
+    expect_hot("therm_cut_write", 8'h20);
+  endtask
+
+  // rst_n alone after a step, then the caps' climb from point 0 with the
+  // regulator slow and domain 5 hot for a while
+  task automatic therm_reset_climb(int length, bit [31:0] limit);
+    bit [31:0] v;
+    wait_cycle(UPDATE + 10);
+    pulse_resets(1, 0, length);
+    wait_clk(40);
+    expect_hot("therm_reset_clears", 0);
+    ready_percent = 50;
+    set_temperatures_clear('{5}, 800);
+    reg_write(A_SETTLE, 16);
+    reg_write(A_REQ_INDEX + 0, 0, PH_STEP);
+    reg_write(A_THERM_LIMIT, limit, PH_STEP);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_intervals(12);
+    reg_read(A_THERM_HOT, v);
+    set_temperatures_clear('{5}, 100);
+    wait_steps(1);
+    reg_read(A_THERM_HOT, v);
+    ready_percent = 80;
+  endtask
+
+  task automatic therm_cut_writes();
+    wait_cycle(40);
+    for (int d = 0; d < 8; d++) set_temperature(d, 100);
+    set_temperature(3, 500);
+    set_temperature(5, 800);
+    reg_write(A_THERM_LIMIT, therm_limit(300, 500), PH_STEP);
+    wait_steps(1);
+    expect_hot("therm_cut_write", 8'h20);
+    for (int offset = 0; offset < CUT_OFFSETS; offset++) therm_write_cut(offset);
+  endtask
+
+  // Both resets together at their minimum length with the flag of domain 5
+  // set: every flag and cap clears, THERM_LIMIT reads its reset value, the
+  // first update holds every cap at 0, and with domain 5 still above the
+  // old TRIP no flag sets until THERM_LIMIT is written, after which the
+  // first update sets it
+  task automatic therm_power_on_reset();
+    bit [7:0] st;
+    bit answered;
+    bit [31:0] v;
+    longint th;
+    int steps0;
+
+    wait_steps(2);
+    if (last_cap[1] == 0 || model.hot != 8'h20) fail($sformatf("bench: cap %0d and flags %02h before both resets", last_cap[1], model.hot));
+    wait_cycle(UPDATE + 10);
+    pulse_resets(1, 1, reset_cycles());
+    wait_clk(8);
+    while (ring_edge < r_release + 4) @(negedge clk);
+    wait_clk(4);
+    for (int i = 0; i < 30 && (i == 0 || !answered || st == ST_BUSY); i++) ring_result(st, v, answered, th);
+    check("therm_power_on_reset", answered && st == ST_EMPTY, $sformatf("first RESULT after both resets answered %s", status_name(st)));
+    expect_hot("therm_power_on_reset", 0);
+    expect_field("therm_power_on_reset", A_THERM_LIMIT, 0, 32, 32'h03FF_03FF);
+    expect_field("therm_power_on_reset", A_POINT + 1, 0, 5, 0);
+    expect_field("therm_power_on_reset", A_POINT + 5, 0, 5, 0);
+
+    reg_write(A_SETTLE, 16);
+    reg_write(A_REQ_INDEX + 0, 0, PH_STEP);
+    first_vf_seen = 0;
+    first_vf_armed = 1;
+    // The cap is read between the first step and the second, which may
+    // step it up; the write goes without a RESULT, so that the read can
+    // follow in time
+    steps0 = steps_observed;
+    slot_sees_next_step = 1;
+    ring_request(OP_WRITE, A_CONTROL, 1, 0, st, answered, PH_STEP);
+    slot_sees_next_step = 0;
+    if (!answered || st != ST_ACCEPTED) fail($sformatf("bench: CONTROL write answered %s", status_name(st)));
+    fork
+      wait_steps_since(steps0, 1);
+      expect_field_between_steps("therm_power_on_reset", A_POINT + 1, 0, 5, 0, wr_seen_by);
+    join
+    wait_steps(2);
+    first_vf_armed = 0;
+    for (int d = 0; d < 8; d++)
+      check("therm_power_on_reset", first_vf_seen[d] && first_vf_index[d] == 0,
+            $sformatf("domain %0d first ratio after both resets went to point %0d (seen %0b)", d, first_vf_index[d], first_vf_seen[d]));
+    expect_hot("therm_power_on_reset", 0);
+    steps0 = steps_observed;
+    reg_write(A_THERM_LIMIT, therm_limit(300, 500), PH_STEP);
+    wait_steps_since(steps0, 1);
+    expect_hot("therm_power_on_reset", 8'h20);
+    wait_intervals(2);
+    wait_commands_settled(3000);
+  endtask
+
+  // ------------------------------------------------------------------
   // Top-level sequence
 
   initial begin
@@ -3598,6 +4642,7 @@ module pmc_tb;
     h_limit_en = new(0);
     h_bist_mode = new(0);
     h_ptr = new(0);
+    h_hot = new(0);
     for (int i = 0; i < 4096; i++) begin
       in_log[i].valid = 0;
       in_log[i].frame = 0;
@@ -3620,6 +4665,8 @@ module pmc_tb;
       "backpressure": test_backpressure();
       "reset": test_reset();
       "limits": test_limits();
+      "thermal": test_thermal();
+      "thermal_reset": test_thermal_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
