@@ -97,7 +97,7 @@ global-place: floorplan
 	$(call stage,place_skip_io,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) \
 	  flow/scan_stitch.tcl,$(RESULTS)/3_1_place_gp_skip_io.odb,$(call ORFS_STEP,3_1_place_gp_skip_io))
 	$(call stage,place_pins,$(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/2_floorplan.sdc $(CONFIG) \
-	  flow/pins.tcl,$(RESULTS)/3_2_place_iop.odb,$(call ORFS_STEP,3_2_place_iop))
+	  flow/pins.tcl flow/reference/pmc-1.1.1.txt,$(RESULTS)/3_2_place_iop.odb,$(call ORFS_STEP,3_2_place_iop))
 	$(call stage,place_global,$(RESULTS)/3_2_place_iop.odb $(RESULTS)/2_floorplan.sdc $(CONFIG),\
 	  $(RESULTS)/3_3_place_gp.odb,$(call ORFS_STEP,3_3_place_gp))
 
@@ -335,3 +335,4 @@ include scripts/checks.mk
 include scripts/bench.mk
 include flow/handoff.mk
 include flow/closure.mk
+include scripts/release.mk

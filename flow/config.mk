@@ -32,6 +32,8 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1
 # Floorplan: outline from the synthesized area, then the scan swap
 export PMC_UTILIZATION  ?= 52
 export PMC_UTILIZATION_TOLERANCE ?= 1.0
+# Ceiling of the 1.0 GHz grade at the first placement, from the utilization sweep of run 22
+export PMC_UTILIZATION_CEILING ?= 58
 export PMC_CELL_GROWTH  ?= 1.05
 
 # Outline frozen at RTL freeze: 52.2 % at the first placement
@@ -63,6 +65,10 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude left:*
+
+# Outline, pins and M7 bands of release 1.1.1, which the floorplan check
+# holds the layout to
+export PMC_REFERENCE_PINS ?= $(FLOW_DIR)/reference/pmc-1.1.1.txt
 
 # Routing layers for signals
 export MIN_ROUTING_LAYER = M2

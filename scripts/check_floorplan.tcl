@@ -66,14 +66,14 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr { $cell_area + [$master getWidth] * double([$master getHeight]) }]
 }
-set utilization [expr { 100.0 * $cell_area / ([$core dx] * double([$core dy])) }]
-note [format "utilization %.1f%%, target %s%% +- %s" $utilization $::env(PMC_UTILIZATION) \
-  $::env(PMC_UTILIZATION_TOLERANCE)]
+set utilization [format %.1f [expr { 100.0 * $cell_area / ([$core dx] * double([$core dy])) }]]
+set ceiling $::env(PMC_UTILIZATION_CEILING)
+note "utilization $utilization%, ceiling $ceiling%"
 set routed_check [expr { [info exists ::env(PMC_CHECK_ROUTED)] && $::env(PMC_CHECK_ROUTED) }]
 if { $routed_check } {
-  note "the utilization target holds at the first placement, and a routed DEF carries fill"
-} elseif { abs($utilization - $::env(PMC_UTILIZATION)) > $::env(PMC_UTILIZATION_TOLERANCE) } {
-  fault [format "utilization %.1f%% is off the target of %s%%" $utilization $::env(PMC_UTILIZATION)]
+  note "the ceiling holds at the first placement, and a routed DEF carries fill"
+} elseif { $utilization > $ceiling } {
+  fault "utilization $utilization% is over the ceiling of $ceiling%"
 }
 
 # Macro rows: weights over telemetry, even domains mirrored with pins east,
@@ -227,6 +227,153 @@ foreach bterm [$block getBTerms] {
     fault "port $name has no side in the plan"
   } elseif { $edge != [dict get $expected_edge $port] } {
     fault "port $name is on the $edge edge, expected [dict get $expected_edge $port]"
+  }
+}
+
+# Outline, pins and M7 bands against the reference of the release this
+# layout must replace
+proc um_box { box } {
+  return [join [lmap value $box { format %.3f [um $value] }] " "]
+}
+proc shape_count { count } {
+  return [expr { $count > 1 ? "$count shapes" : "$count shape" }]
+}
+proc shape_change { name reference found } {
+  set missing {}
+  set extra $found
+  foreach shape $reference {
+    set index [lsearch -exact $extra $shape]
+    if { $index < 0 } {
+      lappend missing $shape
+    } else {
+      set extra [lreplace $extra $index $index]
+    }
+  }
+  if { [llength $missing] == 1 && [llength $extra] == 1 } {
+    lassign [lindex $missing 0] old_layer ox1 oy1 ox2 oy2
+    lassign [lindex $extra 0] new_layer nx1 ny1 nx2 ny2
+    set notes {}
+    if { $new_layer ne $old_layer } {
+      lappend notes "is on $new_layer, the reference on $old_layer"
+    }
+    if { $nx2 - $nx1 != $ox2 - $ox1 || $ny2 - $ny1 != $oy2 - $oy1 } {
+      lappend notes [format "resized from %.3f x %.3f to %.3f x %.3f um" [um [expr { $ox2 - $ox1 }]] \
+        [um [expr { $oy2 - $oy1 }]] [um [expr { $nx2 - $nx1 }]] [um [expr { $ny2 - $ny1 }]]]
+    }
+    set dx [expr { ($nx1 + $nx2 - $ox1 - $ox2) / 2.0 }]
+    set dy [expr { ($ny1 + $ny2 - $oy1 - $oy2) / 2.0 }]
+    if { $dx != 0 || $dy != 0 } {
+      lappend notes [format "moved by %.3f, %.3f um" [um $dx] [um $dy]]
+    }
+    fault "pin $name [join $notes {, }] ($old_layer [um_box [list $ox1 $oy1 $ox2 $oy2]] um in the reference)"
+    return
+  }
+  set notes {}
+  if { [llength $missing] > 0 } {
+    set first [lindex $missing 0]
+    lappend notes "[shape_count [llength $missing]] of the reference missing, the first [lindex $first 0]\
+      [um_box [lrange $first 1 4]] um"
+  }
+  if { [llength $extra] > 0 } {
+    set first [lindex $extra 0]
+    lappend notes "[shape_count [llength $extra]] not in the reference, the first [lindex $first 0]\
+      [um_box [lrange $first 1 4]] um"
+  }
+  fault "pin $name: [join $notes {; }]"
+}
+
+set reference_pins {}
+set reference_ports {}
+set reference_shapes {}
+set reference_bands {}
+if { ![info exists ::env(PMC_REFERENCE_PINS)] || ![file readable $::env(PMC_REFERENCE_PINS)] } {
+  fault "no reference of pins and outline to hold the layout to (PMC_REFERENCE_PINS)"
+} else {
+  set stream [open $::env(PMC_REFERENCE_PINS)]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^\s*(#|$)} $line] } {
+      continue
+    }
+    set fields [regexp -all -inline {\S+} $line]
+    switch -- [lindex $fields 0] {
+      units { set reference_units [lindex $fields 1] }
+      die { set reference_die [lrange $fields 1 4] }
+      pin { dict set reference_pins [lindex $fields 1] [lrange $fields 2 3] }
+      port { dict incr reference_ports [lindex $fields 1] }
+      shape { dict lappend reference_shapes [lindex $fields 1] [lrange $fields 2 6] }
+      m7_band { lappend reference_bands [lrange $fields 1 4] }
+      m7_opening {}
+      default { fault "reference line not understood: $line" }
+    }
+  }
+  close $stream
+  note "reference $::env(PMC_REFERENCE_PINS): [dict size $reference_pins] pins,\
+    [llength $reference_bands] M7 bands"
+
+  if { ![info exists reference_units] || $reference_units != $dbu || ![info exists reference_die] } {
+    fault "the reference has no die area in $dbu database units per um"
+  } elseif { [box_of [$block getDieArea]] ne $reference_die } {
+    fault "die area [um_box [box_of [$block getDieArea]]] um, the reference [um_box $reference_die] um"
+  }
+
+  set equal 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { ![dict exists $reference_pins $name] } {
+      fault "pin $name is not in the reference"
+      continue
+    }
+    lassign [dict get $reference_pins $name] direction use
+    set faults_before $faults
+    if { [$bterm getIoType] ne $direction } {
+      fault "pin $name is [$bterm getIoType], the reference $direction"
+    }
+    if { [$bterm getSigType] ne $use } {
+      fault "pin $name is used as [$bterm getSigType], the reference $use"
+    }
+    set ports [llength [$bterm getBPins]]
+    set expected_ports [expr { [dict exists $reference_ports $name] ? [dict get $reference_ports $name] : 0 }]
+    if { $ports != $expected_ports } {
+      fault "pin $name has $ports ports, the reference $expected_ports"
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [concat [[$box getTechLayer] getName] [box_of $box]]
+      }
+    }
+    set expected_shapes [expr { [dict exists $reference_shapes $name] ? [dict get $reference_shapes $name] : {} }]
+    if { [lsort $shapes] ne [lsort $expected_shapes] } {
+      shape_change $name $expected_shapes $shapes
+    }
+    if { $faults == $faults_before } {
+      incr equal
+    }
+  }
+  foreach name [dict keys $reference_pins] {
+    if { [$block findBTerm $name] == "NULL" } {
+      fault "pin $name of the reference is missing"
+    }
+  }
+  note "pins: $equal of [dict size $reference_pins] as in the reference"
+
+  set m7 [$tech findLayer M7]
+  set layout_bands {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] == $m7 } {
+      lappend layout_bands [box_of $box]
+    }
+  }
+  foreach band [lsort $reference_bands] {
+    if { $band ni $layout_bands } {
+      fault "M7 band [um_box $band] um of the reference is missing"
+    }
+  }
+  foreach band [lsort $layout_bands] {
+    if { $band ni $reference_bands } {
+      fault "M7 band [um_box $band] um is not in the reference"
+    }
   }
 }
 

@@ -26,11 +26,11 @@ OWN_PLACED     := $(if $(filter placed,$(OWN_FROM)),$(OWN_NETLIST))
 
 .PHONY: own-checks own-checks-fault macro-paths macro-paths-fault scan-shift scan-shift-fault \
         scan-capture scan-capture-fault reset-check reset-check-fault slvt-share slvt-share-fault \
-        utilization-fault
+        utilization-fault clock-slew clock-slew-fault
 
-own-checks: macro-paths scan-shift scan-capture reset-check slvt-share
+own-checks: macro-paths scan-shift scan-capture reset-check slvt-share clock-slew
 own-checks-fault: macro-paths-fault scan-shift-fault scan-capture-fault reset-check-fault slvt-share-fault \
-  utilization-fault
+  utilization-fault clock-slew-fault
 
 $(shell mkdir -p $(OWN_DIR)/logs $(OWN_DIR)/faults)
 
@@ -251,6 +251,38 @@ utilization-fault: placed-def
 	  PMC_CHECK_DEF=$(abspath $(OWN_DIR))/faults/utilization_high.def); then \
 	  echo "utilization-fault: the check passed a DEF with extra cells"; exit 1; fi; \
 	grep 'check_floorplan:' $(OWN_DIR)/logs/utilization_fault.log; \
-	grep -q 'FAIL utilization .* is off the target' $(OWN_DIR)/logs/utilization_fault.log || \
+	grep -q 'FAIL utilization .* is over the ceiling' $(OWN_DIR)/logs/utilization_fault.log || \
 	  { echo "utilization-fault: the check failed, but not on the utilization"; exit 1; }; \
 	echo "utilization-fault: the check failed on the utilization, as it must"
+
+# Clock-path slew at every pin of the trees, at each corner and mode:
+# $(call CLOCK_SLEW,DATABASE,TAG,LIMIT_PS). The limit is a tenth of the
+# clk period at every corner; sign-off itself holds the clock pins of the
+# registers to 60 ps at the typical corner.
+CLOCK_SLEW_PS      ?= 100
+CLOCK_SLEW_CORNERS := WC TC BC
+CLOCK_SLEW_MODES   := func mbist shift capture
+CLOCK_SLEW = test -e $(1) || { echo "clock_slew: FAIL no database $(1)"; exit 1; }; \
+  rm -f $(OWN_DIR)/logs/clock_slew_$(2).spef; status=0; \
+  for corner in $(CLOCK_SLEW_CORNERS); do for mode in $(CLOCK_SLEW_MODES); do \
+    $(call OWN_RUN,scripts/check_clock_slew.tcl,clock_slew_$(2)$${mode}_$$corner,CORNER=$$corner \
+      PMC_CHECK_DB=$(abspath $(1)) PMC_MODE=$$mode PMC_CORNER=$$corner PMC_CHECK_SDC=$(abspath $(SDC)) \
+      PMC_CLOCK_SLEW_PS=$(3) PMC_SPEF_OUT=$(abspath $(OWN_DIR))/logs/clock_slew_$(2).spef) || status=1; \
+    grep -h '^clock_slew:' $(OWN_DIR)/logs/clock_slew_$(2)$${mode}_$$corner.log | tail -4 || \
+      { echo "clock_slew: FAIL $$mode $$corner did not run"; status=1; }; \
+  done; done; exit $$status
+
+clock-slew:
+	@$(call CLOCK_SLEW,$(OWN_DB),,$(CLOCK_SLEW_PS))
+
+# The same check with a limit just under the worst slew that the real
+# check reads must fail
+clock-slew-fault:
+	@worst=$$(grep -h '^clock_slew: PASS' $(OWN_DIR)/logs/clock_slew_*.log 2>/dev/null | \
+	  sed -E 's/.* worst ([0-9.]+) ps.*/\1/' | sort -g | tail -1); \
+	test -n "$$worst" || { echo "clock-slew-fault: run make clock-slew first, no passing slew report"; exit 1; }; \
+	limit=$$(python3 -c "import math; print(math.floor($$worst) - 1)"); \
+	if ( $(call CLOCK_SLEW,$(OWN_DB),fault_,$$limit) ) > $(OWN_DIR)/logs/clock_slew_fault.txt; then \
+	  echo "clock-slew-fault: the check passed with a limit of $$limit ps under the worst $$worst ps"; exit 1; fi; \
+	grep -m 3 FAIL $(OWN_DIR)/logs/clock_slew_fault.txt; \
+	echo "clock-slew-fault: the check failed with a limit of $$limit ps under the worst slew of $$worst ps, as it must"

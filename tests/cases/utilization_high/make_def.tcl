@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# Writes a copy of a placed DEF with a copy of every eighth placed standard
+# Writes a copy of a placed DEF with a copy of every other placed standard
 # cell on top of it, for a utilization check that must fail.
 # Usage: make_def.tcl PLACED.def OUT.def
 
@@ -13,7 +13,7 @@ set extra {}
 set count 0
 foreach line $lines {
   if { [regexp {^(\s+- )(\S+)( \S+_ASAP7_75t_\S+ .*\+ PLACED .*)$} $line -> head name tail]
-       && [incr count] % 8 == 0 } {
+       && [incr count] % 2 == 0 } {
     lappend extra "$head${name}_extra$tail"
   }
 }
