@@ -8,7 +8,9 @@ timing and test program need. Figures are those of the routed block of
 release 1.0 in run 17 (``runs/17-release.rst``), which run 19 repeated;
 where release 1.1 differs, its own figures from run 19
 (``runs/19-release-1.1.rst``) are given. Every figure that rests on the SRAM
-macros' typical-only views is an estimate.
+macros' typical-only views is an estimate. Release 2.0 runs ``clk`` at
+1.0 GHz with the function of 1.1.1, and what it changes for the SoC is
+given in section Release 2.0.
 
 Outline and pins
 ----------------
@@ -675,3 +677,286 @@ keep:
   bounds (section Timing constraints), since the views time these pins as
   ordinary clocked paths. The clock ports and the pins held by case analysis
   (``bist_mode``, ``scan_en``, ``test_mode``) are not compared either.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.0 GHz speed grade of the PMC. It has exactly the
+function of release 1.1.1, cycle for cycle at every port, and drops into
+the place of 1.1.1 in the SoC. Only ``clk`` and the constraints that follow
+from its period change. The block is implemented again from the 1.1.1 RTL,
+so every hand-off view is new, but the outline, the pins and the M7 bands
+are those of 1.1.1.
+
+Clocks and constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 1.0 GHz (1,000 ps) in func and mbist. ``ring_clk`` stays at
+250 MHz (4,000 ps), and in shift and capture both clocks still run at
+100 MHz in phase. The clock uncertainties (30 ps for setup, 10 ps for hold)
+and the derates are those of 1.x. Setup is signed off at the slow corner
+(0.63 V, 100 C) and hold at the fast corner, as before.
+
+The SoC's wires to the block do not change, so the port budgets keep
+their 1.x values in picoseconds and the block's own share of each path
+shrinks by the 250 ps that the period loses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Left for the block at 1,000 ps
+   * - north inputs (events, acknowledges)
+     - 680 ps before the edge
+     - 320 ps less uncertainty and the input register's setup
+   * - north outputs (idle requests)
+     - 625 ps after the edge
+     - 375 ps less uncertainty and clock-to-output
+   * - east outputs (ratio, regulator)
+     - 560 ps after the edge
+     - 440 ps less uncertainty and clock-to-output
+   * - ``vreg_ready``
+     - 500 ps before the edge
+     - 500 ps
+   * - ring pins
+     - 1,600 ps of 4,000 ps
+     - 2,400 ps
+
+Two kinds of bound follow the period. The test pins are budgeted at half a
+``clk`` period, which is now 500 ps in func and mbist, and still 5 ns in
+shift and capture. The crossings and the asynchronous pins are bounded by
+one ``clk`` period, 1,000 ps. The bounds that the SoC applies on its side
+(section Timing constraints) therefore become 1,000 ps in place of
+1,250 ps for ``therm_temp``, ``rst_n`` and ``ring_rst_n`` from the pin and
+for ``scan_out[7]`` from ``ring_clk``, with no hold check as before.
+
+``constraints/pmc.sdc`` gives the 2.0 constraints by default. Read with
+the Tcl or environment variable ``PMC_CLK_PERIOD`` set to 1250, it gives
+those of the 800 MHz releases. The hand-off SDC files of 2.0 are written at
+1,000 ps.
+
+The 2.0 layout has clock trees of its own. The flow again delays the
+``ring_clk`` tree at its root to the mean latency of the ``clk`` tree, but
+the insertion delays are not the 1.x figures of section Clocks and resets,
+so the SoC balances its flops against those of the 2.0 views. The minimum
+reset lengths stay 16 ``clk`` cycles and 4 ``ring_clk`` cycles, which at
+1.0 GHz and 250 MHz both come to 16 ns.
+
+The supply pins and the grid are those of 1.x, but the block draws more
+power at the faster clock. The macros are budgeted at 1.5 mW for each
+256x32 and 0.625 mW for each 64x28, the 1.x figures scaled with the clock,
+and the trial at 1.0 ns (run 22) estimated a static drop of about 2.8 %
+before routing. The SoC grid's share of the 3 % must therefore be taken
+from the 2.0 sign-off figure, not from the 0.9 % of 1.x.
+
+Hand-off views of 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of 2.0 into ``build/pmc_1g/handoff/``
+from the 2.0 final database and netlist. They have the file names of 1.1.1
+(section Hand-off views): ``pmc.gds``, ``pmc.lef``, ``pmc.v``,
+``pmc_slow.lib``, ``pmc_typical.lib``, ``pmc_fast.lib``, ``pmc.spef``,
+``pmc_func.sdc``, ``pmc_mbist.sdc``, ``pmc_shift.sdc``, ``pmc_capture.sdc``,
+``pmc_scan.txt`` and ``pmc_mbist.txt``. The timing views are written in
+func with ``clk`` at 1,000 ps, and a chip timed at 1.0 GHz must read these
+views and SDC files, never those of 1.x. A 2.0 view is never combined with
+one of 1.x, because the layout, the netlist and the parasitics are all new.
+
+``make handoff`` runs the checks of 1.1.1 on the 2.0 views. It holds the
+ports of the abstract and of the three timing views to the netlist, the
+MBIST description's cycle count to the bench, and the abstract's
+obstructions to the M7 bands (``abstract-check``). It routes the
+chip-level trial on the 2.0 abstract (``chip-trial``) and compares each
+timing view with flat timing of the 2.0 layout within 5 ps
+(``view-compare``). The three conditions of section Using the timing views
+apply to 2.0 unchanged, with the 1,000 ps bounds above in place of the
+1,250 ps ones.
+
+The test program takes ``pmc_scan.txt`` of 2.0, because the chains are
+stitched again in the 2.0 layout and their order and lengths change. The
+procedures of sections Memory BIST and Scan stay as they are. A BIST run
+still takes 7,685 ``clk`` cycles, now 7.685 us, ``bist_mode`` is still set
+8 cycles (8 ns) ahead of the start, and the clock record of
+``pmc_mbist.txt`` reads ``clock clk frequency_mhz=1000 period_ps=1000``.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 keeps everything of 1.1.1 that the SoC's floorplan, fabric,
+software and test program see:
+
+* The outline is 193.266 x 129.060 um, and every signal and supply pin is
+  at the same place, on the same layer and of the same size, so the
+  abstract has the pins and obstructions of 1.1.1.
+* The 21 M7 bands and their openings in the abstract (section Reserved M7
+  tracks) and the M9 supply straps (section Power) are unchanged.
+* ``ring_clk`` and the ring protocol, with its node number, packets and
+  status codes, are those of the PMC interface document, section Register
+  ring.
+* The register and memory map and every reset value, THERM_LIMIT and
+  THERM_HOT included, are those of 1.1.1.
+* The test access is unchanged: the pin settings, the BIST and scan
+  procedures and the format of both description files.
+* The conditions for using the timing views (section Using the timing
+  views) hold as they are.
+
+Time-based registers
+~~~~~~~~~~~~~~~~~~~~
+
+The PMC measures time in ``clk`` cycles. Cycle for cycle, every such count
+is 20 % shorter in time at 1.0 GHz. An interval of 64 cycles takes 64 ns in
+place of 80 ns, and SETTLE's reset value of 256 cycles gives the regulator
+256 ns in place of 320 ns. The reset values stay those of 1.1.1, because
+the function is the same cycle for cycle. Firmware that is to keep the
+behaviour of 1.1.1 in time must write the values in the table below.
+
+The package limits and the domain ceilings are energies per interval. The
+estimate of a domain is the sum of its event counts times their weights
+over one interval, the limiter averages the package sum of the eight
+estimates over the intervals, and LIMIT0 to LIMIT2 are compared with these
+averages (the PMC interface document, section Limiter). A domain that does
+the same work per unit of time therefore gives 0.8 times the estimate per
+interval at 1.0 GHz, and each limit covers 64 ns in place of 80 ns.
+Firmware written for 800 MHz and left unchanged therefore lets the package
+draw 1.25 times the power that its limits were set for, which runs the
+package up to 25 % over its limits. The same holds for each domain and its
+ceilings. Unchanged firmware also lets a higher ratio go out 256 ns after
+the regulator accepts a code, where 1.1.1 waited 320 ns.
+
+Counts of cycles are scaled by 1.25 and rounded up, so that no wait is
+shorter than in 1.1.1. Energies per interval are scaled by 0.8 (times 4,
+divided by 5), the limits and ceilings rounded down and the margins
+rounded up, so that the package neither draws more power nor steps up
+sooner than in 1.1.1. The logic adds one or two fixed cycles around each
+wait, and they shrink with the clock too, so a scaled wait comes within a
+nanosecond of its 1.1.1 time.
+
+.. list-table:: Time-based fields
+   :header-rows: 1
+
+   * - Register and field
+     - Meaning
+     - At 800 MHz
+     - At 1.0 GHz
+     - Reset
+     - To write at 1.0 GHz
+   * - LIMIT0 to LIMIT2 (0x0008 to 0x000A), bits 31:0
+     - package power limit, estimate units per interval
+     - units per 80 ns
+     - units per 64 ns, 1.25 times the power
+     - 0xFFFFFFFF (no limit)
+     - value times 0.8, rounded down. 0xFFFFFFFF stays, since no package
+       sum comes near it
+   * - PKG_MARGIN (0x000B), bits 31:0
+     - package hysteresis margin, estimate units per interval
+     - units per 80 ns
+     - units per 64 ns
+     - 0
+     - value times 0.8, rounded up
+   * - DOM_MARGIN (0x000C), bits 11:0
+     - domain hysteresis margin, 2^16 estimate units per interval
+     - units per 80 ns
+     - units per 64 ns
+     - 0
+     - value times 0.8, rounded up. The unit is coarse, so small values
+       scale poorly, and values up to 4 stay as they are
+   * - power ceiling, bits 11:0 of every V-F table word (shadow table
+       0x3040 to 0x307F)
+     - domain power ceiling, 2^16 estimate units per interval
+     - units per 80 ns
+     - units per 64 ns, 1.25 times the power
+     - none (memory)
+     - value times 0.8, rounded down, written into the shadow table before
+       the swap
+   * - K_DOMAIN (0x0003), bits 3:0
+     - time constant of the domain averages, about 2^k intervals
+     - 2^k x 80 ns, 1.28 us at k = 4
+     - 2^k x 64 ns, 1.024 us at k = 4
+     - 4
+     - no exact value, since k moves the time constant by factors of two.
+       The same k gives 0.8 times the 1.1.1 time and k + 1 gives 1.6 times
+       it, so we keep k, which is nearer
+   * - K_PKG0 to K_PKG2 (0x0004 to 0x0006), bits 3:0
+     - time constants of the package averages, about 2^k intervals
+     - 2^k x 80 ns, 1.28 us at k = 4
+     - 2^k x 64 ns, 1.024 us at k = 4
+     - 4
+     - as K_DOMAIN
+   * - SETTLE (0x000D), bits 15:0
+     - regulator settle count after an accepted command, ``clk`` cycles
+     - n x 1.25 ns, 320 ns at reset
+     - n x 1.0 ns, 256 ns at reset
+     - 0x0100 (256)
+     - n times 1.25, rounded up, so 0x0140 (320) for the reset value.
+       Above 52,428 no value reaches the 1.1.1 time, and 0xFFFF (65.535 us)
+       is the longest
+   * - T_CLKSTOP_IN, T_FLUSH_IN, T_PGATE_IN, T_PGATE_OUT, T_FLUSH_OUT,
+       T_CLKSTOP_OUT (0x0028 to 0x002D), bits 11:0
+     - wait after each idle acknowledge, ``clk`` cycles
+     - n x 1.25 ns, 20 ns at reset
+     - n x 1.0 ns, 16 ns at reset
+     - 16
+     - n times 1.25, rounded up, so 20 (0x014) for the reset value. Above
+       3,276 no value reaches the 1.1.1 time, and 4,095 (4.095 us) is the
+       longest
+   * - IDLE_AUTO (0x0020 + d), bits 7:0
+     - quiet intervals before automatic idle entry, 0 disables
+     - n x 80 ns
+     - n x 64 ns
+     - 0 (off)
+     - n times 1.25, rounded up, and 0 stays 0. Above 204 no value reaches
+       the 1.1.1 time, and 255 (16.32 us) is the longest
+
+The other writable fields carry no time and stay as in 1.1.1. Among them
+are THERM_LIMIT (temperatures), REQ_INDEX (V-F points), the voltage codes
+and ratios of the tables, and the weights, which count energy per event.
+
+Some counts of cycles have no register. Firmware and the test program
+read them at the new clock as follows:
+
+.. list-table:: Fixed counts
+   :header-rows: 1
+
+   * - Count
+     - Cycles
+     - At 800 MHz
+     - At 1.0 GHz
+   * - interval (one estimate, limiter update and telemetry word each)
+     - 64
+     - 80 ns
+     - 64 ns
+   * - ESTIMATE, DOMAIN_AVG, PKG_AVG and the telemetry's estimate field
+     - per interval
+     - units per 80 ns
+     - units per 64 ns
+   * - telemetry history (256 words, TELEMETRY_PTR wraps)
+     - 256 intervals
+     - 20.48 us
+     - 16.384 us
+   * - interval boundary to the first command, at most, with ``vreg_ready``
+       high
+     - 40
+     - 50 ns
+     - 40 ns
+   * - minimum ``rst_n`` and ``ring_rst_n`` length, in ``clk``
+     - 16
+     - 20 ns
+     - 16 ns
+   * - ``bist_mode`` ahead of ``bist_start``
+     - 8
+     - 10 ns
+     - 8 ns
+   * - BIST run, until ``bist_done`` rises
+     - 7,685
+     - 9.606 us
+     - 7.685 us
+
+As an example, take firmware that holds package average 0 to LIMIT0 =
+0x03000000 (50,331,648 estimate units per interval). At 800 MHz that
+allows 50,331,648 units in 80 ns, about 629,000 units per ns. At 1.0 GHz
+the same value allows them in 64 ns, 786,432 units per ns, which is
+1.25 times the power. To keep the 1.1.1 limit, firmware writes
+50,331,648 x 4 / 5 = 40,265,318.4, rounded down to 40,265,318
+(0x02666666). In the same way it writes SETTLE = 0x0140 to keep the
+320 ns that the reset value gave at 800 MHz.

@@ -29,7 +29,7 @@ Ports
      - in
      - 1
      -
-     - main clock, 800 MHz (100 MHz in scan shift)
+     - main clock, 1000 MHz in release 2.0 and 800 MHz in releases 1.x (100 MHz in scan shift)
    * - ``ring_clk``
      - in
      - 1
