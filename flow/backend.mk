@@ -11,9 +11,12 @@ export CTS_CLUSTER_SIZE = 24
 export PMC_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_ARGS)
 
-# Repair after the tree and at global route
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+# Repair after the tree and at global route. At 1.0 ns the repair aims at
+# 40 ps of setup, which covers the step from estimated to extracted wires
+# on every class of paths, and pads hold to 10 ps, which keeps the 4 to
+# 6 ps that flat timing at the top takes from a block's hold (runs 23, 24).
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 40
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_layers.tcl
