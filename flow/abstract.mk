@@ -15,8 +15,8 @@ abstract-check: $(HANDOFF_DIR)/pmc.lef
 
 handoff-check: abstract-check abstract-check-fault
 
-# The same check on an abstract with M7 closed over the whole die, as
-# release 1.1 shipped it, must fail on M7 alone
+# The same check on an abstract with M7 closed over the whole die must fail
+# on M7 alone
 ABSTRACT_FAULT_LEF := $(HANDOFF_DIR)/faults/m7_closed.lef
 ABSTRACT_FAULT_LOG := $(HANDOFF_DIR)/logs/abstract_fault.txt
 

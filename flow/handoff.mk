@@ -14,13 +14,14 @@ HANDOFF_SDC    := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/pmc_$(mode).sdc
 HANDOFF_FILES  := $(HANDOFF_DIR)/pmc.gds $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/pmc.v \
                   $(HANDOFF_TIMING) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_DIR)/pmc_scan.txt
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault
+.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-spef-check handoff-spef-check-fault
 
 # The views run in a make of their own once final is done, so that they
 # never read a database that is still being written. handoff-views builds
-# them from the final results as they stand.
-handoff: final
-	@$(MAKE) --no-print-directory handoff-check
+# them from the final results as they stand. The checks keep going past a
+# failure, so that one run reports every check and fault.
+handoff: final release-1.1.1
+	@$(MAKE) --no-print-directory --keep-going handoff-check
 
 handoff-views: $(HANDOFF_FILES)
 
@@ -56,10 +57,12 @@ include flow/abstract.mk
 include flow/view_compare.mk
 include trial/trial.mk
 
-# Pins of the abstract and of each timing view against the netlist's ports
+# Pins of the abstract and of each timing view against the netlist's ports,
+# after the other checks and faults of the hand-off
 HANDOFF_CHECK = python3 scripts/check_handoff.py --netlist $(1) --lef $(2) $(foreach lib,$(3),--liberty $(lib))
 
-handoff-check: handoff-views mbist-description-check
+handoff-check: handoff-views mbist-description-check mbist-description-check-fault handoff-check-fault \
+  handoff-spef-check handoff-spef-check-fault abstract-compare abstract-compare-fault
 	@$(call HANDOFF_CHECK,$(HANDOFF_DIR)/pmc.v,$(HANDOFF_DIR)/pmc.lef,$(HANDOFF_TIMING))
 
 # The same check on an abstract with a pin removed must fail
@@ -78,3 +81,36 @@ handoff-check-fault: $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/pmc.v $(HANDOFF_TIMIN
 	test $$(grep -c FAIL $(HANDOFF_DIR)/logs/check_fault.txt) = 1 || \
 	  { echo "handoff-check-fault: the check failed, but not on $(HANDOFF_FAULT_PIN) alone"; exit 1; }; \
 	echo "handoff-check-fault: the check failed on the removed pin $(HANDOFF_FAULT_PIN), as it must"
+
+# Parasitics of the hand-off netlist: $(call HANDOFF_ANNOTATION,NETLIST,SPEF,LOG)
+HANDOFF_ANNOTATION = ( $(call HANDOFF_RUN,flow/handoff_annotation.tcl,$(3),\
+  PMC_ANNOTATION_NETLIST=$(abspath $(1)) PMC_ANNOTATION_SPEF=$(abspath $(2))) ); status=$$?; \
+  grep -h '^handoff_spef:' $(HANDOFF_DIR)/logs/$(3).log || \
+    { echo "handoff_spef: FAIL the timing session stopped, see $(HANDOFF_DIR)/logs/$(3).log"; status=1; }; \
+  exit $$status
+
+handoff-spef-check: $(HANDOFF_DIR)/pmc.v $(HANDOFF_SPEF)
+	@$(call HANDOFF_ANNOTATION,$(HANDOFF_DIR)/pmc.v,$(HANDOFF_SPEF),handoff_spef_check)
+
+# The same session with the SPEF of release 1.1.1, a layout of its own,
+# must fail on nets of this netlist that the old extraction cannot hold.
+# That SPEF lies beside the release's abstract in its build.
+HANDOFF_STALE_SPEF ?= $(dir $(RELEASE_LEF))pmc.spef
+HANDOFF_STALE_LOG  := $(HANDOFF_DIR)/logs/handoff_spef_stale
+
+handoff-spef-check-fault: $(HANDOFF_DIR)/pmc.v
+	@test -s $(HANDOFF_STALE_SPEF) || \
+	  { echo "handoff-spef-check-fault: no stale SPEF $(HANDOFF_STALE_SPEF); make release-1.1.1 builds it"; exit 1; }
+	@test "$(abspath $(HANDOFF_STALE_SPEF))" != "$(abspath $(HANDOFF_SPEF))" || \
+	  { echo "handoff-spef-check-fault: the stale SPEF is this build's own"; exit 1; }
+	python3 tests/cases/stale_spef/missing_nets.py $(HANDOFF_DIR)/pmc.v $(HANDOFF_STALE_SPEF) $(HANDOFF_STALE_LOG).nets
+	@if ( $(call HANDOFF_ANNOTATION,$(HANDOFF_DIR)/pmc.v,$(HANDOFF_STALE_SPEF),handoff_spef_stale) ) \
+	  > $(HANDOFF_STALE_LOG).txt; then \
+	  cat $(HANDOFF_STALE_LOG).txt; \
+	  echo "handoff-spef-check-fault: the session passed the netlist with the stale SPEF"; exit 1; fi; \
+	cat $(HANDOFF_STALE_LOG).txt; \
+	grep -q '^handoff_spef: FAIL [0-9]* net' $(HANDOFF_STALE_LOG).txt || \
+	  { echo "handoff-spef-check-fault: the session failed, but not on unannotated nets"; exit 1; }; \
+	python3 tests/cases/stale_spef/missing_nets.py --check $(HANDOFF_STALE_LOG).log $(HANDOFF_STALE_LOG).nets || \
+	  { echo "handoff-spef-check-fault: the session named nets that the stale SPEF holds"; exit 1; }; \
+	echo "handoff-spef-check-fault: the session failed on nets that the stale SPEF lacks, as it must"

@@ -32,10 +32,14 @@ VIEW_COMPARE_VIEW = $(call stage,view_compare_$(3),$(HANDOFF_DIR)/pmc_$(2).lib $
 VIEW_COMPARE_CHECK = python3 scripts/compare_views.py compare --func $(VIEW_COMPARE_FUNC_SDC) \
   --tolerance $(VIEW_COMPARE_TOLERANCE) $(foreach pair,$(1),--pair $(subst :, $(VIEW_COMPARE_DIR)/,$(pair)))
 
+# The comparison keeps its stamps with its files in the hand-off folder
+view-compare-prepare view-compare view-compare-fault: STAMPS = $(VIEW_COMPARE_DIR)/stamps
+
+$(shell mkdir -p $(VIEW_COMPARE_DIR)/stamps)
+
 # The port delays of the hand-off SDC count from an inner clock pin, which
 # the view lacks, so both sessions take them from the clock ports instead
 view-compare-prepare: $(VIEW_COMPARE_INPUTS)
-	@mkdir -p $(VIEW_COMPARE_DIR)
 	$(call stage,view_compare_prepare,$(VIEW_COMPARE_INPUTS) scripts/compare_views.py,$(VIEW_COMPARE_PREPARED),\
 	  python3 scripts/compare_views.py sdc --func $(VIEW_COMPARE_FUNC_SDC) \
 	    --boundary $(VIEW_COMPARE_DIR)/boundary.sdc --inner $(VIEW_COMPARE_DIR)/inner.sdc && \

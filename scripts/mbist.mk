@@ -1,7 +1,7 @@
 # Memory BIST description for the SoC test program
 
 MBIST_DESCRIPTION := $(HANDOFF_DIR)/pmc_mbist.txt
-MBIST_DIR         := $(WORK)/mbist
+MBIST_DIR         := $(HANDOFF_DIR)/mbist
 MBIST_INPUTS      := scripts/mbist_description.py $(RTL_SOURCES) $(DESIGN_JSON) doc/interface.rst $(SDC)
 
 .PHONY: mbist-description mbist-description-check mbist-description-check-fault
@@ -26,6 +26,9 @@ MBIST_CHECK = test -e $(1) || { echo "mbist_description: FAIL no description $(1
   { $(call BENCH_SIM,$(2)/bench.f,$(2)/sim.log) || \
     { echo "mbist_description: FAIL the testbench run stopped, see $(2)/sim.log"; exit 1; }; } && \
   python3 scripts/mbist_description.py check --description $(1) --log $(2)/sim.log
+
+# The testbench runs take the hand-off's thread count, not the flow's
+mbist-description-check mbist-description-check-fault: override NUM_CORES = $(HANDOFF_THREADS)
 
 mbist-description-check: $(MBIST_DESCRIPTION)
 	@$(call MBIST_CHECK,$<,$(MBIST_DIR)/bench)

@@ -65,10 +65,13 @@ check-floorplan-pin-fault: placed-def
 	  { echo "check-floorplan-pin-fault: the check failed, but not on $(PIN_FAULT_PIN) alone"; exit 1; }; \
 	echo "check-floorplan-pin-fault: the check failed on the moved pin $(PIN_FAULT_PIN) alone, as it must"
 
-# Abstract of 2.0 against that of 1.1.1
+# Abstract of 2.0 against that of 1.1.1. The release is a whole build of
+# its own commit, so the comparison asks only that its abstract be there.
 ABSTRACT_COMPARE = python3 scripts/compare_abstract.py --reference $(1) --lef $(2) --bands $(ABSTRACT_BANDS)
 
-abstract-compare: $(HANDOFF_DIR)/pmc.lef release-1.1.1
+abstract-compare: $(HANDOFF_DIR)/pmc.lef
+	@test -s $(RELEASE_LEF) || \
+	  { echo "abstract_compare: FAIL no abstract $(RELEASE_LEF) of release 1.1.1; make release-1.1.1 builds it"; exit 1; }
 	@$(call ABSTRACT_COMPARE,$(RELEASE_LEF),$(HANDOFF_DIR)/pmc.lef)
 
 # The same comparison on a copy with the fault pin moved must fail on that

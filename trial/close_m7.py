@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy of the block's abstract with M7 obstructed over the whole die, as shipped in release 1.1."""
+"""Copy of the block's abstract with M7 obstructed over the whole die."""
 
 import re
 import sys

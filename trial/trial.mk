@@ -39,9 +39,9 @@ chip-trial: $(HANDOFF_DIR)/pmc.lef $(TRIAL_FILES)
 	echo "chip-trial: routed in $$(( $$(date +%s) - start )) s"
 	@$(call TRIAL_CHECK,$<,$(TRIAL_DIR),trial_route) | tee $(TRIAL_DIR)/check.txt
 
-# The same trial on the abstract as shipped in release 1.1, M7 closed over
-# the whole die, must fail on the fabric bus: either global routing cannot
-# take it round the block, or it crosses nowhere or outside the bands
+# The same trial on an abstract with M7 closed over the whole die must fail
+# on the fabric bus: either global routing cannot take it round the block,
+# or it crosses nowhere or outside the bands
 chip-trial-fault: $(HANDOFF_DIR)/pmc.lef trial/close_m7.py $(TRIAL_FILES)
 	@rm -rf $(TRIAL_FAULT_DIR) && mkdir -p $(TRIAL_FAULT_DIR)
 	python3 trial/close_m7.py $< $(TRIAL_FAULT_DIR)/pmc.lef
