@@ -56,7 +56,10 @@ define stage
 endef
 
 ORFS_STEP = $(ORFS_CMD) do-$(1) > $(LOGS)/make_$(1).log 2>&1 || { tail -30 $(LOGS)/make_$(1).log; exit 1; }
-CONFIG    := flow/config.mk flow/setRC.tcl
+
+# Every stage hashes the repair settings of flow/backend.mk too, because the
+# placement's own repair reads the same margins
+CONFIG    := flow/config.mk flow/setRC.tcl flow/backend.mk
 
 .PHONY: all synth synth-odb floorplan global-place place reports ci-checks route-probe placed-def \
         check-floorplan check-floorplan-fault ci-flow equivalence stitched-netlist cts clock-report \
@@ -176,9 +179,7 @@ check-floorplan-fault: placed-def
 	  { echo "check-floorplan-fault: the check failed, but not on the moved macro"; exit 1; }; \
 	echo "check-floorplan-fault: the check failed on the moved macro, as it must"
 
-# Stages after placement also hash the late settings, so that a change
-# there starts again at the clock tree
-BACKEND := $(CONFIG) flow/backend.mk
+BACKEND := $(CONFIG)
 FINAL_DEF := $(WORK)/final.def
 FINAL_GDS := $(WORK)/final.gds
 
