@@ -58,6 +58,25 @@ closure-reports: global-route placed-def
 	grep 'check_floorplan:' $(LOGS)/check_floorplan.log > $(CLOSURE_REPORTS)/check_floorplan.txt; \
 	cat $(CLOSURE_REPORTS)/check_floorplan.txt; exit $$status
 
+# The same classes on the final database with sign-off's parasitics, once
+# make signoff has run
+CLOSURE_SPEF_DIR ?= $(BUILD)/signoff/pmc_1g/parasitics
+.PHONY: closure-final
+
+closure-final:
+	@test -s $(CLOSURE_SPEF_DIR)/SS.spef && test -s $(CLOSURE_SPEF_DIR)/FF.spef || \
+	  { echo "closure-final: no sign-off parasitics in $(CLOSURE_SPEF_DIR), run make signoff"; exit 1; }
+	@mkdir -p $(CLOSURE_REPORTS)
+	$(call stage,classes_final_func_slow,$(RESULTS)/6_final.odb $(CLOSURE_SPEF_DIR)/SS.spef $(SDC) flow/path_classes.tcl $(CONFIG),\
+	  $(CLOSURE_REPORTS)/classes_final_func_slow.txt,$(call PATH_CLASSES,classes_final_func_slow,6_final.odb,func,slow,\
+	  PMC_CLASS_SPEF=$(abspath $(CLOSURE_SPEF_DIR))/SS.spef))
+	$(call stage,classes_final_mbist_slow,$(RESULTS)/6_final.odb $(CLOSURE_SPEF_DIR)/SS.spef $(SDC) flow/path_classes.tcl $(CONFIG),\
+	  $(CLOSURE_REPORTS)/classes_final_mbist_slow.txt,$(call PATH_CLASSES,classes_final_mbist_slow,6_final.odb,mbist,slow,\
+	  PMC_CLASS_SPEF=$(abspath $(CLOSURE_SPEF_DIR))/SS.spef))
+	$(call stage,classes_final_func_fast,$(RESULTS)/6_final.odb $(CLOSURE_SPEF_DIR)/FF.spef $(SDC) flow/path_classes.tcl $(CONFIG),\
+	  $(CLOSURE_REPORTS)/classes_final_func_fast.txt,$(call PATH_CLASSES,classes_final_func_fast,6_final.odb,func,fast,\
+	  PMC_CLASS_SPEF=$(abspath $(CLOSURE_SPEF_DIR))/FF.spef))
+
 # Early sign-off of the placed DEF
 signoff-early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(CLOSURE_CORES) --out $(CLOSURE_SIGNOFF_OUT)

@@ -37,8 +37,12 @@ if { $::clock_tree_built } {
   set clocks ideal
 }
 
-# Wires from the global route where its guides are given
-if { [info exists ::env(PMC_CLASS_GUIDES)] && $::env(PMC_CLASS_GUIDES) != "" } {
+# Wires from sign-off's extraction on a routed database, from the global
+# route where its guides are given, else from the placement
+if { [info exists ::env(PMC_CLASS_SPEF)] && $::env(PMC_CLASS_SPEF) != "" } {
+  read_spef $::env(PMC_CLASS_SPEF)
+  set wires "extracted ([file tail $::env(PMC_CLASS_SPEF)])"
+} elseif { [info exists ::env(PMC_CLASS_GUIDES)] && $::env(PMC_CLASS_GUIDES) != "" } {
   read_guides $::env(PMC_CLASS_GUIDES)
   estimate_parasitics -global_routing
   set wires "estimated from the global route"
