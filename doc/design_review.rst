@@ -262,7 +262,7 @@ in the specification, sections Thermal throttle and Release 1.1 as an ECO.
      - make builds every hand-off view and both test descriptions of
        release 1.1 from the ECO's database.
      - ``make handoff`` with its pin check, and its parasitics check of
-       release 1.1 (``handoff-spef-check`` in ``make thermal-handoff``: a
+       release 1.1 (``handoff-spef-check`` in ``make thermal-handoff`` at eced38b: a
        timing session that reads the 1.1 netlist with the 1.1 SPEF reports
        no unannotated net; with the 1.0 SPEF it fails, run 19)
    * - DR-19
@@ -349,7 +349,10 @@ change.
      - Release 2.0. First figures from the trial at 1.0 ns (run 22): the
        north idle inputs are the worst class at global route (+8.8 ps)
        and ``vreg_ready`` into the command channel reads +48.4 ps, both on
-       estimated wires
+       estimated wires. Runs 23 to 25 sign 2.0 off at these budgets with
+       no late-arrival structure: the north idle inputs are the worst
+       paths at SS (+17.9 ps) and ``vreg_ready`` reads +19.7 ps on the
+       extracted layout
    * - DR-23
      - At 1.0 ns the 1.1.1 bench fails three of twelve runs on unchanged
        RTL (``reset``, ``thermal``, ``limits``), because it places ring
@@ -398,11 +401,17 @@ change.
      - Release 2.0. First figures from the trial at 1.0 ns (run 22):
        52.7 % at the first placement and 54.1 % at global route with no
        overflow, which stays clean up to 62 % in a buffer sweep, so a
-       ceiling of 58 % is proposed
+       ceiling of 58 % is proposed. The floorplan check holds the die,
+       every pin and the M7 bands to the 1.1.1 reference and the
+       utilization to 58 % (runs 23 and 25: 562 of 562 pins, 52.7 % at the
+       first placement, 54.2 % at global route, no overflow);
+       ``check-floorplan-pin-fault`` and ``utilization-fault`` fail on a
+       moved pin and at 67.3 %
    * - DR-27
      - The sign-off size check allows 1.5 times the limits' cell count,
        so 96,000 admits 144,000 synthesized cells.
      - low
      - ``size_ratio = 1.0`` in the 2.0 limits.
      - Release 2.0; the size check of ``pmc_1g`` on the trial's netlist
-       holds 43,837 cells to 96,000 (run 22)
+       holds 43,837 cells to 96,000 (run 22), and on the 2.0 netlist in
+       runs 23 and 25

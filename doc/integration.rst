@@ -586,9 +586,11 @@ paths are compared.
 Hand-off views
 --------------
 
-``make handoff`` builds these files for each release from that release's
-own final database and netlist: release 1.0 into ``build/pmc/handoff/``
-and release 1.1, the thermal ECO, into ``build/eco/thermal/handoff/``. A
+In a checkout of commit eced38b, ``make handoff`` builds these files for
+each 1.x release from that release's own final database and netlist:
+release 1.0 into ``build/pmc/handoff/`` and release 1.1, the thermal ECO,
+into ``build/eco/thermal/handoff/`` (main builds those of 2.0, section
+Release 2.0). A
 view of one release is never combined with those of the other, because the
 ECO adds and removes nets and clock sinks. For each release it checks that
 the abstract and the three timing views have exactly the netlist's ports,
@@ -769,7 +771,12 @@ MBIST description's cycle count to the bench, and the abstract's
 obstructions to the M7 bands (``abstract-check``). It routes the
 chip-level trial on the 2.0 abstract (``chip-trial``) and compares each
 timing view with flat timing of the 2.0 layout within 5 ps
-(``view-compare``). The three conditions of section Using the timing views
+(``view-compare``). It also compares the 2.0 abstract with that of 1.1.1,
+which ``make release-1.1.1`` builds from commit eced38b in a folder of its
+own (``abstract-compare``: every pin and obstruction equal and the same 21
+openings), and reads ``pmc.v`` with ``pmc.spef`` for unannotated nets
+(``handoff-spef-check``, which fails with the SPEF of 1.1.1). Each check
+has a deliberate fault that must fail. The three conditions of section Using the timing views
 apply to 2.0 unchanged, with the 1,000 ps bounds above in place of the
 1,250 ps ones.
 

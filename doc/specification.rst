@@ -2,7 +2,8 @@ PMC specification
 =================
 
 The power management controller (PMC) of the eight-domain client SoC is one
-flat block, ``pmc``, built in ASAP7 and clocked at 800 MHz. It counts
+flat block, ``pmc``, built in ASAP7 and clocked at 1.0 GHz in release 2.0
+(800 MHz in releases 1.0 to 1.1.1). It counts
 activity events from eight power domains (six core clusters, graphics and
 the uncore), turns them into an energy estimate per domain in every
 64-cycle interval, holds the package under three power limits by moving
@@ -15,8 +16,9 @@ are built in.
 Everything visible at the pins is specified in the PMC interface document.
 This document gives the structure behind it, the clocks and resets, the
 floorplan, and the sizes and margins that follow from the requirements. It
-ends with the way release 1.1, which adds a thermal throttle, is built on
-the signed-off database of release 1.0.
+ends with the way release 1.1, which adds a thermal throttle, was built on
+the signed-off database of release 1.0, and with what changes for the
+1.0 GHz grade of release 2.0.
 
 Data flow
 ---------
@@ -575,3 +577,66 @@ LEF, Liberty, netlist, SPEF and SDC) and both test descriptions are built
 from the ECO's database, never mixed with those of release 1.0. ``make
 signoff`` builds release 1.0, applies the ECO and runs both sign-off
 configurations.
+
+Release 2.0 at 1.0 GHz
+----------------------
+
+Release 2.0 runs ``clk`` at 1.0 ns with the function of release 1.1.1,
+cycle for cycle, and must drop into the place of 1.1.1 on the chip. It is
+built again from the 1.1.1 RTL, with the outline, floorplan, grid and M7
+bands of 1.x. ``ring_clk`` stays at 4 ns, and shift and capture at 10 ns.
+
+The SoC's wires to the block do not change, so the port budgets keep their
+1.x values in picoseconds and the block's share of each path shrinks by
+250 ps. The test pins take half a ``clk`` period (500 ps) in func and
+mbist, and every crossing bound is one ``clk`` period (1,000 ps), which
+still leaves a cycle of the taking clock spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget
+     - Left for the block at 1,000 ps
+   * - north inputs (events, acknowledges)
+     - 680 ps before the edge
+     - 320 ps less uncertainty and the input register's setup
+   * - north outputs (idle requests)
+     - 625 ps after the edge
+     - 375 ps less uncertainty and clock-to-output
+   * - east outputs (ratio, regulator)
+     - 560 ps after the edge
+     - 440 ps less uncertainty and clock-to-output
+   * - ``vreg_ready``
+     - 500 ps before the edge
+     - 500 ps
+   * - ring pins
+     - 1,600 ps of 4,000 ps
+     - 2,400 ps
+
+Every signal pin is placed at the centre, on the layer and at the size
+that the 1.1.1 layout gave it, taken from a reference written from the
+1.1.1 final DEF and abstract. The pin placer cannot be left to choose,
+because it sets the pins against a first placement that the thermal logic
+of 1.1.1 changes. The floorplan check compares the die, every pin and the
+M7 bands with that reference.
+
+The outline is fixed, so utilization follows from the logic. The ceiling
+at the first placement is 58 %: at 1.0 ns the trial placed 52.7 %, and
+the global route stayed free of overflow when the design was grown to
+62 % by buffers. The 2.0 layout places 52.7 % and routes at 54.2 %.
+
+The repair after the clock tree and at global route aims at 40 ps of
+setup slack, about what the step from estimated to extracted wires and
+the flow's merged view cost, and pads hold to 10 ps at the fast corner.
+Flat timing at the top reads a block's hold 4 to 6 ps worse than the block
+alone, and the 10 ps keep that margin.
+
+Every pin of both clock trees (buffers, clock gates and the clock pins of
+registers and macros) has a slew of at most 100 ps, a tenth of the
+``clk`` period, at each corner and in each mode. The sign-off command holds
+the registers' clock pins to 60 ps at the typical corner.
+
+Static IR drop is judged with 1.5 mW on each 256x32 macro and 0.625 mW on
+each 64x28 macro, the 1.x figures scaled with the clock, and the
+workload's power at 1.0 GHz.
