@@ -221,7 +221,33 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - not run
      - 7,574
-
+   * - `23-first-pass-1g.rst`
+     - 1.1.1 function merged, 1.0 ns, 1.x settings; then the 1.1.1 pins
+     - GDS, sign-off (all but record); slack with the 1.1.1 pins
+     - +36.6; +15.0
+     - 0
+     - +15.7; +17.0
+     - 0
+     - 0 (router), drc pass
+     - 7,663
+   * - `24-levers-1g.rst`
+     - idle fence; repair margins 40 ps setup, 10 ps hold
+     - global route; GDS and slack for the margins
+     - +17.9
+     - 0
+     - +12.4
+     - 0
+     - not run
+     - 7,652
+   * - `25-signoff-1g.rst`
+     - release 2.0: 1.1.1 pins, repair margins 40 and 10 ps
+     - GDS, sign-off with --record, own checks; SIGNOFF PASS
+     - +17.9
+     - 0
+     - +12.4
+     - 0
+     - 0 (router), drc pass
+     - 7,652
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
 build's reports.

@@ -31,3 +31,19 @@ pmc-thermal,setup_slack_ns,0.036004
 pmc-thermal,synth_cells,43347
 pmc-thermal,timed_endpoints,75945
 pmc-thermal,wire_length_um,399680
+pmc_1g,bench_close_to_command_cycles,28
+pmc_1g,bench_estimate_cycles,8
+pmc_1g,bench_mbist_cycles,7685
+pmc_1g,cell_area_um2,7651.82
+pmc_1g,core_area_um2,24942.9
+pmc_1g,die_area_um2,24942.9
+pmc_1g,excepted_endpoints,680
+pmc_1g,exceptions,30
+pmc_1g,hold_slack_ns,0.012367
+pmc_1g,max_delays_ns,1
+pmc_1g,period_ns,1
+pmc_1g,power_mw,89.3749
+pmc_1g,setup_slack_ns,0.017877
+pmc_1g,synth_cells,43887
+pmc_1g,timed_endpoints,75945
+pmc_1g,wire_length_um,382169
