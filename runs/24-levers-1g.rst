@@ -25,7 +25,11 @@ started from, and the design's worst fell to -3.1 ps (lane product)::
 With the registers beside the pins, hold repair at the fast corner padded
 the pin's net with buffers that sit on the setup path too, so the wire
 saved came back as buffer delay. The fence was dropped and is not in the
-flow. This lever was measured on the layout of run 22's pins.
+flow. This lever was measured on the layout of run 22's pins; the script
+stays in the repository, and a build takes it with::
+
+  make closure-reports FLOW_SETTINGS="PRE_GLOBAL_PLACE_TCL=$PWD/flow/idle_fence.tcl \
+    PMC_IDLE_FENCE_DEPTH=3.0 PMC_IDLE_FENCE_MARGIN=2.0"
 
 Repair margins
 --------------
