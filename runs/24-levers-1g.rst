@@ -81,15 +81,27 @@ not need. In the layout with both margins the worst setup path is::
 
 and on the 1.x layout ``evt_count[15]`` into ``g_counters[0]...evt_q[15]``
 carries four hold buffers while sign-off reads +46.2 ps of hold on it at
-FF. The port budgets count from the mean clock arrival, and the
-constraints place that reference with one register clock pin chosen for
-all corners of a session. The flow repairs with the slow and the fast
-corner in one session, so its reference at FF is another pin than
-sign-off's, which times one corner at a time, and it pads the north
-inputs for a hold miss that sign-off does not see. This is the cause that
-limits the north classes, and no lever of run 22 reaches it. A repair of
-hold in a session of the fast corner alone, or the removal of the surplus
-buffers on the routed layout, is the next lever for these classes.
+FF. On the layout with both margins we followed the two buffers of the
+worst path through the saved databases: ``hold11873`` comes from the
+repair at global route, and ``hold12819`` from the hold repair on the
+routed database (``flow/eco.tcl``). Timed from the routed database before
+that repair, with its extracted wires and the flow's own constraints, the
+path has +22.8 ps of hold at FF and +70.0 ps at SS, and ``ack_q[0]`` on
+the same pin +25.1 ps, all over the 10 ps margin, so these buffers are not
+needed on the extracted wires. Both repairs run inside a global route (the
+routed-database repair opens an incremental one before it repairs), and
+we think they time the global route's estimated wires, not the
+extraction; we did not confirm which wires each repair timed.
+
+The reference for the port budgets is not the cause: we first suspected
+that the flow, which times the slow and the fast corner in one session,
+picks another reference register than sign-off does at each corner, but on
+the final layout the flow's reference and sign-off's fast-corner reference
+arrive within 0.2 ps of each other at FF. Timing the hold repairs on the
+extracted wires is the next lever for these classes, and was not tried: it
+would lift the worst path by up to the 44 ps of ``hold12819``, but
+``vreg_ready`` (+19.7 ps on the extracted layout) would then set the
+worst setup.
 
 We kept both margins (commit 1481186): the best sign-off setup of the
 three, every class with 20 ps or more in hand at global route, and hold

@@ -88,8 +88,8 @@ Out of macros        +207.4         +191.1         +194.3
 ==================== ============== ============== ==============
 
 ``vreg_ready`` lost 29 ps from global route to the extracted layout, the
-most of any class; the north classes are the worst, limited by the hold
-padding that run 24 traced.
+most of any class; the north classes are the worst, limited by hold
+buffers that the extracted layout does not need (run 24).
 
 Against release 1.1.1
 ---------------------
