@@ -248,6 +248,16 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,652
+   * - `26-release-2.0.rst`
+     - clean checkout of 9b1d1e5, release 2.0
+     - record and release sign-off runs, SIGNOFF PASS; hand-off checks
+     - +17.9
+     - 0
+     - +12.4
+     - 0
+     - 0 (router), drc pass
+     - 7,652
+
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
 build's reports.
