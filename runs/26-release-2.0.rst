@@ -41,16 +41,16 @@ Hand-off checks
 =========================== ===============================================
 Check                       Result
 =========================== ===============================================
-Ports of the abstract and   ``PASS 560 ports, LEF 560 signal pins and 2
-the three views             supply pins``, 560 pins in each view; fails on
-                            a removed pin
+Ports of the abstract and   pass, 560 ports, 560 signal pins and 2
+the three views             supply pins in the LEF, 560 pins in each
+                            view; fails on a removed pin
 MBIST description           7,685 cycles as the bench prints; the
                             generator fails on a missing memory, the check
                             on a wrong total
 Abstract, M7 bands          M1 to M6 over the die, M7 less 21 openings;
                             fails with M7 closed
-Abstract against 1.1.1      ``equals ... 562 pins, 28 obstruction shapes,
-                            21 M7 openings`` (1.1.1 rebuilt from eced38b
+Abstract against 1.1.1      equal in 562 pins, 28 obstruction shapes and
+                            21 M7 openings (1.1.1 rebuilt from eced38b
                             in ``build/release-1.1.1``); fails on
                             ``vf_valid[5]`` moved by 0.192 um alone
 Parasitics of the netlist   every loaded net annotated; with the 1.1.1
