@@ -741,16 +741,20 @@ those of the 800 MHz releases. The hand-off SDC files of 2.0 are written at
 The 2.0 layout has clock trees of its own. The flow again delays the
 ``ring_clk`` tree at its root to the mean latency of the ``clk`` tree, but
 the insertion delays are not the 1.x figures of section Clocks and resets,
-so the SoC balances its flops against those of the 2.0 views. The minimum
+so the SoC balances its flops against those of the 2.0 views. In the 2.0
+layout the mean arrival at the ``clk`` registers is 288 ps at the slow
+corner, 212 ps at the typical and 169 ps at the fast one, and at the
+``ring_clk`` registers 308, 223 and 174 ps (run 25). The minimum
 reset lengths stay 16 ``clk`` cycles and 4 ``ring_clk`` cycles, which at
 1.0 GHz and 250 MHz both come to 16 ns.
 
 The supply pins and the grid are those of 1.x, but the block draws more
 power at the faster clock. The macros are budgeted at 1.5 mW for each
 256x32 and 0.625 mW for each 64x28, the 1.x figures scaled with the clock,
-and the trial at 1.0 ns (run 22) estimated a static drop of about 2.8 %
-before routing. The SoC grid's share of the 3 % must therefore be taken
-from the 2.0 sign-off figure, not from the 0.9 % of 1.x.
+and the block's own static drop at sign-off is 2.48 % on VDD and 2.56 % on
+VSS with the workload's 89.4 mW (run 25). The SoC grid may therefore drop
+at most 0.44 % between its bumps and the M9 pins, in place of the 0.9 % of
+1.x.
 
 Hand-off views of 2.0
 ~~~~~~~~~~~~~~~~~~~~~
