@@ -42,9 +42,12 @@ SYNTH_CMD = SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_SOURCES='$(RTL_SOURCES
 # bounds it (ps); the flow's CTS_ARGS append these options
 PNR_CTS_ARGS ?= -max_skew 25
 
-# Layout: the stock ORFS makefile, one step at a time, on laypnr
-ORFS_CMD = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(ORFS_WORK)) \
+# Layout: the stock ORFS makefile, one step at a time, on laypnr.
+# ORFS_CMD_IN runs it in another work folder, for the ECOs on the final
+# database.
+ORFS_CMD = $(call ORFS_CMD_IN,$(ORFS_WORK))
+ORFS_CMD_IN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(1)) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) PMC_NETLIST=$(abspath $(NETLIST)) \
   PMC_SDC=$(abspath $(SDC)) PNR_CTS_ARGS='$(PNR_CTS_ARGS)' $(PERIOD_SETTING)$(FLOW_SETTINGS)
 
