@@ -212,7 +212,7 @@ route: global-route
 # where the finish expects its input
 eco: route
 	$(call stage,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) flow/eco.tcl $(BACKEND),\
-	  $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc,$(call ORFS_RUN,flow/eco.tcl,eco))
+	  $(RESULTS)/6_0_eco.odb $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc,$(call ORFS_RUN,flow/eco.tcl,eco))
 
 # Final database, report, GDS merge, and the files that sign-off reads
 final: eco
@@ -240,20 +240,32 @@ layout-picture: final
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # Sign-off of the whole design, from RTL to GDS, with the project's own
-# checks on the final database; the quick run judges slack and electrical
+# checks on the final database, first release 2.0 and then release 2.1 (the
+# same layout with spare cells); the quick run judges slack and electrical
 # rules alone, between layouts. SIGNOFF_FLAGS=--record writes the figures
 # to runs/signoff.csv; signoff-release runs the release bars on the same
-# build. Releases 1.0, 1.1 and 1.1.1 are built from their own commit (see
+# builds. Releases 1.0, 1.1 and 1.1.1 are built from their own commit (see
 # the README).
 SIGNOFF_CONFIG ?= signoff/pmc_1g.toml
+SPARES_CONFIG  := signoff/pmc_1g-spares.toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
-signoff: final synth
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks check-routed || status=1; exit $$status
 
-signoff-release: final synth
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
+# The own checks of 2.1 run in a make of its own on the spare layout's
+# folder; final is built by then and taken as it stands
+SPARES_MAKE = $(MAKE) --no-print-directory -k WORK=$(SPARES_WORK) -o final
+
+signoff: final synth spares
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g; status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks check-routed || status=1; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g-spares || status=1; \
+	$(SPARES_MAKE) own-checks check-routed spare-check spare-check-fault || status=1; \
+	exit $$status
+
+signoff-release: final synth spares
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release; status=$$?; \
+	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release-spares || status=1; \
+	exit $$status
 
 signoff-quick: final synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
@@ -337,3 +349,4 @@ include scripts/bench.mk
 include flow/handoff.mk
 include flow/closure.mk
 include scripts/release.mk
+include eco/spares/spares.mk

@@ -92,6 +92,9 @@ puts "ECO: [llength $added] cells added, [dict size $touched] nets routed again"
 if { [llength $added] > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 }
+# Routed and repaired, before fill: where the spare cells start
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

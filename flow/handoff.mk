@@ -19,9 +19,14 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/pmc.gds $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/p
 # The views run in a make of their own once final is done, so that they
 # never read a database that is still being written. handoff-views builds
 # them from the final results as they stand. The checks keep going past a
-# failure, so that one run reports every check and fault.
-handoff: final release-1.1.1
-	@$(MAKE) --no-print-directory --keep-going handoff-check
+# failure, so that one run reports every check and fault. Release 2.0
+# comes first, then release 2.1 from the spare layout's folder with its
+# spare list.
+handoff: final release-1.1.1 spares
+	@status=0; $(MAKE) --no-print-directory --keep-going handoff-check || status=1; \
+	$(MAKE) --no-print-directory --keep-going WORK=$(SPARES_WORK) -o final -o release-1.1.1 -o spares \
+	  handoff-check spare-list || status=1; \
+	exit $$status
 
 handoff-views: $(HANDOFF_FILES)
 

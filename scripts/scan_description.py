@@ -19,6 +19,8 @@ SCAN_CELL = re.compile(r"^SDFHx\d+_ASAP7_75t_")
 LATCH = re.compile(r"^(DLL|DHL)x\d+_ASAP7_75t_")
 CLOCK_GATE = re.compile(r"^ICGx\d+_ASAP7_75t_")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC)")
+SPARE_FLOP = re.compile(r"^DFFHQNx\d+_ASAP7_75t_")
+TIE = re.compile(r"^TIE(HI|LO)x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 DEPTH = 64
 
@@ -55,6 +57,7 @@ HEADER = """\
 # bit comes out of the chain inverted, LOAD xor UNLOAD of any of its cells.
 # Instance names are given without the Verilog escape.
 """
+SPARE_RECORD = "#   spare INSTANCE                       spare flip-flop in no chain, clock and data tied\n"
 
 
 class DescriptionError(Exception):
@@ -149,11 +152,19 @@ def describe(netlist):
     """Chains of the netlist, or DescriptionError with every problem found."""
     problems = []
 
-    # Cell types
+    # Cell types. A spare flip-flop is outside the chains, with its clock and
+    # data on tie cells.
     unknown = {}
+    spares = []
     for name, (cell, _) in netlist.cells.items():
         if not known(cell):
             unknown.setdefault((cell, "unknown cell type"), []).append(name)
+        elif SPARE_FLOP.match(cell) and plain(name).startswith("spare_"):
+            for pin in ("CLK", "D"):
+                driver = netlist.driver.get(netlist.pin(name, pin) or "")
+                if driver is None or not TIE.match(netlist.cell(driver[0])):
+                    problems.append(f"spare flip-flop {plain(name)}: {pin} is not tied")
+            spares.append(plain(name))
         elif SEQUENTIAL.match(cell) and not (SCAN_CELL.match(cell) or LATCH.match(cell)
                                              or CLOCK_GATE.match(cell)):
             unknown.setdefault((cell, "unknown sequential cell type"), []).append(name)
@@ -206,6 +217,7 @@ def describe(netlist):
 
     for entry in chains:
         entry["clocks"] = clocks
+        entry["spares"] = sorted(spares)
     return chains
 
 
@@ -232,7 +244,11 @@ def lockups(entry):
 def write(netlist, chains, path):
     digest = hashlib.sha256(netlist.text.encode()).hexdigest()
     source = os.path.basename(netlist.path)
-    lines = [f"{FORMAT} {VERSION}", HEADER.format(netlist=source), f"netlist {source} {digest}", ""]
+    header = HEADER.format(netlist=source)
+    spares = chains[0]["spares"] if chains else []
+    if spares:
+        header = header.replace("#   end CELLS", SPARE_RECORD + "#   end CELLS", 1)
+    lines = [f"{FORMAT} {VERSION}", header, f"netlist {source} {digest}", ""]
 
     for port in CLOCKS:
         lines.append(f"clock {port} {PERIOD_NS:.1f} 0.0 {PERIOD_NS / 2:.1f}")
@@ -255,6 +271,10 @@ def write(netlist, chains, path):
         for position, (name, load, _) in enumerate(cells):
             lines.append(f"cell {chain} {position} {plain(name)} {load % 2} {(parity + load) % 2}")
             count += 1
+    # Spare flip-flops, where the layout has them
+    if spares:
+        lines.append("")
+        lines += [f"spare {name}" for name in spares]
     lines.append("")
     lines.append(f"end {count}")
 
@@ -311,6 +331,8 @@ def record(description, kind, values):
         description["chains"][int(values[0])]["segments"].append((int(values[1]), int(values[2]), values[3]))
     elif kind == "lockup":
         description["chains"][int(values[0])]["lockups"].append((int(values[1]), values[2], values[3], values[4]))
+    elif kind == "spare":
+        description.setdefault("spares", []).append(values[0])
     elif kind == "cell":
         chain, position = int(values[0]), int(values[1])
         cells = description["chains"][chain]["cells"]
