@@ -350,3 +350,4 @@ include flow/handoff.mk
 include flow/closure.mk
 include scripts/release.mk
 include eco/spares/spares.mk
+include scripts/base.mk
