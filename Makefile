@@ -259,7 +259,7 @@ signoff: final synth spares
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks check-routed || status=1; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g-spares || status=1; \
-	$(SPARES_MAKE) own-checks check-routed spare-check spare-check-fault || status=1; \
+	$(SPARES_MAKE) own-checks check-routed spare-check spare-check-fault base-check base-check-fault || status=1; \
 	exit $$status
 
 signoff-release: final synth spares

@@ -415,3 +415,30 @@ change.
      - Release 2.0; the size check of ``pmc_1g`` on the trial's netlist
        holds 43,837 cells to 96,000 (run 22), and on the 2.0 netlist in
        runs 23 and 25
+   * - DR-28
+     - One ``make signoff`` rebuilds 2.0, adds the spares and then makes
+       the metal change, and 2.1.1's frozen check compares with the 2.1
+       layout of that same run. If a tool or a 2.0 script changes after
+       2.1 goes to silicon and the rebuilt 2.0 legalizes one buffer a site
+       over, the spares land elsewhere, the change takes other spares, every
+       check passes, and the 2.1.1 metal masks no longer fit the 2.1
+       wafers.
+     - high
+     - The release of 2.1 commits its base record: every instance with
+       master, origin and orientation, and a digest of each GDS layer
+       below M1, written by its generator. ``make`` stops before the 2.1.1
+       change when the rebuilt 2.1 differs from it.
+     - Release 2.1: ``base-check`` against the committed record,
+       ``base-check-fault`` (fails on ``clkbuf_0_clk`` moved one site alone)
+   * - DR-29
+     - Compared with the filled 2.0 layout, every site that a spare takes
+       held a filler, so each counts as a removed cell, and the new fill
+       changes the fillers beside each spare: ``pmc_1g-spares`` fails
+       across the core on cells that carry no function.
+     - medium
+     - 2.1 starts from the routed 2.0 database after its ECO and before
+       fill, and its frozen start is that same database (``unfilled.def``).
+       The frozen check does not count the fill, so only the spare cells
+       are excepted.
+     - Release 2.1: the frozen check of ``pmc_1g-spares`` (run 27: 1,568
+       cells added, 0 removed, moved or resized, 271 nets rerouted)

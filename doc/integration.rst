@@ -971,3 +971,48 @@ the same value allows them in 64 ns, 786,432 units per ns, which is
 50,331,648 x 4 / 5 = 40,265,318.4, rounded down to 40,265,318
 (0x02666666). In the same way it writes SETTLE = 0x0140 to keep the
 320 ns that the reset value gave at 800 MHz.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells, and it is the release that
+goes to silicon. Clusters of spare gates and flip-flops stand on free sites
+all over the standard-cell area, so that a later fix can be made in the
+metal masks alone (specification, Release 2.1: spare cells). The spares
+were added to the routed 2.0 layout without moving any 2.0 cell, and
+every spare input is tied inside its cluster, so the function, the clock
+trees, the scan chains and the timing at the ports are those of 2.0.
+
+What changes for the SoC is the netlist and the GDS: ``pmc.v`` holds the
+1,568 spare and tie cells, and ``pmc.gds`` their cells, the tie wiring and
+the fill around them. The pins, the outline, the M7 bands and the
+abstract are those of 2.0, and so of 1.1.1. The timing views, SPEF and
+SDC files are written again from the 2.1 layout, since the router moved
+a few wires next to the new ties, and a chip must take the 2.1 files
+together. The procedures of sections Memory BIST and Scan are unchanged.
+
+``make handoff`` writes the 2.1 views into ``build/pmc_1g-spares/handoff/``
+with the file names of 2.0 and runs every check of 2.0 on them. It adds
+``pmc_spares.txt``, the spare list, with one line a cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Contents
+   * - instance
+     - ``spare_cK_TYPEI``, cluster K, index I, or ``spare_cK_tiehi`` and
+       ``spare_cK_tielo``
+   * - master
+     - the kit cell, such as ``NAND2x1_ASAP7_75t_R``
+   * - x, y
+     - origin in um, in the block's coordinates
+   * - orientation
+     - as placed, ``N`` or ``FS``
+   * - cluster
+     - K
+
+The spare flip-flops are plain D flip-flops (DFFHQNx1) with clock and data
+tied low. They are on no chain, and ``pmc_scan.txt`` lists them in
+``spare`` records after the chains, so a test program finds the same 9,040
+scan cells in the same order as in 2.0.

@@ -640,3 +640,78 @@ the registers' clock pins to 60 ps at the typical corner.
 Static IR drop is judged with 1.5 mW on each 256x32 macro and 0.625 mW on
 each 64x28 macro, the 1.x figures scaled with the clock, and the
 workload's power at 1.0 GHz.
+
+Release 2.1: spare cells
+------------------------
+
+Release 2.1 is the 2.0 layout with clusters of spare cells on free sites,
+so that a later fix can be made in the metal masks alone. The spares are
+added by an ECO on the routed 2.0 database before its fill, which moves no
+2.0 cell and changes no function. Every spare input is tied to a tie cell
+of its own cluster and every output is open, so no spare toggles and the
+clock trees are those of 2.0. No spare is on a scan chain.
+
+The fixes we plan for are those of the register block and the control
+logic, a few gates at a register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Spares
+   * - a reset value or a constant bit
+     - an inverter and a NAND2 at the flip-flop's data input (or a NOR2
+       and an inverter)
+   * - a decode or an enable
+     - an AOI22 or OAI22, with an inverter
+   * - a count or compare bit
+     - an XOR2
+   * - a register stage
+     - a flip-flop
+   * - hold or slew on the new wiring
+     - a buffer
+
+The largest fix is one byte-wide field of a register, eight bits, each
+with an inverter and a NAND2 near its flip-flop. The flip-flops of one
+register lie close together (bit 2 of the six idle timers lies in a 7 x 7 um
+area of the 2.0 layout), so the eight pairs must be found within 20 um.
+A cluster therefore holds two inverters, two buffers, two NAND2 and two
+NOR2, and one each of AOI22, OAI22, XOR2 and a D flip-flop, with a tie-high
+and a tie-low cell. The clusters stand on a diamond lattice, every other
+point of a 10 um grid, which puts every point of the core within 10 um of
+a lattice point and, by area (800 um2 within 20 um against 200 um2 a
+cluster), about four clusters within 20 um: eight of each paired type.
+
+The masters are those the repair and synthesis already use, at RVT:
+INVx2, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, XOR2x2, DFFHQNx1, TIEHIx1
+and TIELOx1. A cluster takes 1.44 um2. Lattice points inside a macro, its
+halo or a channel mouth have no cluster, and the sites they would have
+served get one of their own where the lattice leaves them more than 18.5 um
+from a spare of some type.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares of 2.1 (run 27)
+     - Count
+     - Area
+   * - clusters
+     - 112 (98 on the lattice, 14 added)
+     -
+   * - INVx2, BUFx2, NAND2x1, NOR2x1
+     - 224 each
+     - 13.1, 16.3, 19.6, 19.6 um2
+   * - AOI22x1, OAI22x1, XOR2x2, DFFHQNx1
+     - 112 each
+     - 16.3, 16.3, 18.0, 32.7 um2
+   * - TIEHIx1, TIELOx1
+     - 112 each
+     - 4.9, 4.9 um2
+   * - all
+     - 1,568
+     - 161.7 um2, 2.1 % of the 7,651.8 um2 of logic cells in 2.0
+
+Every site of the core, outside the macros and their halos, lies within
+20 um (Manhattan, from the site's centre to the spare's) of an unused
+spare of each type. The spare check holds the layout to this, to the mix
+of each cluster and to the ties.

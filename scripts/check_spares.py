@@ -516,7 +516,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="LEF of the cells, the macros and the sites")
     parser.add_argument("--types", required=True, help="type, master and count of the cells of one cluster")
-    parser.add_argument("--scan", help="scan description, read where it exists")
+    parser.add_argument("--scan", help="scan description; the check fails without it")
     parser.add_argument("--used", help="spares that a metal-only ECO uses, one name a line")
     parser.add_argument("--distance", type=float, default=20.0, help="coverage distance (um)")
     args = parser.parse_args()

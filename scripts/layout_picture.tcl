@@ -17,6 +17,13 @@ foreach control {"Instances/Physical/Fill cell" "Nets/Power" "Nets/Ground" "Nets
   "Layers/V7" "Layers/V8" "Layers/Pad"} {
   lappend options -display_option [list $control false]
 }
+# Further controls to hide, such as the M7 bands on a picture of spares
+if { [info exists ::env(PICTURE_HIDE)] } {
+  foreach control $::env(PICTURE_HIDE) {
+    lappend options -display_option [list $control false]
+  }
+}
+
 set area {}
 if { [info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) != "" } {
   set area [list -area $::env(PICTURE_AREA)]

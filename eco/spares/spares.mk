@@ -68,3 +68,14 @@ spare-list: $(SPARE_LIST)
 
 $(SPARE_LIST): $(FINAL_DEF) scripts/spare_list.py
 	python3 scripts/spare_list.py $(FINAL_DEF) $@
+
+# Picture of the spares: the macros and the spare cells alone
+SPARES_PICTURE ?= doc/spares-2.1.png
+
+.PHONY: spares-picture
+
+spares-picture: spares
+	python3 scripts/spare_def.py $(SPARES_WORK)/final.def $(SPARES_CHECKS)/spares_only.def
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(abspath $(SPARES_CHECKS))/spares_only.def PICTURE_WIDTH=800 \
+	  PICTURE_HIDE='"Blockages/Routing" "Blockages/Placement"' PICTURE_FILE=$(CURDIR)/$(SPARES_PICTURE) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit scripts/layout_picture.tcl > $(SPARES_LOGS)/spares_picture.log 2>&1
