@@ -240,31 +240,38 @@ layout-picture: final
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # Sign-off of the whole design, from RTL to GDS, with the project's own
-# checks on the final database, first release 2.0 and then release 2.1 (the
-# same layout with spare cells); the quick run judges slack and electrical
-# rules alone, between layouts. SIGNOFF_FLAGS=--record writes the figures
-# to runs/signoff.csv; signoff-release runs the release bars on the same
-# builds. Releases 1.0, 1.1 and 1.1.1 are built from their own commit (see
-# the README).
+# checks on the final database: release 2.0, then 2.1 (the same layout with
+# spare cells) and 2.1.1 (2.1 with the reset-value change in metal). The
+# quick run judges slack and electrical rules of 2.0 alone, between
+# layouts. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv;
+# signoff-release runs the release bars on the same builds. Releases 1.0,
+# 1.1 and 1.1.1 are built from their own commit (see the README).
 SIGNOFF_CONFIG ?= signoff/pmc_1g.toml
 SPARES_CONFIG  := signoff/pmc_1g-spares.toml
+RV_CONFIG      := signoff/pmc_1g-reset-values.toml
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 
-# The own checks of 2.1 run in a make of its own on the spare layout's
-# folder; final is built by then and taken as it stands
+# The own checks of 2.1 and 2.1.1 run in a make of their own on each
+# layout's folder; final is built by then and taken as it stands
 SPARES_MAKE = $(MAKE) --no-print-directory -k WORK=$(SPARES_WORK) -o final
+RV_MAKE     = $(MAKE) --no-print-directory -k WORK=$(RV_WORK) -o final RTL_DIR=$(RESET_VALUES_SRC)/rtl \
+  SPARE_USED=$(RV_USED)
 
-signoff: final synth spares
+signoff: final synth spares reset-values-layout reset-values-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g; status=$$?; \
 	$(MAKE) --no-print-directory -k own-checks check-routed || status=1; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g-spares || status=1; \
 	$(SPARES_MAKE) own-checks check-routed spare-check spare-check-fault base-check base-check-fault || status=1; \
+	signoff run $(RV_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g-reset-values || status=1; \
+	$(RV_MAKE) own-checks check-routed spare-check || status=1; \
+	$(MAKE) --no-print-directory -k reset-values-proof reset-values-proof-fault || status=1; \
 	exit $$status
 
-signoff-release: final synth spares
+signoff-release: final synth spares reset-values-layout reset-values-synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release; status=$$?; \
 	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release-spares || status=1; \
+	signoff run $(RV_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release-reset-values || status=1; \
 	exit $$status
 
 signoff-quick: final synth
@@ -334,13 +341,18 @@ bench-sim-fault:
 # CI: the function checks of the sign-off command (coverage since RTL
 # freeze), the bench in the four-state simulator at the design's period and
 # at CI_PERIOD_NS, the flow through detailed placement with its checks, the
-# equivalence check, and the early sign-off run on the placed DEF
+# equivalence check, and the early sign-off run on the placed DEF; then for
+# release 2.1.1 the bench of the patched source at both periods with its
+# deliberate failure, the paired proof with its failing patch, and the
+# function checks of the sign-off command on the patched source
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: bench-sim bench-sim-fault ci-flow equivalence
 	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
+	$(MAKE) --no-print-directory reset-values-ci
+	signoff run $(RV_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function-reset-values
 
 .PHONY: ci bench-sim bench-sim-fault
 
@@ -350,4 +362,6 @@ include flow/handoff.mk
 include flow/closure.mk
 include scripts/release.mk
 include eco/spares/spares.mk
+include eco/reset_values/reset_values.mk
+include eco/reset_values/metal.mk
 include scripts/base.mk

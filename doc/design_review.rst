@@ -442,3 +442,43 @@ change.
        are excepted.
      - Release 2.1: the frozen check of ``pmc_1g-spares`` (run 27: 1,568
        cells added, 0 removed, moved or resized, 271 nets rerouted)
+   * - DR-30
+     - A read-only REVISION register, as first planned for 2.1.1, does not
+       tell the grade on the parts that go to silicon: its address reads
+       ERROR on every 1.x, 2.0 and 2.1 part, so firmware that takes ERROR
+       as 800 MHz sets the limits for an 80 ns interval on a 2.1 part,
+       whose interval is 64 ns.
+     - medium
+     - 2.1.1 needs no identification: SETTLE and the six T_ waits reset to
+       0x0140 and 20, the 1.1.1 times at 1.0 GHz, so the regulator and the
+       idle handshakes are safe from reset before firmware writes them.
+       Firmware still takes the grade from the SoC (integration notes,
+       Release 2.1.1).
+     - Release 2.1.1: the bench run ``reset_values`` and the end of run
+       ``reset`` read SETTLE and the T_ registers after each reset and time
+       the first settle wait (321 edges) and an idle wait (22 edges) from
+       reset (run 29)
+   * - DR-31
+     - Equivalence of the 2.1.1 netlist with the patched RTL passes for any
+       patch, so a patch that also changed another reset value or a decode
+       would pass every check.
+     - medium
+     - A paired proof holds the patch to the seven bits: the 2.0 and the
+       patched RTL are each synthesized and proved equal to their netlist,
+       and the patched netlist, with the seven bits held at their 2.0 value
+       in reset, is proved equal to the 2.0 netlist register by register.
+       The bench reads both registers after each reset alone and together.
+     - Release 2.1.1: ``reset-values-proof`` in ``make signoff`` and in
+       CI, and ``reset-values-proof-fault``, which fails on a patch that
+       also changes ``settle[5]`` (run 29)
+   * - DR-32
+     - A frozen table that keeps the base layers but not the placement
+       counts no resized cell, so a repair that swaps a driver to SLVT in
+       place would read 0 in every figure while a base mask changes.
+     - low
+     - ``pmc_1g-reset-values`` keeps placement as well as the base layers,
+       its figures include cells resized, and the metal change runs no
+       repair: its new wiring needs none, and sizing and threshold swaps
+       are not called.
+     - Release 2.1.1: the frozen check of ``pmc_1g-reset-values`` and its
+       figures (run 29)

@@ -1016,3 +1016,69 @@ The spare flip-flops are plain D flip-flops (DFFHQNx1) with clock and data
 tied low. They are on no chain, and ``pmc_scan.txt`` lists them in
 ``spare`` records after the chains, so a test program finds the same 9,040
 scan cells in the same order as in 2.0.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 is the 2.1 part with two reset values changed in the metal
+masks alone (specification, Release 2.1.1: reset values in metal). SETTLE
+resets to 0x0140 (320) and the six idle waits T_CLKSTOP_IN to
+T_CLKSTOP_OUT to 20, so that from reset a higher ratio goes out 321 ns
+after the regulator accepts a code and each idle wait takes 22 ns, as in
+1.1.1 (321.25 ns and 22.5 ns at 800 MHz). Every other register, field and
+port behaves as in 2.1, cycle for cycle.
+
+What changes for the SoC is the netlist, the metal layers of the GDS, the
+SPEF and the timing views: seven spare inverters and seven spare NAND2 of
+2.1 now drive the data inputs of the seven changed flip-flops, and their
+ties and wires changed. The cells, their places, the fill and every layer
+below M1 are those of 2.1, and the pins, the outline and the abstract are
+those of 2.1, 2.0 and 1.1.1. ``make handoff`` writes the 2.1.1 views into
+``build/pmc_1g-reset-values/handoff/`` with the file names of 2.0, runs
+every check of 2.1 on them, compares the cells and the layers below M1
+with the committed base record of 2.1, and adds ``pmc_spares_used.txt``,
+the spares that the change took, each with its flip-flop and its distance
+from it. The procedures of sections Memory BIST and Scan are unchanged;
+the changed bits stay on their chains at their places.
+
+Firmware for a 2.1.1 part still takes the grade from the SoC, as for 2.0
+and 2.1, and still writes the energies per interval of the time-based
+fields (section Release 2.0, Time-based registers). Of the cycle counts,
+SETTLE and the six waits need no write to keep the 1.1.1 times:
+
+.. list-table:: Time-based fields at reset, release 2.1.1
+   :header-rows: 1
+
+   * - Register and field
+     - Reset in 2.1.1
+     - Time at 1.0 GHz from reset
+     - To write at 1.0 GHz
+   * - LIMIT0 to LIMIT2, PKG_MARGIN, DOM_MARGIN, the power ceilings of the
+       V-F tables
+     - as 2.0
+     - per 64 ns interval
+     - value times 0.8, as for 2.0
+   * - K_DOMAIN, K_PKG0 to K_PKG2
+     - 4
+     - 2^k x 64 ns
+     - as for 2.0 (no exact value; k is kept)
+   * - SETTLE
+     - 0x0140 (320)
+     - 321 ns to a higher ratio
+     - nothing for the 1.1.1 time; a value written for 800 MHz is scaled
+       by 1.25, as for 2.0
+   * - T_CLKSTOP_IN, T_FLUSH_IN, T_PGATE_IN, T_PGATE_OUT, T_FLUSH_OUT,
+       T_CLKSTOP_OUT
+     - 20
+     - 22 ns each wait
+     - nothing for the 1.1.1 time; a value written for 800 MHz is scaled
+       by 1.25, as for 2.0
+   * - IDLE_AUTO
+     - 0 (off)
+     - n x 64 ns
+     - value times 1.25, rounded up, as for 2.0
+
+Firmware that already writes SETTLE = 0x0140 and 20 into the waits, as
+section Release 2.0 asks, works unchanged on 2.1.1. A test program that
+reads the reset values expects 0x0140 and 20 on 2.1.1 and 0x0100 and 16 on
+2.0 and 2.1.

@@ -336,8 +336,9 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
    * - 0x000D
      - SETTLE
      - RW
-     - 0x0100
-     - bits 15:0 regulator settle count, ``clk`` cycles
+     - 0x0140
+     - bits 15:0 regulator settle count, ``clk`` cycles. The reset value
+       is 0x0140 from release 2.1.1 and 0x0100 in the releases before it
    * - 0x000E
      - THERM_LIMIT
      - RW
@@ -364,9 +365,10 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - T_CLKSTOP_IN, T_FLUSH_IN, T_PGATE_IN, T_PGATE_OUT, T_FLUSH_OUT,
        T_CLKSTOP_OUT
      - RW
-     - 16
+     - 20
      - bits 11:0 wait after each acknowledge, ``clk`` cycles, shared by all
-       domains
+       domains. The reset value is 20 from release 2.1.1 and 16 in the
+       releases before it
    * - 0x0030 + d
      - IDLE_STATE
      - RO

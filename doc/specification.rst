@@ -715,3 +715,53 @@ Every site of the core, outside the macros and their halos, lies within
 20 um (Manhattan, from the site's centre to the spare's) of an unused
 spare of each type. The spare check holds the layout to this, to the mix
 of each cluster and to the ties.
+
+Release 2.1.1: reset values in metal
+------------------------------------
+
+Release 2.1.1 is the 2.1 layout with two reset values changed, in the metal
+masks alone. At 1.0 GHz the 2.0 reset values of SETTLE (256) and of the six
+idle waits (16) give 256 ns and 16 ns, where release 1.1.1 at 800 MHz gave
+320 ns and 20 ns. From 2.1.1 on SETTLE (0x000D) resets to 0x0140 (320), and
+T_CLKSTOP_IN, T_FLUSH_IN, T_PGATE_IN, T_PGATE_OUT, T_FLUSH_OUT and
+T_CLKSTOP_OUT (0x0028 to 0x002D) reset to 20, so that the regulator and the
+idle handshakes keep the 1.1.1 times from reset, before firmware writes
+them. Every other register, field and port behaves as in 2.1, cycle for
+cycle.
+
+Seven register bits change their reset value, each from 0 to 1: bit 6 of
+SETTLE and bit 2 of each of the six waits. The times from reset are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Cycles of ``clk``
+     - 2.1 (reset values 256, 16)
+     - 2.1.1 (reset values 320, 20)
+   * - first settle wait: from the edge at which the regulator accepts a
+       command to the edge at which a higher ratio goes out
+     - SETTLE + 1 (the timer loads at the accepting edge and the ratio
+       leaves one edge after it reaches 0)
+     - 257 ns
+     - 321 ns (1.1.1: 321.25 ns)
+   * - idle wait: from the edge that first samples an acknowledge to the
+       next request change
+     - wait + 2 (the acknowledges are registered before use)
+     - 18 ns
+     - 22 ns (1.1.1: 22.5 ns)
+
+The RTL of 2.1.1 is the 2.0 RTL with the two reset assignments of the
+register file changed. Each changed bit is a scan flip-flop whose
+functional data input takes the register's next value, which is 0 while
+the register file is in reset. In the layout a spare inverter and a spare
+NAND2 of a nearby cluster go ahead of that input, in the functional path
+and so ahead of the flip-flop's scan multiplexer:
+``D = NAND2(INV(next), main_rst_n)``, which is 1 in reset and the old next
+value outside it. The reset net gains seven loads. No cell is added,
+removed, moved or resized, and the fill stays that of 2.1: only tie
+connections and wires change, so the masks below M1 are those of 2.1.
+
+The paired proof holds the RTL change to these seven bits: with those bits
+held at their 2.0 value in reset, the patched design equals 2.0 register by
+register, every next state included.
