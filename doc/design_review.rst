@@ -449,15 +449,15 @@ change.
        as 800 MHz sets the limits for an 80 ns interval on a 2.1 part,
        whose interval is 64 ns.
      - medium
-     - 2.1.1 needs no identification: SETTLE and the six T_ waits reset to
+     - 2.1.1 needs no identification: SETTLE and the six idle waits reset to
        0x0140 and 20, the 1.1.1 times at 1.0 GHz, so the regulator and the
        idle handshakes are safe from reset before firmware writes them.
        Firmware still takes the grade from the SoC (integration notes,
        Release 2.1.1).
      - Release 2.1.1: the bench run ``reset_values`` and the end of run
-       ``reset`` read SETTLE and the T_ registers after each reset and time
+       ``reset`` read SETTLE and the six wait registers after each reset and time
        the first settle wait (321 edges) and an idle wait (22 edges) from
-       reset (run 29)
+       reset (run 28)
    * - DR-31
      - Equivalence of the 2.1.1 netlist with the patched RTL passes for any
        patch, so a patch that also changed another reset value or a decode
@@ -470,7 +470,7 @@ change.
        The bench reads both registers after each reset alone and together.
      - Release 2.1.1: ``reset-values-proof`` in ``make signoff`` and in
        CI, and ``reset-values-proof-fault``, which fails on a patch that
-       also changes ``settle[5]`` (run 29)
+       also changes ``settle[5]`` (run 28)
    * - DR-32
      - A frozen table that keeps the base layers but not the placement
        counts no resized cell, so a repair that swaps a driver to SLVT in
@@ -481,4 +481,4 @@ change.
        repair: its new wiring needs none, and sizing and threshold swaps
        are not called.
      - Release 2.1.1: the frozen check of ``pmc_1g-reset-values`` and its
-       figures (run 29)
+       figures (run 28)

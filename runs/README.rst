@@ -257,6 +257,26 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,652
+   * - `27-release-2.1.rst`
+     - clean checkout of db3717a, release 2.1: 2.0 and 112 spare clusters
+     - record and release sign-off runs of pmc_1g and pmc_1g-spares,
+       SIGNOFF PASS; spare and base checks; hand-off checks
+     - +17.7
+     - 0
+     - +12.4
+     - 0
+     - 0 (router), drc pass
+     - 7,813
+   * - `28-reset-values-2.1.1.rst`
+     - 7a8049b, release 2.1.1: reset values in metal on 14 spares
+     - sign-off of pmc_1g-reset-values with --record, SIGNOFF PASS; own
+       checks; paired proof
+     - +17.8
+     - 0
+     - +12.4
+     - 0
+     - 0 (router), drc pass
+     - 7,813
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
