@@ -172,31 +172,87 @@ below a picosecond, every class keeps its 2.0 margin to within 0.7 ps, and
 moving the neighbouring wires back would reroute more 2.0 nets of the
 frozen layout.
 
-Other figures
--------------
+Every target, 2.1 against 2.0
+-----------------------------
 
-================================ ============== ==============
-Figure                           2.0 (run 25)   2.1
-================================ ============== ==============
-Cells after synthesis            43,887         43,887
-Logic cells placed and routed    53,286         54,854
-Cell area                        7,651.8 um2    7,813.5 um2
-Utilization (sign-off's count)   54.4 %         55.1 %
-SLVT                             5.8 %          5.7 %
-Wire length                      382,169 um     383,062 um
-Vias                             495,865        500,844
-Power (workload, TT)             89.375 mW      89.376 mW
-Leakage                          2.3859 mW      2.3860 mW
-IR drop, VSS (estimate)          2.56 %         2.56 %
-Clock latency, skew              307.7, 23.8 ps 307.7, 23.8 ps
-Router violations, DRC           0, pass        0, pass
-DRC markers of stock rules       23,459         23,732
-LVS                              pass           pass
-Bench, coverage, mutants         12 of 12;      the same bench
-                                 100 / 99.61 %; on the same RTL
-                                 29 of 30,
-                                 18 of 20
-================================ ============== ==============
+.. list-table::
+   :header-rows: 1
+
+   * - Target, figure
+     - 2.0 (run 25)
+     - 2.1
+   * - Clock, func and mbist, 1.0 GHz
+     - setup +17.9 ps (SS), hold +12.4 ps (FF)
+     - setup +17.7 ps (SS), hold +12.4 ps (FF)
+   * - Shift and capture, 100 MHz
+     - setup +4,106.9 ps, hold +12.4 ps; 18 of 18 macros
+     - setup +4,106.8 ps, hold +12.4 ps; 18 of 18 macros
+   * - Port budgets
+     - met; ``vreg_ready`` +19.7 ps
+     - met; ``vreg_ready`` +19.7 ps
+   * - Drop-in: pins, die, M7 bands
+     - 562 of 562 as in 1.1.1; abstract equal to 1.1.1's
+     - 562 of 562 as in 1.1.1; abstract equal to 1.1.1's
+   * - Cells after synthesis
+     - 43,887
+     - 43,887
+   * - Logic cells placed and routed
+     - 53,286
+     - 54,854 (with 1,568 spare and tie cells)
+   * - Cell area
+     - 7,651.8 um2
+     - 7,813.5 um2
+   * - Utilization (sign-off's count)
+     - 54.4 %
+     - 55.1 %
+   * - SLVT
+     - 5.8 %
+     - 5.7 %
+   * - Static IR drop, VSS (estimate)
+     - 2.56 %
+     - 2.56 %
+   * - Power, workload at TT (estimate)
+     - 89.375 mW
+     - 89.376 mW
+   * - Leakage
+     - 2.3859 mW
+     - 2.3860 mW
+   * - Macro paths, worst (at least 60 ps)
+     - +172.1 ps
+     - +170.5 ps
+   * - Clock slew, SS, TT, FF
+     - 85.7, 57.1, 51.7 ps
+     - 85.7, 57.1, 51.7 ps
+   * - Clock latency, skew
+     - 307.7, 23.8 ps
+     - 307.7, 23.8 ps
+   * - MBIST
+     - 7,685 cycles
+     - 7,685 cycles
+   * - Scan
+     - 8 chains of 1,130
+     - 8 chains of 1,130; no spare on a chain
+   * - Estimate, interval close to command
+     - 8 and 28 cycles
+     - 8 and 28 cycles
+   * - Wire length, vias
+     - 382,169 um, 495,865
+     - 383,062 um, 500,844
+   * - Router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass
+   * - DRC markers of stock rules (not judged)
+     - 23,459
+     - 23,732
+   * - Timing views against the layout
+     - worst 4.0 ps (run 26)
+     - worst 4.01 ps
+   * - Bench, coverage, mutants
+     - 12 of 12; 100 % lines, 99.61 % branches; 29 of 30 and 18 of 20
+     - the same RTL and bench; gatesim 24 of 24 items on the 2.1 netlist
+   * - Spares
+     - none
+     - 112 clusters, 1,568 cells; every site within 20 um of each type
 
 Hand-off
 --------
