@@ -429,7 +429,8 @@ change.
        below M1, written by its generator. ``make`` stops before the 2.1.1
        change when the rebuilt 2.1 differs from it.
      - Release 2.1: ``base-check`` against the committed record,
-       ``base-check-fault`` (fails on ``clkbuf_0_clk`` moved one site alone)
+       ``base-check-fault`` (fails on ``clkbuf_0_clk`` moved one site alone);
+       ``make signoff`` of 2.1.1 runs it before the change (runs 27 to 29)
    * - DR-29
      - Compared with the filled 2.0 layout, every site that a spare takes
        held a filler, so each counts as a removed cell, and the new fill
@@ -457,7 +458,7 @@ change.
      - Release 2.1.1: the bench run ``reset_values`` and the end of run
        ``reset`` read SETTLE and the six wait registers after each reset and time
        the first settle wait (321 edges) and an idle wait (22 edges) from
-       reset (run 28)
+       reset (runs 28 and 29)
    * - DR-31
      - Equivalence of the 2.1.1 netlist with the patched RTL passes for any
        patch, so a patch that also changed another reset value or a decode
@@ -470,7 +471,7 @@ change.
        The bench reads both registers after each reset alone and together.
      - Release 2.1.1: ``reset-values-proof`` in ``make signoff`` and in
        CI, and ``reset-values-proof-fault``, which fails on a patch that
-       also changes ``settle[5]`` (run 28)
+       also changes ``settle[5]`` (runs 28 and 29)
    * - DR-32
      - A frozen table that keeps the base layers but not the placement
        counts no resized cell, so a repair that swaps a driver to SLVT in
@@ -481,4 +482,5 @@ change.
        repair: its new wiring needs none, and sizing and threshold swaps
        are not called.
      - Release 2.1.1: the frozen check of ``pmc_1g-reset-values`` and its
-       figures (run 28)
+       figures (runs 28 and 29: 0 cells added, removed, resized or moved,
+       33 nets rerouted)

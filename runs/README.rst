@@ -277,6 +277,16 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 7,813
+   * - `29-release-2.1.1.rst`
+     - two clean checkouts of 27c5cc2, release 2.1.1
+     - record and release sign-off runs of all three configurations,
+       SIGNOFF PASS; own checks, proof; hand-off checks
+     - +17.8
+     - 0
+     - +12.4
+     - 0
+     - 0 (router), drc pass
+     - 7,813
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the

@@ -47,22 +47,6 @@ pmc_1g,setup_slack_ns,0.017877
 pmc_1g,synth_cells,43887
 pmc_1g,timed_endpoints,75945
 pmc_1g,wire_length_um,382169
-pmc_1g-spares,bench_close_to_command_cycles,28
-pmc_1g-spares,bench_estimate_cycles,8
-pmc_1g-spares,bench_mbist_cycles,7685
-pmc_1g-spares,cell_area_um2,7813.48
-pmc_1g-spares,core_area_um2,24942.9
-pmc_1g-spares,die_area_um2,24942.9
-pmc_1g-spares,excepted_endpoints,680
-pmc_1g-spares,exceptions,30
-pmc_1g-spares,hold_slack_ns,0.012369
-pmc_1g-spares,max_delays_ns,1
-pmc_1g-spares,period_ns,1
-pmc_1g-spares,power_mw,89.3755
-pmc_1g-spares,setup_slack_ns,0.017736
-pmc_1g-spares,synth_cells,43887
-pmc_1g-spares,timed_endpoints,75945
-pmc_1g-spares,wire_length_um,383062
 pmc_1g-reset-values,bench_close_to_command_cycles,28
 pmc_1g-reset-values,bench_estimate_cycles,8
 pmc_1g-reset-values,bench_mbist_cycles,7685
@@ -79,3 +63,19 @@ pmc_1g-reset-values,setup_slack_ns,0.017781
 pmc_1g-reset-values,synth_cells,44199
 pmc_1g-reset-values,timed_endpoints,75945
 pmc_1g-reset-values,wire_length_um,383173
+pmc_1g-spares,bench_close_to_command_cycles,28
+pmc_1g-spares,bench_estimate_cycles,8
+pmc_1g-spares,bench_mbist_cycles,7685
+pmc_1g-spares,cell_area_um2,7813.48
+pmc_1g-spares,core_area_um2,24942.9
+pmc_1g-spares,die_area_um2,24942.9
+pmc_1g-spares,excepted_endpoints,680
+pmc_1g-spares,exceptions,30
+pmc_1g-spares,hold_slack_ns,0.012369
+pmc_1g-spares,max_delays_ns,1
+pmc_1g-spares,period_ns,1
+pmc_1g-spares,power_mw,89.3755
+pmc_1g-spares,setup_slack_ns,0.017736
+pmc_1g-spares,synth_cells,43887
+pmc_1g-spares,timed_endpoints,75945
+pmc_1g-spares,wire_length_um,383062
