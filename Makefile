@@ -19,7 +19,7 @@ MACRO_LEFS   := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fake
 
 # Build folders
 BUILD        ?= build
-WORK         ?= $(BUILD)/pmc_1g
+WORK         ?= $(BUILD)/pmc_lp
 STAMPS       := $(WORK)/stamps
 SYNTH_DIR    := $(WORK)/synth
 NETLIST      := $(SYNTH_DIR)/$(TOP).v
@@ -246,7 +246,7 @@ layout-picture: final
 # layouts. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv;
 # signoff-release runs the release bars on the same builds. Releases 1.0,
 # 1.1 and 1.1.1 are built from their own commit (see the README).
-SIGNOFF_CONFIG ?= signoff/pmc_1g.toml
+SIGNOFF_CONFIG ?= signoff/pmc_lp.toml
 SPARES_CONFIG  := signoff/pmc_1g-spares.toml
 RV_CONFIG      := signoff/pmc_1g-reset-values.toml
 SIGNOFF_CORES  ?= 4

@@ -1,5 +1,5 @@
-# Modes, ports, macros, scan, crossings and power of the 1.0 GHz grade,
-# which releases 2.0 and 2.1 share
+# Modes, ports, macros, scan, crossings and power of the 1.0 GHz grade:
+# release 2.2, as releases 2.0 to 2.1.1 had them
 
 # Modes: one constraint file, the mode chosen by PMC_MODE; the main clock
 # takes the constraints' default period of 1.0 ns
