@@ -97,6 +97,7 @@ module pmc
     pmc_event_counters u_counters (
       .clk       (clk),
       .rst_n     (main_rst_n),
+      .scan_en   (scan_en),
       .evt_count (evt_count[32*d +: 32]),
       .rd_en     (cnt_rd_en[d]),
       .rd_pair   (cnt_rd_pair[d]),
@@ -215,6 +216,7 @@ module pmc
   pmc_limiter u_limiter (
     .clk            (clk),
     .rst_n          (main_rst_n),
+    .scan_en        (scan_en),
     .limit_en       (limit_en),
     .k_domain       (k_domain),
     .k_pkg          (k_pkg),
@@ -256,6 +258,7 @@ module pmc
   pmc_vf_command u_vf_command (
     .clk           (clk),
     .rst_n         (main_rst_n),
+    .scan_en       (scan_en),
     .limit_en      (limit_en),
     .settle        (settle),
     .target_valid  (target_valid),
@@ -299,6 +302,7 @@ module pmc
   pmc_telemetry u_telemetry (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .scan_en      (scan_en),
     .limit_en     (limit_en),
     .est_valid    (est_valid),
     .estimate     (estimate),
@@ -321,6 +325,7 @@ module pmc
   pmc_thermal_sync u_thermal (
     .clk         (clk),
     .rst_n       (main_rst_n),
+    .scan_en     (scan_en),
     .therm_temp  (therm_temp),
     .temperature (temperature)
   );
@@ -459,6 +464,7 @@ module pmc
   pmc_mbist_controller u_mbist (
     .clk          (clk),
     .rst_n        (main_rst_n),
+    .scan_en      (scan_en),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
     .bist_ce      (bist_ce),
@@ -478,6 +484,7 @@ module pmc
     pmc_mem_collar #(.ADDR_W(8), .DATA_W(32)) u_collar (
       .clk         (clk),
       .rst_n       (main_rst_n),
+      .scan_en     (scan_en),
       .test_mode   (test_mode),
       .bist_mode   (bist_mode),
       .func_ce     (wt_ce[d]),
@@ -498,6 +505,7 @@ module pmc
     pmc_mem_collar #(.ADDR_W(8), .DATA_W(32)) u_collar (
       .clk         (clk),
       .rst_n       (main_rst_n),
+      .scan_en     (scan_en),
       .test_mode   (test_mode),
       .bist_mode   (bist_mode),
       .func_ce     (tl_ce[d]),
@@ -518,6 +526,7 @@ module pmc
     pmc_mem_collar #(.ADDR_W(6), .DATA_W(28)) u_collar (
       .clk         (clk),
       .rst_n       (main_rst_n),
+      .scan_en     (scan_en),
       .test_mode   (test_mode),
       .bist_mode   (bist_mode),
       .func_ce     (tab_ce[t]),

@@ -4,6 +4,7 @@ module pmc_event_counters
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] evt_count,
   input  logic        rd_en,
   input  logic [2:0]  rd_pair,

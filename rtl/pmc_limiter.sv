@@ -12,6 +12,7 @@ module pmc_limiter
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      limit_en,
   input  logic [3:0]                k_domain,
   input  logic [2:0][3:0]           k_pkg,

@@ -8,6 +8,7 @@ module pmc_mbist_controller
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                bist_mode,
   input  logic                bist_start,
   output logic                bist_ce,

@@ -11,6 +11,7 @@ module pmc_mem_collar
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              test_mode,
   input  logic              bist_mode,
   input  logic              func_ce,

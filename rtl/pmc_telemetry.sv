@@ -9,6 +9,7 @@ module pmc_telemetry
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      limit_en,
   input  logic                      est_valid,
   input  logic [DOMAINS-1:0][31:0]  estimate,

@@ -8,6 +8,7 @@ module pmc_thermal_sync
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [79:0]              therm_temp,
   output logic [DOMAINS-1:0][9:0]  temperature
 );

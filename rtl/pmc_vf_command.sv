@@ -11,6 +11,7 @@ module pmc_vf_command
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      limit_en,
   input  logic [15:0]               settle,
   input  logic                      target_valid,
