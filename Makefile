@@ -63,7 +63,7 @@ CONFIG    := flow/config.mk flow/setRC.tcl flow/backend.mk
 
 .PHONY: all synth synth-odb floorplan global-place place reports ci-checks route-probe placed-def \
         check-floorplan check-floorplan-fault ci-flow equivalence stitched-netlist cts clock-report \
-        global-route route eco final check-routed layout-picture signoff signoff-release signoff-quick clean
+        global-route route eco spares final check-routed layout-picture signoff signoff-release signoff-quick clean
 
 all: place
 
@@ -208,14 +208,27 @@ route: global-route
 	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,\
 	  $(call ORFS_STEP,5_3_fillcell) && $(call ORFS_STEP,5_route) && $(call ORFS_STEP,5_route.sdc))
 
-# Last repairs on the routed database, in the shift constraints, written
-# where the finish expects its input
+# Last repairs on the routed database, in the shift constraints
 eco: route
 	$(call stage,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) flow/eco.tcl $(BACKEND),\
-	  $(RESULTS)/6_0_eco.odb $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc,$(call ORFS_RUN,flow/eco.tcl,eco))
+	  $(RESULTS)/6_0_eco.odb,$(call ORFS_RUN,flow/eco.tcl,eco))
+
+# Spare-cell clusters on the repaired database, then fill, written where
+# the finish expects its input
+SPARE_TYPES      := flow/spare_types.txt
+PMC_SPARE_PITCH  ?= 10
+PMC_SPARE_REACH  ?= 18.5
+PMC_SPARE_SEARCH ?= 4
+
+spares: eco
+	$(call stage,spares,$(RESULTS)/6_0_eco.odb $(RESULTS)/5_route.sdc $(SDC) flow/spares.tcl $(SPARE_TYPES) $(BACKEND),\
+	  $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc,\
+	  $(call ORFS_RUN,flow/spares.tcl,spares,PMC_SPARE_TYPES=$(CURDIR)/$(SPARE_TYPES) \
+	    PMC_SPARE_PITCH=$(PMC_SPARE_PITCH) PMC_SPARE_REACH=$(PMC_SPARE_REACH) PMC_SPARE_SEARCH=$(PMC_SPARE_SEARCH)) && \
+	  cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc && grep '^spares:' $(LOGS)/spares.log)
 
 # Final database, report, GDS merge, and the files that sign-off reads
-final: eco
+final: spares
 	@mkdir -p $(CHECK_DIR)
 	$(call stage,finish,$(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(BACKEND),\
 	  $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds,\
@@ -240,39 +253,23 @@ layout-picture: final
 	  $(OPENROAD) -exit scripts/layout_picture.tcl > $(LOGS)/layout_picture.log 2>&1
 
 # Sign-off of the whole design, from RTL to GDS, with the project's own
-# checks on the final database: release 2.0, then 2.1 (the same layout with
-# spare cells) and 2.1.1 (2.1 with the reset-value change in metal). The
-# quick run judges slack and electrical rules of 2.0 alone, between
-# layouts. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv;
-# signoff-release runs the release bars on the same builds. Releases 1.0,
-# 1.1 and 1.1.1 are built from their own commit (see the README).
+# checks on the final database. The quick run judges slack and electrical
+# rules alone, between layouts. SIGNOFF_FLAGS=--record writes the figures
+# to runs/signoff.csv; signoff-release runs the release bars on the same
+# build. Older releases are built from their own commit (see the README).
 SIGNOFF_CONFIG ?= signoff/pmc_lp.toml
-SPARES_CONFIG  := signoff/pmc_1g-spares.toml
-RV_CONFIG      := signoff/pmc_1g-reset-values.toml
+SIGNOFF_NAME   := pmc_lp
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 
-# The own checks of 2.1 and 2.1.1 run in a make of their own on each
-# layout's folder; final is built by then and taken as it stands
-SPARES_MAKE = $(MAKE) --no-print-directory -k WORK=$(SPARES_WORK) -o final
-RV_MAKE     = $(MAKE) --no-print-directory -k WORK=$(RV_WORK) -o final RTL_DIR=$(RESET_VALUES_SRC)/rtl \
-  SPARE_USED=$(RV_USED)
-
-signoff: final synth spares reset-values-layout reset-values-synth
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g; status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks check-routed || status=1; \
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g-spares || status=1; \
-	$(SPARES_MAKE) own-checks check-routed spare-check spare-check-fault base-check base-check-fault || status=1; \
-	signoff run $(RV_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/pmc_1g-reset-values || status=1; \
-	$(RV_MAKE) own-checks check-routed spare-check || status=1; \
-	$(MAKE) --no-print-directory -k reset-values-proof reset-values-proof-fault || status=1; \
+signoff: final synth
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME); status=$$?; \
+	$(MAKE) --no-print-directory -k own-checks check-routed spare-check spare-check-fault \
+	  gating-proof gating-proof-fault || status=1; \
 	exit $$status
 
-signoff-release: final synth spares reset-values-layout reset-values-synth
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release; status=$$?; \
-	signoff run $(SPARES_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release-spares || status=1; \
-	signoff run $(RV_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release-reset-values || status=1; \
-	exit $$status
+signoff-release: final synth
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(BUILD)/signoff/release
 
 signoff-quick: final synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out $(BUILD)/signoff/quick
@@ -341,18 +338,14 @@ bench-sim-fault:
 # CI: the function checks of the sign-off command (coverage since RTL
 # freeze), the bench in the four-state simulator at the design's period and
 # at CI_PERIOD_NS, the flow through detailed placement with its checks, the
-# equivalence check, and the early sign-off run on the placed DEF; then for
-# release 2.1.1 the bench of the patched source at both periods with its
-# deliberate failure, the paired proof with its failing patch, and the
-# function checks of the sign-off command on the patched source
+# equivalence check, the early sign-off run on the placed DEF, and the
+# paired proof of the gating against release 2.1.1 with its failing case
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: bench-sim bench-sim-fault ci-flow equivalence
+ci: bench-sim bench-sim-fault ci-flow equivalence gating-proof gating-proof-fault
 	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
-	$(MAKE) --no-print-directory reset-values-ci
-	signoff run $(RV_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function-reset-values
 
 .PHONY: ci bench-sim bench-sim-fault
 
@@ -361,7 +354,4 @@ include scripts/bench.mk
 include flow/handoff.mk
 include flow/closure.mk
 include scripts/release.mk
-include eco/spares/spares.mk
-include eco/reset_values/reset_values.mk
-include eco/reset_values/metal.mk
-include scripts/base.mk
+include scripts/spares.mk

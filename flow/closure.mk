@@ -3,7 +3,7 @@
 # congestion map, a picture of the global route, and the early sign-off run
 
 CLOSURE_REPORTS     := $(WORK)/closure
-CLOSURE_SIGNOFF_OUT ?= $(BUILD)/signoff/pmc_1g-early
+CLOSURE_SIGNOFF_OUT ?= $(BUILD)/signoff/pmc_lp-early
 CLOSURE_PICTURE     ?= doc/layout-2.0-grt.png
 CLOSURE_CORES       ?= 4
 
@@ -60,7 +60,7 @@ closure-reports: global-route placed-def
 
 # The same classes on the final database with sign-off's parasitics, once
 # make signoff has run
-CLOSURE_SPEF_DIR ?= $(BUILD)/signoff/pmc_1g/parasitics
+CLOSURE_SPEF_DIR ?= $(BUILD)/signoff/pmc_lp/parasitics
 .PHONY: closure-final
 
 closure-final:

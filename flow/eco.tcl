@@ -93,14 +93,7 @@ if { [llength $added] > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
 }
 # Routed and repaired, before fill: where the spare cells start
-orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
 read_extracted_wires
 report_corners "test view after repair"
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco.odb

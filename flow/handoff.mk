@@ -19,17 +19,9 @@ HANDOFF_FILES  := $(HANDOFF_DIR)/pmc.gds $(HANDOFF_DIR)/pmc.lef $(HANDOFF_DIR)/p
 # The views run in a make of their own once final is done, so that they
 # never read a database that is still being written. handoff-views builds
 # them from the final results as they stand. The checks keep going past a
-# failure, so that one run reports every check and fault. Release 2.0
-# comes first, then release 2.1 from the spare layout's folder with its
-# spare list, then release 2.1.1 from its own folder, with its cells and
-# base layers compared with the base record of 2.1 and the spares it used.
-handoff: final release-1.1.1 spares reset-values-layout
-	@status=0; $(MAKE) --no-print-directory --keep-going handoff-check || status=1; \
-	$(MAKE) --no-print-directory --keep-going WORK=$(SPARES_WORK) -o final -o release-1.1.1 -o spares \
-	  handoff-check spare-list || status=1; \
-	$(RV_MAKE) -o release-1.1.1 -o spares -o reset-values-layout handoff-check spare-list \
-	  reset-values-handoff || status=1; \
-	exit $$status
+# failure, so that one run reports every check and fault.
+handoff: final release-1.1.1
+	@$(MAKE) --no-print-directory --keep-going handoff-check spare-list
 
 handoff-views: $(HANDOFF_FILES)
 

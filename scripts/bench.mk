@@ -7,7 +7,7 @@ BENCH_SIGNOFF_DIR ?= $(BUILD)/bench-signoff/clk-$(BENCH_PERIOD_NS)
 
 bench-signoff:
 	@mkdir -p $(BENCH_SIGNOFF_DIR)
-	@design=$(BENCH_SIGNOFF_DIR)/design.json; config=$(BENCH_SIGNOFF_DIR)/pmc_1g.toml; \
+	@design=$(BENCH_SIGNOFF_DIR)/design.json; config=$(BENCH_SIGNOFF_DIR)/$(notdir $(SIGNOFF_CONFIG)); \
 	python3 scripts/design_clock.py --design $(DESIGN_JSON) --period-ns $(BENCH_PERIOD_NS) --output $$design || exit 1; \
 	sed 's|^design = .*|design = "'$$design'"|' $(SIGNOFF_CONFIG) > $$config; \
 	grep -qx "design = \"$$design\"" $$config || { echo "bench-signoff: $(SIGNOFF_CONFIG) names no design"; exit 1; }; \

@@ -1,4 +1,4 @@
-# Spare-cell clusters on the routed 2.0 database, before fill
+# Spare-cell clusters on the routed database, before fill
 
 # Clusters stand on a diamond lattice whose points lie PMC_SPARE_PITCH
 # apart along x and y, every other point taken, so that every point of the
