@@ -62,8 +62,6 @@ GRT_SUMMARY_PATTERN := GRT-9038|GRT-9011
 # folder with its inputs in in/.
 EQUIV_RUN        = $(realpath $(BUILD))/$(patsubst $(BUILD)/%,%,$(WORK))/equivalence
 EQUIV_JOB        := tools/eqcheck.yaml.in
-# Register-by-register proof of two synthesized netlists (release 2.1.1)
-EQUIV_PAIRED_JOB := tools/eqcheck-paired.yaml.in
 EQUIV_CLOCKS    ?= clk ring_clk
 EQUIV_CONSTANTS ?= scan_en: 0
 EQUIV_BUDGET_S  ?= 1800
