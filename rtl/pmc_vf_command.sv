@@ -115,16 +115,48 @@ module pmc_vf_command
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vreg_valid <= 1'b0;
+    end else if (channel_free) begin
+      vreg_valid <= limit_en && want != '0;
+    end
+  end
+
+  // Command word, clocked when a command is taken
+  logic command_enable;
+  logic command_clk;
+
+  assign command_enable = !rst_n || (channel_free && limit_en && want != '0);
+
+  pmc_clock_gate u_command_gate (
+    .clk     (clk),
+    .enable  (command_enable),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!rst_n) begin
       vreg_cmd <= '0;
       served_last <= 3'(DOMAINS - 1);
     end else if (channel_free) begin
-      vreg_valid <= limit_en && want != '0;
       if (limit_en && want != '0) begin
         vreg_cmd <= {grant_domain, goal_index[grant_domain], goal_code[grant_domain]};
         served_last <= grant_domain;
       end
     end
   end
+
+  // Goals of all domains, clocked when targets arrive
+  logic goal_enable;
+  logic goal_clk;
+
+  assign goal_enable = !rst_n || target_valid;
+
+  pmc_clock_gate u_goal_gate (
+    .clk     (clk),
+    .enable  (goal_enable),
+    .scan_en (scan_en),
+    .gclk    (goal_clk)
+  );
 
   // Domain registers
   for (genvar d = 0; d < DOMAINS; d++) begin : g_domain
@@ -158,18 +190,93 @@ module pmc_vf_command
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Goal
+    always_ff @(posedge goal_clk) begin
       if (!rst_n) begin
         goal_index[d] <= '0;
         goal_code[d] <= '0;
         goal_ratio[d] <= '0;
         goal_valid[d] <= 1'b0;
+      end else begin
+        goal_index[d] <= goal_index_next;
+        goal_code[d] <= goal_code_next;
+        goal_ratio[d] <= goal_ratio_next;
+        goal_valid[d] <= goal_valid[d] || target_valid;
+      end
+    end
+
+    // Sent ratio, clocked when a ratio goes out
+    logic sent_enable;
+    logic sent_clk;
+
+    assign sent_enable = !rst_n || ratio_send[d];
+
+    pmc_clock_gate u_sent_gate (
+      .clk     (clk),
+      .enable  (sent_enable),
+      .scan_en (scan_en),
+      .gclk    (sent_clk)
+    );
+
+    always_ff @(posedge sent_clk) begin
+      if (!rst_n) begin
         sent_point[d] <= '0;
         sent_ratio[d] <= '0;
         sent_valid[d] <= 1'b0;
+      end else begin
+        sent_point[d] <= sent_point_next;
+        sent_ratio[d] <= sent_ratio_next;
+        sent_valid[d] <= sent_valid_next;
+      end
+    end
+
+    // Accepted code, clocked when the regulator takes a command of the domain
+    logic accepted_enable;
+    logic accepted_clk;
+
+    assign accepted_enable = !rst_n || accepted_now;
+
+    pmc_clock_gate u_accepted_gate (
+      .clk     (clk),
+      .enable  (accepted_enable),
+      .scan_en (scan_en),
+      .gclk    (accepted_clk)
+    );
+
+    always_ff @(posedge accepted_clk) begin
+      if (!rst_n) begin
         accepted_code[d] <= '0;
         known[d] <= 1'b0;
+      end else begin
+        accepted_code[d] <= accepted_code_next;
+        known[d] <= known[d] || accepted_now;
+      end
+    end
+
+    // Settle timer, clocked from an accepted command until it is back at zero
+    logic settle_timer_enable;
+    logic settle_timer_clk;
+
+    assign settle_timer_enable = !rst_n || accepted_now || settle_timer[d] != '0;
+
+    pmc_clock_gate u_settle_timer_gate (
+      .clk     (clk),
+      .enable  (settle_timer_enable),
+      .scan_en (scan_en),
+      .gclk    (settle_timer_clk)
+    );
+
+    always_ff @(posedge settle_timer_clk) begin
+      if (!rst_n) begin
         settle_timer[d] <= '0;
+      end else begin
+        settle_timer[d] <= settle_timer_next;
+      end
+    end
+
+    // Ratio pulse and flags
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         vf_valid[d] <= 1'b0;
         code_up[d] <= 1'b0;
         code_down[d] <= 1'b0;
@@ -177,16 +284,6 @@ module pmc_vf_command
         ratio_up[d] <= 1'b0;
         settled[d] <= 1'b1;
       end else begin
-        goal_index[d] <= goal_index_next;
-        goal_code[d] <= goal_code_next;
-        goal_ratio[d] <= goal_ratio_next;
-        goal_valid[d] <= goal_valid[d] || target_valid;
-        sent_point[d] <= sent_point_next;
-        sent_ratio[d] <= sent_ratio_next;
-        sent_valid[d] <= sent_valid_next;
-        accepted_code[d] <= accepted_code_next;
-        known[d] <= known[d] || accepted_now;
-        settle_timer[d] <= settle_timer_next;
         vf_valid[d] <= ratio_send[d];
         code_up[d] <= goal_code_next > accepted_code_next;
         code_down[d] <= goal_code_next < accepted_code_next;
