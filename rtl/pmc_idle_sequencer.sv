@@ -199,7 +199,8 @@ module pmc_idle_sequencer
 
   // Wait timer
   // The end of the wait is registered beside the timer, one count ahead,
-  // to keep the zero test out of the path into the requests.
+  // to keep the zero test out of the path into the requests. It loads under
+  // the timer's own conditions and shares its clock.
   logic        timer_load;
   logic        timer_enable;
   logic [2:0]  timer_index;
@@ -228,7 +229,7 @@ module pmc_idle_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge timer_clk) begin
     if (!rst_n) begin
       wait_over <= 1'b0;
     end else if (timer_load) begin
@@ -263,20 +264,40 @@ module pmc_idle_sequencer
     if (!rst_n) begin
       boundary_q <= 1'b0;
       window_quiet <= 1'b0;
-      quiet_count <= '0;
       quiet_enough <= 1'b0;
     end else begin
       boundary_q <= boundary;
       quiet_enough <= (auto_count != '0) && (quiet_total >= {1'b0, auto_count});
       if (boundary_q) begin
         window_quiet <= 1'b1;
-        if (!interval_quiet || auto_start) begin
-          quiet_count <= '0;
-        end else if (quiet_count != 8'hFF) begin
-          quiet_count <= quiet_total[7:0];
-        end
       end else begin
         window_quiet <= interval_quiet;
+      end
+    end
+  end
+
+  // Quiet count, clocked at interval closes
+  logic quiet_count_enable;
+  logic quiet_count_clk;
+
+  assign quiet_count_enable = !rst_n
+                           || (boundary_q && (!interval_quiet || auto_start || quiet_count != 8'hFF));
+
+  pmc_clock_gate u_quiet_count_gate (
+    .clk     (clk),
+    .enable  (quiet_count_enable),
+    .scan_en (scan_en),
+    .gclk    (quiet_count_clk)
+  );
+
+  always_ff @(posedge quiet_count_clk) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (boundary_q) begin
+      if (!interval_quiet || auto_start) begin
+        quiet_count <= '0;
+      end else if (quiet_count != 8'hFF) begin
+        quiet_count <= quiet_total[7:0];
       end
     end
   end
