@@ -2,8 +2,9 @@
 // bridge is decoded in its first cycle. A register access or a refused access
 // writes or selects its register in the second and completes in the third,
 // and a memory access is handed to the port of the unit that owns the memory
-// and completes when that unit acknowledges. The writable registers run on a
-// clock that is opened only for a write.
+// and completes when that unit acknowledges. Apart from the access flags,
+// LIMIT_EN and the pulses, the registers run on clocks that are opened only
+// when they load.
 module pmc_registers
   import pmc_pkg::*;
 (
@@ -260,14 +261,9 @@ module pmc_registers
       memory_wait <= 1'b0;
       abandoned <= 1'b0;
       ack <= 1'b0;
-      error <= 1'b0;
-      rdata <= '0;
       wt_req <= 1'b0;
       tl_req <= 1'b0;
       tab_req <= 1'b0;
-      memory_write <= 1'b0;
-      memory_sel <= '0;
-      memory_addr <= '0;
     end else begin
       ack <= 1'b0;
       register_cycle <= 1'b0;
@@ -283,16 +279,11 @@ module pmc_registers
           wt_req <= weight_space;
           tl_req <= telemetry_space;
           tab_req <= table_space;
-          memory_write <= write;
-          memory_sel <= addr[10:8];
-          memory_addr <= addr[7:0];
         end
       end
 
       if (answer_cycle) begin
         ack <= req;
-        error <= refused;
-        rdata <= refused ? '0 : read_value;
       end
 
       if (memory_wait) begin
@@ -305,6 +296,63 @@ module pmc_registers
           tl_req <= 1'b0;
           tab_req <= 1'b0;
           ack <= req && !abandoned;
+        end
+      end
+    end
+  end
+
+  // Memory access, clocked when one is handed out
+  logic memory_enable;
+  logic memory_clk;
+
+  assign memory_enable = !rst_n || (start && !(refuse || register_space));
+
+  pmc_clock_gate u_memory_gate (
+    .clk     (clk),
+    .enable  (memory_enable),
+    .scan_en (scan_en),
+    .gclk    (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
+    if (!rst_n) begin
+      memory_write <= 1'b0;
+      memory_sel <= '0;
+      memory_addr <= '0;
+    end else if (start) begin
+      if (!(refuse || register_space)) begin
+        memory_write <= write;
+        memory_sel <= addr[10:8];
+        memory_addr <= addr[7:0];
+      end
+    end
+  end
+
+  // Response, clocked when an access completes
+  logic response_enable;
+  logic response_clk;
+
+  assign response_enable = !rst_n || answer_cycle || (memory_wait && memory_ack);
+
+  pmc_clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (response_enable),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      error <= 1'b0;
+      rdata <= '0;
+    end else begin
+      if (answer_cycle) begin
+        error <= refused;
+        rdata <= refused ? '0 : read_value;
+      end
+
+      if (memory_wait) begin
+        if (memory_ack) begin
           error <= 1'b0;
           rdata <= memory_rdata;
         end
@@ -314,13 +362,51 @@ module pmc_registers
 
   // Register address and read value, selected a cycle before the answer
   // to keep the wide read multiplexer apart from the answer logic
-  always_ff @(posedge clk) begin
+  logic address_enable;
+  logic address_clk;
+  logic read_value_enable;
+  logic read_value_clk;
+  logic write_data_enable;
+  logic write_data_clk;
+
+  assign address_enable = start;
+  assign read_value_enable = register_cycle;
+  assign write_data_enable = start && memory_space;
+
+  pmc_clock_gate u_address_gate (
+    .clk     (clk),
+    .enable  (address_enable),
+    .scan_en (scan_en),
+    .gclk    (address_clk)
+  );
+
+  pmc_clock_gate u_read_value_gate (
+    .clk     (clk),
+    .enable  (read_value_enable),
+    .scan_en (scan_en),
+    .gclk    (read_value_clk)
+  );
+
+  pmc_clock_gate u_write_data_gate (
+    .clk     (clk),
+    .enable  (write_data_enable),
+    .scan_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       register_addr <= addr[6:0];
     end
+  end
+
+  always_ff @(posedge read_value_clk) begin
     if (register_cycle) begin
       read_value <= register_value;
     end
+  end
+
+  always_ff @(posedge write_data_clk) begin
     if (start && memory_space) begin
       memory_wdata <= wdata;
     end
