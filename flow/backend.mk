@@ -9,6 +9,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST     = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export PMC_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+# A gated memory's clock buffer drives the 25 fF macro pin at about 40 ps
+# of slew at the slow corner. Gates are judged per slice of 35.7 um.
+export PMC_MEMORY_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PMC_SLICE_WIDTH = 35.7
 export CTS_ARGS         = -sink_clustering_size $(CTS_CLUSTER_SIZE) -buf_list {$(CTS_BUF_LIST)} $(PNR_CTS_ARGS)
 
 # Repair after the tree and at global route. At 1.0 ns the repair aims at

@@ -1,11 +1,17 @@
 # Memories onto the register tree, then repair against the built tree
 
-# Each memory gets a copy of the leaf buffer of the register beside it,
-# driven from the same net, so that it arrives with that leaf and its pin
-# load does not slow the leaf's edges
+# A memory without a gate gets a copy of the leaf buffer of the register
+# beside it, driven from the same net, so that it arrives with that leaf
+# and its pin load does not slow the leaf's edges. A gated memory has its
+# gate driven from the net one level above that leaf, and a clock buffer
+# sized for the 25 fF pin after the gate, so that gate and buffer together
+# stand in for the leaf buffer.
 set block [ord::get_db_block]
+set offset [expr { 2 * [$block getDbUnitsPerMicron] }]
+set memory_buffer [[$block getDataBase] findMaster $::env(PMC_MEMORY_CLOCK_BUFFER)]
 set index 0
-dict for {name peer} $::pmc_memory_clocks {
+dict for {name entry} $::pmc_memory_clocks {
+  lassign $entry peer gate_name
   set leaf [[[$block findInst $peer] findITerm CLK] getNet]
   set leaf_buffer ""
   foreach iterm [$leaf getITerms] {
@@ -14,23 +20,43 @@ dict for {name peer} $::pmc_memory_clocks {
     }
   }
   set memory [$block findInst $name]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
-  set net [odb::dbNet_create $block clknet_memory_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  [$memory findITerm clk] connect $net
   set pin [[$memory findITerm clk] getBBox]
   set box [$memory getBBox]
-  set offset [expr { 2 * [$block getDbUnitsPerMicron] }]
   if { [$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax] } {
     set x [expr { [$box xMin] - $offset }]
+    set step [expr { -$offset }]
   } else {
     set x [expr { [$box xMax] + $offset }]
+    set step $offset
   }
-  $buffer setLocation $x [$pin yMin]
-  $buffer setPlacementStatus PLACED
-  puts "Clock tree: $name on [$buffer getName], a copy of [$leaf_buffer getName] beside $peer"
+  if { $gate_name == "" } {
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$memory findITerm clk] connect $net
+    $buffer setLocation $x [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    puts "Clock tree: $name on [$buffer getName], a copy of [$leaf_buffer getName] beside $peer"
+  } else {
+    set gate [$block findInst $gate_name]
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $memory_buffer clkbuf_memory_$index]
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$memory findITerm clk] disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$buffer findITerm Y] connect $net
+    [$memory findITerm clk] connect $net
+    $buffer setLocation $x [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    $gate setLocation [expr { $x + 2 * $step }] [$pin yMin]
+    $gate setPlacementStatus PLACED
+    puts "Clock tree: $name on $gate_name and [$buffer getName], above [$leaf_buffer getName] beside $peer"
+  }
   incr index
 }
 global_connect
