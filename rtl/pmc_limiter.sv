@@ -7,6 +7,8 @@
 // swap takes effect, the requested indices are latched, and the four entries
 // per domain that the next step can need are read from the active table.
 // The limiter owns both table memories and serves the ring's table accesses.
+// Each register group that loads only at these events has a clock gate that
+// opens on exactly its load condition, reset included.
 module pmc_limiter
   import pmc_pkg::*;
 (
@@ -122,7 +124,19 @@ module pmc_limiter
   assign k_dom_step = !k_hold && (k_dom != k_dom_aim);
   assign k_dom_up = k_dom < k_dom_aim;
 
-  always_ff @(posedge clk) begin
+  logic k_dom_enable;
+  logic k_dom_clk;
+
+  assign k_dom_enable = !rst_n || boundary || k_dom_step;
+
+  pmc_clock_gate u_k_dom_gate (
+    .clk     (clk),
+    .enable  (k_dom_enable),
+    .scan_en (scan_en),
+    .gclk    (k_dom_clk)
+  );
+
+  always_ff @(posedge k_dom_clk) begin
     if (!rst_n) begin
       k_dom_goal <= K_RESET;
       k_dom <= K_RESET;
@@ -136,13 +150,25 @@ module pmc_limiter
     end
   end
 
+  logic dom_accum_enable;
+  logic dom_accum_clk;
+
+  assign dom_accum_enable = !rst_n || !limit_en || update_stage[0] || k_dom_step;
+
+  pmc_clock_gate u_dom_accum_gate (
+    .clk     (clk),
+    .enable  (dom_accum_enable),
+    .scan_en (scan_en),
+    .gclk    (dom_accum_clk)
+  );
+
   for (genvar d = 0; d < DOMAINS; d++) begin : g_dom_avg
     logic [DOMAIN_AVG_W-1:0] dom_next;
 
     assign dom_next = DOMAIN_AVG_W'(accumulate(PKG_AVG_W'(dom_accum[d]), PKG_AVG_W'(estimate[d]),
                                                PKG_AVG_W'(domain_avg[d])));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge dom_accum_clk) begin
       if (!rst_n || !limit_en) begin
         dom_accum[d] <= '0;
       end else if (update_stage[0]) begin
@@ -164,8 +190,22 @@ module pmc_limiter
   // Package sum
   logic [3:0][32:0] pair_sum;
   logic [31:0]      pkg_sample;
+  logic             copy_enable;
+  logic             copy_clk;
+  logic             pkg_sample_enable;
+  logic             pkg_sample_clk;
 
-  always_ff @(posedge clk) begin
+  // Pair sums, limits and margins, all taken at the estimate
+  assign copy_enable = est_valid;
+
+  pmc_clock_gate u_copy_gate (
+    .clk     (clk),
+    .enable  (copy_enable),
+    .scan_en (scan_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (est_valid) begin
       for (int p = 0; p < 4; p++) begin
         pair_sum[p] <= {1'b0, estimate[2*p]} + {1'b0, estimate[2*p+1]};
@@ -173,8 +213,17 @@ module pmc_limiter
     end
   end
 
+  assign pkg_sample_enable = update_stage[0];
+
+  pmc_clock_gate u_pkg_sample_gate (
+    .clk     (clk),
+    .enable  (pkg_sample_enable),
+    .scan_en (scan_en),
+    .gclk    (pkg_sample_clk)
+  );
+
   // Estimates stay below 2^28, so the sum of eight fits in 32 bits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pkg_sample_clk) begin
     if (update_stage[0]) begin
       pkg_sample <= 32'((pair_sum[0] + pair_sum[1]) + (pair_sum[2] + pair_sum[3]));
     end
@@ -190,12 +239,34 @@ module pmc_limiter
   logic [2:0]                k_pkg_up;
 
   for (genvar i = 0; i < 3; i++) begin : g_pkg_avg
+    logic k_pkg_enable;
+    logic k_pkg_clk;
+    logic pkg_accum_enable;
+    logic pkg_accum_clk;
+
     assign k_pkg_aim[i] = boundary ? k_pkg[i] : k_pkg_goal[i];
     assign k_pkg_step[i] = !k_hold && (k_pkg_now[i] != k_pkg_aim[i]);
     assign k_pkg_up[i] = k_pkg_now[i] < k_pkg_aim[i];
     assign pkg_level[i] = 32'(pkg_accum[i] >> k_pkg_now[i]);
 
-    always_ff @(posedge clk) begin
+    assign k_pkg_enable = !rst_n || boundary || k_pkg_step[i];
+    assign pkg_accum_enable = !rst_n || !limit_en || update_stage[1] || k_pkg_step[i];
+
+    pmc_clock_gate u_k_pkg_gate (
+      .clk     (clk),
+      .enable  (k_pkg_enable),
+      .scan_en (scan_en),
+      .gclk    (k_pkg_clk)
+    );
+
+    pmc_clock_gate u_pkg_accum_gate (
+      .clk     (clk),
+      .enable  (pkg_accum_enable),
+      .scan_en (scan_en),
+      .gclk    (pkg_accum_clk)
+    );
+
+    always_ff @(posedge k_pkg_clk) begin
       if (!rst_n) begin
         k_pkg_goal[i] <= K_RESET;
         k_pkg_now[i] <= K_RESET;
@@ -210,7 +281,7 @@ module pmc_limiter
     end
 
     // The one-cycle loop: pkg_accum through the compressor and adder
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pkg_accum_clk) begin
       if (!rst_n || !limit_en) begin
         pkg_accum[i] <= '0;
       end else if (update_stage[1]) begin
@@ -231,8 +302,19 @@ module pmc_limiter
 
   // Requested indices and table swap
   logic [DOMAINS-1:0][4:0] req_held;
+  logic                    request_enable;
+  logic                    request_clk;
 
-  always_ff @(posedge clk) begin
+  assign request_enable = !rst_n || step_now || swap_req;
+
+  pmc_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (request_enable),
+    .scan_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     if (!rst_n) begin
       req_held <= {DOMAINS{TOP_POINT}};
       active_table <= 1'b0;
@@ -340,10 +422,14 @@ module pmc_limiter
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_entry
     logic [ENTRIES-1:0] fetch_hit;
+    logic               ceiling_enable;
+    logic               ceiling_clk;
 
     for (genvar j = 0; j < ENTRIES; j++) begin : g_slot
       logic       fill_hit;
       logic [4:0] fill_base;
+      logic       entry_enable;
+      logic       entry_clk;
 
       assign fill_base = (d == GRAPHICS) ? 5'd3 : 5'd0;
 
@@ -358,7 +444,16 @@ module pmc_limiter
       assign fetch_hit[j] = return_valid[1]
                             && (return_fill[1] ? fill_hit : return_slot[1] == 5'(d * ENTRIES + j));
 
-      always_ff @(posedge clk) begin
+      assign entry_enable = fetch_hit[j];
+
+      pmc_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (entry_enable),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
         if (fetch_hit[j]) begin
           entry_code[d][j] <= fetch_word[27:20];
           entry_ratio[d][j] <= fetch_word[19:12];
@@ -366,7 +461,16 @@ module pmc_limiter
       end
     end
 
-    always_ff @(posedge clk) begin
+    assign ceiling_enable = fetch_hit[ENTRY_REQ] || fetch_hit[ENTRY_CAP] || fetch_hit[ENTRY_UP];
+
+    pmc_clock_gate u_ceiling_gate (
+      .clk     (clk),
+      .enable  (ceiling_enable),
+      .scan_en (scan_en),
+      .gclk    (ceiling_clk)
+    );
+
+    always_ff @(posedge ceiling_clk) begin
       if (fetch_hit[ENTRY_REQ]) begin
         ceiling_req[d] <= fetch_word[11:0];
       end
@@ -387,7 +491,7 @@ module pmc_limiter
   logic [2:0][32:0] pkg_room;
   logic [11:0]      dom_margin_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (est_valid) begin
       for (int i = 0; i < 3; i++) begin
         limit_held[i] <= limit[i];
@@ -398,7 +502,19 @@ module pmc_limiter
   end
 
   // Hot flags
-  always_ff @(posedge clk) begin
+  logic hot_enable;
+  logic hot_clk;
+
+  assign hot_enable = !rst_n || (est_valid && limit_en);
+
+  pmc_clock_gate u_hot_gate (
+    .clk     (clk),
+    .enable  (hot_enable),
+    .scan_en (scan_en),
+    .gclk    (hot_clk)
+  );
+
+  always_ff @(posedge hot_clk) begin
     if (!rst_n) begin
       hot <= '0;
     end else if (est_valid && limit_en) begin
@@ -431,8 +547,20 @@ module pmc_limiter
     end
   end
 
+  logic compare_enable;
+  logic compare_clk;
+
+  assign compare_enable = update_stage[2];
+
+  pmc_clock_gate u_compare_gate (
+    .clk     (clk),
+    .enable  (compare_enable),
+    .scan_en (scan_en),
+    .gclk    (compare_clk)
+  );
+
   // Ceilings are in units of 2^16
-  always_ff @(posedge clk) begin
+  always_ff @(posedge compare_clk) begin
     if (update_stage[2]) begin
       for (int d = 0; d < DOMAINS; d++) begin
         logic [11:0] ceiling_now;
@@ -459,15 +587,35 @@ module pmc_limiter
   end
 
   // Caps and targets
+  // The valid pulse loads in every cycle, so it has a block of its own on
+  // the free clock and the gate serves the caps and targets alone.
+  logic target_enable;
+  logic target_clk;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      target_valid <= 1'b0;
+    end else begin
+      target_valid <= update_stage[3] && limit_en;
+    end
+  end
+
+  assign target_enable = !rst_n || (update_stage[3] && limit_en);
+
+  pmc_clock_gate u_target_gate (
+    .clk     (clk),
+    .enable  (target_enable),
+    .scan_en (scan_en),
+    .gclk    (target_clk)
+  );
+
+  always_ff @(posedge target_clk) begin
     if (!rst_n) begin
       cap <= '0;
       target_index <= '0;
       target_code <= '0;
       target_ratio <= '0;
-      target_valid <= 1'b0;
     end else begin
-      target_valid <= update_stage[3] && limit_en;
       if (update_stage[3] && limit_en) begin
         for (int d = 0; d < DOMAINS; d++) begin
           int pick;
@@ -530,7 +678,19 @@ module pmc_limiter
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic ring_rdata_enable;
+  logic ring_rdata_clk;
+
+  assign ring_rdata_enable = !rst_n || (ring_busy && ring_read && ring_data_due);
+
+  pmc_clock_gate u_ring_rdata_gate (
+    .clk     (clk),
+    .enable  (ring_rdata_enable),
+    .scan_en (scan_en),
+    .gclk    (ring_rdata_clk)
+  );
+
+  always_ff @(posedge ring_rdata_clk) begin
     if (!rst_n) begin
       ring_rdata <= '0;
     end else if (ring_busy && ring_read && ring_data_due) begin
@@ -539,6 +699,12 @@ module pmc_limiter
   end
 
   // Table ports
+  // The write data loads only as a ring access starts, so it has a block
+  // of its own behind a gate. The strobes load in every cycle and the
+  // address at every prefetch read, so both stay on the free clock.
+  logic tab_wdata_enable;
+  logic tab_wdata_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tab_ce <= '0;
@@ -555,6 +721,24 @@ module pmc_limiter
           tab_ce[t] <= 1'b1;
           tab_we[t] <= ring_write && ring_shadow;
           tab_addr[t] <= ring_addr;
+        end
+      end
+    end
+  end
+
+  assign tab_wdata_enable = rst_n && ring_start;
+
+  pmc_clock_gate u_tab_wdata_gate (
+    .clk     (clk),
+    .enable  (tab_wdata_enable),
+    .scan_en (scan_en),
+    .gclk    (tab_wdata_clk)
+  );
+
+  always_ff @(posedge tab_wdata_clk) begin
+    if (rst_n) begin
+      for (int t = 0; t < 2; t++) begin
+        if (ring_start && t == int'(ring_target)) begin
           tab_wdata[t] <= ring_wdata;
         end
       end
