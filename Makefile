@@ -355,3 +355,4 @@ include flow/handoff.mk
 include flow/closure.mk
 include scripts/release.mk
 include scripts/spares.mk
+include scripts/power.mk
