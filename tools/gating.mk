@@ -1,0 +1,142 @@
+# Clock gating of release 2.2 against release 2.1.1, register by register
+
+# flow/reference/rtl-2.1.1 is a frozen copy of rtl/ at 12b0b07, the RTL of
+# release 2.1.1. It stays in the tree because the proof has to run on a
+# clean checkout without history.
+GATING_GOLDEN_RTL := flow/reference/rtl-2.1.1
+GATING_RTL        ?= rtl
+GATING_BUILD       = $(BUILD)/gating-proof
+GATING_RUN         = $(realpath $(BUILD))/$(patsubst $(BUILD)/%,%,$(GATING_BUILD))
+GATING_JOB        := tools/eqcheck-gating.yaml.in
+
+# eqcheck takes word-level cells on the golden side only, and refuses them
+# in a candidate, so the RTL of 2.2 can't be the candidate itself. Against
+# the plain reference of gatesyn ref, whose registers are whole words, it
+# pairs almost none of the netlist's flip-flops (exit 2). Each side is
+# therefore synthesized by tools/synth.tcl with the flow's settings
+# (registers kept, same polarity); a wrapper around its synthesize call
+# adds -words, which writes the design as read, in word cells, with the
+# flip-flops named as in the netlist. Two proofs, both with registers
+# paired one to one and so on next states in every state, then cover RTL
+# to RTL:
+#   1. the 2.2 netlist equals the 2.2 RTL as read, clock gates as cells;
+#   2. the same netlist equals the 2.1.1 RTL as read, each library clock
+#      gate read as the enable of its flip-flops (this job alone).
+# The words take on trust the register bits that synthesis left out, which
+# the register record lists; with registers kept these are bits that
+# nothing reads. The equivalence target proves the stitched netlist
+# against the plain reference of the RTL as well, from reset.
+GATING_WORDS = 'rename synthesize synthesize_flow' \
+  'proc synthesize {args} {synthesize_flow {*}$$args -words $$::env(SYNTH_OUT)/words.v}'
+
+# Parameters of the top, such as ADDR_W=6 DATA_W=28 for the small collar
+GATING_PARAMETERS ?=
+GATING_READ = $(if $(strip $(GATING_PARAMETERS)),'rename read_rtl read_rtl_flow' \
+  'proc read_rtl {args} {read_rtl_flow $(foreach parameter,$(GATING_PARAMETERS),-parameter $(parameter)) {*}$$args}')
+
+GATING_SYNTH_CMD = $(subst tools/synth.tcl >,-e $(GATING_WORDS) $(GATING_READ) 'source tools/synth.tcl' >,$(SYNTH_CMD))
+
+.PHONY: gating-synth gating-golden gating-proof gating-proof-unit gating-proof-fault
+
+# Synthesis with words, in a make of its own with WORK, RTL_DIR and TOP.
+# It runs anew each time, in seconds, so no stale netlist is proved.
+gating-synth:
+	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
+	@$(GATING_SYNTH_CMD)
+	@test -s $(SYNTH_DIR)/words.v && test -s $(NETLIST) || \
+	  { echo "gating-synth: synthesis of $(RTL_DIR) wrote no words or no netlist in $(SYNTH_DIR)"; exit 1; }
+
+# $(call GATING_SYNTH,WORK,RTL FOLDER,TOP[,SDC])
+GATING_SYNTH = $(MAKE) --no-print-directory gating-synth WORK=$(1) RTL_DIR=$(2) TOP=$(3) \
+  GATING_PARAMETERS='$(GATING_PARAMETERS)' NUM_CORES=$(NUM_CORES) $(if $(4),SDC=$(4))
+
+# $(call GATING_PROVE,RUN FOLDER,GOLDEN WORDS,NETLIST,TOP,CLOCK GATES): the
+# clocks are those of EQUIV_CLOCKS that the netlist has, and scan_en is
+# held at 0 where it is an input. No reset is assumed. A job that can't be
+# set up ends with 6, apart from the checker's own exits.
+GATING_PROVE = { rm -rf $(1) && mkdir -p $(1)/in && cp $(2) $(1)/in/golden.v && cp $(3) $(1)/in/net.v && \
+  inputs=$$(sed -n 's/^ *input \(\[[0-9:]*\] \)\{0,1\}\([A-Za-z0-9_]*\);$$/\2/p' $(1)/in/net.v) && \
+  clocks=$$(for clock in $(EQUIV_CLOCKS); do if echo "$$inputs" | grep -qx $$clock; then echo $$clock; fi; done | paste -sd,) && \
+  constants=$$(if echo "$$inputs" | grep -qx scan_en; then echo 'scan_en: 0'; fi) && \
+  { [ -n "$$clocks" ] || { echo "no clock of $(EQUIV_CLOCKS) is an input of $(4)"; false; }; } && \
+  sed -e "s|@TOP@|$(4)|" -e "s|@CLOCK_GATES@|$(5)|" -e "s|@CLOCKS@|$$clocks|" -e "s|@CONSTANTS@|$$constants|" \
+    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))|" \
+    -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" $(GATING_JOB) > $(1)/job.yaml && \
+  cd $(1); } || exit 6; \
+  $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1
+
+# Last lines of a run's log
+GATING_EXCERPT = { grep -E 'Found difference for|diagnosis|Verdict' $(1)/eqcheck.log 2>/dev/null || true; } | \
+  cut -c1-300 | tail -6
+
+# $(call GATING_VERDICT,TARGET,CLAIM,RUN FOLDER): the checker's exit in
+# status. Only 0 passes; 2 is no answer, and fails like any other.
+GATING_VERDICT = $(call GATING_EXCERPT,$(3)); \
+  case $$status in \
+    0) echo "$(1): PASS $(2), in $$(( $$(date +%s) - start )) s";; \
+    1) echo "$(1): FAIL $(2): not equivalent, see $(3)/eqcheck.log";; \
+    2) echo "$(1): FAIL $(2): no answer from the checker (exit 2), see $(3)/eqcheck.log";; \
+    6) echo "$(1): FAIL $(2): the job could not be set up in $(3)";; \
+    *) echo "$(1): FAIL $(2): the checker refused the job or did not run (exit $$status), see $(3)/eqcheck.log";; \
+  esac
+
+# $(call GATING_CHAIN,TARGET,GOLDEN WORK,CANDIDATE WORK,TOP): proofs 1 and 2
+GATING_CHAIN = run=$(GATING_RUN)/$(patsubst $(GATING_BUILD)/%,%,$(3)); \
+  start=$$(date +%s); \
+  ( $(call GATING_PROVE,$$run/rtl-proof,$(3)/synth/words.v,$(3)/synth/$(4).v,$(4),as_cells) ); status=$$?; \
+  $(call GATING_VERDICT,$(1),the netlist of $(4) against its own RTL,$$run/rtl-proof); \
+  [ $$status = 0 ] || exit 1; \
+  start=$$(date +%s); \
+  ( $(call GATING_PROVE,$$run/gating,$(2)/synth/words.v,$(3)/synth/$(4).v,$(4),as_enables) ); status=$$?; \
+  $(call GATING_VERDICT,$(1),$(4) against the 2.1.1 RTL$(comma) registers paired$(comma) gates read as enables,$$run/gating); \
+  [ $$status = 0 ]
+
+gating-golden:
+	@$(call GATING_SYNTH,$(GATING_BUILD)/golden,$(GATING_GOLDEN_RTL),$(TOP))
+
+# The whole design: rtl/ against the frozen 2.1.1 copy
+gating-proof: gating-golden
+	@$(call GATING_SYNTH,$(GATING_BUILD)/release,$(GATING_RTL),$(TOP))
+	@$(call GATING_CHAIN,$@,$(GATING_BUILD)/golden,$(GATING_BUILD)/release,$(TOP))
+
+# One module, as UNIT=pmc_limiter (GATING_PARAMETERS for a parameterised
+# one). Where 2.2 added the unused scan_en input to the module, the 2.1.1
+# copy gets the same input beside rst_n, so that the ports match; nothing
+# reads it, and the proof holds it at 0 on both sides.
+GATING_UNIT_BUILD = $(GATING_BUILD)/unit/$(UNIT)
+GATING_SCAN_PORT := ^ *input +logic +(\[[^]]*\] +)?scan_en\b
+
+gating-proof-unit:
+	@test -n "$(UNIT)" || { echo "gating-proof-unit: name the module, as UNIT=pmc_limiter"; exit 1; }
+	@test -f $(GATING_RTL)/$(UNIT).sv && test -f $(GATING_GOLDEN_RTL)/$(UNIT).sv || \
+	  { echo "gating-proof-unit: $(UNIT).sv is not in both $(GATING_RTL) and $(GATING_GOLDEN_RTL)"; exit 1; }
+	@rm -rf $(GATING_UNIT_BUILD) && mkdir -p $(GATING_UNIT_BUILD)/golden-rtl && \
+	  cp $(GATING_GOLDEN_RTL)/*.sv $(GATING_UNIT_BUILD)/golden-rtl/
+	@if grep -qE '$(GATING_SCAN_PORT)' $(GATING_RTL)/$(UNIT).sv && \
+	    ! grep -qE '$(GATING_SCAN_PORT)' $(GATING_GOLDEN_RTL)/$(UNIT).sv; then \
+	  sed -E -i '0,/^( *input +logic +)rst_n,$$/s//&\n\1scan_en,/' $(GATING_UNIT_BUILD)/golden-rtl/$(UNIT).sv; \
+	  grep -qE '$(GATING_SCAN_PORT)' $(GATING_UNIT_BUILD)/golden-rtl/$(UNIT).sv || \
+	    { echo "gating-proof-unit: no rst_n input in the 2.1.1 $(UNIT) to add scan_en beside"; exit 1; }; \
+	  echo "gating-proof-unit: the 2.1.1 $(UNIT) takes an unused scan_en input, as 2.2 does"; \
+	fi
+	@echo "# No constraints: a module is built for area" > $(GATING_UNIT_BUILD)/unit.sdc
+	@$(call GATING_SYNTH,$(GATING_UNIT_BUILD)/golden,$(GATING_UNIT_BUILD)/golden-rtl,$(UNIT),$(GATING_UNIT_BUILD)/unit.sdc)
+	@$(call GATING_SYNTH,$(GATING_UNIT_BUILD)/release,$(GATING_RTL),$(UNIT),$(GATING_UNIT_BUILD)/unit.sdc)
+	@$(call GATING_CHAIN,$@,$(GATING_UNIT_BUILD)/golden,$(GATING_UNIT_BUILD)/release,$(UNIT))
+
+# A copy of rtl/ whose register file write gate no longer opens for reset
+# must fail the proof with a difference (exit 1) on the register file
+GATING_FAULT := tests/cases/gate_enable_missing
+
+gating-proof-fault: gating-golden
+	@python3 $(GATING_FAULT)/make_rtl.py $(GATING_RTL) $(GATING_BUILD)/fault/rtl
+	@$(call GATING_SYNTH,$(GATING_BUILD)/fault,$(GATING_BUILD)/fault/rtl,$(TOP))
+	@run=$(GATING_RUN)/fault/gating; start=$$(date +%s); \
+	( $(call GATING_PROVE,$$run,$(GATING_BUILD)/golden/synth/words.v,$(GATING_BUILD)/fault/synth/$(TOP).v,$(TOP),as_enables) ); \
+	status=$$?; $(call GATING_EXCERPT,$$run); \
+	if [ $$status != 1 ]; then \
+	  echo "gating-proof-fault: FAIL the proof did not find the missing reset term (exit $$status), see $$run"; \
+	  exit 1; fi; \
+	grep -q 'Found difference for PO: u_registers\.' $$run/eqcheck.log || \
+	  { echo "gating-proof-fault: FAIL the proof failed, but not on the register file, see $$run"; exit 1; }; \
+	echo "gating-proof-fault: PASS the proof failed on the register file's write registers, as it must"
