@@ -51,15 +51,21 @@ while { [gets $file line] >= 0 } {
 }
 close $file
 
-# Free sites: rows, less every placed cell, hard and partial blockages
-# (macro halos and channel mouths) and the halos of the macros
+# Free sites: rows, less every placed cell, hard blockages and the halos
+# of the macros. The channel mouths take spares too: with the gates of
+# release 2.2 the south channels leave no other room within reach of the
+# south edge, and a cluster adds only short tie nets to a mouth. Their
+# partial blockages served the placer alone and become soft here, since
+# the placement check refuses fixed cells under a blockage.
 set blocked {}
 set hard {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if { [$blockage getMaxDensity] == 0.0 && ![$blockage isSoft] } {
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    $blockage setSoft
   }
 }
 foreach inst [$block getInsts] {
@@ -194,7 +200,7 @@ proc place_cluster { px py radius } {
     expr { [[lindex $a 2] getWidth] - [[lindex $b 2] getWidth] } } } } $cells]
   set widest [[lindex $cells 0 2] getWidth]
   set spots {}
-  foreach centre [lrange [free_spots $px $py $widest $radius] 0 40] {
+  foreach centre [lrange [free_spots $px $py $widest $radius] 0 200] {
     set spots [try_cluster $cells [expr { [lindex $centre 1] + $widest / 2 }] \
       [expr { [lindex $centre 2] + $::row_height / 2 }]]
     if { $spots != {} } {
