@@ -77,12 +77,31 @@ module pmc_estimator
       issue_group <= '0;
       issue_pair <= '0;
       cnt_rd_en <= '0;
-      cnt_rd_pair <= '0;
     end else begin
       issue_valid <= slot_next;
       issue_group <= group_next;
       issue_pair <= cycle[2:0];
       cnt_rd_en <= counter_read;
+    end
+  end
+
+  // Counter read pairs
+  logic read_pair_enable;
+  logic read_pair_clk;
+
+  assign read_pair_enable = !rst_n || |counter_read;
+
+  pmc_clock_gate u_read_pair_gate (
+    .clk     (clk),
+    .enable  (read_pair_enable),
+    .scan_en (scan_en),
+    .gclk    (read_pair_clk)
+  );
+
+  always_ff @(posedge read_pair_clk) begin
+    if (!rst_n) begin
+      cnt_rd_pair <= '0;
+    end else begin
       for (int d = 0; d < DOMAINS; d++) begin
         if (counter_read[d]) begin
           cnt_rd_pair[d] <= cycle[2:0];
@@ -128,16 +147,48 @@ module pmc_estimator
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Ring request
+  logic ring_request_enable;
+  logic ring_request_clk;
+
+  assign ring_request_enable = !rst_n || |ring_grant;
+
+  pmc_clock_gate u_ring_request_gate (
+    .clk     (clk),
+    .enable  (ring_request_enable),
+    .scan_en (scan_en),
+    .gclk    (ring_request_clk)
+  );
+
+  always_ff @(posedge ring_request_clk) begin
     if (!rst_n) begin
       ring_sel_q <= '0;
       write_data <= '0;
-      ring_rdata <= '0;
     end else begin
       if (|ring_grant) begin
         ring_sel_q <= ring_sel;
         write_data <= ring_wdata;
       end
+    end
+  end
+
+  // Ring read data
+  logic ring_data_enable;
+  logic ring_data_clk;
+
+  assign ring_data_enable = !rst_n || ring_reading;
+
+  pmc_clock_gate u_ring_data_gate (
+    .clk     (clk),
+    .enable  (ring_data_enable),
+    .scan_en (scan_en),
+    .gclk    (ring_data_clk)
+  );
+
+  always_ff @(posedge ring_data_clk) begin
+    if (!rst_n) begin
+      ring_rdata <= '0;
+    end else begin
       if (ring_reading) begin
         ring_rdata <= wt_rdata[ring_sel_q];
       end
@@ -147,20 +198,59 @@ module pmc_estimator
   // Weight address registers, beside each macro. The sent index is taken at
   // the boundary edge and holds for the whole estimate.
   logic [DOMAINS-1:0][4:0] point;
+  logic                    point_enable;
+  logic                    point_clk;
 
-  always_ff @(posedge clk) begin
+  assign point_enable = !rst_n || boundary;
+
+  pmc_clock_gate u_point_gate (
+    .clk     (clk),
+    .enable  (point_enable),
+    .scan_en (scan_en),
+    .gclk    (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
     if (!rst_n) begin
       point <= '0;
-      wt_ce <= '0;
-      wt_we <= '0;
-      wt_addr <= '0;
     end else begin
       if (boundary) begin
         point <= sent_index;
       end
+    end
+  end
+
+  // Weight memory enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wt_ce <= '0;
+      wt_we <= '0;
+    end else begin
       for (int d = 0; d < DOMAINS; d++) begin
         wt_ce[d] <= memory_read[d] || ring_grant[d];
         wt_we[d] <= ring_grant[d] && ring_write;
+      end
+    end
+  end
+
+  // Weight addresses
+  logic weight_address_enable;
+  logic weight_address_clk;
+
+  assign weight_address_enable = !rst_n || |ring_grant || |memory_read;
+
+  pmc_clock_gate u_weight_address_gate (
+    .clk     (clk),
+    .enable  (weight_address_enable),
+    .scan_en (scan_en),
+    .gclk    (weight_address_clk)
+  );
+
+  always_ff @(posedge weight_address_clk) begin
+    if (!rst_n) begin
+      wt_addr <= '0;
+    end else begin
+      for (int d = 0; d < DOMAINS; d++) begin
         if (ring_grant[d]) begin
           wt_addr[d] <= ring_addr;
         end else if (memory_read[d]) begin
@@ -211,6 +301,19 @@ module pmc_estimator
     end
   end
 
+  // Count registers of all lanes
+  logic count_enable;
+  logic count_clk;
+
+  assign count_enable = read_valid;
+
+  pmc_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
   // Lanes
   logic [DOMAINS-1:0][31:0] total;
 
@@ -224,14 +327,14 @@ module pmc_estimator
     assign lane_count1 = cnt_count1[k*DOMAINS_PER_LANE +: DOMAINS_PER_LANE];
 
     if (DOMAINS_PER_LANE > 1) begin : g_count_select
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clk) begin
         if (read_valid) begin
           count0 <= lane_count0[read_group];
           count1 <= lane_count1[read_group];
         end
       end
     end else begin : g_count_single
-      always_ff @(posedge clk) begin
+      always_ff @(posedge count_clk) begin
         if (read_valid) begin
           count0 <= lane_count0[0];
           count1 <= lane_count1[0];
@@ -257,15 +360,32 @@ module pmc_estimator
 
   // Estimate registers
   logic copy_enable;
+  logic estimate_enable;
+  logic estimate_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       copy_enable <= 1'b0;
       est_valid <= 1'b0;
-      estimate <= '0;
     end else begin
       copy_enable <= cycle == COPY_CYCLE;
       est_valid <= copy_enable;
+    end
+  end
+
+  assign estimate_enable = !rst_n || copy_enable;
+
+  pmc_clock_gate u_estimate_gate (
+    .clk     (clk),
+    .enable  (estimate_enable),
+    .scan_en (scan_en),
+    .gclk    (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
+    if (!rst_n) begin
+      estimate <= '0;
+    end else begin
       if (copy_enable) begin
         estimate <= total;
       end

@@ -27,10 +27,24 @@ module pmc_event_counters
     end
   end
 
+  // Counters
   // A counter that is read restarts from this edge's count, so no event is
-  // lost between two reads.
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < 16; j++) begin
+  // lost between two reads. Its gate opens for reset, its read slot and a
+  // non-zero count, the only cycles in which its value can change.
+  for (genvar j = 0; j < 16; j++) begin : g_counter
+    logic counter_enable;
+    logic counter_clk;
+
+    assign counter_enable = !rst_n || (rd_en && rd_pair == 3'(j / 2)) || |evt_q[2*j +: 2];
+
+    pmc_clock_gate u_counter_gate (
+      .clk     (clk),
+      .enable  (counter_enable),
+      .scan_en (scan_en),
+      .gclk    (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
       if (!rst_n) begin
         counter[j] <= '0;
       end else if (rd_en && rd_pair == 3'(j / 2)) begin
@@ -42,7 +56,19 @@ module pmc_event_counters
   end
 
   // Read port
-  always_ff @(posedge clk) begin
+  logic read_enable;
+  logic read_clk;
+
+  assign read_enable = !rst_n || rd_en;
+
+  pmc_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (!rst_n) begin
       rd_count0 <= '0;
       rd_count1 <= '0;

@@ -75,7 +75,19 @@ module pmc_telemetry
   end
 
   // Write pointer
-  always_ff @(posedge clk) begin
+  logic write_pointer_enable;
+  logic write_pointer_clk;
+
+  assign write_pointer_enable = !rst_n || write_start;
+
+  pmc_clock_gate u_write_pointer_gate (
+    .clk     (clk),
+    .enable  (write_pointer_enable),
+    .scan_en (scan_en),
+    .gclk    (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
     end else if (write_start) begin
@@ -101,8 +113,19 @@ module pmc_telemetry
   // Read data select, one-hot from the start of the read
   logic [DOMAINS-1:0] read_select;
   logic [31:0]        read_word;
+  logic               read_select_enable;
+  logic               read_select_clk;
 
-  always_ff @(posedge clk) begin
+  assign read_select_enable = !rst_n || read_start;
+
+  pmc_clock_gate u_read_select_gate (
+    .clk     (clk),
+    .enable  (read_select_enable),
+    .scan_en (scan_en),
+    .gclk    (read_select_clk)
+  );
+
+  always_ff @(posedge read_select_clk) begin
     if (!rst_n) begin
       read_select <= '0;
     end else if (read_start) begin
