@@ -356,3 +356,4 @@ include flow/closure.mk
 include scripts/release.mk
 include scripts/spares.mk
 include scripts/power.mk
+include tools/gating.mk
