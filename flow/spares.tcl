@@ -55,8 +55,9 @@ close $file
 # of the macros. The channel mouths take spares too: with the gates of
 # release 2.2 the south channels leave no other room within reach of the
 # south edge, and a cluster adds only short tie nets to a mouth. Their
-# partial blockages served the placer alone and become soft here, since
-# the placement check refuses fixed cells under a blockage.
+# partial blockages served the placer alone and are removed here, since
+# the placement check refuses fixed cells under a blockage and DEF has no
+# soft partial blockage.
 set blocked {}
 set hard {}
 foreach blockage [$block getBlockages] {
@@ -65,7 +66,7 @@ foreach blockage [$block getBlockages] {
     lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     lappend hard [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   } else {
-    $blockage setSoft
+    odb::dbBlockage_destroy $blockage
   }
 }
 foreach inst [$block getInsts] {
