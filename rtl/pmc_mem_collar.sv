@@ -24,7 +24,8 @@ module pmc_mem_collar
   input  logic              bist_we,
   input  logic [7:0]        bist_addr,
   input  logic              bist_data,
-  output logic              bist_fail
+  output logic              bist_fail,
+  output logic              macro_active
 );
 
   // BIST words above the macro's depth are skipped
@@ -41,8 +42,22 @@ module pmc_mem_collar
   logic              bist_we_q;
   logic [ADDR_W-1:0] bist_addr_q;
   logic              bist_data_q;
+  logic              command_enable;
+  logic              command_clk;
 
-  always_ff @(posedge clk) begin
+  // Every register copies the broadcast or 0, so while the broadcast and the
+  // registers are all at 0 the next value is the present one
+  assign command_enable = bist_ce || bist_we || bist_data || bist_addr[ADDR_W-1:0] != '0
+                          || bist_ce_q || bist_we_q || bist_data_q || bist_addr_q != '0;
+
+  pmc_clock_gate u_command_gate (
+    .clk     (clk),
+    .enable  (command_enable),
+    .scan_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (!rst_n) begin
       bist_ce_q <= 1'b0;
       bist_we_q <= 1'b0;
@@ -67,25 +82,28 @@ module pmc_mem_collar
   assign ram_we = bist_mode ? bist_we_q : func_we;
   assign ram_addr = bist_mode ? bist_addr_q : func_addr;
   assign ram_wdata = bist_mode ? {DATA_W{bist_data_q}} : func_wdata;
+  assign macro_active = ram_ce;
 
   // Macro
   if (ADDR_W == 8 && DATA_W == 32) begin : g_sram
     pmc_sram_256x32 u_sram (
-      .clk   (clk),
-      .ce    (ram_ce),
-      .we    (ram_we),
-      .addr  (ram_addr),
-      .wdata (ram_wdata),
-      .rdata (ram_rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ram_ce),
+      .we      (ram_we),
+      .addr    (ram_addr),
+      .wdata   (ram_wdata),
+      .rdata   (ram_rdata)
     );
   end else begin : g_sram
     pmc_sram_64x28 u_sram (
-      .clk   (clk),
-      .ce    (ram_ce),
-      .we    (ram_we),
-      .addr  (ram_addr),
-      .wdata (ram_wdata),
-      .rdata (ram_rdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (ram_ce),
+      .we      (ram_we),
+      .addr    (ram_addr),
+      .wdata   (ram_wdata),
+      .rdata   (ram_rdata)
     );
   end
 
