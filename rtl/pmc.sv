@@ -460,6 +460,7 @@ module pmc
   logic                bist_data;
   logic [MEMORIES-1:0] bist_select;
   logic [MEMORIES-1:0] mem_fail;
+  logic [MEMORIES-1:0] macro_active;
 
   pmc_mbist_controller u_mbist (
     .clk          (clk),
@@ -482,65 +483,73 @@ module pmc
   // Memories behind their collars
   for (genvar d = 0; d < DOMAINS; d++) begin : g_weight
     pmc_mem_collar #(.ADDR_W(8), .DATA_W(32)) u_collar (
-      .clk         (clk),
-      .rst_n       (main_rst_n),
-      .scan_en     (scan_en),
-      .test_mode   (test_mode),
-      .bist_mode   (bist_mode),
-      .func_ce     (wt_ce[d]),
-      .func_we     (wt_we[d]),
-      .func_addr   (wt_addr[d]),
-      .func_wdata  (wt_wdata[d]),
-      .func_rdata  (wt_rdata[d]),
-      .bist_select (bist_select[d]),
-      .bist_ce     (bist_ce),
-      .bist_we     (bist_we),
-      .bist_addr   (bist_addr),
-      .bist_data   (bist_data),
-      .bist_fail   (mem_fail[d])
+      .clk          (clk),
+      .rst_n        (main_rst_n),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .bist_mode    (bist_mode),
+      .func_ce      (wt_ce[d]),
+      .func_we      (wt_we[d]),
+      .func_addr    (wt_addr[d]),
+      .func_wdata   (wt_wdata[d]),
+      .func_rdata   (wt_rdata[d]),
+      .bist_select  (bist_select[d]),
+      .bist_ce      (bist_ce),
+      .bist_we      (bist_we),
+      .bist_addr    (bist_addr),
+      .bist_data    (bist_data),
+      .bist_fail    (mem_fail[d]),
+      .macro_active (macro_active[d])
     );
   end
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_telem
     pmc_mem_collar #(.ADDR_W(8), .DATA_W(32)) u_collar (
-      .clk         (clk),
-      .rst_n       (main_rst_n),
-      .scan_en     (scan_en),
-      .test_mode   (test_mode),
-      .bist_mode   (bist_mode),
-      .func_ce     (tl_ce[d]),
-      .func_we     (tl_we[d]),
-      .func_addr   (tl_addr[d]),
-      .func_wdata  (tl_wdata[d]),
-      .func_rdata  (tl_rdata[d]),
-      .bist_select (bist_select[8+d]),
-      .bist_ce     (bist_ce),
-      .bist_we     (bist_we),
-      .bist_addr   (bist_addr),
-      .bist_data   (bist_data),
-      .bist_fail   (mem_fail[8+d])
+      .clk          (clk),
+      .rst_n        (main_rst_n),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .bist_mode    (bist_mode),
+      .func_ce      (tl_ce[d]),
+      .func_we      (tl_we[d]),
+      .func_addr    (tl_addr[d]),
+      .func_wdata   (tl_wdata[d]),
+      .func_rdata   (tl_rdata[d]),
+      .bist_select  (bist_select[8+d]),
+      .bist_ce      (bist_ce),
+      .bist_we      (bist_we),
+      .bist_addr    (bist_addr),
+      .bist_data    (bist_data),
+      .bist_fail    (mem_fail[8+d]),
+      .macro_active (macro_active[8+d])
     );
   end
 
   for (genvar t = 0; t < 2; t++) begin : g_table
     pmc_mem_collar #(.ADDR_W(6), .DATA_W(28)) u_collar (
-      .clk         (clk),
-      .rst_n       (main_rst_n),
-      .scan_en     (scan_en),
-      .test_mode   (test_mode),
-      .bist_mode   (bist_mode),
-      .func_ce     (tab_ce[t]),
-      .func_we     (tab_we[t]),
-      .func_addr   (tab_addr[t]),
-      .func_wdata  (tab_wdata[t]),
-      .func_rdata  (tab_rdata[t]),
-      .bist_select (bist_select[16+t]),
-      .bist_ce     (bist_ce),
-      .bist_we     (bist_we),
-      .bist_addr   (bist_addr),
-      .bist_data   (bist_data),
-      .bist_fail   (mem_fail[16+t])
+      .clk          (clk),
+      .rst_n        (main_rst_n),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .bist_mode    (bist_mode),
+      .func_ce      (tab_ce[t]),
+      .func_we      (tab_we[t]),
+      .func_addr    (tab_addr[t]),
+      .func_wdata   (tab_wdata[t]),
+      .func_rdata   (tab_rdata[t]),
+      .bist_select  (bist_select[16+t]),
+      .bist_ce      (bist_ce),
+      .bist_we      (bist_we),
+      .bist_addr    (bist_addr),
+      .bist_data    (bist_data),
+      .bist_fail    (mem_fail[16+t]),
+      .macro_active (macro_active[16+t])
     );
   end
+
+  // BIST drives one session of six memories at a time, and a collar or clock
+  // gate that keeps an earlier session's macro enabled breaks that
+  a_six_macros_at_most: assert property (@(posedge clk) disable iff (main_rst_n !== 1'b1)
+    bist_mode |-> $countones(macro_active) <= 6);
 
 endmodule
