@@ -357,3 +357,4 @@ include scripts/release.mk
 include scripts/spares.mk
 include scripts/power.mk
 include tools/gating.mk
+include scripts/gating_faults.mk
