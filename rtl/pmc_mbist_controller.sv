@@ -62,24 +62,13 @@ module pmc_mbist_controller
   assign sweep_done = down ? address == 8'd0 : address == 8'hFF;
   assign last_op = word_done && sweep_done && element == 3'(LAST_ELEMENT) && session == 2'(SESSIONS - 1);
 
-  // A clear to 0 changes nothing while the state is already 0, so the gate
-  // opens for a start or any state bit at 1, and the clear from bist_mode
-  // still lands in every state that it would change
+  // The sequencer takes its clear from bist_mode, and stays on clk with the
+  // start detector
   logic sequence_nonzero;
-  logic sequence_enable;
-  logic sequence_clk;
 
   assign sequence_nonzero = active || session != '0 || element != '0 || phase || address != '0;
-  assign sequence_enable = start || sequence_nonzero;
 
-  pmc_clock_gate u_sequence_gate (
-    .clk     (clk),
-    .enable  (sequence_enable),
-    .scan_en (scan_en),
-    .gclk    (sequence_clk)
-  );
-
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n || !bist_mode) begin
       active <= 1'b0;
       session <= '0;
@@ -165,19 +154,7 @@ module pmc_mbist_controller
   end
 
   // Results
-  logic result_enable;
-  logic result_clk;
-
-  assign result_enable = !rst_n || start || mem_fail != '0 || drain[3] || (!bist_mode && running);
-
-  pmc_clock_gate u_result_gate (
-    .clk     (clk),
-    .enable  (result_enable),
-    .scan_en (scan_en),
-    .gclk    (result_clk)
-  );
-
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_fail <= '0;
       bist_done <= 1'b0;

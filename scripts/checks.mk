@@ -74,7 +74,7 @@ macro-paths-fault:
 
 # Scan simulations in Verilator, with cell models built from the slow
 # Liberty files and our own models of the macros, the clock gate, INV and AO22
-SCAN_MODELS := $(addprefix tb/models/,ICGx1_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv AO22x1_ASAP7_75t_R.sv \
+SCAN_MODELS := $(addprefix tb/models/,ICGx1_ASAP7_75t_R.sv ICGx4_ASAP7_75t_R.sv INVx1_ASAP7_75t_R.sv AO22x1_ASAP7_75t_R.sv \
                  fakeram7_256x32.sv fakeram7_64x28.sv)
 
 $(OWN_DIR)/cells/liberty_cells.v:
