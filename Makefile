@@ -365,3 +365,4 @@ include eco/spares/spares.mk
 include eco/reset_values/reset_values.mk
 include eco/reset_values/metal.mk
 include scripts/base.mk
+include scripts/cases.mk

@@ -1,0 +1,57 @@
+# Bench of the BIST cases of release 2.2
+
+# Each case in the four-state simulator with the RTL's assertions, as
+# bench-sim runs the design bench. The simulator command is bench-sim's,
+# with this bench's top in place of the design bench's.
+CASES_TOP   := pmc_cases_tb
+CASES_BENCH := tb/pmc_cases_tb.sv
+CASES_RUNS  := +test=held_start +test=sessions
+CASES_DIR    = $(WORK)/bench/cases/clk-$(BENCH_PERIOD_NS)
+CASES_SIM    = $(subst $(space)pmc_tb$(space),$(space)$(CASES_TOP)$(space),$(BENCH_SIM))
+CASES_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') \
+               $(sort $(wildcard tb/models/*.sv)) $(CASES_BENCH)
+
+# $(call CASES_LIST,FILE,RUN,SOURCES): arguments file of one run
+CASES_LIST = printf '%s\n' $(3) $(2) +period_ns=$(BENCH_PERIOD_NS) > $(1)
+
+.PHONY: bench-cases bench-cases-fault
+
+bench-cases:
+	@case '$(call CASES_SIM,FILES,LOG)' in *' $(CASES_TOP) '*) ;; \
+	  *) echo "bench-cases: the simulator command names no bench top to replace"; exit 1;; esac
+	@rm -rf $(CASES_DIR) && mkdir -p $(CASES_DIR); status=0; \
+	for run in $(CASES_RUNS); do \
+	  name=$${run#+test=}; \
+	  $(call CASES_LIST,$(CASES_DIR)/$$name.f,$$run,$(CASES_FILES)); \
+	  if ( $(call CASES_SIM,$(CASES_DIR)/$$name.f,$(CASES_DIR)/$$name.log) ) && \
+	     grep -q '^BENCH PASS' $(CASES_DIR)/$$name.log; then \
+	    echo "bench_cases: PASS $$run at $(BENCH_PERIOD_NS) ns"; \
+	  else \
+	    echo "bench_cases: FAIL $$run at $(BENCH_PERIOD_NS) ns, see $(CASES_DIR)/$$name.log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# The held start case on a BIST controller whose start detector takes the
+# level of bist_start must fail, and on its own checks alone
+CASES_FAULT_DIR  = $(CASES_DIR)/held_start_level
+CASES_FAULT_RTL  = $(CASES_FAULT_DIR)/pmc_mbist_controller.sv
+CASES_FAULT_LOG  = $(CASES_FAULT_DIR)/held_start.log
+
+bench-cases-fault:
+	@rm -rf $(CASES_FAULT_DIR) && mkdir -p $(CASES_FAULT_DIR)
+	python3 tests/cases/held_start_level/make_rtl.py rtl/pmc_mbist_controller.sv $(CASES_FAULT_RTL)
+	@$(call CASES_LIST,$(CASES_FAULT_DIR)/held_start.f,+test=held_start,\
+	  $(patsubst rtl/pmc_mbist_controller.sv,$(CASES_FAULT_RTL),$(CASES_FILES)))
+	@grep -qx '$(CASES_FAULT_RTL)' $(CASES_FAULT_DIR)/held_start.f && \
+	  ! grep -qx 'rtl/pmc_mbist_controller.sv' $(CASES_FAULT_DIR)/held_start.f || \
+	  { echo "bench-cases-fault: the controller copy is not in the file list"; exit 1; }
+	@( $(call CASES_SIM,$(CASES_FAULT_DIR)/held_start.f,$(CASES_FAULT_LOG)) ); \
+	if grep -q '^BENCH PASS' $(CASES_FAULT_LOG); then \
+	  echo "bench-cases-fault: the held start case passed a level start"; exit 1; fi; \
+	grep -q '^BENCH FAIL .*held start: BIST_RESULT' $(CASES_FAULT_LOG) || \
+	  { echo "bench-cases-fault: the case failed, but not on the run started by the held level, see $(CASES_FAULT_LOG)"; \
+	    exit 1; }; \
+	if grep '^BENCH FAIL ' $(CASES_FAULT_LOG) | grep -qv 'held start:'; then \
+	  echo "bench-cases-fault: the case failed on other checks too, see $(CASES_FAULT_LOG)"; exit 1; fi; \
+	grep -m 3 '^BENCH FAIL' $(CASES_FAULT_LOG); \
+	echo "bench-cases-fault: the held start case failed on a level start, as it must"
