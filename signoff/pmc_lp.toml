@@ -8,3 +8,10 @@ design = "design.json"
 synth = "build/pmc_lp/synth/pmc.v"
 def = "build/pmc_lp/final.def"
 gds = "build/pmc_lp/final.gds"
+
+# BIST start held before bist_mode (design review DR-36) and a whole run
+# through its sessions followed by functional accesses (DR-35)
+[[extra_bench]]
+top = "pmc_cases_tb"
+files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]
+plusargs = ["+test=held_start", "+test=sessions"]
