@@ -358,3 +358,4 @@ include scripts/spares.mk
 include scripts/power.mk
 include tools/gating.mk
 include scripts/gating_faults.mk
+include scripts/cases.mk
