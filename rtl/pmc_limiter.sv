@@ -756,12 +756,15 @@ module pmc_limiter
     !est_valid || !fetch_busy);
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
+    // The disable condition sees the reset after the edge, so an edge that
+    // still ran in reset is left out through the past value as well
     a_cap_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      cap[d] == $past(cap[d])
+      $past(rst_n) !== 1'b1
+      || cap[d] == $past(cap[d])
       || ($past(update_stage[3]) && (cap[d] < $past(cap[d])
           || (cap[d] == $past(cap[d]) + 5'd1 && $past(cap_le_req[d])))));
     a_hot_cap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !$past(hot[d]) || cap[d] <= $past(cap[d]));
+      $past(rst_n) !== 1'b1 || !$past(hot[d]) || cap[d] <= $past(cap[d]));
   end
 
 endmodule
