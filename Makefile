@@ -264,8 +264,8 @@ SIGNOFF_FLAGS  ?=
 
 signoff: final synth
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SIGNOFF_NAME); status=$$?; \
-	$(MAKE) --no-print-directory -k own-checks check-routed spare-check spare-check-fault \
-	  gating-proof gating-proof-fault || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fault check-floorplan check-routed \
+	  spare-check spare-check-fault gating-proof gating-proof-fault collar-gate-fault || status=1; \
 	exit $$status
 
 signoff-release: final synth
@@ -338,11 +338,13 @@ bench-sim-fault:
 # CI: the function checks of the sign-off command (coverage since RTL
 # freeze), the bench in the four-state simulator at the design's period and
 # at CI_PERIOD_NS, the flow through detailed placement with its checks, the
-# equivalence check, the early sign-off run on the placed DEF, and the
-# paired proof of the gating against release 2.1.1 with its failing case
+# equivalence check, the early sign-off run on the placed DEF, the paired
+# proof of the gating against release 2.1.1, the bench of the BIST cases
+# and the failing cases of each
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: bench-sim bench-sim-fault ci-flow equivalence gating-proof gating-proof-fault
+ci: bench-sim bench-sim-fault bench-cases bench-cases-fault collar-gate-fault ci-flow equivalence \
+    gating-proof gating-proof-fault
 	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early

@@ -4,10 +4,14 @@ include = ["signoff/pmc_lp.limits.toml", "signoff/pmc_lp.modes.toml"]
 name = "pmc_lp"
 design = "design.json"
 
+# The build folder; a trial layout is judged with -D work=FOLDER
+[vars]
+work = "build/pmc_lp"
+
 [files]
-synth = "build/pmc_lp/synth/pmc.v"
-def = "build/pmc_lp/final.def"
-gds = "build/pmc_lp/final.gds"
+synth = "$work/synth/pmc.v"
+def = "$work/final.def"
+gds = "$work/final.gds"
 
 # BIST start held before bist_mode (design review DR-36) and a whole run
 # through its sessions followed by functional accesses (DR-35)
