@@ -16,6 +16,8 @@ GATE = re.compile(r"^\s*(ICG\w*)\s+(\\\S+|\w+)\s*\(", re.M)
 # Pins of the clock gate wrapper
 GATE_CLOCK = "clk"
 GATE_ENABLE = "enable"
+# The wrapper picks its cell by drive in a generate block of its own
+WRAPPER_SCOPE = re.compile(r"\.g_x\d+$")
 
 
 class Failure(Exception):
@@ -43,7 +45,8 @@ def read_netlist(path):
         groups[base] += 1
     if not groups:
         raise Failure(f"{path} has no flip-flops")
-    gates = sorted(plain(name).rsplit(".", 1)[0] for _, name in GATE.findall(text) if "." in plain(name))
+    gates = sorted(WRAPPER_SCOPE.sub("", plain(name).rsplit(".", 1)[0])
+                   for _, name in GATE.findall(text) if "." in plain(name))
     return groups, gates
 
 
