@@ -484,3 +484,88 @@ change.
      - Release 2.1.1: the frozen check of ``pmc_1g-reset-values`` and its
        figures (runs 28 and 29: 0 cells added, removed, resized or moved,
        33 nets rerouted)
+
+Release 2.2
+-----------
+
+The plan for release 2.2, the 2.1.1 function rebuilt from RTL with clock
+gating for power in the same outline and pins, was reviewed against the
+2.1.1 RTL and layout, with the measured power of 2.1.1 by unit and the
+load shares of its register groups (run 30).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-33
+     - In 2.0 each macro hangs on a copy of the leaf buffer of the
+       register beside it. An ICGx1 put there drives the 25 fF macro clock
+       pin with about 184 ps of delay and 357 ps of slew at SS: the worst
+       path out of a macro (+172.1 ps, ``g_weight[6]``) falls to about
+       +20 ps against the 60 ps required, the pin's slew exceeds the
+       100 ps limit and the macro's own table, and the hold into the
+       macros at FF (+17.6 ps) goes negative.
+     - high
+     - The clock gate wrapper takes a drive parameter, and each macro's
+       gate is an ICGx4 in the SRAM wrapper. After the tree, the gate is
+       driven from the net one level above the leaf buffer of a
+       free-running register beside the macro, and a BUFx8 after it drives
+       the pin (``flow/cts_finish.tcl``). The repair's hold margin of 10 ps
+       covers the inputs of the macros at FF.
+     - The macro path check (at least 60 ps), the clock slew check and
+       hold at FF on the final layout (run 31)
+   * - DR-34
+     - Paired registers compare next states in every state. A register
+       that 2.1.1 loads in every cycle (``domain_avg <= dom_accum >>
+       k_dom``), gated to load after a change only, differs in the state
+       enable 0, ``dom_accum`` 16, ``k_dom`` 4, ``domain_avg`` 0, and a
+       look-ahead enable register has no partner. The proof fails on a
+       correct design, and the locked bench is left as the only guard.
+     - high
+     - Every gate's enable is the group's 2.1.1 load condition, reset,
+       read slots and returns to idle included, with the block's body
+       unchanged. Registers that 2.1.1 loads in every cycle (the domain and
+       package averages, the telemetry write words, the thermal filter)
+       stay on ``clk``. No enable is registered ahead.
+     - ``make gating-proof``: the RTL against the frozen 2.1.1 RTL with
+       registers paired and each clock gate read as an enable, in
+       ``make signoff`` and CI; ``gating-proof-fault`` fails on a write
+       gate without its reset term (run 31)
+   * - DR-35
+     - The collar's ``bist_ce_q`` loads in every cycle. Gated on the
+       access alone, after a session's last read the select moves on, the
+       gate closes and ``bist_ce_q`` stays 1, so the macros of session 1
+       keep reading word 255 through sessions 2 and 3. ``a_six_at_most``
+       counts selects and passes.
+     - high
+     - The collar's command gate opens in every cycle in which a command
+       register can change: any broadcast bit or any command register at 1.
+       The top asserts ``a_six_macros_at_most``: in MBIST at most six macros
+       have their chip enable high, which is also their gate's enable.
+     - ``collar-gate-fault`` stops the MBIST run on that assertion with a
+       collar gate that closes with its access; the bench case
+       ``sessions`` of ``tb/pmc_cases_tb.sv`` (run 31)
+   * - DR-36
+     - With the BIST controller gated outside MBIST, a tester that raises
+       ``bist_start``, holds it and then raises ``bist_mode`` starts March
+       C- at the first open edge, where 2.1.1 starts no run.
+     - medium
+     - The start detector, the sequencer and the results, which take their
+       clears from ``bist_mode``, stay on ``clk``. Only the broadcast
+       registers are gated.
+     - The bench case ``held_start`` and its fault ``bench-cases-fault``
+       (a level start), and the paired proof (run 31)
+   * - DR-37
+     - In its read slot a counter takes that cycle's count, 0 for a zero
+       bus. Gated on a non-zero bus alone, a counter keeps its last value
+       through the slot, and the domain's estimate never decays.
+     - medium
+     - Each counter's gate opens on reset, its read slot or a non-zero
+       pair of its registered event bus.
+     - The paired proof, and the workload's estimate checks on the RTL and
+       on the final netlist (run 31)

@@ -19,3 +19,42 @@ gds = "$work/final.gds"
 top = "pmc_cases_tb"
 files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]
 plusargs = ["+test=held_start", "+test=sessions"]
+
+# Hold arms behind clock gates: each block below is clocked only through a
+# gate whose enable is its 2.1.1 load condition or reset, so the arm in which
+# the condition is false never sees an edge; the register holds through the
+# closed gate instead
+[[coverage.exclude]]
+module = "pmc_estimator"
+text = ["if (counter_read[d]) begin", "if (|ring_grant) begin", "if (ring_reading) begin", "if (boundary) begin", "if (read_valid) begin", "if (copy_enable) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
+
+[[coverage.exclude]]
+module = "pmc_event_counters"
+text = ["if (rd_en) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
+
+[[coverage.exclude]]
+module = "pmc_idle_sequencer"
+text = ["if ((state == HOLD) && !wait_over) begin", "if (boundary_q) begin", "if (quiet_count != 8'hFF) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
+
+[[coverage.exclude]]
+module = "pmc_limiter"
+text = ["if (k_dom_step) begin", "if (est_valid) begin", "if (update_stage[0]) begin", "if (k_pkg_step[i]) begin", "if (swap_req) begin", "if (fetch_hit[j]) begin", "if (est_valid && limit_en) begin", "if (update_stage[2]) begin", "if (update_stage[3] && limit_en) begin", "if (ring_busy && ring_read && ring_data_due) begin", "if (rst_n) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
+
+[[coverage.exclude]]
+module = "pmc_registers"
+text = ["if (start) begin", "if (!(refuse || register_space)) begin", "if (memory_ack) begin", "if (register_cycle) begin", "if (start && memory_space) begin", "if (register_write) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
+
+[[coverage.exclude]]
+module = "pmc_telemetry"
+text = ["if (write_start) begin", "if (read_start) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
+
+[[coverage.exclude]]
+module = "pmc_vf_command"
+text = ["if (channel_free) begin", "if (limit_en && want != '0) begin"]
+reason = "hold arm of a gated block: the gate is closed whenever the condition is false"
