@@ -36,7 +36,8 @@ GATING_READ = $(if $(strip $(GATING_PARAMETERS)),'rename read_rtl read_rtl_flow'
 
 GATING_SYNTH_CMD = $(subst tools/synth.tcl >,-e $(GATING_WORDS) $(GATING_READ) 'source tools/synth.tcl' >,$(SYNTH_CMD))
 
-.PHONY: gating-synth gating-golden gating-proof gating-proof-unit gating-proof-fault
+.PHONY: gating-synth gating-golden gating-release gating-proof gating-proof-unit gating-proof-fault \
+  gating-fault-write-gate gating-fault-macro-gate
 
 # Synthesis with words, in a make of its own with WORK, RTL_DIR and TOP.
 # It runs anew each time, in seconds, so no stale netlist is proved.
@@ -80,29 +81,56 @@ GATING_VERDICT = $(call GATING_EXCERPT,$(3)); \
     *) echo "$(1): FAIL $(2): the checker refused the job or did not run (exit $$status), see $(3)/eqcheck.log";; \
   esac
 
-# $(call GATING_CHAIN,TARGET,GOLDEN WORK,CANDIDATE WORK,TOP): proofs 1 and 2
-GATING_CHAIN = run=$(GATING_RUN)/$(patsubst $(GATING_BUILD)/%,%,$(3)); \
+# $(call GATING_OWN,TARGET,WORK,TOP,CLAIM): proof 1
+GATING_OWN = run=$(GATING_RUN)/$(patsubst $(GATING_BUILD)/%,%,$(2)); \
   start=$$(date +%s); \
-  ( $(call GATING_PROVE,$$run/rtl-proof,$(3)/synth/words.v,$(3)/synth/$(4).v,$(4),as_cells) ); status=$$?; \
-  $(call GATING_VERDICT,$(1),the netlist of $(4) against its own RTL,$$run/rtl-proof); \
-  [ $$status = 0 ] || exit 1; \
+  ( $(call GATING_PROVE,$$run/rtl-proof,$(2)/synth/words.v,$(2)/synth/$(3).v,$(3),as_cells) ); status=$$?; \
+  $(call GATING_VERDICT,$(1),$(4),$$run/rtl-proof); \
+  [ $$status = 0 ]
+
+# $(call GATING_CHAIN,TARGET,GOLDEN WORK,CANDIDATE WORK,TOP): proofs 1 and 2
+GATING_CHAIN = $(call GATING_OWN,$(1),$(3),$(4),the netlist of $(4) against its own RTL) || exit 1; \
   start=$$(date +%s); \
   ( $(call GATING_PROVE,$$run/gating,$(2)/synth/words.v,$(3)/synth/$(4).v,$(4),as_enables) ); status=$$?; \
   $(call GATING_VERDICT,$(1),$(4) against the 2.1.1 RTL$(comma) registers paired$(comma) gates read as enables,$$run/gating); \
   [ $$status = 0 ]
 
+# The SRAM macros are boxes, compared at their pins, and eqcheck reads a
+# library clock gate as an enable of flip-flops alone, so the gate before
+# each macro's clock pin fails proof 2 at that pin. Proofs 1 and 2 of the
+# whole design therefore run on a copy of rtl/ whose two SRAM wrappers
+# clock the macro from clk (scripts/bypass_macro_gates.py). The real
+# netlist is proved against the real RTL (proof 1), and the macro gate
+# check shows on it that each macro's gate opens on the macro's own chip
+# enable, without which the macro neither reads nor writes; that the macro
+# does nothing at an edge with ce_in low is taken from its model.
+GATING_BYPASS      = python3 scripts/bypass_macro_gates.py
+GATING_MACRO_CHECK = python3 scripts/check_macro_gates.py
+GATING_MACROS     ?= 18
+
 gating-golden:
 	@$(call GATING_SYNTH,$(GATING_BUILD)/golden,$(GATING_GOLDEN_RTL),$(TOP))
 
-# The whole design: rtl/ against the frozen 2.1.1 copy
-gating-proof: gating-golden
+gating-release:
 	@$(call GATING_SYNTH,$(GATING_BUILD)/release,$(GATING_RTL),$(TOP))
-	@$(call GATING_CHAIN,$@,$(GATING_BUILD)/golden,$(GATING_BUILD)/release,$(TOP))
+
+# The whole design: rtl/ against the frozen 2.1.1 copy, then the macro gates
+gating-proof: gating-golden gating-release
+	@$(GATING_BYPASS) $(GATING_RTL) $(GATING_BUILD)/bypass/rtl
+	@$(call GATING_SYNTH,$(GATING_BUILD)/bypass,$(GATING_BUILD)/bypass/rtl,$(TOP))
+	@status=0; \
+	( $(call GATING_CHAIN,$@,$(GATING_BUILD)/golden,$(GATING_BUILD)/bypass,$(TOP)) ) || status=1; \
+	( $(call GATING_OWN,$@,$(GATING_BUILD)/release,$(TOP),the netlist of $(TOP) with its macro gates against its own RTL) ) \
+	  || status=1; \
+	$(GATING_MACRO_CHECK) --macros $(GATING_MACROS) $(GATING_BUILD)/release/synth/$(TOP).v || status=1; \
+	if [ $$status = 0 ]; then echo "$@: PASS registers and macro gates"; else echo "$@: FAIL"; fi; \
+	exit $$status
 
 # One module, as UNIT=pmc_limiter (GATING_PARAMETERS for a parameterised
-# one). Where 2.2 added the unused scan_en input to the module, the 2.1.1
-# copy gets the same input beside rst_n, so that the ports match; nothing
-# reads it, and the proof holds it at 0 on both sides.
+# one), from the copy of rtl/ with the macro gates bypassed, as proofs 1
+# and 2 of the whole design. Where 2.2 added the unused scan_en input to
+# the module, the 2.1.1 copy gets the same input beside rst_n, so that the
+# ports match; nothing reads it, and the proof holds it at 0 on both sides.
 GATING_UNIT_BUILD = $(GATING_BUILD)/unit/$(UNIT)
 GATING_SCAN_PORT := ^ *input +logic +(\[[^]]*\] +)?scan_en\b
 
@@ -119,24 +147,53 @@ gating-proof-unit:
 	    { echo "gating-proof-unit: no rst_n input in the 2.1.1 $(UNIT) to add scan_en beside"; exit 1; }; \
 	  echo "gating-proof-unit: the 2.1.1 $(UNIT) takes an unused scan_en input, as 2.2 does"; \
 	fi
+	@$(GATING_BYPASS) $(GATING_RTL) $(GATING_UNIT_BUILD)/release-rtl
 	@echo "# No constraints: a module is built for area" > $(GATING_UNIT_BUILD)/unit.sdc
 	@$(call GATING_SYNTH,$(GATING_UNIT_BUILD)/golden,$(GATING_UNIT_BUILD)/golden-rtl,$(UNIT),$(GATING_UNIT_BUILD)/unit.sdc)
-	@$(call GATING_SYNTH,$(GATING_UNIT_BUILD)/release,$(GATING_RTL),$(UNIT),$(GATING_UNIT_BUILD)/unit.sdc)
+	@$(call GATING_SYNTH,$(GATING_UNIT_BUILD)/release,$(GATING_UNIT_BUILD)/release-rtl,$(UNIT),$(GATING_UNIT_BUILD)/unit.sdc)
 	@$(call GATING_CHAIN,$@,$(GATING_UNIT_BUILD)/golden,$(GATING_UNIT_BUILD)/release,$(UNIT))
 
-# A copy of rtl/ whose register file write gate no longer opens for reset
-# must fail the proof with a difference (exit 1) on the register file
+# Both deliberate failures must fail as they must
+gating-proof-fault: gating-fault-write-gate gating-fault-macro-gate
+	@echo "$@: PASS both faults were found"
+
+# The bypassed copy of rtl/ whose register file write gate no longer opens
+# for reset must fail the proof with a difference (exit 1) on the register
+# file, and on no macro's clock pin. The first difference that eqcheck
+# reports may lie downstream, on a macro's address, so its suspect cell,
+# the write gate, counts as well.
 GATING_FAULT := tests/cases/gate_enable_missing
 
-gating-proof-fault: gating-golden
-	@python3 $(GATING_FAULT)/make_rtl.py $(GATING_RTL) $(GATING_BUILD)/fault/rtl
+gating-fault-write-gate: gating-golden
+	@$(GATING_BYPASS) $(GATING_RTL) $(GATING_BUILD)/fault/bypass-rtl
+	@python3 $(GATING_FAULT)/make_rtl.py $(GATING_BUILD)/fault/bypass-rtl $(GATING_BUILD)/fault/rtl
 	@$(call GATING_SYNTH,$(GATING_BUILD)/fault,$(GATING_BUILD)/fault/rtl,$(TOP))
 	@run=$(GATING_RUN)/fault/gating; start=$$(date +%s); \
 	( $(call GATING_PROVE,$$run,$(GATING_BUILD)/golden/synth/words.v,$(GATING_BUILD)/fault/synth/$(TOP).v,$(TOP),as_enables) ); \
 	status=$$?; $(call GATING_EXCERPT,$$run); \
 	if [ $$status != 1 ]; then \
-	  echo "gating-proof-fault: FAIL the proof did not find the missing reset term (exit $$status), see $$run"; \
+	  echo "$@: FAIL the proof did not find the missing reset term (exit $$status), see $$run"; \
 	  exit 1; fi; \
-	grep -q 'Found difference for PO: u_registers\.' $$run/eqcheck.log || \
-	  { echo "gating-proof-fault: FAIL the proof failed, but not on the register file, see $$run"; exit 1; }; \
-	echo "gating-proof-fault: PASS the proof failed on the register file's write registers, as it must"
+	grep -qE 'Found difference for PO: u_registers\.|diagnosis: suspect: u_registers\.u_write_gate\.' $$run/eqcheck.log || \
+	  { echo "$@: FAIL the proof failed, but not on the register file, see $$run"; exit 1; }; \
+	! grep -qE '(Found difference for PO|points that differ|suspect).*\.u_ram\.clk' $$run/eqcheck.log || \
+	  { echo "$@: FAIL the proof failed on a macro's clock pin as well, see $$run"; exit 1; }; \
+	echo "$@: PASS the proof failed on the register file's write registers, as it must"
+
+# A copy of the 2.2 netlist in which one macro's gate opens on the macro's
+# write enable must fail the macro gate check on that macro alone
+GATING_MACRO_FAULT := tests/cases/macro_gate_enable
+
+gating-fault-macro-gate: gating-release
+	@mkdir -p $(GATING_BUILD)/fault/macro
+	@fault=$$(python3 $(GATING_MACRO_FAULT)/make_netlist.py $(GATING_BUILD)/release/synth/$(TOP).v \
+	    $(GATING_BUILD)/fault/macro/$(TOP).v) || exit 1; echo "$$fault"; \
+	macro=$$(echo "$$fault" | sed -n 's/^make_netlist: \([^ ]*\): the enable of its clock gate .*/\1/p'); \
+	[ -n "$$macro" ] || { echo "$@: FAIL the fault names no macro"; exit 1; }; \
+	$(GATING_MACRO_CHECK) --macros $(GATING_MACROS) $(GATING_BUILD)/fault/macro/$(TOP).v \
+	  > $(GATING_BUILD)/fault/macro/check.log; status=$$?; cat $(GATING_BUILD)/fault/macro/check.log; \
+	if [ $$status != 1 ]; then echo "$@: FAIL the check passed a macro gate on the write enable"; exit 1; fi; \
+	found=$$(grep -v ': FAIL ' $(GATING_BUILD)/fault/macro/check.log); \
+	[ "$$(echo "$$found" | wc -l)" = 1 ] && echo "$$found" | grep -qF "check_macro_gates: $$macro: the enable of its clock gate" || \
+	  { echo "$@: FAIL the check failed, but not on the enable of $$macro alone"; exit 1; }; \
+	echo "$@: PASS the check failed on the enable of $$macro's gate, as it must"
