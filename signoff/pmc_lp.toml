@@ -4,7 +4,18 @@ include = ["signoff/pmc_lp.limits.toml", "signoff/pmc_lp.modes.toml"]
 name = "pmc_lp"
 design = "design.json"
 
+# The build folder; a trial layout is judged with -D work=FOLDER
+[vars]
+work = "build/pmc_lp"
+
 [files]
-synth = "build/pmc_lp/synth/pmc.v"
-def = "build/pmc_lp/final.def"
-gds = "build/pmc_lp/final.gds"
+synth = "$work/synth/pmc.v"
+def = "$work/final.def"
+gds = "$work/final.gds"
+
+# BIST start held before bist_mode (design review DR-36) and a whole run
+# through its sessions followed by functional accesses (DR-35)
+[[extra_bench]]
+top = "pmc_cases_tb"
+files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]
+plusargs = ["+test=held_start", "+test=sessions"]
