@@ -11,6 +11,7 @@ from netlist import Netlist, plain
 MACRO = re.compile(r"fakeram7_")
 CLOCK_GATE = re.compile(r"ICG")
 BUFFER = re.compile(r"(BUF|HB)")
+INVERTER = re.compile(r"INV")
 
 
 class Failure(Exception):
@@ -18,21 +19,31 @@ class Failure(Exception):
 
 
 def source(netlist, net):
-    """The net behind any buffers and assigns that drive it."""
+    """The net behind any buffers, assigns and pairs of inverters that drive
+    it. Repair builds the scan_en tree from both, so an inverter is followed
+    while another one in the chain restores the polarity."""
     seen = set()
+    inverted = False
+    last_true = net
     while net not in seen:
         seen.add(net)
         driver = netlist.driver.get(net)
         if driver is None:
-            return net
+            break
         name, _ = driver
         cell = netlist.cell(name)
-        if cell != "assign" and not BUFFER.match(cell):
-            return net
+        if cell != "assign" and not BUFFER.match(cell) and not INVERTER.match(cell):
+            break
+        if INVERTER.match(cell):
+            inverted = not inverted
         net = netlist.pin(name, "A")
         if net is None:
             raise Failure(f"the buffer {plain(name)} has no input")
-    raise Failure(f"a loop of buffers runs through {net}")
+        if not inverted:
+            last_true = net
+    else:
+        raise Failure(f"a loop of buffers runs through {net}")
+    return last_true
 
 
 def pin(netlist, name, pin):

@@ -24,11 +24,11 @@ MACRO_SLACK_PS := 60
 OWN_SDC        ?= $(RESULTS)/2_floorplan.sdc
 OWN_PLACED     := $(if $(filter placed,$(OWN_FROM)),$(OWN_NETLIST))
 
-.PHONY: own-checks own-checks-fault macro-paths macro-paths-fault scan-shift scan-shift-fault \
+.PHONY: own-checks own-checks-fault macro-paths macro-paths-fault macro-gates scan-shift scan-shift-fault \
         scan-capture scan-capture-fault reset-check reset-check-fault slvt-share slvt-share-fault \
         utilization-fault clock-slew clock-slew-fault
 
-own-checks: macro-paths scan-shift scan-capture reset-check slvt-share clock-slew
+own-checks: macro-paths macro-gates scan-shift scan-capture reset-check slvt-share clock-slew
 own-checks-fault: macro-paths-fault scan-shift-fault scan-capture-fault reset-check-fault slvt-share-fault \
   utilization-fault clock-slew-fault
 
@@ -71,6 +71,11 @@ macro-paths-fault:
 	grep -q 'FAIL func into g_weight\[3\]' $(OWN_DIR)/logs/macro_paths_fault.txt || \
 	  { echo "macro-paths-fault: the check failed, but not on weight macro 3"; exit 1; }; \
 	echo "macro-paths-fault: the check failed on the slow path into weight macro 3, as it must"
+
+# Every macro clocked through its own gate on its chip enable, in the
+# final netlist with its clock and scan_en trees
+macro-gates:
+	python3 scripts/check_macro_gates.py $(FINAL_NETLIST)
 
 # Scan simulations in Verilator, with cell models built from the slow
 # Liberty files and our own models of the macros, the clock gate, INV and AO22
