@@ -113,11 +113,13 @@ module pmc_mbist_controller
     endcase
   end
 
-  // With the sequencer state at 0 every broadcast register loads 0
+  // With the sequencer state at 0 every broadcast register loads 0; the
+  // gate also opens in reset, so that the registers leave reset known
   logic broadcast_enable;
   logic broadcast_clk;
 
-  assign broadcast_enable = sequence_nonzero || bist_ce || bist_we || bist_addr != '0 || bist_data || bist_select != '0;
+  assign broadcast_enable = !rst_n || sequence_nonzero || bist_ce || bist_we || bist_addr != '0 || bist_data
+                            || bist_select != '0;
 
   pmc_clock_gate u_broadcast_gate (
     .clk     (clk),

@@ -46,8 +46,9 @@ module pmc_mem_collar
   logic              command_clk;
 
   // Every register copies the broadcast or 0, so while the broadcast and the
-  // registers are all at 0 the next value is the present one
-  assign command_enable = bist_ce || bist_we || bist_data || bist_addr[ADDR_W-1:0] != '0
+  // registers are all at 0 the next value is the present one. The gate also
+  // opens in reset, so that the registers leave reset known.
+  assign command_enable = !rst_n || bist_ce || bist_we || bist_data || bist_addr[ADDR_W-1:0] != '0
                           || bist_ce_q || bist_we_q || bist_data_q || bist_addr_q != '0;
 
   pmc_clock_gate u_command_gate (
