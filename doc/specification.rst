@@ -430,8 +430,10 @@ Clocks, power and layers
 
 The ``clk`` pin sits in the middle of the south edge of the east region and
 ``ring_clk`` beside the ring pins. The macros' clock pins hang on the
-register tree, so a macro and the flops that feed it are balanced. Clock
-gates sit on the lanes, the idle sequencer timers and the register file.
+register tree, so a macro and the flops that feed it are balanced. Up to
+release 2.1.1 clock gates sit on the lanes, the idle sequencer timers and
+the register file. Release 2.2 gates most registers and every macro (see
+Release 2.2).
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M8 and M9 straps that
 the SoC grid joins at M9. M7 carries no power. One third of the M7 tracks,
@@ -765,3 +767,182 @@ connections and wires change, so the masks below M1 are those of 2.1.
 The paired proof holds the RTL change to these seven bits: with those bits
 held at their 2.0 value in reset, the patched design equals 2.0 register by
 register, every next state included.
+
+Release 2.2: power recovery at 1.0 GHz
+--------------------------------------
+
+Release 2.2 is the next full-layer tape-out of the 1.0 GHz grade. It has
+the function of release 2.1.1, cycle for cycle at every port and with the
+2.1.1 reset values, and is built again from RTL with clock gating designed
+in. The outline, pins and M7 bands are those of 1.1.1, and the spare
+clusters are placed as in 2.1, by the same query on the routed database
+before fill. Every target of 2.0 stands, and the power of the standard
+cells on the workload at TT (``logic_power_mw``, the sign-off power less
+the macros' share) must be at most 8.0 mW, 60 % of the 13.4 mW of 2.1.1.
+
+In 2.1.1 the flip-flops took two thirds of that power, about 1 uW each from
+their clock pins whether they loaded or not, and only 17 clock gates stood
+before 9,040 flip-flops. The register groups changed in 3.5 % of the
+workload's cycles on average (run 30).
+
+Register gating
+~~~~~~~~~~~~~~~
+
+Every register group of about eight flip-flops or more whose load
+condition in 2.1.1 is not true in every cycle is clocked through a
+``pmc_clock_gate``. The gate's enable is exactly that load condition: the
+OR of every condition under which the block assigns the register, with the
+block's reset, the read slots and the returns to idle among them. The
+block's body is that of 2.1.1, moved to the gated clock. So whenever the
+gate is open the register takes the 2.1.1 next value, and whenever it is
+closed 2.1.1 would have held it. A register that 2.1.1 assigns in every
+cycle stays on ``clk``: the limiter's domain and package averages, the
+telemetry write words and addresses, the thermal filter, the event buses'
+input registers, the collars' observation registers and the pipeline
+valids. The synchronizers, the BIST start detector and the BIST sequencer
+and results, which take their clears from ``bist_mode``, stay on ``clk``
+too. Each gate's test enable is ``scan_en``, so every flip-flop shifts.
+
+A domain's event counters are gated one counter at a time, on reset, the
+domain's read slot or a non-zero pair of the registered event bus. In its
+read slot a counter takes the slot's count, which is 0 for a zero bus, so
+the slot must open the gate. A collar's BIST command registers are gated on
+any broadcast bit or any command register at 1, which is every cycle in
+which one of them can change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Behind gates
+     - Gates
+     - Mean enable share
+     - Gated groups
+   * - limiter
+     - 2,446
+     - 2,042
+     - 56
+     - 8.0 %
+     - accumulators, copies of the estimates and limits, package samples,
+       requests and table swap, prefetched entries and ceilings, step
+       compare, caps and targets, ring read data, table write data
+   * - estimator
+     - 1,872
+     - 1,827
+     - 15
+     - 12.1 %
+     - lanes (as in 2.1.1), estimates, points, weight addresses, lane
+       counts, counter read pairs, ring words
+   * - event counters
+     - 1,416
+     - 1,152
+     - 136
+     - 6.1 %
+     - each counter, the read counts
+   * - V-F command
+     - 556
+     - 507
+     - 26
+     - 0.5 %
+     - goals, sent ratios, accepted codes, settle timers, command word
+   * - register file
+     - 511
+     - 492
+     - 6
+     - 0.9 %
+     - writable registers (as in 2.1.1), response, read value, address,
+       memory request
+   * - idle sequencers
+     - 336
+     - 168
+     - 16
+     - 0.2 %
+     - timers (as in 2.1.1) with their done flags, quiet counts
+   * - collars
+     - 816
+     - 194
+     - 18
+     - 3.5 %
+     - BIST commands
+   * - BIST controller
+     - 71
+     - 29
+     - 1
+     - 3.5 %
+     - broadcast command
+   * - telemetry
+     - 387
+     - 16
+     - 2
+     - 0.2 %
+     - write pointer, read select
+   * - thermal filter, ring, resets
+     - 629
+     - 0
+     - 0
+     -
+     -
+   * - all
+     - 9,040
+     - 6,427
+     - 276
+     -
+     -
+
+The enable shares are the cycles of the workload run in which each gate is
+open, from ``make load-share``.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each macro's clock passes through a gate in its SRAM wrapper whose enable
+is the chip enable that reaches the macro, whoever drives it (function,
+ring or BIST). The wrapper ``pmc_clock_gate`` takes a drive parameter, and
+the macro gates are ICGx4. The weight macros are then clocked in 13.3 % of
+the workload's cycles, the telemetry macros in 1.4 % and the V-F tables in
+24 %. The kit's macro Liberty charges its clock-pin energy on every edge,
+chip enable high or low, so in its model the gating saves about 44 mW of
+the macros' 50.8 mW. That saving is the model's: a production SRAM draws
+far less at a clock edge with the chip enable low than at an access, so the
+documents give it apart from the standard cells' saving, which is the
+release's goal. The requirements' macro estimate (1.5 mW for each 256x32
+and 0.625 mW for each 64x28 macro) is still added as if every macro were
+accessed in every cycle.
+
+A gate of the wrapper's fixed size in place of the 2.0 macro buffer would
+drive the 25 fF clock pin with about 357 ps of slew at SS and take about
+150 ps from the paths out of the macros. The macro gate therefore takes
+its clock from the net one level above the leaf buffer of a free-running
+register beside the macro, and a BUFx8 after the gate drives the pin, so
+that gate and buffer stand in for the leaf buffer. The macro's inputs keep
+the hold margin of the repair (10 ps at FF).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built from this plan, by the flow's scripts around the tree
+builder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Plan
+   * - register gates
+     - each gate moves to the mean position of the registers it clocks,
+       and the placement is legalized; a gate whose registers lie in more
+       than one slice is reported with its sink count
+   * - memories
+     - gates and macros off the tree while it is built
+   * - tree
+     - BUFx4, BUFx8 and BUFx12 at LVT, clusters of 24 sinks, skew bound
+       25 ps, clock wires estimated on M5; a tree below each gate
+   * - memories after the tree
+     - each macro gate on the net above a free-running register's leaf
+       buffer, a BUFx8 to the macro pin
+   * - ``ring_clk``
+     - delay buffers at its root up to the mean latency of ``clk`` at SS
+   * - limits
+     - every clock pin at most 100 ps of slew at SS in every mode; skew
+       between gated and free-running registers read at SS and FF
