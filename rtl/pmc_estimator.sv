@@ -37,6 +37,11 @@ module pmc_estimator
 
   localparam int GROUP_W = (DOMAINS_PER_LANE > 1) ? $clog2(DOMAINS_PER_LANE) : 1;
 
+  // A gated group of domain registers has one gate in each slice of two
+  // domains, so that no gated clock net runs across the die.
+  localparam int DOMAINS_PER_SLICE = 2;
+  localparam int SLICES = DOMAINS / DOMAINS_PER_SLICE;
+
   // The last slot is accumulated at the end of cycle SLOTS+5, and the
   // estimate registers take the totals one edge later.
   localparam logic [5:0] COPY_CYCLE = 6'(SLOTS + 5);
@@ -86,23 +91,25 @@ module pmc_estimator
   end
 
   // Counter read pairs
-  logic read_pair_enable;
-  logic read_pair_clk;
+  logic              read_pair_enable;
+  logic [SLICES-1:0] read_pair_clk;
 
   assign read_pair_enable = !rst_n || |counter_read;
 
-  pmc_clock_gate u_read_pair_gate (
-    .clk     (clk),
-    .enable  (read_pair_enable),
-    .scan_en (scan_en),
-    .gclk    (read_pair_clk)
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_read_pair_slice
+    pmc_clock_gate u_read_pair_gate (
+      .clk     (clk),
+      .enable  (read_pair_enable),
+      .scan_en (scan_en),
+      .gclk    (read_pair_clk[s])
+    );
+  end
 
-  always_ff @(posedge read_pair_clk) begin
-    if (!rst_n) begin
-      cnt_rd_pair <= '0;
-    end else begin
-      for (int d = 0; d < DOMAINS; d++) begin
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_read_pair
+    always_ff @(posedge read_pair_clk[d / DOMAINS_PER_SLICE]) begin
+      if (!rst_n) begin
+        cnt_rd_pair[d] <= '0;
+      end else begin
         if (counter_read[d]) begin
           cnt_rd_pair[d] <= cycle[2:0];
         end
@@ -199,23 +206,27 @@ module pmc_estimator
   // the boundary edge and holds for the whole estimate.
   logic [DOMAINS-1:0][4:0] point;
   logic                    point_enable;
-  logic                    point_clk;
+  logic [SLICES-1:0]       point_clk;
 
   assign point_enable = !rst_n || boundary;
 
-  pmc_clock_gate u_point_gate (
-    .clk     (clk),
-    .enable  (point_enable),
-    .scan_en (scan_en),
-    .gclk    (point_clk)
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_point_slice
+    pmc_clock_gate u_point_gate (
+      .clk     (clk),
+      .enable  (point_enable),
+      .scan_en (scan_en),
+      .gclk    (point_clk[s])
+    );
+  end
 
-  always_ff @(posedge point_clk) begin
-    if (!rst_n) begin
-      point <= '0;
-    end else begin
-      if (boundary) begin
-        point <= sent_index;
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_point
+    always_ff @(posedge point_clk[d / DOMAINS_PER_SLICE]) begin
+      if (!rst_n) begin
+        point[d] <= '0;
+      end else begin
+        if (boundary) begin
+          point[d] <= sent_index[d];
+        end
       end
     end
   end
@@ -234,23 +245,25 @@ module pmc_estimator
   end
 
   // Weight addresses
-  logic weight_address_enable;
-  logic weight_address_clk;
+  logic              weight_address_enable;
+  logic [SLICES-1:0] weight_address_clk;
 
   assign weight_address_enable = !rst_n || |ring_grant || |memory_read;
 
-  pmc_clock_gate u_weight_address_gate (
-    .clk     (clk),
-    .enable  (weight_address_enable),
-    .scan_en (scan_en),
-    .gclk    (weight_address_clk)
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_weight_address_slice
+    pmc_clock_gate u_weight_address_gate (
+      .clk     (clk),
+      .enable  (weight_address_enable),
+      .scan_en (scan_en),
+      .gclk    (weight_address_clk[s])
+    );
+  end
 
-  always_ff @(posedge weight_address_clk) begin
-    if (!rst_n) begin
-      wt_addr <= '0;
-    end else begin
-      for (int d = 0; d < DOMAINS; d++) begin
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_weight_address
+    always_ff @(posedge weight_address_clk[d / DOMAINS_PER_SLICE]) begin
+      if (!rst_n) begin
+        wt_addr[d] <= '0;
+      end else begin
         if (ring_grant[d]) begin
           wt_addr[d] <= ring_addr;
         end else if (memory_read[d]) begin
@@ -302,22 +315,26 @@ module pmc_estimator
   end
 
   // Count registers of all lanes
-  logic count_enable;
-  logic count_clk;
+  logic              count_enable;
+  logic [SLICES-1:0] count_clk;
 
   assign count_enable = read_valid;
 
-  pmc_clock_gate u_count_gate (
-    .clk     (clk),
-    .enable  (count_enable),
-    .scan_en (scan_en),
-    .gclk    (count_clk)
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_count_slice
+    pmc_clock_gate u_count_gate (
+      .clk     (clk),
+      .enable  (count_enable),
+      .scan_en (scan_en),
+      .gclk    (count_clk[s])
+    );
+  end
 
   // Lanes
   logic [DOMAINS-1:0][31:0] total;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    localparam int SLICE = k * DOMAINS_PER_LANE / DOMAINS_PER_SLICE;
+
     logic [DOMAINS_PER_LANE-1:0][7:0] lane_count0;
     logic [DOMAINS_PER_LANE-1:0][7:0] lane_count1;
     logic [7:0]                       count0;
@@ -327,14 +344,14 @@ module pmc_estimator
     assign lane_count1 = cnt_count1[k*DOMAINS_PER_LANE +: DOMAINS_PER_LANE];
 
     if (DOMAINS_PER_LANE > 1) begin : g_count_select
-      always_ff @(posedge count_clk) begin
+      always_ff @(posedge count_clk[SLICE]) begin
         if (read_valid) begin
           count0 <= lane_count0[read_group];
           count1 <= lane_count1[read_group];
         end
       end
     end else begin : g_count_single
-      always_ff @(posedge count_clk) begin
+      always_ff @(posedge count_clk[SLICE]) begin
         if (read_valid) begin
           count0 <= lane_count0[0];
           count1 <= lane_count1[0];
@@ -359,9 +376,9 @@ module pmc_estimator
   end
 
   // Estimate registers
-  logic copy_enable;
-  logic estimate_enable;
-  logic estimate_clk;
+  logic              copy_enable;
+  logic              estimate_enable;
+  logic [SLICES-1:0] estimate_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -375,19 +392,23 @@ module pmc_estimator
 
   assign estimate_enable = !rst_n || copy_enable;
 
-  pmc_clock_gate u_estimate_gate (
-    .clk     (clk),
-    .enable  (estimate_enable),
-    .scan_en (scan_en),
-    .gclk    (estimate_clk)
-  );
+  for (genvar s = 0; s < SLICES; s++) begin : g_estimate_slice
+    pmc_clock_gate u_estimate_gate (
+      .clk     (clk),
+      .enable  (estimate_enable),
+      .scan_en (scan_en),
+      .gclk    (estimate_clk[s])
+    );
+  end
 
-  always_ff @(posedge estimate_clk) begin
-    if (!rst_n) begin
-      estimate <= '0;
-    end else begin
-      if (copy_enable) begin
-        estimate <= total;
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_estimate
+    always_ff @(posedge estimate_clk[d / DOMAINS_PER_SLICE]) begin
+      if (!rst_n) begin
+        estimate[d] <= '0;
+      end else begin
+        if (copy_enable) begin
+          estimate[d] <= total[d];
+        end
       end
     end
   end
