@@ -151,6 +151,7 @@ to = ["scan_out"]
 modes = ["func", "mbist", "capture"]
 reason = "The scan chain that ends in the ring_clk registers leaves through a scan_out pin timed on clk. In func and mbist that pin carries no data and is bounded like a crossing by one clk period (1.0 ns); in capture and shift both clocks run in phase at the shift period, and the SDC times the path like any other."
 
-# Power: the workload run gives the activity
+# Power: the workload run gives the activity; the integration notes take
+# other runs with -D workload=RUN
 [power]
-workload = "test=workload"
+workload = "$workload"

@@ -4,9 +4,11 @@ include = ["signoff/pmc_lp.limits.toml", "signoff/pmc_lp.modes.toml"]
 name = "pmc_lp"
 design = "design.json"
 
-# The build folder; a trial layout is judged with -D work=FOLDER
+# The build folder, and the bench run whose activity gives power; a trial
+# layout is judged with -D work=FOLDER
 [vars]
 work = "build/pmc_lp"
+workload = "test=workload"
 
 [files]
 synth = "$work/synth/pmc.v"
