@@ -23,6 +23,13 @@ set outside_budget [expr { $::crossing_bound / 2.0 }]
 set_max_delay [expr { $outside_budget + $::test_budget }] -ignore_clock_latency \
   -from [get_clocks ring_clk] -to [get_ports {scan_out[*]}]
 
+# The test view times the north inputs and vreg_ready at the shift period,
+# so hold repair there would pad them past their functional budget, which
+# sign-off holds them to in func (run 31). They keep a bound of one main
+# period here, which gives the repair the functional setup of each path.
+set_max_delay $::main_period \
+  -from [get_ports {evt_count[*] idle_clkstop_ack[*] idle_flush_ack[*] idle_pgate_ack[*] vreg_ready}]
+
 # Extracted wires, read for each corner, since one read leaves the fast
 # corner's hold a few ps off
 proc read_extracted_wires { } {
