@@ -1,4 +1,4 @@
-// Bench of the memory BIST start and session cases, driven at the pins
+// Bench of the memory BIST, reset and test mode cases, driven at the pins
 module pmc_cases_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -88,9 +88,13 @@ module pmc_cases_tb;
   localparam logic [15:0] A_CONTROL = 16'h0001;
   localparam logic [15:0] A_STATUS = 16'h0002;
   localparam logic [15:0] A_REQ_INDEX = 16'h0010;
+  localparam logic [15:0] A_ESTIMATE = 16'h0040;
+  localparam logic [15:0] A_POINT = 16'h0048;
   localparam logic [15:0] A_BIST_RESULT = 16'h0060;
+  localparam logic [15:0] A_TELEMETRY_PTR = 16'h0061;
   localparam logic [15:0] A_WEIGHT = 16'h1000;
   localparam logic [15:0] A_TELEMETRY = 16'h2000;
+  localparam logic [15:0] A_ACTIVE = 16'h3000;
   localparam logic [15:0] A_SHADOW = 16'h3040;
 
   localparam logic [31:0] BLOCK_ID = 32'h504D_4331;
@@ -194,6 +198,13 @@ module pmc_cases_tb;
       fail($sformatf("request %0h to %04h answered %02h", op, address, status));
       return;
     end
+    ring_result(op, address, status, read_data);
+  endtask
+
+  // RESULT until the accepted request has completed
+  task automatic ring_result(input logic [3:0] op, input logic [15:0] address,
+                             output logic [7:0] status, output logic [31:0] read_data);
+    logic [63:0] reply;
     status = ST_PENDING;
     for (int attempt = 0; attempt < 40 && status == ST_PENDING; attempt++) begin
       repeat (2) @(negedge ring_clk);
@@ -224,16 +235,37 @@ module pmc_cases_tb;
     check((value & mask) == want, $sformatf("%04h read %08h, expected %08h under mask %08h", address, value, want, mask));
   endtask
 
-  // Power-on reset, both resets together for at least 16 clk and 4 ring
-  // cycles
-  task automatic power_on();
+  // Edges of clk, and the edge R that first sampled rst_n high after the
+  // last main reset. Interval n starts at edge R + 2 + 64n.
+  longint clk_edges = 0;
+  longint release_edge = 0;
+
+  always @(posedge clk) clk_edges++;
+
+  // Cycle of the interval that the coming edge ends
+  function automatic int coming_cycle();
+    return int'((clk_edges + 1 - release_edge - 2) % 64);
+  endfunction
+
+  task automatic wait_for_cycle(input int cycle);
+    do @(negedge clk); while (coming_cycle() != cycle);
+  endtask
+
+  // At least 16 clk and 4 ring cycles, with some margin
+  function automatic int reset_cycles();
     int cycles = int'(16.0 / period_ns) + 1;
     if (cycles < 16) cycles = 16;
+    return cycles + 8;
+  endfunction
+
+  // Power-on reset, both resets together
+  task automatic power_on();
     rst_n = 0;
     ring_rst_n = 0;
-    repeat (cycles + 8) @(negedge clk);
+    repeat (reset_cycles()) @(negedge clk);
     rst_n = 1;
     ring_rst_n = 1;
+    release_edge = clk_edges + 1;
     repeat (16) @(negedge clk);
     expect_read(A_ID, '1, BLOCK_ID);
   endtask
@@ -350,6 +382,312 @@ module pmc_cases_tb;
     expect_read(A_SHADOW + 16'h003F, '1, 32'h0ABC_DEF1);
   endtask
 
+  // V-F points 0 to 7 of each half, loaded into both tables, with codes
+  // and ratios rising with the point
+  function automatic int half_of(int domain);
+    return (domain == 6) ? 1 : 0;
+  endfunction
+
+  function automatic logic [7:0] point_code(int half, int point);
+    return 8'(8'h40 + 8 * point + 4 * half);
+  endfunction
+
+  function automatic logic [7:0] point_ratio(int half, int point);
+    return 8'(8'h10 + 4 * point + 2 * half);
+  endfunction
+
+  function automatic logic [27:0] point_word(int half, int point);
+    return {point_code(half, point), point_ratio(half, point), 12'(12'h100 + point)};
+  endfunction
+
+  // Weights of point 0, counter j of domain d
+  function automatic int weight_of(int domain, int counter);
+    return counter + 1 + domain;
+  endfunction
+
+  // Count of counter j per cycle in the fixed pattern, in every domain
+  function automatic int fixed_count(int counter);
+    return counter % 3 + 1;
+  endfunction
+
+  // Event and regulator stimulus
+  // Cases set these modes and the block below applies them between edges,
+  // so that the regulator's acceptance is sampled with the level it sees.
+  typedef enum int {EVENTS_NONE, EVENTS_RANDOM, EVENTS_FIXED} events_t;
+
+  events_t events = EVENTS_NONE;
+  bit ready_random = 0;
+
+  // Command monitor
+  bit quiet = 0;
+  int quiet_errors = 0;
+  bit first_watch = 0;
+  bit [7:0] ratio_seen = '0;
+  bit [7:0] command_seen = '0;
+  bit observe_watch = 0;
+  logic [7:0] observe_code;
+  logic [7:0] observe_ratio;
+  int ratio_count = 0;
+  int taken_count = 0;
+  logic [15:0] last_taken [8];
+
+  always @(negedge clk) begin
+    // Stimulus for the coming edge
+    for (int w = 0; w < 8; w++) begin
+      logic [31:0] word;
+      case (events)
+        EVENTS_RANDOM: begin
+          word = $urandom();
+          word = word | (~word & ~(word >> 1) & 32'h5555_5555);
+        end
+        EVENTS_FIXED: begin
+          for (int j = 0; j < 16; j++) word[2*j +: 2] = 2'(fixed_count(j));
+        end
+        default: word = '0;
+      endcase
+      evt_count[32*w +: 32] = word;
+    end
+    vreg_ready = ready_random ? ($urandom_range(0, 3) != 0) : 1'b1;
+
+    // No command and every command bus at 0 while the logic is in reset,
+    // and after it until the limiter is enabled
+    if (quiet && (vf_valid !== '0 || vreg_valid !== 1'b0 || vf_index !== '0 || vf_ratio !== '0
+                  || vreg_cmd !== '0)) begin
+      quiet_errors++;
+      if (quiet_errors <= 3)
+        fail($sformatf("reset: vf_valid %02h vreg_valid %b vf_index %010h vf_ratio %016h vreg_cmd %04h in or after reset",
+                       vf_valid, vreg_valid, vf_index, vf_ratio, vreg_cmd));
+    end
+
+    // Ratio commands
+    for (int d = 0; d < 8; d++) begin
+      if (vf_valid[d] === 1'b1) begin
+        ratio_count++;
+        if (first_watch && !ratio_seen[d]) begin
+          ratio_seen[d] = 1'b1;
+          check(vf_index[5*d +: 5] == 5'd0 && vf_ratio[8*d +: 8] == point_ratio(half_of(d), 0),
+                $sformatf("reset: first ratio of domain %0d after reset is point %0d ratio %02h, expected point 0 ratio %02h",
+                          d, vf_index[5*d +: 5], vf_ratio[8*d +: 8], point_ratio(half_of(d), 0)));
+        end
+        if (observe_watch)
+          check(vf_ratio[8*d +: 8] == observe_ratio,
+                $sformatf("test mode: ratio %02h of domain %0d, the observed table word gives %02h",
+                          vf_ratio[8*d +: 8], d, observe_ratio));
+      end
+    end
+
+    // Regulator commands, each looked at once while it is presented
+    if (vreg_valid === 1'b1) begin
+      int d;
+      d = int'(vreg_cmd[15:13]);
+      if (first_watch && !command_seen[d]) begin
+        string order;
+        order = "";
+        if (!ratio_seen[d]) order = " before its ratio";
+        command_seen[d] = 1'b1;
+        check(ratio_seen[d] && vreg_cmd == {3'(d), 5'd0, point_code(half_of(d), 0)},
+              $sformatf("reset: first regulator command of domain %0d after reset is %04h%s, expected %04h after its ratio",
+                        d, vreg_cmd, order, {3'(d), 5'd0, point_code(half_of(d), 0)}));
+      end
+      if (observe_watch)
+        check(vreg_cmd[7:0] == observe_code,
+              $sformatf("test mode: regulator command %04h, the observed table word gives code %02h", vreg_cmd, observe_code));
+      if (vreg_ready === 1'b1) begin
+        last_taken[d] = vreg_cmd;
+        taken_count++;
+      end
+    end
+  end
+
+  // Memories for the limiter: BIST leaves every word at 0, then points 0 to
+  // 7 of both halves go into both tables and the weights of point 0 into
+  // every domain
+  task automatic load_memories();
+    int cycles;
+    logic [31:0] value;
+
+    @(negedge clk);
+    bist_mode = 1;
+    repeat (8) @(negedge clk);
+    raise_start_and_wait(CYCLE_LIMIT, cycles);
+    bist_start = 0;
+    check(bist_done === 1'b1 && bist_fail === 1'b0, "load: BIST did not end clean");
+    @(negedge clk);
+    bist_mode = 0;
+    repeat (8) @(negedge clk);
+
+    for (int table_pass = 0; table_pass < 2; table_pass++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int point = 0; point < 8; point++) begin
+          reg_write(A_SHADOW + 16'(32 * half + point), 32'(point_word(half, point)));
+        end
+      end
+      reg_write(A_CONTROL, 32'h2);
+      value = 32'h2;
+      for (int i = 0; i < 20 && value[1]; i++) reg_read(A_STATUS, value);
+      check(value[1:0] == 2'(!table_pass), $sformatf("load: STATUS %08h after swap %0d", value, table_pass + 1));
+    end
+
+    for (int d = 0; d < 8; d++) begin
+      for (int pair = 0; pair < 8; pair++) begin
+        reg_write(A_WEIGHT + 16'h0100 * 16'(d) + 16'(pair),
+                  {16'(weight_of(d, 2 * pair + 1)), 16'(weight_of(d, 2 * pair))});
+      end
+    end
+  endtask
+
+  // LIMIT_EN set from the reset state: every domain's first ratio is point 0
+  // and its first regulator command a follow-up with point 0's code
+  task automatic start_limiter(string when);
+    ratio_seen = '0;
+    command_seen = '0;
+    quiet = 0;
+    first_watch = 1;
+    reg_write(A_CONTROL, 32'h1);
+    repeat (4 * 64) @(negedge clk);
+    first_watch = 0;
+    check(ratio_seen == '1 && command_seen == '1,
+          $sformatf("%s: domains with a first ratio %02h and a first regulator command %02h, expected all",
+                    when, ratio_seen, command_seen));
+  endtask
+
+  // rst_n alone, its pin falling before the edge that ends the given cycle
+  // of an interval
+  task automatic main_reset(input int cycle);
+    wait_for_cycle(cycle);
+    rst_n = 0;
+    repeat (3) @(negedge clk);
+    quiet = 1;
+    repeat (reset_cycles() - 3) @(negedge clk);
+    rst_n = 1;
+    release_edge = clk_edges + 1;
+  endtask
+
+  // Estimate of interval 0 after a reset, read while the estimate registers
+  // hold it, from edge R + 16 to edge R + 80. The bridge takes a request
+  // from edge R on, and one sent then lands about 35 ns later, so we send it
+  // 12 ns after R to leave about 30 ns on either side at 1.0 ns.
+  task automatic read_first_estimate(input int domain, output logic [31:0] value);
+    logic [63:0] reply;
+    logic [7:0] status;
+    @(posedge clk);
+    #12;
+    ring_packet(OP_READ, A_ESTIMATE + 16'(domain), '0, reply);
+    if (reply[7:0] != ST_ACCEPTED) begin
+      fail($sformatf("reset: read of ESTIMATE %0d at the release answered %02h", domain, reply[7:0]));
+      value = '0;
+      return;
+    end
+    ring_result(OP_READ, A_ESTIMATE + 16'(domain), status, value);
+    check(status == ST_DONE, $sformatf("reset: read of ESTIMATE %0d completed with %02h", domain, status));
+  endtask
+
+  // Interval 0 counts the samples from edge R + 2 up to the domain's slot of
+  // each pair, so pair p contributes p samples at eight lanes
+  function automatic longint fixed_first_estimate(int domain);
+    longint total = 0;
+    for (int j = 0; j < 16; j++) total += longint'((j / 2) * fixed_count(j) * weight_of(domain, j));
+    return total;
+  endfunction
+
+  // One round: events on every counter and commands moving, domain 7 up
+  // and back to point 0, then rst_n. The logic enters reset in cycle 40,
+  // clear of the read slots, and the events stop a few cycles before, since
+  // a count or a read at the reset edge would open a counter's gate anyway
+  // and hide a counter that reset no longer clears. With fixed events
+  // through the reset instead, the round checks that the read of the first
+  // estimate lands in its interval.
+  task automatic reset_round(input int domain, input bit control);
+    logic [31:0] value;
+    int taken_before = taken_count;
+    string name = control ? "reset control" : $sformatf("reset of domain %0d", domain);
+
+    events = EVENTS_RANDOM;
+    ready_random = 1;
+    reg_write(A_REQ_INDEX + 7, 32'd2);
+    repeat (3 * 64) @(negedge clk);
+    reg_write(A_REQ_INDEX + 7, 32'd0);
+    repeat (3 * 64) @(negedge clk);
+    check(taken_count > taken_before, $sformatf("%s: no regulator command before the reset", name));
+    check(last_taken[7] == {3'd7, 5'd0, point_code(0, 0)},
+          $sformatf("%s: last command of domain 7 before the reset %04h, expected point 0", name, last_taken[7]));
+
+    wait_for_cycle(34);
+    events = control ? EVENTS_FIXED : EVENTS_NONE;
+    main_reset(38);
+    ready_random = 0;
+
+    read_first_estimate(domain, value);
+    $display("%s: ESTIMATE %0d read %0d in interval 0", name, domain, value);
+    if (control) begin
+      check(value == 32'(fixed_first_estimate(domain)),
+            $sformatf("%s: ESTIMATE %0d read %0d, interval 0 gives %0d, so the read missed the interval",
+                      name, domain, value, fixed_first_estimate(domain)));
+      events = EVENTS_NONE;
+    end else begin
+      check(value == '0, $sformatf("%s: ESTIMATE %0d read %0d in interval 0 after the reset with no events",
+                                   name, domain, value));
+    end
+    expect_read(A_POINT + 16'(domain), '1, '0);
+    expect_read(A_STATUS, '1, '0);
+    expect_read(A_TELEMETRY_PTR, '1, '0);
+    start_limiter(name);
+  endtask
+
+  // rst_n in the middle of activity leaves no trace: the first estimate of
+  // each domain is 0 with no events, and the command state starts afresh
+  task automatic case_reset_state();
+    load_memories();
+    start_limiter("power-on");
+    reset_round(3, 1);
+    for (int d = 0; d < 8; d++) reset_round(d, 0);
+  endtask
+
+  // In test mode each memory reader takes the collar's observation word,
+  // the macro's write data XOR {ce, we, address}, so a ring read of table
+  // word 5 returns its own data XOR 0x85. The limiter's table reads
+  // then carry the write data of the active table, that of the last ring
+  // access to it, so every code and ratio the limiter sends comes from
+  // that word. A ring write of the shadow table must not change it.
+  task automatic case_table_observe();
+    logic [27:0] held = {8'h5A, 8'h67, 12'h123};
+    logic [27:0] shadow_word = {8'h3C, 8'h21, 12'h456};
+    logic [7:0] status;
+    logic [31:0] value;
+    int ratios_before;
+
+    @(negedge clk);
+    test_mode = 1;
+    repeat (8) @(negedge clk);
+
+    ring_access(OP_READ, A_ACTIVE + 16'd5, 32'(held), status, value);
+    check(status == ST_DONE && value == 32'(held ^ 28'h085),
+          $sformatf("test mode: active table read %02h %08h, expected the observation %08h",
+                    status, value, 32'(held ^ 28'h085)));
+    ring_access(OP_READ, A_SHADOW + 16'd9, 32'(held), status, value);
+    check(status == ST_DONE && value == 32'(held ^ 28'h089),
+          $sformatf("test mode: shadow table read %02h %08h, expected the observation %08h",
+                    status, value, 32'(held ^ 28'h089)));
+    repeat (2 * 64) @(negedge clk);
+
+    observe_code = held[27:20];
+    observe_ratio = held[19:12];
+    observe_watch = 1;
+    reg_write(A_CONTROL, 32'h1);
+    repeat (6 * 64) @(negedge clk);
+    check(ratio_count >= 8 * 4, $sformatf("test mode: %0d ratio commands in six intervals", ratio_count));
+
+    ratios_before = ratio_count;
+    reg_write(A_SHADOW + 16'd9, 32'(shadow_word));
+    repeat (6 * 64) @(negedge clk);
+    check(ratio_count - ratios_before >= 8 * 4,
+          $sformatf("test mode: %0d ratio commands in six intervals after the shadow write", ratio_count - ratios_before));
+    observe_watch = 0;
+    reg_write(A_CONTROL, 32'h0);
+    @(negedge clk);
+    test_mode = 0;
+  endtask
+
   // Watchdog
   initial begin
     int limit_ns = 100_000;
@@ -368,9 +706,11 @@ module pmc_cases_tb;
     case (test_name)
       "held_start": case_held_start();
       "sessions": case_sessions();
+      "reset_state": case_reset_state();
+      "table_observe": case_table_observe();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("%0d checks", checks);
+    $display("%0d checks, %0d ns", checks, longint'($time));
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
