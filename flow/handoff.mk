@@ -47,10 +47,36 @@ $(HANDOFF_DIR)/pmc_%.lib: $(HANDOFF_DB) $(SDC) $(HANDOFF_SPEF) flow/handoff_timi
 $(HANDOFF_DIR)/pmc_%.sdc: $(HANDOFF_DB) $(SDC) flow/handoff_sdc.tcl $(HANDOFF_SPEF)
 	$(call HANDOFF_RUN,flow/handoff_sdc.tcl,handoff_sdc_$*,PMC_HANDOFF_MODE=$*)
 
-# Scan chains, shift and capture conditions for the test program. The scan
-# checks simulate this same file.
+# Scan chains, shift and capture conditions and the clock gates for the
+# test program. The scan checks simulate this same file.
 $(HANDOFF_DIR)/pmc_scan.txt: $(FINAL_NETLIST) scripts/scan_description.py scripts/netlist.py
 	python3 scripts/scan_description.py $< $@
+
+# The generator must refuse a netlist with a clock gate that is not open in
+# shift, and leave no file
+SCAN_FAULT_DIR  := $(HANDOFF_DIR)/faults
+SCAN_FAULT_GATE := u_limiter.u_dom_accum_gate.g_x1.u_icg
+SCAN_FAULT_LOG  := $(HANDOFF_DIR)/logs/scan_description_fault.txt
+
+.PHONY: scan-description-fault
+
+handoff-check: scan-description-fault
+
+scan-description-fault: $(FINAL_NETLIST) scripts/scan_description.py scripts/netlist.py
+	@mkdir -p $(SCAN_FAULT_DIR)
+	python3 tests/cases/gate_test_enable/make_netlist.py $< $(SCAN_FAULT_DIR)/gate_test_enable.v '$(SCAN_FAULT_GATE)'
+	@rm -f $(SCAN_FAULT_DIR)/gate_test_enable.txt; \
+	if python3 scripts/scan_description.py $(SCAN_FAULT_DIR)/gate_test_enable.v $(SCAN_FAULT_DIR)/gate_test_enable.txt \
+	  > $(SCAN_FAULT_LOG) 2>&1; then \
+	  echo "scan-description-fault: the generator took a netlist with the test enable of $(SCAN_FAULT_GATE) tied low"; \
+	  exit 1; fi; \
+	cat $(SCAN_FAULT_LOG); \
+	grep -qF 'FAIL clock gate $(SCAN_FAULT_GATE): not open in shift' $(SCAN_FAULT_LOG) && \
+	test $$(grep -c FAIL $(SCAN_FAULT_LOG)) = 1 || \
+	  { echo "scan-description-fault: the generator failed, but not on $(SCAN_FAULT_GATE) alone"; exit 1; }; \
+	test ! -e $(SCAN_FAULT_DIR)/gate_test_enable.txt || \
+	  { echo "scan-description-fault: the generator failed, but left a description behind"; exit 1; }; \
+	echo "scan-description-fault: the generator refused the gate that is not open in shift, as it must"
 
 include scripts/mbist.mk
 include flow/abstract.mk

@@ -9,7 +9,7 @@ import os
 import re
 import sys
 
-from netlist import Netlist, inverting, known, plain
+from netlist import MACROS, Netlist, inverting, known, plain
 
 FORMAT = "PMC-SCAN"
 VERSION = 1
@@ -43,6 +43,12 @@ HEADER = """\
 #                                        latch between positions AFTER and AFTER+1,
 #                                        transparent while CLOCK is OPEN (low or high)
 #   cell CHAIN POSITION INSTANCE LOAD UNLOAD
+#   gate INSTANCE CLOCK TEST_ENABLE SHIFT CAPTURE CELLS MEMORIES GROUP
+#                                        clock gate on CLOCK with the port TEST_ENABLE on its
+#                                        test enable, in SHIFT and in CAPTURE open, closed or
+#                                        on its functional enable (enable), before CELLS scan
+#                                        cells and MEMORIES memories of register group GROUP
+#   gated INSTANCE GATE                  scan cell or memory clocked through GATE
 #   end CELLS                            last record, with the number of cell records
 #
 # Position 0 is the first cell after scan_in. LENGTH counts scan cells, which
@@ -55,6 +61,11 @@ HEADER = """\
 # where the cell's value is seen inverted at scan_out. The scan cells have an
 # inverting output, so both change from cell to cell. INVERTING is 1 where a
 # bit comes out of the chain inverted, LOAD xor UNLOAD of any of its cells.
+# In capture, a scan cell without a gated record takes its data input at the
+# capture edge. A gated one takes it only while the functional enable of its
+# gate, computed from the loaded values and the held inputs, is 1, and holds
+# its loaded value otherwise; a gated memory is clocked only under the same
+# condition. In shift every gate is open.
 # Instance names are given without the Verilog escape.
 """
 SPARE_RECORD = "#   spare INSTANCE                       spare flip-flop in no chain, clock and data tied\n"
@@ -123,29 +134,78 @@ def trace(netlist, chain):
             return cells, inversions, (), f"{plain(name)} has no QN net"
 
 
-def clock_of(netlist, name):
+def clock_of(netlist, name, pin="CLK"):
     """Clock port behind a clock pin through buffers, inverters and clock
-    gates, and whether it arrives inverted."""
-    net = netlist.pin(name, "CLK")
+    gates, whether it arrives inverted, and the gates on the way."""
+    net = netlist.pin(name, pin)
     inversions = 0
+    gates = []
     for _ in range(DEPTH):
         if net is None:
-            return None, 0, "no clock net"
+            return None, 0, gates, "no clock net"
         if netlist.ports.get(net) == "input":
-            return net, inversions % 2, None
+            return net, inversions % 2, gates, None
         driver = netlist.driver.get(net)
         if driver is None:
-            return None, 0, f"clock net {net} has no driver"
+            return None, 0, gates, f"clock net {net} has no driver"
         gate, _ = driver
         cell = netlist.cell(gate)
         if CLOCK_GATE.match(cell):
+            gates.append(gate)
             net = netlist.pin(gate, "CLK")
         elif cell == "assign" or BUFFER.match(cell):
             net = netlist.pin(gate, "A")
             inversions += inverting(cell)
         else:
-            return None, 0, f"clock net {net} is driven by {cell} {plain(gate)}"
-    return None, 0, f"clock tree deeper than {DEPTH} cells"
+            return None, 0, gates, f"clock net {net} is driven by {cell} {plain(gate)}"
+    return None, 0, gates, f"clock tree deeper than {DEPTH} cells"
+
+
+def source_of(netlist, net):
+    """Input port or constant behind a net through buffers and inverters,
+    and whether it arrives inverted; a problem where logic drives it."""
+    inversions = 0
+    for _ in range(DEPTH):
+        if net in ("1'b0", "1'b1"):
+            return int(net[-1]) ^ (inversions % 2), 0, None
+        if netlist.ports.get(net) == "input":
+            return net, inversions % 2, None
+        driver = netlist.driver.get(net or "")
+        if driver is None:
+            return None, 0, f"net {net} has no driver"
+        name, _ = driver
+        cell = netlist.cell(name)
+        if TIE.match(cell):
+            return int(cell.startswith("TIEHI")) ^ (inversions % 2), 0, None
+        if cell != "assign" and not BUFFER.match(cell):
+            return None, 0, f"net {net} is driven by {cell} {plain(name)}"
+        net = netlist.pin(name, "A")
+        inversions += inverting(cell)
+    return None, 0, f"net {net} is deeper than {DEPTH} buffers"
+
+
+def group_of(gate):
+    """Register group of a gate, by its wrapper's name u_GROUP_gate."""
+    wrapper = re.sub(r"\.g_x\d+\.u_icg$", "", plain(gate))
+    return re.sub(r"(^|\.)u_(\w+)_gate$", r"\1\2", wrapper)
+
+
+def gate_states(netlist, gate):
+    """State of a clock gate in shift and in capture: open, closed, or
+    enable where its functional enable decides."""
+    pins = {port: (shift, capture) for port, shift, capture in PINS}
+    test, inverted, problem = source_of(netlist, netlist.pin(gate, "SE"))
+    if problem:
+        return test, None, f"test enable: {problem}"
+    if test not in pins and test not in (0, 1):
+        return test, None, f"test enable on {test}, which is not held in shift and capture"
+    enable, _, problem = source_of(netlist, netlist.pin(gate, "ENA"))
+    functional = {0: "closed", 1: "open"}.get(enable, "enable") if problem is None else "enable"
+    states = []
+    for mode in (0, 1):
+        level = test if test in (0, 1) else pins[test][mode] ^ inverted
+        states.append("open" if level else functional)
+    return test, states, None
 
 
 def describe(netlist):
@@ -203,8 +263,11 @@ def describe(netlist):
 
     # Clocks
     clocks = {}
+    gated = {}
     for name in list(placed) + sorted(latches):
-        port, inverted, problem = clock_of(netlist, name)
+        port, inverted, path, problem = clock_of(netlist, name)
+        if name in placed:
+            gated[name] = path
         if problem is None and port not in CLOCKS:
             problem = f"clocked from port {port}"
         if problem is None and inverted and name in placed:
@@ -212,13 +275,46 @@ def describe(netlist):
         if problem:
             problems.append(f"{plain(name)}: {problem}")
         clocks[name] = (port, inverted)
+    memories = sorted(name for name, (cell, _) in netlist.cells.items() if cell in MACROS)
+    for name in memories:
+        port, _, gated[name], problem = clock_of(netlist, name, "clk")
+        if problem is None and port not in CLOCKS:
+            problem = f"clocked from port {port}"
+        if problem:
+            problems.append(f"memory {plain(name)}: {problem}")
+
+    # Clock gates, with what each clocks. A gate must be open in shift, or
+    # the cells behind it would not shift.
+    gates = {name: {"cells": [], "memories": []} for name, (cell, _) in netlist.cells.items()
+             if CLOCK_GATE.match(cell)}
+    for name, path in gated.items():
+        for gate in path:
+            gates[gate]["memories" if name in memories else "cells"].append(name)
+    for gate, entry in gates.items():
+        port, inverted, _, problem = clock_of(netlist, gate)
+        if problem is None and (port not in CLOCKS or inverted):
+            problem = f"clocked from {'the falling edge of ' if inverted else ''}port {port}"
+        test, states, trouble = gate_states(netlist, gate)
+        if trouble is None and states[0] != "open":
+            source = f"tied to {test}" if test in (0, 1) else f"on {test}"
+            trouble = f"not open in shift, its test enable is {source}"
+        for issue in (problem, trouble):
+            if issue:
+                problems.append(f"clock gate {plain(gate)}: {issue}")
+        entry.update(clock=port, test_enable=test, states=states)
     if problems:
         raise DescriptionError(problems)
 
     for entry in chains:
         entry["clocks"] = clocks
         entry["spares"] = sorted(spares)
+        entry["gates"] = gates
     return chains
+
+
+def natural(name):
+    """Sort key of an instance name with its indices in numeric order."""
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", plain(name))]
 
 
 def segments(entry):
@@ -275,6 +371,16 @@ def write(netlist, chains, path):
     if spares:
         lines.append("")
         lines += [f"spare {name}" for name in spares]
+
+    # Clock gates, each with the cells and memories behind it
+    gates = chains[0]["gates"] if chains else {}
+    for gate in sorted(gates, key=natural):
+        entry = gates[gate]
+        shift, capture = entry["states"]
+        lines += ["", f"gate {plain(gate)} {entry['clock']} {entry['test_enable']} {shift} {capture} "
+                      f"{len(entry['cells'])} {len(entry['memories'])} {group_of(gate)}"]
+        sinks = sorted(entry["cells"] + entry["memories"], key=natural)
+        lines += [f"gated {plain(name)} {plain(gate)}" for name in sinks]
     lines.append("")
     lines.append(f"end {count}")
 
@@ -291,7 +397,7 @@ def read(path):
     text = open(path).read().splitlines()
     if not text or text[0].split() != [FORMAT, str(VERSION)]:
         raise ValueError(f"{path}: not a {FORMAT} {VERSION} file")
-    description = {"clocks": {}, "pins": {}, "capture": [], "chains": {}, "cells": {}}
+    description = {"clocks": {}, "pins": {}, "capture": [], "chains": {}, "cells": {}, "gates": {}, "gated": {}}
     ended = None
     for number, line in enumerate(text[1:], 2):
         fields = line.split("#", 1)[0].split()
@@ -311,6 +417,11 @@ def read(path):
     for chain, entry in description["chains"].items():
         if entry["length"] != len(entry["cells"]):
             raise ValueError(f"{path}: chain {chain} lists {len(entry['cells'])} of {entry['length']} cells")
+    for gate, entry in description["gates"].items():
+        cells = sum(name in description["cells"] for name in entry["gated"])
+        if (cells, len(entry["gated"]) - cells) != (entry["cells"], entry["memories"]):
+            raise ValueError(f"{path}: gate {gate} lists {cells} scan cells and {len(entry['gated']) - cells} other"
+                             f" instances, not {entry['cells']} and {entry['memories']}")
     return description
 
 
@@ -333,6 +444,13 @@ def record(description, kind, values):
         description["chains"][int(values[0])]["lockups"].append((int(values[1]), values[2], values[3], values[4]))
     elif kind == "spare":
         description.setdefault("spares", []).append(values[0])
+    elif kind == "gate":
+        description["gates"][values[0]] = {"clock": values[1], "test_enable": values[2], "shift": values[3],
+                                           "capture": values[4], "cells": int(values[5]),
+                                           "memories": int(values[6]), "group": values[7], "gated": []}
+    elif kind == "gated":
+        description["gates"][values[1]]["gated"].append(values[0])
+        description["gated"].setdefault(values[0], []).append(values[1])
     elif kind == "cell":
         chain, position = int(values[0]), int(values[1])
         cells = description["chains"][chain]["cells"]
@@ -359,8 +477,10 @@ def main():
         sys.exit(f"scan_description: no description written for {source}")
     count = write(netlist, chains, target)
     lengths = [len(entry["cells"]) for entry in chains]
+    gates = chains[0]["gates"].values()
     print(f"scan_description: {count} cells in {len(chains)} chains of {min(lengths)} to {max(lengths)}, "
-          f"written to {target}")
+          f"{len(gates)} clock gates before {sum(len(gate['cells']) for gate in gates)} of the cells and "
+          f"{sum(len(gate['memories']) for gate in gates)} memories, written to {target}")
 
 
 if __name__ == "__main__":
