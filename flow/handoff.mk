@@ -58,7 +58,7 @@ SCAN_FAULT_DIR  := $(HANDOFF_DIR)/faults
 SCAN_FAULT_GATE := u_limiter.u_dom_accum_gate.g_x1.u_icg
 SCAN_FAULT_LOG  := $(HANDOFF_DIR)/logs/scan_description_fault.txt
 
-.PHONY: scan-description-fault
+.PHONY: scan-description-fault scan-capture-gate-fault
 
 handoff-check: scan-description-fault
 
@@ -77,6 +77,32 @@ scan-description-fault: $(FINAL_NETLIST) scripts/scan_description.py scripts/net
 	test ! -e $(SCAN_FAULT_DIR)/gate_test_enable.txt || \
 	  { echo "scan-description-fault: the generator failed, but left a description behind"; exit 1; }; \
 	echo "scan-description-fault: the generator refused the gate that is not open in shift, as it must"
+
+# The capture check on a description that puts a free-running synchronizer
+# stage behind a gate closed in every pattern must fail on that gate alone.
+# It runs with the other faults of the block's own checks.
+GATE_FAULT_CELL        := u_thermal.u_sync.sync_meta[5]
+GATE_FAULT_GATE        := u_registers.u_write_data_gate.g_x1.u_icg
+GATE_FAULT_SOURCE      := $(SCAN_DESCRIPTION)
+GATE_FAULT_DESCRIPTION := $(OWN_DIR)/faults/gate_free_cell.txt
+GATE_FAULT_LOG         := $(OWN_DIR)/logs/scan_capture_gate_fault.txt
+
+own-checks-fault: scan-capture-gate-fault
+
+scan-capture-gate-fault: private SCAN_DESCRIPTION = $(GATE_FAULT_DESCRIPTION)
+scan-capture-gate-fault: $(OWN_DIR)/cells/liberty_cells.v $(OWN_PLACED) $(GATE_FAULT_SOURCE)
+	python3 tests/cases/gate_free_cell/make_description.py $(GATE_FAULT_SOURCE) $(GATE_FAULT_DESCRIPTION) \
+	  '$(GATE_FAULT_CELL)' '$(GATE_FAULT_GATE)'
+	@if ( $(call SCAN_CAPTURE,$(OWN_NETLIST),$(OWN_DIR)/capture_gate_fault) ) > $(GATE_FAULT_LOG); then \
+	  echo "scan-capture-gate-fault: the check passed a free-running cell behind a closed gate"; exit 1; fi; \
+	grep FAIL $(GATE_FAULT_LOG); \
+	grep -qF 'FAIL gate $(GATE_FAULT_GATE): ' $(GATE_FAULT_LOG) && \
+	grep -qF 'first $(GATE_FAULT_CELL)' $(GATE_FAULT_LOG) && \
+	test $$(grep -c FAIL $(GATE_FAULT_LOG)) = 1 || \
+	  { echo "scan-capture-gate-fault: the check did not fail on $(GATE_FAULT_CELL) behind $(GATE_FAULT_GATE) alone"; \
+	    exit 1; }; \
+	echo "scan-capture-gate-fault: the check failed on $(GATE_FAULT_CELL) behind the closed $(GATE_FAULT_GATE)," \
+	  "as it must"
 
 include scripts/mbist.mk
 include flow/abstract.mk

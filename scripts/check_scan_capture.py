@@ -132,6 +132,10 @@ def command_prepare(description_path, netlist_path, folder):
             sharing.setdefault(macro["consumer"], []).append(macro)
     generator = random.Random(SEED)
     cycles = max(entry["length"] for entry in chains.values())
+    gates = sorted(description["gates"])
+    missing = [gate for gate in gates if netlist.instance(gate) is None]
+    if missing:
+        raise ValueError(f"{len(missing)} clock gates of the description are not in the netlist, first {missing[0]}")
     patterns = []
     loaded = {}
     for pattern in range(PATTERNS):
@@ -191,20 +195,31 @@ def command_prepare(description_path, netlist_path, folder):
             pins = ", ".join(f"dut.{escaped(macro['instance'])}.{pin}"
                              for pin in ("ce_in", "we_in", "addr_in", "wd_in"))
             probes.write(f'  $display("macro %0d {index} %b %b %b %b", pattern, {pins});\n')
+        # The clock gates' latch inputs just before the capture edge, first
+        # gate leftmost: 1 where the gate passes the edge
+        if gates:
+            latches = ", ".join(f"dut.{escaped(gate)}.ENA | dut.{escaped(gate)}.SE" for gate in gates)
+            probes.write(f'  $display("gates %0d %b", pattern, {{{latches}}});\n')
         probes.write("endtask\n")
 
     plan = {"cycles": cycles, "macros": macros, "targets": [entry["targets"] for entry in patterns],
-            "loaded": loaded}
+            "loaded": loaded, "gates": gates,
+            "held": {name: [entry["values"][name] for entry in patterns] for name in description["gated"]
+                     if name in description["cells"]}}
     json.dump(plan, open(os.path.join(folder, "plan.json"), "w"))
     print(f"scan_capture: {PATTERNS} patterns of {cycles} shift cycles for {len(macros)} macros")
 
 
 def parse_log(path):
-    """Shift outputs after each capture and the macro pins at each capture."""
+    """Shift outputs after each capture, and the macro pins and the clock
+    gates at each capture."""
     unloads = []
     pins = {}
+    gates = {}
     for line in open(path):
         fields = line.split()
+        if fields[:1] == ["gates"] and len(fields) == 3:
+            gates[int(fields[1])] = fields[2]
         if fields[:1] == ["shift"] and len(fields) == 2:
             if unloads:
                 unloads[-1].append(fields[1])
@@ -214,7 +229,7 @@ def parse_log(path):
             _, pattern, index, ce, we, address, data = fields
             pins.setdefault(int(pattern), {})[int(index)] = {"ce": ce, "we": we, "addr": address[::-1],
                                                              "wd": data[::-1]}
-    return unloads, pins
+    return unloads, pins, gates
 
 
 def fold(sample, macro):
@@ -231,12 +246,13 @@ def command_compare(description_path, folder):
     macros = plan["macros"]
     patterns = plan["targets"]
     loaded = plan["loaded"]
-    unloads, pins = parse_log(os.path.join(folder, "capture.log"))
+    unloads, pins, gates = parse_log(os.path.join(folder, "capture.log"))
     complete = (len(unloads) == len(patterns) and all(len(unload) == plan["cycles"] for unload in unloads)
-                and all(len(pins.get(pattern, {})) == len(macros) for pattern in range(len(patterns))))
+                and all(len(pins.get(pattern, {})) == len(macros) for pattern in range(len(patterns)))
+                and all(len(gates.get(pattern, "")) == len(plan["gates"]) for pattern in range(len(patterns))))
     if not complete:
         print(f"scan_capture: FAIL the simulation gave {len(unloads)} of {len(patterns)} captures"
-              " with their unloads and macro pins")
+              " with their unloads, macro pins and clock gates")
         return 1
 
     def captured(pattern, name):
@@ -303,9 +319,47 @@ def command_compare(description_path, folder):
         failed += 1
     if failed:
         print(f"scan_capture: FAIL {failed} of {len(macros)} macros in {len(patterns)} patterns")
-        return 1
-    print(f"scan_capture: PASS {len(macros)} macros observable and controllable in {len(patterns)} patterns")
-    return 0
+    else:
+        print(f"scan_capture: PASS {len(macros)} macros observable and controllable in {len(patterns)} patterns")
+    failed += held(description, plan, gates, captured)
+    return 1 if failed else 0
+
+
+def held(description, plan, gates, captured):
+    """Cells behind a gate that was closed at the capture edge must keep
+    their loaded value. Returns the number of failing gates."""
+    failed = 0
+    checked = set()
+    closed = set()
+    gated = 0
+    for index, gate in enumerate(plan["gates"]):
+        cells = [name for name in description["gates"][gate]["gated"] if name in plan["held"]]
+        if not cells:
+            continue
+        gated += 1
+        changed = []
+        for pattern, bits in sorted(gates.items()):
+            if bits[index] != "0":
+                continue
+            closed.add(gate)
+            checked.update(cells)
+            changed += [(pattern, name) for name in cells
+                        if captured(pattern, name) != str(plan["held"][name][pattern])]
+        if changed:
+            pattern, name = changed[0]
+            print(f"scan_capture: FAIL gate {gate}: {len(changed)} captures changed a cell behind the closed gate,"
+                  f" first {name} in pattern {pattern}")
+            failed += 1
+    if not gated:
+        print("scan_capture: PASS no scan cell is behind a clock gate")
+        return 0
+    if not closed:
+        print(f"scan_capture: FAIL no gate before scan cells was closed in {len(gates)} patterns, so none was checked")
+        return failed + 1
+    if not failed:
+        print(f"scan_capture: PASS {len(checked)} of {len(plan['held'])} gated cells held their loaded value behind"
+              f" {len(closed)} of {gated} gates while closed in {len(gates)} patterns")
+    return failed
 
 
 if __name__ == "__main__":
