@@ -583,6 +583,121 @@ The memories themselves are not tested by scan, which is the task of BIST.
 No fault coverage is claimed: the patterns are random and only the collar
 paths are compared.
 
+Clock gates in scan
+~~~~~~~~~~~~~~~~~~~
+
+From release 2.2 on, 6,427 of the 9,040 scan cells and all 18 memories are
+clocked through clock gates, each a kit ICG behind the RTL wrapper
+``pmc_clock_gate``. All 309 gates take ``clk`` and have ``scan_en`` on their
+test enable. In shift ``scan_en`` is 1, every gate is open, and the chains
+shift as described above. In capture ``scan_en`` is 0 and a gate passes the
+capture edge only while its functional enable is 1. The gate's latch is
+transparent while ``clk`` is low, so the enable is worked out from the
+loaded values and the held inputs before the edge. A cell behind a closed gate keeps its loaded
+value and unloads it unchanged, and a memory behind a closed gate sees no
+edge. A pattern generator that reads the netlist models this by itself. A
+test program that expects every cell to capture must mask the gated cells.
+
+.. list-table:: Clock gates of release 2.2 by unit
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Gated scan cells
+     - Register groups
+   * - ``g_counters[*]``
+     - 136
+     - 1,152
+     - ``counter`` of each event counter, ``read``
+   * - ``g_idle[*]``
+     - 16
+     - 168
+     - ``timer``, ``quiet_count``
+   * - ``g_weight[*]``, ``g_telem[*]``, ``g_table[*]`` collars
+     - 18
+     - 194
+     - ``command``
+   * - ``u_estimator``
+     - 30
+     - 1,827
+     - lanes (``clock``), ``count``, ``estimate``, ``point``, ``read_pair``,
+       ``weight_address`` slices, ``ring_data``, ``ring_request``
+   * - ``u_limiter``
+     - 56
+     - 2,042
+     - ``entry``, ``ceiling``, ``k_pkg``, ``pkg_accum``, ``dom_accum``,
+       ``k_dom``, ``copy``, ``pkg_sample``, ``request``, ``hot``,
+       ``compare``, ``target``, ``ring_rdata``, ``tab_wdata``
+   * - ``u_mbist``
+     - 1
+     - 29
+     - ``broadcast``
+   * - ``u_registers``
+     - 6
+     - 492
+     - ``write``, ``memory``, ``response``, ``address``, ``read_value``,
+       ``write_data``
+   * - ``u_telemetry``
+     - 2
+     - 16
+     - ``write_pointer``, ``read_select``
+   * - ``u_vf_command``
+     - 26
+     - 507
+     - ``command``, ``goal``, and ``sent``, ``accepted``, ``settle_timer``
+       of each domain
+   * - memories
+     - 18
+     - none
+     - ``macro``, one gate on each memory's chip enable
+
+``pmc_scan.txt`` lists the gates after the chains and the spare records,
+each gate followed by what it clocks. Its format and version stay those of
+2.1.1, and a reader of the chains may skip both records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+     - Meaning
+   * - ``gate``
+     - instance, clock, test enable, shift state, capture state, scan cells,
+       memories, group
+     - one clock gate. A state is ``open``, ``closed`` for an enable tied
+       low, or ``enable`` where the functional enable decides. The group
+       is the wrapper's name ``u_GROUP_gate`` with its hierarchy
+   * - ``gated``
+     - instance, gate
+     - one scan cell or memory clocked through the gate
+
+.. code-block:: text
+
+   gate u_limiter.u_dom_accum_gate.g_x1.u_icg clk scan_en open enable 344 0 u_limiter.dom_accum
+   gated u_limiter.dom_accum[0]$_SDFFE_PP0P_ u_limiter.u_dom_accum_gate.g_x1.u_icg
+   ...
+   gate g_weight[0].u_collar.g_sram.u_sram.u_macro_gate.g_x4.u_icg clk scan_en open enable 0 1 g_weight[0].u_collar.g_sram.u_sram.macro
+   gated g_weight[0].u_collar.g_sram.u_sram.u_ram g_weight[0].u_collar.g_sram.u_sram.u_macro_gate.g_x4.u_icg
+
+The generator traces each gate's test enable back through buffers and
+inverters to a held pin and stops without writing a file if a gate is not
+open in shift, since its cells would then shift only while their
+functional enable happens to be 1. With the test enable of the
+``dom_accum`` gate tied low it fails on that gate alone
+(``make scan-description-fault``).
+
+The capture simulation also reads each gate's latch input just before the
+capture edge and checks that every cell behind a closed gate unloads the
+value it was loaded with. In the 32 patterns, 255 of the 291 gates before
+scan cells were closed at least once, which covers 4,800 of the 6,427
+gated cells. The other 36 were open in every pattern. The enables of the
+18 collar gates, the BIST broadcast gate and the eight settle timers are
+true whenever a wide loaded field is not zero, and the check's own read
+conditions open the eight lane gates and the limiter's ``ring_rdata``
+gate. The check fails on a description that puts the
+free-running stage ``u_thermal.u_sync.sync_meta[5]`` behind the write data
+gate of ``u_registers`` (``make scan-capture-gate-fault``).
+
 Hand-off views
 --------------
 
