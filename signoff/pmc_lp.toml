@@ -15,8 +15,10 @@ synth = "$work/synth/pmc.v"
 def = "$work/final.def"
 gds = "$work/final.gds"
 
-# BIST start held before bist_mode (design review DR-36) and a whole run
-# through its sessions followed by functional accesses (DR-35)
+# BIST start held before bist_mode (design review DR-36), a whole run
+# through its sessions followed by functional accesses (DR-35), resets in
+# the middle of activity, and the V-F tables seen through the collars in
+# test mode
 [[extra_bench]]
 top = "pmc_cases_tb"
 files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]

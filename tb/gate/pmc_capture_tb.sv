@@ -55,7 +55,8 @@ module pmc_capture_tb;
   );
 
   // force_macros(), release_macros() and show_macros() on every macro of
-  // this netlist: read data driven from read_force, input pins printed
+  // this netlist: read data driven from read_force, input pins and the
+  // clock gates' enables printed
   `include "capture_macros.svh"
 
   // "shift BITS" is one shift cycle with the scan inputs applied in the low
