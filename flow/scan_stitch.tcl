@@ -100,8 +100,10 @@ proc nearest_order { entries x y } {
 }
 
 # A chain must not end on a synchronizer's first stage, whose output may
-# feed nothing but its second stage in functional mode. The last register
-# that fits the pattern, else any other, moves to the end.
+# feed nothing but its second stage in functional mode, and ends on a
+# register with a reset, so that scan_out is known from reset: a gated
+# register without one stays unknown until its gate first opens. The last
+# register that fits the pattern, else any other, moves to the end.
 proc move_to_end { order pattern } {
   set last -1
   for { set index [expr { [llength $order] - 1 }] } { $index >= 0 } { incr index -1 } {
@@ -183,7 +185,7 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "# chain length first last lockup wire_um"
 
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
-  set order [move_to_end [snake_order [lindex $groups $chain] $band_height] *]
+  set order [move_to_end [snake_order [lindex $groups $chain] $band_height] *_SDFF*]
   set lockup ""
   if { $chain == $chain_count - 1 && [llength $ring_flops] > 0 } {
     lassign [lindex $order end] last_inst x y
