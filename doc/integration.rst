@@ -1197,3 +1197,106 @@ Firmware that already writes SETTLE = 0x0140 and 20 into the waits, as
 section Release 2.0 asks, works unchanged on 2.1.1. A test program that
 reads the reset values expects 0x0140 and 20 on 2.1.1 and 0x0100 and 16 on
 2.0 and 2.1.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 1.0 GHz part with the function of release 2.1.1, cycle
+for cycle at every port and with the 2.1.1 reset values, built again from
+RTL with clock gating for power (specification, Release 2.2: power
+recovery at 1.0 GHz). It drops into the place of 2.1.1: the outline, every
+pin, the M7 bands and the abstract are those of 1.1.1, and the
+constraints, port budgets, derates and test procedures are those of 2.0.
+
+What changes for the SoC
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the pins. The netlist, the GDS, the SPEF and the timing
+views are new, since the block is implemented again, and the clock tree
+is new: 291 register gates and 18 memory gates hang on it, so the clock
+arrivals at the registers, which the port budgets count from, move:
+
+.. list-table:: Mean clock arrival of clk at the registers (sign-off)
+   :header-rows: 1
+
+   * - Corner
+     - Release 2.2 (run 31)
+     - Release 2.1.1 (run 28)
+   * - SS
+     - 319.8 ps
+     - 287.8 ps
+   * - TT
+     - 233.5 ps
+     - 212.1 ps
+   * - FF
+     - 184.3 ps
+     - 169.2 ps
+
+A top that times the block with its views reads these arrivals from the
+views (section Using the timing views); nothing else changes for it. The
+spare clusters are placed as in 2.1, by the same query, at new places
+(``pmc_spares.txt``). Firmware is that of 2.1.1.
+
+Power
+~~~~~
+
+The figures are the sign-off power check's at TT on the named bench run,
+with activity from a simulation without delays, so glitches are not
+counted. The macros' figure is the requirements' estimate (1.5 mW for each
+256x32 macro and 0.625 mW for each 64x28 macro, 25.25 mW in all, as if
+every macro were accessed in every cycle) plus what the kit's macro
+Liberty charges.
+
+.. list-table:: Power of release 2.2 by mode (mW, TT)
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Macros, estimate
+     - Macros, Liberty
+     - Total
+   * - workload (``+test=workload``), run 31
+     - 7.53
+     - 25.25
+     - 6.83
+     - 39.61
+   * - MBIST (``+test=mbist``)
+     - 12.75
+     - 25.25
+     - 14.42
+     - 52.41
+   * - idle sequencing (``+test=idle``)
+     - 7.31
+     - 25.25
+     - 6.36
+     - 38.92
+
+The locked bench has no run in which every domain stays in idle with the
+ring quiet; its ``idle`` run sequences domains in and out of idle with
+ring accesses, and stands in for an idle case here. Release 2.1.1 spent
+13.36 mW in its standard cells and 89.38 mW in all on the workload.
+
+Static IR drop at the workload's power is 1.02 % on VDD and 1.04 %
+on VSS (at most 3 %), against 2.56 % at most in 2.1.1. The MBIST and
+idle figures come from sign-off power runs of the same layout, rebuilt from
+the same commit in a trial folder (``-D workload=RUN``).
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each macro is clocked only in the cycles in which its chip enable is high,
+whoever drives it (function, ring or BIST): a gate in the SRAM wrapper,
+opened by the chip enable that reaches the macro, stands before its clock
+pin. On the workload the weight macros see 13.3 % of the ``clk`` edges,
+the telemetry macros 1.4 % and the V-F tables about 24 %. The kit's macro
+model charges its clock-pin energy at every edge, chip enable high or low,
+so in that model the gates take the macros from 50.8 mW to 6.83 mW.
+That saving belongs to the model. A production SRAM draws far less at an
+edge with the chip enable low than at an access, so on silicon the gain
+will be a small part of this, and the requirements' estimate above is
+still applied to every macro as if it were accessed in every cycle. The
+standard cells' saving, from 13.36 to 7.53 mW, does not depend on
+the macro model. The memory BIST and the collars' test paths are unchanged
+for the test program: every BIST access opens its macro's gate, March C-
+still takes 7,685 cycles, and the gates in scan are described in section
+Clock gates in scan.

@@ -830,10 +830,10 @@ which one of them can change.
    * - estimator
      - 1,872
      - 1,827
-     - 15
-     - 12.1 %
-     - lanes (as in 2.1.1), estimates, points, weight addresses, lane
-       counts, counter read pairs, ring words
+     - 30
+     - 10.2 %
+     - lanes (as in 2.1.1), and one gate a slice for the estimates, points,
+       weight addresses, lane counts and counter read pairs; ring words
    * - event counters
      - 1,416
      - 1,152
@@ -886,7 +886,7 @@ which one of them can change.
    * - all
      - 9,040
      - 6,427
-     - 276
+     - 291
      -
      -
 
@@ -930,9 +930,12 @@ builder:
    * - Step
      - Plan
    * - register gates
-     - each gate moves to the mean position of the registers it clocks,
-       and the placement is legalized; a gate whose registers lie in more
-       than one slice is reported with its sink count
+     - one gate a slice where a group's registers belong to several
+       slices' domains (the estimator's estimates, points, weight
+       addresses, lane counts and read pairs); each gate moves to the mean
+       position of the registers it clocks, and the placement is
+       legalized; a gate whose registers lie in more than one slice is
+       reported with its sink count
    * - memories
      - gates and macros off the tree while it is built
    * - tree
@@ -946,3 +949,61 @@ builder:
    * - limits
      - every clock pin at most 100 ps of slew at SS in every mode; skew
        between gated and free-running registers read at SS and FF
+
+The tree that this gives in run 31 has three trunk levels of BUFx12 from
+the ``clk`` pin (``clkbuf_0``, ``clkbuf_1_*``, ``clkbuf_2_*``), then one or
+two leaf levels of BUFx12 and BUFx8 that drive the free-running registers
+and the gates' clock pins, and below each gate a BUFx4 or BUFx8 level where
+the gate clocks more than a few registers. Every clock pin has at most
+62.7 ps of slew at SS. At SS the gated registers arrive at 318.3 ps on
+average and the free-running ones at 310.6 ps, with 32.2 and 30.5 ps of
+skew within each group, and 41.8 ps over all registers; at FF 181.7 and
+179.4 ps. The memories arrive at 350.8 ps at SS, 35 ps after the
+registers' mean; the worst path into or out of a macro keeps 167.9 ps at
+SS against the 60 ps required (170.5 ps in 2.1.1). 43 gates still clock
+registers in more than one slice: the lanes, whose registers the placer
+spreads over the neighbouring slices, the register file's write gate of
+2.1.1, which clocks the configuration registers beside their readers, and
+gates of the limiter and the east region whose registers spill into slice
+3.
+
+Power figures
+~~~~~~~~~~~~~
+
+On the workload at TT (run 31, against run 30's split of 2.1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - Release 2.2
+     - Release 2.1.1
+   * - flip-flops
+     - 4.00
+     - 8.86
+   * - clock tree (772 cells in 2.2, 537 in 2.1.1)
+     - 2.90
+     - 4.04
+   * - clock gates (309 and 17)
+     - 0.14
+     - 0.01
+   * - other cells
+     - 0.49
+     - 0.46
+   * - standard cells, ``logic_power_mw`` (goal at most 8.0)
+     - 7.53
+     - 13.36
+   * - macros, Liberty
+     - 6.83
+     - 50.77
+   * - macros, the requirements' estimate
+     - 25.25
+     - 25.25
+   * - all, ``power_mw``
+     - 39.61
+     - 89.38
+
+What is left in the flip-flops is mostly the 2,613 that 2.1.1 loads in
+every cycle and that stay on ``clk``: the limiter's averages, the telemetry
+write words, the thermal filter, the event buses' input registers and the
+collars' observation registers.

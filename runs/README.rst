@@ -288,6 +288,27 @@ of macros. Overflow is counted in gcells by a global route.
      - 0 (router), drc pass
      - 7,813
 
+   * - `30-before-gating.rst`
+     - 12b0b07, the 2.1.1 source merged; the 2.1.1 database of run 28
+     - bench faults read to their causes; power by unit and kind, change
+       share of every register group
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `31-gating-2.2.rst`
+     - 6c46a48, release 2.2: 291 register and 18 memory clock gates
+     - sign-off of pmc_lp with --record, SIGNOFF PASS; own checks, spare
+       check, gating proof
+     - +31.6
+     - 0
+     - +10.9
+     - 0
+     - 0 (router), drc pass
+     - 8,141
+
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
 build's reports.

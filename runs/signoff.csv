@@ -79,3 +79,20 @@ pmc_1g-spares,setup_slack_ns,0.017736
 pmc_1g-spares,synth_cells,43887
 pmc_1g-spares,timed_endpoints,75945
 pmc_1g-spares,wire_length_um,383062
+pmc_lp,bench_close_to_command_cycles,28
+pmc_lp,bench_estimate_cycles,8
+pmc_lp,bench_mbist_cycles,7685
+pmc_lp,cell_area_um2,8141.47
+pmc_lp,core_area_um2,24942.9
+pmc_lp,die_area_um2,24942.9
+pmc_lp,excepted_endpoints,680
+pmc_lp,exceptions,30
+pmc_lp,hold_slack_ns,0.010873
+pmc_lp,logic_power_mw,7.53059
+pmc_lp,max_delays_ns,1
+pmc_lp,period_ns,1
+pmc_lp,power_mw,39.6078
+pmc_lp,setup_slack_ns,0.031599
+pmc_lp,synth_cells,44626
+pmc_lp,timed_endpoints,77113
+pmc_lp,wire_length_um,387262
