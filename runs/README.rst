@@ -309,6 +309,17 @@ of macros. Overflow is counted in gcells by a global route.
      - 0 (router), drc pass
      - 8,141
 
+   * - `32-release-2.2.rst`
+     - clean checkout of 4703b57, release 2.2
+     - record and release sign-off runs, SIGNOFF PASS; own checks, spare
+       check, gating proof; hand-off checks
+     - +31.6
+     - 0
+     - +10.9
+     - 0
+     - 0 (router), drc pass
+     - 8,141
+
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
 build's reports.
