@@ -946,6 +946,7 @@ module pmc_tb;
   bit [15:0] wr_addr = 0;
   bit [31:0] wr_data = 0;
   longint wr_lo = 0;
+  longint wr_hi = 0;
   int result_delay = 4;
 
   // A test that knows which step first sees its next write sets
@@ -954,6 +955,10 @@ module pmc_tb;
   // step may come before the bench learns that the write was accepted.
   longint write_seen_by = -1;
   longint wr_seen_by = -1;
+
+  // Step that first sees the last write accepted, kept after the write
+  // has reached the model
+  longint placed_seen_by = -1;
 
   function automatic void run_event(model_event_t e);
     case (e.kind)
@@ -965,7 +970,9 @@ module pmc_tb;
 
   function automatic void schedule_event(int kind, longint n);
     model_event_t e;
-    longint seen_by = (write_seen_by >= 0) ? write_seen_by : (wr_inflight ? wr_seen_by : -1);
+    longint seen_by;
+    if (wr_inflight && wr_seen_by >= 0 && kind == EV_STEP && n == wr_seen_by && deferred.size() == 0) apply_placed_write();
+    seen_by = (write_seen_by >= 0) ? write_seen_by : (wr_inflight ? wr_seen_by : -1);
     e.kind = kind;
     e.n = n;
     if ((wr_inflight && wr_seen_by < 0) || (seen_by >= 0 && kind == EV_STEP && n >= seen_by) || deferred.size() > 0) deferred.push_back(e);
@@ -1031,6 +1038,18 @@ module pmc_tb;
       end
     end
     if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) control_written(hi);
+    while (deferred.size() > 0) run_event(deferred.pop_front());
+  endfunction
+
+  // A write placed for a known step reaches the model once its ACCEPTED
+  // status is back and that step is the next one due. Its RESULT can come
+  // after the next interval's replay has opened at short clk periods, too
+  // late for the goals of that step; the RESULT is still judged.
+  function automatic void apply_placed_write();
+    if (debug) note($sformatf("write %04h=%08h placed for the step of interval %0d, lands in [%0d,%0d]", wr_addr, wr_data, wr_seen_by, wr_lo, wr_hi));
+    wr_inflight = 0;
+    wr_seen_by = -1;
+    if (model.write(wr_addr, wr_data) && wr_addr == A_CONTROL) control_written(wr_hi);
     while (deferred.size() > 0) run_event(deferred.pop_front());
   endfunction
 
@@ -1467,8 +1486,11 @@ module pmc_tb;
     wr_addr = a;
     wr_data = data;
     wr_lo = lo;
+    wr_hi = hi;
     wr_seen_by = write_seen_by;
+    placed_seen_by = write_seen_by;
     write_seen_by = -1;
+    if (wr_seen_by >= 0 && deferred.size() > 0 && deferred[0].kind == EV_STEP && deferred[0].n == wr_seen_by) apply_placed_write();
     if (addr_kind(a) != K_REG_RW) return;
     if (a == A_SETTLE) begin
       settle_old = settle_now;
@@ -4589,7 +4611,7 @@ module pmc_tb;
     if (!answered || st != ST_ACCEPTED) fail($sformatf("bench: CONTROL write answered %s", status_name(st)));
     fork
       wait_steps_since(steps0, 1);
-      expect_field_between_steps("therm_power_on_reset", A_POINT + 1, 0, 5, 0, wr_seen_by);
+      expect_field_between_steps("therm_power_on_reset", A_POINT + 1, 0, 5, 0, placed_seen_by);
     join
     wait_steps(2);
     first_vf_armed = 0;
