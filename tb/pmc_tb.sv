@@ -93,6 +93,11 @@ module pmc_tb;
     if (error_count <= 40) $display("BENCH FAIL t=%0t: %s", $time, msg);
   endfunction
 
+  // A bounded wait that ran out, named by its task and what it waited for
+  function automatic void wait_expired(string where, string what);
+    fail($sformatf("wait ran out in %s (test %s): %s", where, test_name, what));
+  endfunction
+
   function automatic void note(string msg);
     $display("[%0t] %s", $time, msg);
   endfunction
@@ -2298,6 +2303,20 @@ module pmc_tb;
     if (waited >= max_cycles) fail("commands did not reach their goals");
   endtask
 
+  // Every domain's goal, as the replay of the command checks last took it,
+  // at point index
+  function automatic bit goals_at(int index);
+    for (int d = 0; d < 8; d++)
+      if (!cmd_live.goal[d].valid || cmd_live.goal[d].index != index) return 0;
+    return 1;
+  endfunction
+
+  function automatic string goals_text();
+    string text = "goals";
+    for (int d = 0; d < 8; d++) text = {text, cmd_live.goal[d].valid ? $sformatf(" %0d", cmd_live.goal[d].index) : " -"};
+    return text;
+  endfunction
+
   // Read a register and compare one field directly
   task automatic expect_field(input string name, input bit [15:0] a, input int lsb, input int width, input int want);
     bit [31:0] v;
@@ -3310,10 +3329,13 @@ module pmc_tb;
     ready_mode = 1;
     for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 31, PH_STEP);
     waited = 0;
-    while (!vreg_valid && waited < 64 * 6) begin
+    while (!(vreg_valid && goals_at(31)) && waited < 64 * 6) begin
       @(negedge clk);
       waited++;
     end
+    if (!(vreg_valid && goals_at(31)))
+      wait_expired("test_backpressure, presented command", $sformatf("vreg_valid %0b and every goal at point 31 (%s) not reached within 6 intervals",
+                                                                     vreg_valid, goals_text()));
     reg_write(A_CONTROL, 0, PH_STEP);
     wait_clk(100);
     check("presented_command_held", vreg_valid === 1'b1, "a presented regulator command was withdrawn when LIMIT_EN was cleared");
