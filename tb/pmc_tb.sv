@@ -546,6 +546,7 @@ module pmc_tb;
   int ratio_commands = 0;
   int regulator_commands = 0;
   int rise_ratio_count = 0;
+  int all_rises_judged = 0;
 
   // First rising ratio of each watched domain, in edges after the last
   // accepted regulator command of the domain
@@ -635,7 +636,10 @@ module pmc_tb;
         bit all_rise = 1;
         for (int d = 0; d < 8; d++)
           if (!cmd_snapshot.goal[d].valid || goals_new[d].index <= cmd_snapshot.goal[d].index || cmd_live.blocked[d]) all_rise = 0;
-        if (all_rise) check("all_domains_rise_latency", worst <= CMD_BOUND, $sformatf("eight domains rose, the last first command came %0d cycles after the boundary", worst));
+        if (all_rise) begin
+          check("all_domains_rise_latency", worst <= CMD_BOUND, $sformatf("eight domains rose, the last first command came %0d cycles after the boundary", worst));
+          all_rises_judged++;
+        end
       end
     end
     cmd_buffer.delete();
@@ -2380,6 +2384,32 @@ module pmc_tb;
     wait_commands_settled(64 * 10);
   endtask
 
+  // Wait until every cap is at 31
+  task automatic wait_caps_at_top(string where, int intervals);
+    for (int i = 0; i <= intervals; i++) begin
+      bit all_top = 1;
+      for (int d = 0; d < 8; d++) if (last_cap[d] != 31) all_top = 0;
+      if (all_top) return;
+      if (i < intervals) wait_intervals(1);
+    end
+    wait_expired(where, $sformatf("every cap at 31 not reached within %0d intervals, caps %0d %0d %0d %0d %0d %0d %0d %0d", intervals,
+                                  last_cap[0], last_cap[1], last_cap[2], last_cap[3], last_cap[4], last_cap[5], last_cap[6], last_cap[7]));
+  endtask
+
+  // Wait until the model's average of every domain is under the ceiling of
+  // point 0 of the active table
+  task automatic wait_averages_under_floor(int intervals);
+    for (int i = 0; i <= intervals; i++) begin
+      bit under = 1;
+      for (int d = 0; d < 8; d++)
+        if (model.dom_avg[d] > ({52'b0, model.entry(model.active, d, 0).ceiling} << 16)) under = 0;
+      if (under) return;
+      if (i < intervals) wait_intervals(1);
+    end
+    wait_expired("test_workload, every domain rises together",
+                 $sformatf("every domain average under the ceiling of point 0 not reached within %0d intervals", intervals));
+  endtask
+
   task automatic read_telemetry(int d, int a);
     bit [31:0] v;
     reg_read(A_TELEM + 16'h100 * d + a, v);
@@ -2398,6 +2428,7 @@ module pmc_tb;
     longint meas_n[32];
     int intervals;
     longint traffic_start;
+    int rises_before;
 
     require_check("estimate_read");
     require_check("telemetry_read");
@@ -2405,6 +2436,7 @@ module pmc_tb;
     require_check("average_read");
     require_check("close_to_command");
     require_check("all_domains_rise_latency");
+    require_check("all_domains_rise_together");
     require_check("estimate_slots");
 
     power_on(zero_levels);
@@ -2450,19 +2482,22 @@ module pmc_tb;
       intervals++;
     end
 
-    // Every domain rises in the same intervals
+    // Every domain rises in the same intervals. The averages of the traffic
+    // lie above the ceiling of point 0, so the events stop and a zero limit
+    // holds every cap at 0 until each average is under that ceiling; the
+    // caps then climb together from there.
     ready_mode = 0;
-    for (int d = 0; d < 8; d++) begin
-      evt_level[d] = 1;
-      reg_write(A_REQ_INDEX + d, 31, PH_STEP);
-    end
+    for (int d = 0; d < 8; d++) evt_level[d] = 0;
+    reg_write(A_LIMIT + 1, 0, PH_STEP);
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 31, PH_STEP);
+    wait_averages_under_floor(40);
+    rises_before = all_rises_judged;
     reg_write(A_LIMIT + 1, 32'hFFFF_FFFF, PH_STEP);
-    for (int i = 0; i < 40; i++) begin
-      bit all_top = 1;
-      for (int d = 0; d < 8; d++) if (last_cap[d] != 31) all_top = 0;
-      if (all_top) break;
-      wait_intervals(1);
-    end
+    wait_caps_at_top("test_workload, every domain rises together", 40);
+    wait_intervals(1);
+    note($sformatf("every domain rises together: all-domain rises judged %0d", all_rises_judged - rises_before));
+    check("all_domains_rise_together", all_rises_judged > rises_before,
+          "section \"every domain rises together\" judged no interval in which all eight domains rose");
     reg_write(A_LIMIT + 0, 0, PH_STEP);
     wait_intervals(4);
     reg_write(A_LIMIT + 0, 32'hFFFF_FFFF, PH_STEP);
