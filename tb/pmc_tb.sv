@@ -1448,6 +1448,11 @@ module pmc_tb;
     return main_window || ring_window;
   endfunction
 
+  // A packet may be cut by a ring reset that ended less than 24 ring edges ago
+  function automatic bit ring_reset_recent();
+    return r_assert >= 0 && ring_edge - 24 <= ((r_release < r_assert) ? ring_edge : r_release + 2);
+  endfunction
+
   // The main reset is certainly seen by the ring side
   function automatic bit main_reset_certain(longint t);
     return mr_assert >= 0 && t >= mr_assert + 2 && (mr_release < mr_assert || t <= mr_release + 1);
@@ -1580,8 +1585,8 @@ module pmc_tb;
     answered = (got == 8'hFF);
     status = rx[7];
     if (!answered) begin
-      if (!(r_assert >= 0 && ring_edge - 24 <= ((r_release < r_assert) ? ring_edge : r_release + 2)))
-        fail($sformatf("ring request %0h to %04h was not answered outside a ring reset", op, a));
+      if (!ring_reset_recent())
+        wait_expired("srv_ring_request", $sformatf("the bytes of request %0h to %04h not back outside a ring reset", op, a));
       return;
     end
     t6 = at[6];
@@ -1634,7 +1639,10 @@ module pmc_tb;
     status = rx[7];
     rdata = {rx[3], rx[4], rx[5], rx[6]};
     t_header = at[0];
-    if (!answered) return;
+    if (!answered) begin
+      if (!ring_reset_recent()) wait_expired("srv_ring_result", "the bytes of a RESULT packet not back outside a ring reset");
+      return;
+    end
     for (int i = 0; i < 3; i++)
       if (rx[i] != tx[i]) fail($sformatf("RESULT byte %0d came back as %02h, sent %02h", i, rx[i], tx[i]));
     if (!(status == ST_DONE && br_last_read) && rdata != filler)
@@ -1785,8 +1793,8 @@ module pmc_tb;
       if (answered && st == ST_ACCEPTED) break;
       tries++;
       if (tries > 200) begin
-        fail($sformatf("request %0h to %04h never accepted", op, a));
-            status = ST_BUSY;
+        wait_expired("srv_ring_access", $sformatf("request %0h to %04h not accepted in 200 tries", op, a));
+        status = ST_BUSY;
         return;
       end
       repeat (2) @(posedge ring_clk);
@@ -1801,7 +1809,7 @@ module pmc_tb;
       if (answered && st == ST_EMPTY) break;
       tries++;
       if (tries > 400) begin
-        fail($sformatf("request %0h to %04h never completed", op, a));
+        wait_expired("srv_ring_access", $sformatf("request %0h to %04h not DONE or ERROR in 400 RESULT packets", op, a));
         break;
       end
     end
@@ -1849,12 +1857,28 @@ module pmc_tb;
   bit [15:0] stream_addrs[$];
   bit [31:0] stream_values[$];
 
+  // Ring cycles that one job may take, far above the longest seen (about
+  // 150 for an access placed at one cycle of an interval) and above the
+  // slot search of wait_write_slot, whose own message then comes first; a
+  // stream of writes gets JOB_WORD_CYCLES more per word
+  localparam int JOB_RING_CYCLES = 6000;
+  localparam int JOB_WORD_CYCLES = 64;
+
   task automatic ring_job(input ring_job_t j, output ring_reply_t r);
     int id;
+    longint start = ring_edges_now();
+    longint bound;
     jobs_posted++;
     id = jobs_posted;
+    bound = JOB_RING_CYCLES * (id - jobs_done);
+    if (j.kind == JOB_STREAM) bound += JOB_WORD_CYCLES * stream_addrs.size();
     job_queue.push_back(j);
-    while (jobs_done < id) @(negedge ring_clk);
+    while (jobs_done < id && ring_edges_now() - start < bound) @(negedge ring_clk);
+    if (jobs_done < id) begin
+      wait_expired("ring_job", $sformatf("ring job %0d of kind %0d to %04h not done within %0d ring cycles", id, j.kind, j.addr, bound));
+      r = '{default: 0};
+      return;
+    end
     r = job_replies[id];
     job_replies.delete(id);
   endtask
@@ -2060,7 +2084,7 @@ module pmc_tb;
       hi = clk_edges_at(ring_time(result_header(ring_edges_now() + 9)));
       if (debug) note($sformatf("write slot at ring edge %0d: predicted [%0d,%0d], result delay %0d", ring_edges_now(), lo, hi, result_delay));
       if (slot_deadline >= 0 && hi >= slot_deadline) begin
-        fail($sformatf("bench: no slot ends before edge %0d", slot_deadline));
+        wait_expired("wait_write_slot", $sformatf("no slot of phase %0d ends before edge %0d", phase, slot_deadline));
         return;
       end
       slot_hi = hi;
@@ -2083,7 +2107,7 @@ module pmc_tb;
       end
       guard++;
       if (guard > ((phase == PH_OFFSET) ? 4000 : 200)) begin
-        fail("bench: no write slot found");
+        wait_expired("wait_write_slot", $sformatf("no slot of phase %0d within %0d ring edges", phase, guard - 1));
         return;
       end
     end
@@ -2103,7 +2127,7 @@ module pmc_tb;
       end else begin
         tries++;
         if (tries > 100) begin
-          fail($sformatf("write to %04h never accepted", addrs[i]));
+          wait_expired("srv_stream_writes", $sformatf("write %0d of %0d, to %04h, not accepted in 100 tries", i + 1, addrs.size(), addrs[i]));
           break;
         end
       end
@@ -2113,6 +2137,7 @@ module pmc_tb;
   // Valid bytes outside any packet
   task automatic srv_ring_stray(int count);
     ring_byte_t b;
+    int waited = 0;
     @(posedge ring_clk);
     for (int i = 0; i < count; i++) begin
       b.valid = 1;
@@ -2122,7 +2147,11 @@ module pmc_tb;
       b.pos = 0;
       tx_queue.push_back(b);
     end
-    while (tx_queue.size() > 0) @(posedge ring_clk);
+    while (tx_queue.size() > 0 && waited < count + 64) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (tx_queue.size() > 0) wait_expired("srv_ring_stray", $sformatf("%0d stray bytes not sent within %0d ring edges", count, waited));
     repeat (3) @(posedge ring_clk);
   endtask
 
@@ -2137,7 +2166,7 @@ module pmc_tb;
       srv_ring_result(st, rd, answered, th);
       tries++;
     end
-    if (br_outstanding) fail("last request never completed");
+    if (br_outstanding) wait_expired("srv_ring_sync", "the last request not complete in 400 RESULT packets");
   endtask
 
   // ------------------------------------------------------------------
@@ -2189,7 +2218,7 @@ module pmc_tb;
     ring_rst_n = 1;
     rst_n = 1;
     wait_clk(8);
-    while (r_release < 0 || ring_edge < r_release + 4) @(negedge clk);
+    wait_ring_released("power_on");
     wait_clk(4);
 
     // Nothing accepted since the reset
@@ -2208,6 +2237,18 @@ module pmc_tb;
       bit [31:0] v;
       reg_read(A_ID, v);
     end
+  endtask
+
+  // Wait until the ring side has left its reset for four ring edges
+  task automatic wait_ring_released(string where);
+    int waited = 0;
+    int bound = clk_cycles_of(64 * ring_period_max_ps() / 1000.0);
+    while ((r_release < r_assert || r_release < 0 || ring_edge < r_release + 4) && waited < bound) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (r_release < r_assert || r_release < 0 || ring_edge < r_release + 4)
+      wait_expired(where, $sformatf("the ring reset release not seen by the ring side within %0d cycles", bound));
   endtask
 
   task automatic set_bist_mode(bit mode);
@@ -2233,7 +2274,7 @@ module pmc_tb;
     guard = clk_edge + 20000;
     while (bist_running && clk_edge < guard) @(negedge clk);
     if (bist_running) begin
-      fail("BIST never finished");
+      wait_expired("bist_run", "bist_done not seen within 20000 cycles of the start");
       bist_running = 0;
     end
     cycles = bist_cycles;
@@ -2304,7 +2345,7 @@ module pmc_tb;
       @(negedge clk);
       waited++;
     end
-    if (waited >= max_cycles) fail("commands did not reach their goals");
+    if (waited >= max_cycles) wait_expired("wait_commands_settled", $sformatf("commands not at their goals within %0d cycles", max_cycles));
   endtask
 
   // Every domain's goal, as the replay of the command checks last took it,
@@ -2375,13 +2416,22 @@ module pmc_tb;
     ready_mode = 0;
     for (int d = 0; d < 8; d++) evt_level[d] = 0;
     reg_write(A_LIMIT + limit, 32'hFFFF_FFFF, PH_STEP);
-    for (int i = 0; i < 40; i++) begin
+    wait_caps_back("fall_and_climb", start_cap, 40);
+    wait_commands_settled(64 * 10);
+  endtask
+
+  // Wait until every cap is back at or above where it started
+  task automatic wait_caps_back(string where, int start_cap[8], int intervals);
+    for (int i = 0; i <= intervals; i++) begin
       bit back = 1;
       for (int d = 0; d < 8; d++) if (last_cap[d] < start_cap[d]) back = 0;
-      if (back) break;
-      wait_intervals(1);
+      if (back) return;
+      if (i < intervals) wait_intervals(1);
     end
-    wait_commands_settled(64 * 10);
+    wait_expired(where, $sformatf("caps %0d %0d %0d %0d %0d %0d %0d %0d not back at %0d %0d %0d %0d %0d %0d %0d %0d within %0d intervals",
+                                  last_cap[0], last_cap[1], last_cap[2], last_cap[3], last_cap[4], last_cap[5], last_cap[6], last_cap[7],
+                                  start_cap[0], start_cap[1], start_cap[2], start_cap[3], start_cap[4], start_cap[5], start_cap[6], start_cap[7],
+                                  intervals));
   endtask
 
   // Wait until every cap is at 31
@@ -2518,12 +2568,7 @@ module pmc_tb;
       evt_single_cycle = -1;
       wait_cycle(READY + 6);
     end
-    for (int i = 0; i < 40; i++) begin
-      bit all_top = 1;
-      for (int d = 0; d < 8; d++) if (last_cap[d] != 31) all_top = 0;
-      if (all_top) break;
-      wait_intervals(1);
-    end
+    wait_caps_at_top("test_workload, slot measurement", 40);
     wait_intervals(1);
     wait_commands_settled(64 * 10);
     reg_write(A_CONTROL, 0, PH_STEP);
@@ -3334,6 +3379,9 @@ module pmc_tb;
         @(negedge clk);
         waited++;
       end
+      if (!(phys_acc_known[top] && phys_acc_code[top] == t1[point + 32 * (top == 6)].code))
+        wait_expired("test_backpressure, limiter off with a rise waiting",
+                     $sformatf("domain %0d: regulator command for point %0d not accepted within 6 intervals", top, point));
       reg_write(A_CONTROL, 0, PH_STEP);
       check("limiter_off_holds_commands", point > 4 && phys_sent_ratio[top] != goal_ratio,
             $sformatf("domain %0d: no rise to point %0d pending when LIMIT_EN was cleared", top, point));
@@ -3395,6 +3443,7 @@ module pmc_tb;
     bit [31:0] avg_before;
     int dom = 2;
     longint n0;
+    int waited;
 
     require_check("caps_hold_at_zero");
     require_check("caps_hold_at_top");
@@ -3464,13 +3513,17 @@ module pmc_tb;
     wait_intervals(3);
     reg_write(A_LIMIT + 2, 0, PH_STEP);
     reg_write(A_REQ_INDEX + dom, 10, PH_STEP);
-    while (model.req[dom] != 10) @(negedge clk);
+    waited = 0;
+    while (model.req[dom] != 10 && waited < 64 * 4) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.req[dom] != 10) wait_expired("test_limits, request lowered", $sformatf("model request of domain %0d not at 10 within 4 intervals", dom));
     n0 = interval_of(clk_edge);
     if (clk_edge >= boundary(n0) + READY - 2) n0++;
     fork
       begin
-        int steps0 = steps_observed;
-        while (steps_observed == steps0) @(negedge clk);
+        wait_steps(1);
         check("throttle_below_request", last_goals[dom].index == 9,
               $sformatf("domain %0d point %0d in the first interval with the lowered request", dom, last_goals[dom].index));
       end
@@ -3486,8 +3539,7 @@ module pmc_tb;
     reg_write(A_REQ_INDEX + dom, 31, PH_STEP);
     for (int i = 0; i < 8; i++) begin
       int before_cap = last_cap[dom];
-      int steps0 = steps_observed;
-      while (steps_observed == steps0) @(negedge clk);
+      wait_steps(1);
       check("cap_follows_request", last_cap[dom] <= before_cap + 1 && last_goals[dom].index <= last_cap[dom],
             $sformatf("cap went from %0d to %0d in one interval", before_cap, last_cap[dom]));
     end
@@ -3497,6 +3549,14 @@ module pmc_tb;
 
   // ------------------------------------------------------------------
   // Resets
+
+  // Wait until the ring server has queued the packet of a request posted
+  // when pushed0 packets had been queued
+  task automatic wait_packet_queued(int pushed0, string where);
+    longint start = ring_edges_now();
+    while (packets_pushed == pushed0 && ring_edges_now() - start < JOB_RING_CYCLES) @(negedge ring_clk);
+    if (packets_pushed == pushed0) wait_expired(where, $sformatf("the request packet not queued within %0d ring cycles", JOB_RING_CYCLES));
+  endtask
 
   // Reset during a write to a weight word, at an offset from its decision
   task automatic reset_in_transfer(int kind, int offset);
@@ -3520,7 +3580,7 @@ module pmc_tb;
     fork
       ring_request(OP_WRITE, word, value, 0, st, answered);
       begin
-        while (packets_pushed == pushed0) @(negedge ring_clk);
+        wait_packet_queued(pushed0, "reset_in_transfer");
         t6 = last_push_edge + 7;
         if (kind == 0) begin
           while (ring_edges_now() < t6) @(posedge ring_clk);
@@ -3593,7 +3653,7 @@ module pmc_tb;
     fork
       ring_request(OP_READ, A_ID, 0, 0, st, answered);
       begin
-        while (packets_pushed == pushed0) @(negedge ring_clk);
+        wait_packet_queued(pushed0, "main_reset_first_access");
         while (ring_edges_now() < last_push_edge + 6) @(posedge ring_clk);
         @(negedge ring_clk);
         rst_n = 1;
@@ -3616,7 +3676,7 @@ module pmc_tb;
     fork
       ring_request(OP_READ, A_ACTIVE + 16'(offset % 64), 0, 0, st, answered);
       begin
-        while (packets_pushed == pushed0) @(negedge ring_clk);
+        wait_packet_queued(pushed0, "ring_reset_in_table_wait");
         while (ring_edges_now() < last_push_edge + 9) @(posedge ring_clk);
         @(negedge ring_clk);
         start = now_ps();
@@ -3654,7 +3714,7 @@ module pmc_tb;
       header = (result_header(q + 10) > q + 17) ? result_header(q + 10) : q + 17;
       if (!m_active || boundary0 < 0 || !meets_step_zone(clk_edges_at(ring_time(q + 9)) + 1, clk_edges_at(ring_time(header)))) break;
       if (guard > 200) begin
-        fail("bench: no slot for the access after a ring reset");
+        wait_expired("ring_reset_first_access", "no ring edge within 200 lets the access after the ring reset land clear of the steps");
         break;
       end
     end
@@ -3793,14 +3853,23 @@ module pmc_tb;
 
   // Wait until the model has taken more limiter steps
   task automatic wait_steps(int count);
-    int steps0 = steps_observed;
-    while (steps_observed < steps0 + count) @(negedge clk);
+    wait_steps_since(steps_observed, count);
   endtask
 
   // Wait for steps counted from before a write, since the write's
-  // completion may let the first of them through at once
+  // completion may let the first of them through at once. A step comes
+  // every interval while the limiter runs; one held for a write in flight
+  // follows within about two.
   task automatic wait_steps_since(int steps0, int count);
-    while (steps_observed < steps0 + count) @(negedge clk);
+    int waited = 0;
+    int bound = 64 * (count + 6);
+    while (steps_observed < steps0 + count && waited < bound) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (steps_observed < steps0 + count)
+      wait_expired("wait_steps", $sformatf("%0d limiter steps of the model not taken within %0d intervals, %0d taken",
+                                           count, count + 6, steps_observed - steps0));
   endtask
 
   // Temperatures changed in cycle 40, well clear of the update
@@ -4031,12 +4100,7 @@ module pmc_tb;
     wait_steps(updates);
     ready_mode = 0;
     set_temperatures_clear('{0, 1, 2, 3, 4, 5, 6, 7}, 100);
-    for (int i = 0; i < 40; i++) begin
-      bit back = 1;
-      for (int d = 0; d < 8; d++) if (last_cap[d] < start_cap[d]) back = 0;
-      if (back) break;
-      wait_intervals(1);
-    end
+    wait_caps_back("therm_fall_and_climb", start_cap, 40);
     wait_commands_settled(64 * 10);
   endtask
 
@@ -4147,7 +4211,13 @@ module pmc_tb;
       begin
         int chosen = slots_chosen;
         longint seen;
-        while (slots_chosen == chosen) @(negedge clk);
+        int waited = 0;
+        int bound = clk_cycles_of(JOB_RING_CYCLES * ring_period_max_ps() / 1000.0);
+        while (slots_chosen == chosen && waited < bound) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (slots_chosen == chosen) wait_expired("therm_swap_hot", $sformatf("no slot chosen for the swap request within %0d cycles", bound));
         seen = interval_of(slot_hi);
         if (slot_hi >= boundary(seen) + READY - 2) seen++;
         while (clk_edge < boundary(seen - 1) + 40) @(negedge clk);
@@ -4213,7 +4283,7 @@ module pmc_tb;
     fork
       ring_request(OP_READ, A_THERM_HOT, 0, 0, st, answered);
       begin
-        while (packets_pushed == pushed0) @(negedge ring_clk);
+        wait_packet_queued(pushed0, "therm_reset_first_access");
         while (ring_edges_now() < last_push_edge + 6) @(posedge ring_clk);
         @(negedge ring_clk);
         rst_n = 1;
@@ -4272,7 +4342,8 @@ module pmc_tb;
     seen_by = slot_interval + shift + 1;
     if (br_take != boundary(slot_interval) + c)
       fail($sformatf("bench: THERM_LIMIT write taken at edge %0d, placed for %0d", br_take, boundary(slot_interval) + c));
-    while (!hot_of.exists(seen_by)) @(negedge clk);
+    while (!hot_of.exists(seen_by) && clk_edge < boundary(seen_by) + 64 * 4) @(negedge clk);
+    if (!hot_of.exists(seen_by)) wait_expired("therm_write_at", $sformatf("the model's step of interval %0d not taken by edge %0d", seen_by, clk_edge));
     check("therm_write_landing", hot_of.exists(seen_by - 1) && !hot_of[seen_by - 1][3] && hot_of[seen_by][3],
           $sformatf("model: domain 3 not hot exactly from the step of interval %0d", seen_by));
     expect_field("therm_write_landing", A_THERM_HOT, 3, 1, 1);
@@ -4567,7 +4638,7 @@ module pmc_tb;
     fork
       ring_request(OP_WRITE, A_THERM_LIMIT, therm_limit(100, 200), 0, st, answered, PH_DECISION);
       begin
-        while (packets_pushed == pushed0) @(negedge ring_clk);
+        wait_packet_queued(pushed0, "therm_write_cut");
         while (ring_edges_now() < last_push_edge + 7) @(posedge ring_clk);
         wait_clk(offset);
         @(negedge clk);
@@ -4645,7 +4716,7 @@ module pmc_tb;
     wait_cycle(UPDATE + 10);
     pulse_resets(1, 1, reset_cycles());
     wait_clk(8);
-    while (ring_edge < r_release + 4) @(negedge clk);
+    wait_ring_released("therm_power_on_reset");
     wait_clk(4);
     for (int i = 0; i < 30 && (i == 0 || !answered || st == ST_BUSY); i++) ring_result(st, v, answered, th);
     check("therm_power_on_reset", answered && st == ST_EMPTY, $sformatf("first RESULT after both resets answered %s", status_name(st)));
@@ -4740,6 +4811,7 @@ module pmc_tb;
       @(negedge clk);
       waited++;
     end
+    if (rise_watch != 0) wait_expired("time_first_settle", $sformatf("domains %08b sent no rising ratio within 16 intervals", rise_watch));
     for (int d = 0; d < 8; d++)
       check("settle_wait_from_reset", rise_wait[d] == SETTLE_RESET + 1,
             $sformatf("domain %0d rose %0d edges after its accepted command %s, expected %0d (SETTLE %0d and one)",
@@ -4851,9 +4923,19 @@ module pmc_tb;
   // A main reset placed once the command checks of an interval are done,
   // so that it cuts no goal they have not seen yet
   task automatic reset_after_commands(bit ring);
+    int waited = 0;
     ring_sync();
-    while (!replay_on) @(negedge clk);
-    while (replay_on) @(negedge clk);
+    while (!replay_on && waited < 64 * 2) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!replay_on) wait_expired("reset_after_commands", "no replay of the command checks opened within 2 intervals");
+    waited = 0;
+    while (replay_on && waited < 64 * 2) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (replay_on) wait_expired("reset_after_commands", "the replay of the command checks not closed within 2 intervals");
     pulse_resets(1, ring, reset_cycles());
   endtask
 
@@ -4880,7 +4962,7 @@ module pmc_tb;
     rst_n = 1;
     for (int d = 0; d < 8; d++) ack_hold[d] = 0;
     wait_clk(8);
-    while (r_release < r_assert || ring_edge < r_release + 4) @(negedge clk);
+    wait_ring_released("both_resets_to_levels");
     wait_clk(4);
   endtask
 
