@@ -3154,6 +3154,169 @@ module pmc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Every domain at rest
+
+  // Resting conditions: the temperature reading, the quiet intervals before
+  // automatic entry, and the hold at depth 3 with its shortest length
+  localparam bit [9:0] REST_TEMPERATURE = 10'd320;
+  localparam int REST_QUIET = 8;
+  localparam int REST_INTERVALS = 1000;
+  localparam int REST_MIN_INTERVALS = 200;
+
+  // Rules watched at every clk edge of the hold
+  localparam int REST_PINS = 0;
+  localparam int REST_COMMANDS = 1;
+  localparam int REST_EVENTS = 2;
+  localparam int REST_RING = 3;
+
+  // Waits out the hold and counts the edges at which each rule broke
+  task automatic hold_at_rest(int intervals, output int breaks[4], output longint first[4]);
+    bit [39:0] index_held = vf_index;
+    bit [63:0] ratio_held = vf_ratio;
+    bit [15:0] regulator_held = vreg_cmd;
+    longint last = clk_edge + 64 * intervals;
+    bit broke[4];
+
+    for (int i = 0; i < 4; i++) begin
+      breaks[i] = 0;
+      first[i] = -1;
+    end
+    while (clk_edge < last) begin
+      @(negedge clk);
+      broke[REST_PINS] = {idle_pgate_req, idle_flush_req, idle_clkstop_req, idle_pgate_ack, idle_flush_ack, idle_clkstop_ack} !== '1;
+      broke[REST_COMMANDS] = vf_valid !== '0 || vreg_valid !== 1'b0 || vf_index !== index_held || vf_ratio !== ratio_held ||
+                             vreg_cmd !== regulator_held;
+      broke[REST_EVENTS] = evt_count !== '0;
+      broke[REST_RING] = ring_in_valid !== 1'b0 || ring_in_frame !== 1'b0 || ring_out_valid !== 1'b0;
+      for (int i = 0; i < 4; i++)
+        if (broke[i]) begin
+          if (breaks[i] == 0) first[i] = clk_edge;
+          breaks[i]++;
+        end
+    end
+  endtask
+
+  task automatic test_all_idle();
+    table_t t1 = monotonic_table(30, 6, 12, 5, 4000, 1);
+    bit [31:0] v;
+    bit [7:0] pointer;
+    int breaks[4];
+    longint first[4];
+    longint last_step = 0;
+    longint hold_start;
+    int packets;
+    int waited;
+    bit all_deep;
+    real setup_ns;
+    real hold_ns;
+
+    require_check("all_idle_entry");
+    require_check("all_idle_pins");
+    require_check("all_idle_no_command");
+    require_check("all_idle_events");
+    require_check("all_idle_ring_quiet");
+    require_check("all_idle_hold_length");
+    require_check("all_idle_state");
+    require_check("all_idle_status");
+    require_check("all_idle_estimate");
+    require_check("all_idle_average");
+    require_check("all_idle_point");
+    require_check("all_idle_telemetry");
+    require_check("idle_state_read");
+    require_check("estimate_read");
+    require_check("point_read");
+    require_check("telemetry_read");
+
+    // Boot: weights of the lowest point, the table swapped in, the lowest
+    // point requested on every domain, a package limit and a thermal trip
+    power_on(zero_levels);
+    for (int d = 0; d < 8; d++) set_temperature(d, REST_TEMPERATURE);
+    load_weights(0, 0, 1, 300);
+    load_shadow(t1);
+    for (int d = 0; d < 8; d++) reg_write(A_REQ_INDEX + d, 0, PH_STEP);
+    reg_write(A_LIMIT + 0, 32'h0266_6666);
+    reg_write(A_THERM_LIMIT, 32'h0230_0258);
+    reg_write(A_CONTROL, 32'h2, PH_STEP);
+    wait_intervals(2);
+
+    // The domains run while automatic entry is armed and then fall quiet.
+    // The sequencers count quiet intervals whether or not IDLE_AUTO is set,
+    // and the model counts from the write, so the events go on until every
+    // write has landed.
+    evt_keep_boundary_quiet = 1;
+    for (int d = 0; d < 8; d++) evt_level[d] = 1;
+    for (int d = 0; d < 8; d++) reg_write(A_IDLE_AUTO + d, REST_QUIET);
+    wait_intervals(1);
+    wait_cycle(20);
+    for (int d = 0; d < 8; d++) evt_level[d] = 0;
+
+    // Limiter on once the last estimate with events has passed
+    wait_intervals(2);
+    reg_write(A_CONTROL, 32'h1, PH_STEP);
+    wait_commands_settled(64 * 10);
+
+    // Automatic entry to depth 3 on every domain
+    waited = 0;
+    do begin
+      all_deep = 1;
+      for (int d = 0; d < 8; d++)
+        if (req_of(d) != 3'b111 || ack_of(d) != 3'b111 || !idle[d].stable()) all_deep = 0;
+      if (!all_deep) @(negedge clk);
+      waited++;
+    end while (!all_deep && waited < 64 * (REST_QUIET + 8));
+    check("all_idle_entry", all_deep, $sformatf("requests %08b %08b %08b, acknowledges %08b %08b %08b after %0d cycles",
+                                                idle_pgate_req, idle_flush_req, idle_clkstop_req,
+                                                idle_pgate_ack, idle_flush_ack, idle_clkstop_ack, waited));
+    for (int d = 0; d < 8; d++) begin
+      check("all_idle_entry", idle[d].auto_entered, $sformatf("domain %0d reached depth 3 without automatic entry", d));
+      if (idle[d].step_edge > last_step) last_step = idle[d].step_edge;
+    end
+
+    // The hold: no events, no ring packet
+    hold_start = clk_edge;
+    setup_ns = $realtime;
+    packets = packets_pushed;
+    hold_at_rest(REST_INTERVALS, breaks, first);
+    hold_ns = $realtime - setup_ns;
+    check("all_idle_pins", breaks[REST_PINS] == 0,
+          $sformatf("idle requests or acknowledges left depth 3 at %0d edges of the hold, first at %0d", breaks[REST_PINS], first[REST_PINS]));
+    check("all_idle_no_command", breaks[REST_COMMANDS] == 0,
+          $sformatf("command outputs moved at %0d edges of the hold, first at %0d", breaks[REST_COMMANDS], first[REST_COMMANDS]));
+    check("all_idle_events", breaks[REST_EVENTS] == 0,
+          $sformatf("events at %0d edges of the hold, first at %0d", breaks[REST_EVENTS], first[REST_EVENTS]));
+    check("all_idle_ring_quiet", breaks[REST_RING] == 0 && packets_pushed == packets,
+          $sformatf("%0d ring packets and ring bytes at %0d edges of the hold, first at %0d", packets_pushed - packets,
+                    breaks[REST_RING], first[REST_RING]));
+    check("all_idle_hold_length", clk_edge - last_step >= 64 * REST_MIN_INTERVALS,
+          $sformatf("hold ended %0d cycles after the last idle step at edge %0d", clk_edge - last_step, last_step));
+
+    // Telemetry of an interval in the middle of the hold: no estimate,
+    // point 0, depth 3 and the resting temperature
+    reg_read(A_TELEM_PTR, v);
+    pointer = v[7:0] - 8'd64;
+    for (int d = 0; d < 8; d++) begin
+      reg_read(A_TELEM + 16'h100 * d + pointer, v);
+      check("all_idle_telemetry", v[31:17] == 0 && v[16:12] == 0 && v[11:10] == 3 && v[9:0] == REST_TEMPERATURE,
+            $sformatf("domain %0d word %0d read %08h", d, pointer, v));
+    end
+
+    // Registers after the hold. REQ_INDEX 0 lets each cap rise once, to 1,
+    // and the target and sent index stay at point 0.
+    for (int d = 0; d < 8; d++) expect_field("all_idle_state", A_IDLE_STATE + d, 0, 32, 32'hB);
+    expect_field("all_idle_status", A_STATUS, 0, 32, 32'h9);
+    for (int d = 0; d < 8; d++) expect_field("all_idle_estimate", A_ESTIMATE + d, 0, 32, 0);
+    for (int d = 0; d < 8; d++) expect_field("all_idle_average", A_DOMAIN_AVG + d, 0, 32, 0);
+    for (int i = 0; i < 3; i++) expect_field("all_idle_average", A_PKG_AVG + i, 0, 32, 0);
+    for (int d = 0; d < 8; d++) expect_field("all_idle_point", A_POINT + d, 0, 32, 32'h0000_0001);
+
+    note($sformatf("all idle: set-up %0.1f ns to edge %0d, last idle step at edge %0d, hold of %0d intervals %0.1f ns, reads %0.1f ns",
+                   setup_ns, hold_start, last_step, REST_INTERVALS, hold_ns, $realtime - setup_ns - hold_ns));
+    note($sformatf("all idle: set-up %0.1f %%, hold %0.1f %%, reads %0.1f %% of the run",
+                   100.0 * setup_ns / $realtime, 100.0 * hold_ns / $realtime, 100.0 * ($realtime - setup_ns - hold_ns) / $realtime));
+    evt_keep_boundary_quiet = 0;
+  endtask
+
+  // ------------------------------------------------------------------
   // Regulator backpressure with a long settle count
 
   task automatic test_backpressure();
@@ -4954,6 +5117,7 @@ module pmc_tb;
       "ring": test_ring();
       "swap": test_swap();
       "idle": test_idle();
+      "all_idle": test_all_idle();
       "backpressure": test_backpressure();
       "reset": begin
         test_reset();
