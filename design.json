@@ -66,11 +66,11 @@
       "+test=ring",
       "+test=swap",
       "+test=idle",
+      "+test=all_idle",
       "+test=backpressure",
       "+test=reset",
       "+test=limits",
-      "+test=thermal",
-      "+test=thermal_reset"
+      "+test=thermal"
     ]
   },
   "spec": "doc/specification.rst",

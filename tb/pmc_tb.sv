@@ -5124,7 +5124,10 @@ module pmc_tb;
         test_reset_values(0);
       end
       "limits": test_limits();
-      "thermal": test_thermal();
+      "thermal": begin
+        test_thermal();
+        test_thermal_reset();
+      end
       "thermal_reset": test_thermal_reset();
       "reset_values": test_reset_values(1);
       default: fail($sformatf("unknown test %s", test_name));
