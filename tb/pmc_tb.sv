@@ -3268,7 +3268,7 @@ module pmc_tb;
                                                 idle_pgate_req, idle_flush_req, idle_clkstop_req,
                                                 idle_pgate_ack, idle_flush_ack, idle_clkstop_ack, waited));
     for (int d = 0; d < 8; d++) begin
-      check("all_idle_entry", idle[d].auto_entered, $sformatf("domain %0d reached depth 3 without automatic entry", d));
+      check("all_idle_entry", idle[d].auto_entered, $sformatf("domain %0d was not taken in by automatic entry", d));
       if (idle[d].step_edge > last_step) last_step = idle[d].step_edge;
     end
 
