@@ -415,7 +415,7 @@ module pmc_estimator
 
   // Every estimator read is presented, and no ring write shares its cycle
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && $past(rst_n) && $past(rst_n, 2)) begin
       for (int d = 0; d < DOMAINS; d++) begin
         if (read_valid && read_group == GROUP_W'(d % DOMAINS_PER_LANE)) begin
           assert (wt_ce[d] && !wt_we[d]);

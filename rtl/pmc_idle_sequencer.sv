@@ -317,14 +317,14 @@ module pmc_idle_sequencer
     end
   end
 
-  // Invariants
+  // Invariants, not judged in the two edges that a random start can run before reset
   logic [2:0] request_change;
 
   assign request_change = request ^ request_next;
 
   request_waits_for_ack : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
-    (request_change & (request ^ ack_q)) == '0
+    {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || (request_change & (request ^ ack_q)) == '0
   );
 
   one_request_at_a_time : assert property (

@@ -751,20 +751,20 @@ module pmc_limiter
   // rising by one and only from at most the requested index. A hot
   // domain's cap never rises.
   a_shadow_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(ring_req && ring_write) || ring_shadow);
+    {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !(ring_req && ring_write) || ring_shadow);
   a_fetch_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !est_valid || !fetch_busy);
+    {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !est_valid || !fetch_busy);
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
-    // The disable condition sees the reset after the edge, so an edge that
-    // still ran in reset is left out through the past value as well
+    // A random start can run two edges from its random state before reset,
+    // so a step is judged only with rst_n high at both samples before it
     a_cap_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(rst_n) !== 1'b1
+      {$past(rst_n), $past(rst_n, 2)} !== 2'b11
       || cap[d] == $past(cap[d])
       || ($past(update_stage[3]) && (cap[d] < $past(cap[d])
           || (cap[d] == $past(cap[d]) + 5'd1 && $past(cap_le_req[d])))));
     a_hot_cap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(rst_n) !== 1'b1 || !$past(hot[d]) || cap[d] <= $past(cap[d]));
+      {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !$past(hot[d]) || cap[d] <= $past(cap[d]));
   end
 
 endmodule

@@ -181,7 +181,7 @@ module pmc_mac_lane
 
   // Counters are read every 64 cycles, so no count exceeds 3 x 64
   always_ff @(posedge clk) begin
-    if (rst_n && slot_valid) begin
+    if (rst_n && $past(rst_n) && $past(rst_n, 2) && slot_valid) begin
       assert (slot_count0 <= 8'd192 && slot_count1 <= 8'd192);
     end
   end

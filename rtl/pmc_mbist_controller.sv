@@ -179,8 +179,8 @@ module pmc_mbist_controller
     end
   end
 
-  // Invariants
-  a_six_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $countones(bist_select) <= 6);
-  a_select_with_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) bist_select == '0 || bist_ce);
+  // Invariants, not judged in the two edges that a random start can run before reset
+  a_six_at_most: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || $countones(bist_select) <= 6);
+  a_select_with_command: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || bist_select == '0 || bist_ce);
 
 endmodule

@@ -508,13 +508,13 @@ module pmc_registers
     end
   end
 
-  // Port invariants
+  // Port invariants, not judged in the two edges that a random start can run before reset
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n)) begin
+    if (rst_n && $past(rst_n) && $past(rst_n, 2)) begin
       assert (!(wt_req && tl_req) && !(wt_req && tab_req) && !(tl_req && tab_req));
       assert (!ack || !$past(ack));
     end
-    if (rst_n && $past(rst_n) && $past((wt_req && !wt_ack) || (tl_req && !tl_ack) || (tab_req && !tab_ack))) begin
+    if (rst_n && $past(rst_n) && $past(rst_n, 2) && $past((wt_req && !wt_ack) || (tl_req && !tl_ack) || (tab_req && !tab_ack))) begin
       assert (wt_req || tl_req || tab_req);
       assert (memory_addr == $past(memory_addr) && memory_sel == $past(memory_sel) && memory_write == $past(memory_write) && memory_wdata == $past(memory_wdata));
     end

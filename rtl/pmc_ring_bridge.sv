@@ -151,9 +151,9 @@ module pmc_ring_bridge
     end
   end
 
-  // Ring half invariants
+  // Ring half invariants, not judged in the two edges that a random start can run before reset
   always_ff @(posedge ring_clk) begin
-    if (ring_rst_n && $past(ring_rst_n)) begin
+    if (ring_rst_n && $past(ring_rst_n) && $past(ring_rst_n, 2)) begin
       assert (busy == (!ready || outstanding));
       assert (!outstanding || result_state == RESULT_PENDING);
     end

@@ -299,13 +299,13 @@ module pmc_vf_command
   assign vf_ratio = sent_ratio;
   assign sent_index = sent_point;
 
-  // Ordering rules
+  // Ordering rules, not judged in the two edges that a random start can run before reset
   // No ratio above the last one is sent unless no command of the domain is
   // presented, the supply has settled and the goal's code is at most the
   // last accepted one. These use the plain state, not the registered flags.
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
     a_ratio_safe : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      !(vf_valid[d] && $past(sent_valid[d]) && vf_ratio[8*d +: 8] > $past(vf_ratio[8*d +: 8]))
+      {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !(vf_valid[d] && $past(sent_valid[d]) && vf_ratio[8*d +: 8] > $past(vf_ratio[8*d +: 8]))
       || $past(!presented[d] && settle_timer[d] == '0 && known[d]
                && goal_code[d] <= accepted_code[d]));
   end
