@@ -361,3 +361,4 @@ include scripts/power.mk
 include tools/gating.mk
 include scripts/gating_faults.mk
 include scripts/cases.mk
+include scripts/faults.mk
