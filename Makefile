@@ -362,3 +362,4 @@ include tools/gating.mk
 include scripts/gating_faults.mk
 include scripts/cases.mk
 include scripts/faults.mk
+include scripts/starts.mk
