@@ -37,7 +37,7 @@ bench-faults:
 	  if ! patch -p1 --batch --fuzz=0 --no-backup-if-mismatch -d $$dir/tree -i $(CURDIR)/$$case/change.patch \
 	       > $$dir/patch.log 2>&1; then \
 	    echo "bench-faults: FAIL $$name: the patch does not apply, see $$dir/patch.log"; status=1; continue; fi; \
-	  { ( cd $$dir/tree && $(FAULTS_SOURCES) $$top ) && printf '%s\n' $$plusargs +period_ns=$(BENCH_PERIOD_NS); } \
+	  { ( cd $$dir/tree && $(FAULTS_SOURCES) $$top ) && ( set -f; printf '%s\n' $$plusargs +period_ns=$(BENCH_PERIOD_NS) ); } \
 	    > $$dir/run.f || { echo "bench-faults: FAIL $$name: no file list for $$top"; status=1; continue; }; \
 	  ( cd $$dir/tree && $(call FAULTS_SIM,../run.f,../run.log,$$top) ); run_status=$$?; \
 	  if [ $$run_status = 0 ] && grep -q '^BENCH PASS' $$log; then \
