@@ -317,7 +317,7 @@ module pmc_idle_sequencer
     end
   end
 
-  // Invariants, not judged in the two edges that a random start can run before reset
+  // Invariants. The acknowledge rule waits out the two edges a random start can run before reset
   logic [2:0] request_change;
 
   assign request_change = request ^ request_next;

@@ -745,7 +745,7 @@ module pmc_limiter
     end
   end
 
-  // Invariants
+  // Invariants, not judged in the two edges that a random start can run before reset
   // The registers unit refuses writes to the active table, the prefetch
   // ends long before the next estimate, and a cap moves only at the step,
   // rising by one and only from at most the requested index. A hot
@@ -756,8 +756,8 @@ module pmc_limiter
     {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !est_valid || !fetch_busy);
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
-    // A random start can run two edges from its random state before reset,
-    // so a step is judged only with rst_n high at both samples before it
+    // The disable condition sees rst_n after the edge in one simulator and
+    // before it in the other, so the past samples of rst_n decide as well
     a_cap_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       {$past(rst_n), $past(rst_n, 2)} !== 2'b11
       || cap[d] == $past(cap[d])

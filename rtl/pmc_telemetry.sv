@@ -146,7 +146,7 @@ module pmc_telemetry
     ring_rdata <= read_word;
   end
 
-  // Invariants, not judged in the two edges that a random start can run before reset
+  // Invariants. One read in flight waits out the two edges a random start can run before reset
   write_and_read_apart : assert property (
     @(posedge clk) disable iff (rst_n !== 1'b1)
     !(write_start && read_start)

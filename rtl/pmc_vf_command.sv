@@ -299,7 +299,7 @@ module pmc_vf_command
   assign vf_ratio = sent_ratio;
   assign sent_index = sent_point;
 
-  // Ordering rules, not judged in the two edges that a random start can run before reset
+  // Ordering rules. The safe ratio waits out the two edges a random start can run before reset
   // No ratio above the last one is sent unless no command of the domain is
   // presented, the supply has settled and the goal's code is at most the
   // last accepted one. These use the plain state, not the registered flags.
