@@ -745,26 +745,26 @@ module pmc_limiter
     end
   end
 
-  // Invariants
+  // Invariants, not judged in the two edges that a random start can run before reset
   // The registers unit refuses writes to the active table, the prefetch
   // ends long before the next estimate, and a cap moves only at the step,
   // rising by one and only from at most the requested index. A hot
   // domain's cap never rises.
   a_shadow_write : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(ring_req && ring_write) || ring_shadow);
+    {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !(ring_req && ring_write) || ring_shadow);
   a_fetch_done : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !est_valid || !fetch_busy);
+    {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !est_valid || !fetch_busy);
 
   for (genvar d = 0; d < DOMAINS; d++) begin : g_check
-    // The disable condition sees the reset after the edge, so an edge that
-    // still ran in reset is left out through the past value as well
+    // The disable condition sees rst_n after the edge in one simulator and
+    // before it in the other, so the past samples of rst_n decide as well
     a_cap_step : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(rst_n) !== 1'b1
+      {$past(rst_n), $past(rst_n, 2)} !== 2'b11
       || cap[d] == $past(cap[d])
       || ($past(update_stage[3]) && (cap[d] < $past(cap[d])
           || (cap[d] == $past(cap[d]) + 5'd1 && $past(cap_le_req[d])))));
     a_hot_cap : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-      $past(rst_n) !== 1'b1 || !$past(hot[d]) || cap[d] <= $past(cap[d]));
+      {$past(rst_n), $past(rst_n, 2)} !== 2'b11 || !$past(hot[d]) || cap[d] <= $past(cap[d]));
   end
 
 endmodule
