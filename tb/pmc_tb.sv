@@ -3086,7 +3086,7 @@ module pmc_tb;
       @(negedge clk);
       waited++;
     end
-    if (waited >= max_cycles) fail($sformatf("domain %0d never reached requests %03b, acknowledges %03b", d, req, ack));
+    if (waited >= max_cycles) wait_expired("wait_pins", $sformatf("domain %0d not at requests %03b, acknowledges %03b within %0d cycles", d, req, ack, max_cycles));
   endtask
 
   task automatic wait_idle_stable(int d, int max_cycles);
@@ -3095,7 +3095,7 @@ module pmc_tb;
       @(negedge clk);
       waited++;
     end
-    if (waited >= max_cycles) fail($sformatf("domain %0d idle sequence never settled", d));
+    if (waited >= max_cycles) wait_expired("wait_idle_stable", $sformatf("domain %0d idle sequence not settled within %0d cycles", d, max_cycles));
   endtask
 
   // Interrupt an entry (or exit) of domain d at pair p, in its handshake or its wait
