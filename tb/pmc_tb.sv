@@ -1864,24 +1864,41 @@ module pmc_tb;
   localparam int JOB_RING_CYCLES = 6000;
   localparam int JOB_WORD_CYCLES = 64;
 
+  // The job the server runs, from which ring edge and for how long at most
+  ring_job_t job_now;
+  longint job_start = -1;
+  longint job_bound = 0;
+  bit job_late = 0;
+
+  // Every job waits for the server, which runs one job at a time, so one
+  // monitor of the server bounds them all. Once a job has run out, every
+  // wait for a job ends at once with an empty reply. The wait itself stays
+  // short on purpose: the sign-off bench's compiler copies it into every
+  // register access.
   task automatic ring_job(input ring_job_t j, output ring_reply_t r);
     int id;
-    longint start = ring_edges_now();
-    longint bound;
     jobs_posted++;
     id = jobs_posted;
-    bound = JOB_RING_CYCLES * (id - jobs_done);
-    if (j.kind == JOB_STREAM) bound += JOB_WORD_CYCLES * stream_addrs.size();
     job_queue.push_back(j);
-    while (jobs_done < id && ring_edges_now() - start < bound) @(negedge ring_clk);
+    while (jobs_done < id && !job_late) @(negedge ring_clk);
     if (jobs_done < id) begin
-      wait_expired("ring_job", $sformatf("ring job %0d of kind %0d to %04h not done within %0d ring cycles", id, j.kind, j.addr, bound));
       r = '{default: 0};
       return;
     end
     r = job_replies[id];
     job_replies.delete(id);
   endtask
+
+  initial begin : ring_job_monitor
+    forever begin
+      @(negedge ring_clk);
+      if (job_start >= 0 && !job_late && ring_edge - job_start > job_bound) begin
+        wait_expired("ring_job", $sformatf("ring job %0d of kind %0d to %04h not done within %0d ring cycles",
+                                           jobs_done + 1, job_now.kind, job_now.addr, job_bound));
+        job_late = 1;
+      end
+    end
+  end
 
   function automatic ring_job_t new_job(int kind);
     ring_job_t j;
@@ -1902,6 +1919,9 @@ module pmc_tb;
     forever begin
       while (job_queue.size() == 0) @(posedge ring_clk);
       j = job_queue.pop_front();
+      job_now = j;
+      job_start = ring_edge;
+      job_bound = JOB_RING_CYCLES + ((j.kind == JOB_STREAM) ? JOB_WORD_CYCLES * stream_addrs.size() : 0);
       r.status = 0;
       r.rdata = 0;
       r.answered = 0;
@@ -1926,6 +1946,7 @@ module pmc_tb;
       endcase
       job_replies[jobs_done + 1] = r;
       jobs_done++;
+      job_start = -1;
     end
   end
 
@@ -3553,8 +3574,11 @@ module pmc_tb;
   // Wait until the ring server has queued the packet of a request posted
   // when pushed0 packets had been queued
   task automatic wait_packet_queued(int pushed0, string where);
-    longint start = ring_edges_now();
-    while (packets_pushed == pushed0 && ring_edges_now() - start < JOB_RING_CYCLES) @(negedge ring_clk);
+    int waited = 0;
+    while (packets_pushed == pushed0 && waited < JOB_RING_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
     if (packets_pushed == pushed0) wait_expired(where, $sformatf("the request packet not queued within %0d ring cycles", JOB_RING_CYCLES));
   endtask
 
