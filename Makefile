@@ -296,12 +296,11 @@ clean:
 
 # Every bench run in the simulator, in four states and with the RTL's own
 # assertions, which the sign-off bench leaves out. BENCH_PERIOD_NS sets the
-# clk period of the runs, by default that of the design description; CI
-# also runs them at the 800 MHz period of releases 1.x.
+# clk period of the runs, by default that of the design description.
 DESIGN_CLK_NS   := $(shell python3 -c 'import json; print(next(clock["period_ns"] \
                      for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"))')
 BENCH_PERIOD_NS ?= $(DESIGN_CLK_NS)
-CI_PERIOD_NS    := 1.25
+BENCH_PERIODS   := 0.8 0.9 1.0 1.25 2.0
 BENCH_DIR       ?= $(WORK)/bench/clk-$(BENCH_PERIOD_NS)
 BENCH_RUNS       = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
                      for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
@@ -335,21 +334,33 @@ bench-sim-fault:
 	  { echo "bench-sim-fault: the bench failed, but not on the bridge's assertion"; exit 1; }; \
 	echo "bench-sim-fault: the bench stopped on the held-word assertion, as it must"
 
+# Every bench run at each period of BENCH_PERIODS, in the four-state
+# simulator and in the sign-off command's Verilator bench
+bench-periods:
+	@status=0; \
+	for period in $(BENCH_PERIODS); do \
+	  $(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$$period || status=1; \
+	  $(MAKE) --no-print-directory bench-signoff BENCH_PERIOD_NS=$$period || status=1; \
+	done; exit $$status
+
 # CI: the function checks of the sign-off command (coverage since RTL
-# freeze), the bench in the four-state simulator at the design's period and
-# at CI_PERIOD_NS, the flow through detailed placement with its checks, the
-# equivalence check, the early sign-off run on the placed DEF, the paired
-# proof of the gating against release 2.1.1, the bench of the BIST cases
-# and the failing cases of each
+# freeze), the bench in the four-state simulator at every period of
+# BENCH_PERIODS, the fault cases and random starts, the flow through
+# detailed placement with its checks, the equivalence check, the early
+# sign-off run on the placed DEF, the paired proof of the gating against
+# release 2.1.1, the bench of the BIST cases and the failing cases of each
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci: bench-sim bench-sim-fault bench-cases bench-cases-fault collar-gate-fault ci-flow equivalence \
-    gating-proof gating-proof-fault
-	$(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$(CI_PERIOD_NS)
+ci: bench-sim bench-sim-fault bench-cases bench-cases-fault bench-faults random-starts random-starts-fault \
+    collar-gate-fault ci-flow equivalence gating-proof gating-proof-fault
+	@status=0; \
+	for period in $(filter-out $(BENCH_PERIOD_NS),$(BENCH_PERIODS)); do \
+	  $(MAKE) --no-print-directory bench-sim BENCH_PERIOD_NS=$$period || status=1; \
+	done; exit $$status
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(BUILD)/signoff/ci-function
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/ci-early
 
-.PHONY: ci bench-sim bench-sim-fault
+.PHONY: ci bench-sim bench-sim-fault bench-periods
 
 include scripts/checks.mk
 include scripts/bench.mk
