@@ -1273,7 +1273,9 @@ Liberty charges.
 
 The locked bench has no run in which every domain stays in idle with the
 ring quiet; its ``idle`` run sequences domains in and out of idle with
-ring accesses, and stands in for an idle case here. Release 2.1.1 spent
+ring accesses, and stands in for an idle case here. Release 2.2.1 adds a
+run with every domain at rest, whose power replaces this figure (section
+Release 2.2.1). Release 2.1.1 spent
 13.36 mW in its standard cells and 89.38 mW in all on the workload.
 
 Static IR drop at the workload's power is 1.02 % on VDD and 1.04 %
@@ -1300,3 +1302,48 @@ the macro model. The memory BIST and the collars' test paths are unchanged
 for the test program: every BIST access opens its macro's gate, March C-
 still takes 7,685 cycles, and the gates in scan are described in section
 Clock gates in scan.
+
+Release 2.2.1
+-------------
+
+Release 2.2.1 is release 2.2 with its verification completed. The
+netlist, the GDS, the SPEF, the abstract, the timing views, the SDC of
+each mode and the MBIST, scan and spare descriptions are those of 2.2, and
+nothing changes for the SoC. The testbench now has a run in which every
+domain rests in idle, and its power replaces the idle sequencing run's as
+the idle figure.
+
+.. list-table:: Power of release 2.2.1 by mode (mW, TT)
+   :header-rows: 1
+
+   * - Run
+     - Standard cells
+     - Macros, estimate
+     - Macros, Liberty
+     - Total
+   * - workload (``+test=workload``)
+     - 7.51
+     - 25.25
+     - 6.83
+     - 39.58
+   * - MBIST (``+test=mbist``)
+     - 12.75
+     - 25.25
+     - 14.42
+     - 52.41
+   * - all domains at rest (``+test=all_idle``)
+     - 6.62
+     - 25.25
+     - 6.67
+     - 38.54
+
+At rest every domain is at depth 3, reached by automatic entry, with no
+events and no ring traffic, and the limiter on with a table in place, as
+firmware leaves an SoC at rest. The standard cells' 6.62 mW is then
+almost all clock: 2.79 mW in the clock tree and its gates and 3.49 mW in
+the flip-flops that stay on ``clk``. The macros still draw 6.67 mW by
+their Liberty, since the estimator reads its weights, the limiter its
+table and the telemetry writes a word in every interval while LIMIT_EN is
+set. The workload figure moved from 7.53 to 7.51 mW because its rise
+section now runs the caps from 0 to 31. The figures are those of the
+sign-off power check on the 2.2.1 source (run 33).

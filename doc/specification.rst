@@ -1007,3 +1007,23 @@ What is left in the flip-flops is mostly the 2,613 that 2.1.1 loads in
 every cycle and that stay on ``clk``: the limiter's averages, the telemetry
 write words, the thermal filter, the event buses' input registers and the
 collars' observation registers.
+
+Release 2.2.1: verification completed
+-------------------------------------
+
+Release 2.2.1 is the 2.2 layout with its verification completed. Its RTL
+differs from 2.2 only in assertion lines: every assertion that a random
+start could reach before the reset has acted is judged only at edges at
+which the synchronized reset was high at the two samples before, so that
+a start that holds the synchronizer's two flops at 1 is not judged. The
+synthesized netlist and the layout are those of 2.2, and the gating and
+clock tree plans of Release 2.2 stand unchanged.
+
+The testbench passes every run at ``clk`` periods from 0.8 to 2.0 ns,
+judges the rise of all eight domains together, and holds every domain at
+depth 3 with the ring quiet for the idle power. The arrays that several
+gated blocks write element by element (the counters, the estimates, the
+weight addresses, and the limiter's and V-F command's per-domain
+registers) stay as they are; they are to be split into one variable per
+gate at the next change that rebuilds the layout, since the split renames
+their flip-flops.
