@@ -652,6 +652,44 @@ idle sequencing run, with LIMIT_EN at 0, the limiter takes 1.72 mW,
 against 1.02 mW at rest with LIMIT_EN at 1, which suggests gate enables
 held open while the limiter is off; this was not looked into.
 
+Release run
+-----------
+
+Release 2.2.1 is made from commit 4f944ca. A clean clone of it, with an
+empty build folder and the sign-off command's lock beside it, ran on 8
+threads, one after the other (13:27 to 14:51)::
+
+  make signoff NUM_CORES=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record   46 minutes
+  make signoff-release NUM_CORES=8 SIGNOFF_CORES=8                   28 minutes
+  make handoff NUM_CORES=8                                            9 minutes
+
+  make signoff:          SIGNOFF PASS pmc_lp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  make signoff-release:  SIGNOFF PASS pmc_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+                         PASS  record       19 of 19 items passed
+
+The flow rebuilt every stage from synthesis. The synthesized netlist and
+the final DEF equal those of release 4703b57 and run 31 byte for byte
+(md5 8465d4f53e6a9481ebd74a1e97fab3d4 and
+22285c040a2887b50152172f82a3a9d6). The record run wrote the figures of the
+main build: only ``logic_power_mw`` (7.50679 for 7.53059) and
+``power_mw`` (39.5846 for 39.6078) changed in ``runs/signoff.csv``, and
+the release run found every figure within its bar and nothing pending.
+Every own check, the spare check, the gating proof and the collar gate
+fault passed, and each deliberate fault failed as it must.
+
+``make handoff`` passed every check, each with its fault failing: 560
+ports in the LEF and the three views, the abstract equal to 1.1.1's (562
+pins, 28 obstruction shapes, 21 M7 openings), M1 to M6 obstructed and M7
+less the 21 openings, the SPEF annotating every loaded net, every judged
+port of the views within 5 ps of flat timing (worst 2.73, 2.64 and
+3.05 ps at SS, TT and FF), the chip-level trial routing 688 of 688 nets
+with 0 violations, the MBIST description at 7,685 cycles and the scan
+description. The abstract, netlist, SPEF, the three timing views, the
+four SDC files and the MBIST, scan and spare descriptions are byte for
+byte those of run 32; the GDS differs only in its dates, and KLayout's
+layout comparison finds its 259 cells identical. ``.ci/run`` passed on a
+clean clone of 4f944ca with an empty HOME in 1,042 s.
+
 Not done
 --------
 

@@ -319,6 +319,17 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 8,141
+   * - `33-release-2.2.1.rst`
+     - 4f944ca, release 2.2.1: the 2.2 layout, bench mended, all-idle
+       run, guarded assertions
+     - sign-off on the main build and from a clean checkout with
+       --record, release run, hand-off checks
+     - +31.6
+     - 0
+     - +10.9
+     - 0
+     - 0 (router), drc pass
+     - 8,141
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the

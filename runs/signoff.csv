@@ -88,10 +88,10 @@ pmc_lp,die_area_um2,24942.9
 pmc_lp,excepted_endpoints,680
 pmc_lp,exceptions,30
 pmc_lp,hold_slack_ns,0.010873
-pmc_lp,logic_power_mw,7.53059
+pmc_lp,logic_power_mw,7.50679
 pmc_lp,max_delays_ns,1
 pmc_lp,period_ns,1
-pmc_lp,power_mw,39.6078
+pmc_lp,power_mw,39.5846
 pmc_lp,setup_slack_ns,0.031599
 pmc_lp,synth_cells,44626
 pmc_lp,timed_endpoints,77113
