@@ -50,35 +50,60 @@ module pmc
   logic ring_side_rst_n;
   logic ring_rst_in_main_n;
   logic main_rst_in_ring_n;
+  logic ring_half_reset;
   logic power_on;
 
+  // The main logic enters reset only once the bridge's ring half is in
+  // reset too, so that the ring node answers BUSY by then
   pmc_reset_sync u_main_reset (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rst_n_in  (rst_n),
-    .rst_n_out (main_rst_n)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .rst_n_in     (rst_n),
+    .entry_enable (ring_half_reset),
+    .rst_n_out    (main_rst_n)
   );
 
   pmc_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .test_mode (test_mode),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_side_rst_n)
+    .clk          (ring_clk),
+    .test_mode    (test_mode),
+    .rst_n_in     (ring_rst_n),
+    .entry_enable (1'b1),
+    .rst_n_out    (ring_side_rst_n)
   );
 
   pmc_reset_sync u_ring_reset_main (
-    .clk       (clk),
-    .test_mode (test_mode),
-    .rst_n_in  (ring_rst_n),
-    .rst_n_out (ring_rst_in_main_n)
+    .clk          (clk),
+    .test_mode    (test_mode),
+    .rst_n_in     (ring_rst_n),
+    .entry_enable (1'b1),
+    .rst_n_out    (ring_rst_in_main_n)
   );
 
   pmc_reset_sync u_main_reset_ring (
-    .clk       (ring_clk),
-    .test_mode (test_mode),
-    .rst_n_in  (rst_n),
-    .rst_n_out (main_rst_in_ring_n)
+    .clk          (ring_clk),
+    .test_mode    (test_mode),
+    .rst_n_in     (rst_n),
+    .entry_enable (1'b1),
+    .rst_n_out    (main_rst_in_ring_n)
   );
+
+  // BIST mode, synchronized, and the functional memory traffic that holds
+  // back the handover of the memories to BIST
+  logic bist_mode_sync;
+  logic memory_held;
+  logic memory_stop;
+  logic functional_busy;
+  logic estimator_busy;
+  logic limiter_busy;
+  logic registers_busy;
+
+  pmc_sync u_bist_mode_sync (
+    .clk (clk),
+    .d   (bist_mode),
+    .q   (bist_mode_sync)
+  );
+
+  assign memory_stop = bist_mode_sync || memory_held;
 
   assign power_on = !main_rst_n && !ring_rst_in_main_n;
 
@@ -187,72 +212,76 @@ module pmc
   logic                      bist_running;
 
   pmc_estimator u_estimator (
-    .clk           (clk),
-    .rst_n         (main_rst_n),
-    .scan_en       (scan_en),
-    .cycle         (cycle),
-    .boundary      (boundary),
-    .cnt_rd_en     (cnt_rd_en),
-    .cnt_rd_pair   (cnt_rd_pair),
-    .cnt_count0    (cnt_count0),
-    .cnt_count1    (cnt_count1),
-    .sent_index    (sent_index),
-    .wt_ce         (wt_ce),
-    .wt_we         (wt_we),
-    .wt_addr       (wt_addr),
-    .wt_wdata      (wt_wdata),
-    .wt_rdata      (wt_rdata),
-    .ring_req      (wt_ring_req),
-    .ring_write    (wt_ring_write),
-    .ring_sel      (wt_ring_sel),
-    .ring_addr     (wt_ring_addr),
-    .ring_wdata    (wt_ring_wdata),
-    .ring_ack      (wt_ring_ack),
-    .ring_rdata    (wt_ring_rdata),
-    .est_valid     (est_valid),
-    .estimate      (estimate)
+    .clk         (clk),
+    .rst_n       (main_rst_n),
+    .scan_en     (scan_en),
+    .cycle       (cycle),
+    .boundary    (boundary),
+    .cnt_rd_en   (cnt_rd_en),
+    .cnt_rd_pair (cnt_rd_pair),
+    .cnt_count0  (cnt_count0),
+    .cnt_count1  (cnt_count1),
+    .sent_index  (sent_index),
+    .memory_stop (memory_stop),
+    .memory_busy (estimator_busy),
+    .wt_ce       (wt_ce),
+    .wt_we       (wt_we),
+    .wt_addr     (wt_addr),
+    .wt_wdata    (wt_wdata),
+    .wt_rdata    (wt_rdata),
+    .ring_req    (wt_ring_req),
+    .ring_write  (wt_ring_write),
+    .ring_sel    (wt_ring_sel),
+    .ring_addr   (wt_ring_addr),
+    .ring_wdata  (wt_ring_wdata),
+    .ring_ack    (wt_ring_ack),
+    .ring_rdata  (wt_ring_rdata),
+    .est_valid   (est_valid),
+    .estimate    (estimate)
   );
 
   pmc_limiter u_limiter (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .scan_en        (scan_en),
-    .limit_en       (limit_en),
-    .k_domain       (k_domain),
-    .k_pkg          (k_pkg),
-    .limit          (limit),
-    .pkg_margin     (pkg_margin),
-    .dom_margin     (dom_margin),
-    .req_index      (req_index),
-    .swap_req       (swap_req),
-    .boundary       (boundary),
-    .est_valid      (est_valid),
-    .estimate       (estimate),
-    .temperature    (temperature),
-    .therm_trip     (therm_trip),
-    .therm_release  (therm_release),
-    .tab_ce         (tab_ce),
-    .tab_we         (tab_we),
-    .tab_addr       (tab_addr),
-    .tab_wdata      (tab_wdata),
-    .tab_rdata      (tab_rdata),
-    .ring_req       (tab_ring_req),
-    .ring_write     (tab_ring_write),
-    .ring_shadow    (tab_ring_shadow),
-    .ring_addr      (tab_ring_addr),
-    .ring_wdata     (tab_ring_wdata),
-    .ring_ack       (tab_ring_ack),
-    .ring_rdata     (tab_ring_rdata),
-    .target_valid   (target_valid),
-    .target_index   (target_index),
-    .target_code    (target_code),
-    .target_ratio   (target_ratio),
-    .cap            (cap),
-    .hot            (therm_hot),
-    .domain_avg     (domain_avg),
-    .pkg_avg        (pkg_avg),
-    .active_table   (active_table),
-    .swap_pending   (swap_pending)
+    .clk           (clk),
+    .rst_n         (main_rst_n),
+    .scan_en       (scan_en),
+    .limit_en      (limit_en),
+    .k_domain      (k_domain),
+    .k_pkg         (k_pkg),
+    .limit         (limit),
+    .pkg_margin    (pkg_margin),
+    .dom_margin    (dom_margin),
+    .req_index     (req_index),
+    .swap_req      (swap_req),
+    .boundary      (boundary),
+    .est_valid     (est_valid),
+    .estimate      (estimate),
+    .sent_index    (sent_index),
+    .temperature   (temperature),
+    .therm_trip    (therm_trip),
+    .therm_release (therm_release),
+    .tab_ce        (tab_ce),
+    .tab_we        (tab_we),
+    .tab_addr      (tab_addr),
+    .tab_wdata     (tab_wdata),
+    .tab_rdata     (tab_rdata),
+    .ring_req      (tab_ring_req),
+    .ring_write    (tab_ring_write),
+    .ring_shadow   (tab_ring_shadow),
+    .ring_addr     (tab_ring_addr),
+    .ring_wdata    (tab_ring_wdata),
+    .ring_ack      (tab_ring_ack),
+    .ring_rdata    (tab_ring_rdata),
+    .target_valid  (target_valid),
+    .target_index  (target_index),
+    .target_code   (target_code),
+    .target_ratio  (target_ratio),
+    .cap           (cap),
+    .hot           (therm_hot),
+    .domain_avg    (domain_avg),
+    .pkg_avg       (pkg_avg),
+    .active_table  (active_table),
+    .swap_pending  (swap_pending),
+    .memory_busy   (limiter_busy)
   );
 
   pmc_vf_command u_vf_command (
@@ -367,32 +396,35 @@ module pmc
   );
 
   pmc_ring_bridge u_ring_bridge (
-    .clk            (clk),
-    .ring_clk       (ring_clk),
-    .main_rst_n     (main_rst_n && ring_rst_in_main_n),
-    .ring_rst_n     (ring_side_rst_n && main_rst_in_ring_n),
-    .req_start      (node_req_start),
-    .req_write      (node_req_write),
-    .req_addr       (node_req_addr),
-    .req_wdata      (node_req_wdata),
-    .busy           (bridge_busy),
-    .result_state   (result_state),
-    .result_read    (result_read),
-    .result_rdata   (result_rdata),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .reg_error      (reg_error)
+    .clk             (clk),
+    .ring_clk        (ring_clk),
+    .main_rst_n      (main_rst_n && ring_rst_in_main_n),
+    .ring_rst_n      (ring_side_rst_n && main_rst_in_ring_n),
+    .req_start       (node_req_start),
+    .req_write       (node_req_write),
+    .req_addr        (node_req_addr),
+    .req_wdata       (node_req_wdata),
+    .busy            (bridge_busy),
+    .ring_half_reset (ring_half_reset),
+    .result_state    (result_state),
+    .result_read     (result_read),
+    .result_rdata    (result_rdata),
+    .reg_req         (reg_req),
+    .reg_write       (reg_write),
+    .reg_addr        (reg_addr),
+    .reg_wdata       (reg_wdata),
+    .reg_ack         (reg_ack),
+    .reg_rdata       (reg_rdata),
+    .reg_error       (reg_error)
   );
 
   pmc_registers u_registers (
     .clk               (clk),
     .rst_n             (main_rst_n),
     .scan_en           (scan_en),
-    .bist_mode         (bist_mode),
+    .bist_mode_sync    (bist_mode_sync),
+    .memory_held       (memory_held),
+    .memory_busy       (registers_busy),
     .req               (reg_req),
     .write             (reg_write),
     .addr              (reg_addr),
@@ -462,22 +494,27 @@ module pmc
   logic [MEMORIES-1:0] mem_fail;
   logic [MEMORIES-1:0] macro_active;
 
+  assign functional_busy = estimator_busy || limiter_busy || registers_busy
+                           || wt_ce != '0 || tl_ce != '0 || tab_ce != '0;
+
   pmc_mbist_controller u_mbist (
-    .clk          (clk),
-    .rst_n        (main_rst_n),
-    .scan_en      (scan_en),
-    .bist_mode    (bist_mode),
-    .bist_start   (bist_start),
-    .bist_ce      (bist_ce),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .bist_select  (bist_select),
-    .mem_fail     (mem_fail),
-    .bist_done    (bist_done),
-    .bist_fail    (bist_fail),
-    .result_fail  (bist_result),
-    .running      (bist_running)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .scan_en         (scan_en),
+    .bist_mode_sync  (bist_mode_sync),
+    .functional_busy (functional_busy),
+    .bist_start      (bist_start),
+    .bist_ce         (bist_ce),
+    .bist_we         (bist_we),
+    .bist_addr       (bist_addr),
+    .bist_data       (bist_data),
+    .bist_select     (bist_select),
+    .mem_fail        (mem_fail),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .result_fail     (bist_result),
+    .running         (bist_running),
+    .memory_held     (memory_held)
   );
 
   // Memories behind their collars
@@ -487,7 +524,7 @@ module pmc
       .rst_n        (main_rst_n),
       .scan_en      (scan_en),
       .test_mode    (test_mode),
-      .bist_mode    (bist_mode),
+      .memory_held  (memory_held),
       .func_ce      (wt_ce[d]),
       .func_we      (wt_we[d]),
       .func_addr    (wt_addr[d]),
@@ -509,7 +546,7 @@ module pmc
       .rst_n        (main_rst_n),
       .scan_en      (scan_en),
       .test_mode    (test_mode),
-      .bist_mode    (bist_mode),
+      .memory_held  (memory_held),
       .func_ce      (tl_ce[d]),
       .func_we      (tl_we[d]),
       .func_addr    (tl_addr[d]),
@@ -531,7 +568,7 @@ module pmc
       .rst_n        (main_rst_n),
       .scan_en      (scan_en),
       .test_mode    (test_mode),
-      .bist_mode    (bist_mode),
+      .memory_held  (memory_held),
       .func_ce      (tab_ce[t]),
       .func_we      (tab_we[t]),
       .func_addr    (tab_addr[t]),
@@ -550,6 +587,6 @@ module pmc
   // BIST drives one session of six memories at a time, and a collar or clock
   // gate that keeps an earlier session's macro enabled breaks that
   a_six_macros_at_most: assert property (@(posedge clk) disable iff (main_rst_n !== 1'b1)
-    bist_mode |-> $countones(macro_active) <= 6);
+    memory_held |-> $countones(macro_active) <= 6);
 
 endmodule

@@ -19,6 +19,8 @@ module pmc_estimator
   input  logic [DOMAINS-1:0][7:0]   cnt_count0,
   input  logic [DOMAINS-1:0][7:0]   cnt_count1,
   input  logic [DOMAINS-1:0][4:0]   sent_index,
+  input  logic                      memory_stop,
+  output logic                      memory_busy,
   output logic [DOMAINS-1:0]        wt_ce,
   output logic [DOMAINS-1:0]        wt_we,
   output logic [DOMAINS-1:0][7:0]   wt_addr,
@@ -117,12 +119,24 @@ module pmc_estimator
     end
   end
 
+  // An interval that starts while the memories are being handed to BIST, or
+  // are held by it, reads no weights and gives no estimate
+  logic weights_off;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      weights_off <= 1'b0;
+    end else if (cycle == 6'd63) begin
+      weights_off <= memory_stop;
+    end
+  end
+
   // Weight memories read in the next cycle
   logic [DOMAINS-1:0] memory_read;
 
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
-      memory_read[d] = issue_valid && issue_group == GROUP_W'(d % DOMAINS_PER_LANE);
+      memory_read[d] = issue_valid && !weights_off && issue_group == GROUP_W'(d % DOMAINS_PER_LANE);
     end
   end
 
@@ -385,7 +399,7 @@ module pmc_estimator
       copy_enable <= 1'b0;
       est_valid <= 1'b0;
     end else begin
-      copy_enable <= cycle == COPY_CYCLE;
+      copy_enable <= cycle == COPY_CYCLE && !weights_off;
       est_valid <= copy_enable;
     end
   end
@@ -413,11 +427,15 @@ module pmc_estimator
     end
   end
 
+  // Weight reads in flight until the estimate is out
+  assign memory_busy = (!weights_off && cycle <= COPY_CYCLE + 6'd1) || copy_enable || est_valid
+                       || ring_issued || ring_reading || ring_ack;
+
   // Every estimator read is presented, and no ring write shares its cycle
   always_ff @(posedge clk) begin
     if (rst_n && $past(rst_n) && $past(rst_n, 2)) begin
       for (int d = 0; d < DOMAINS; d++) begin
-        if (read_valid && read_group == GROUP_W'(d % DOMAINS_PER_LANE)) begin
+        if (read_valid && !weights_off && read_group == GROUP_W'(d % DOMAINS_PER_LANE)) begin
           assert (wt_ce[d] && !wt_we[d]);
         end
       end

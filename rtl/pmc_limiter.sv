@@ -26,6 +26,7 @@ module pmc_limiter
   input  logic                      boundary,
   input  logic                      est_valid,
   input  logic [DOMAINS-1:0][31:0]  estimate,
+  input  logic [DOMAINS-1:0][4:0]   sent_index,
   input  logic [DOMAINS-1:0][9:0]   temperature,
   input  logic [9:0]                therm_trip,
   input  logic [9:0]                therm_release,
@@ -50,7 +51,8 @@ module pmc_limiter
   output logic [DOMAINS-1:0][31:0]  domain_avg,
   output logic [2:0][31:0]          pkg_avg,
   output logic                      active_table,
-  output logic                      swap_pending
+  output logic                      swap_pending,
+  output logic                      memory_busy
 );
 
   localparam int GRAPHICS = 6;
@@ -559,7 +561,9 @@ module pmc_limiter
     .gclk    (compare_clk)
   );
 
-  // Ceilings are in units of 2^16
+  // Ceilings are in units of 2^16. A cap steps up only once the domain has
+  // sent its last target, so that a rise held by the settle count is not
+  // stacked on the estimates of the point still in force.
   always_ff @(posedge compare_clk) begin
     if (update_stage[2]) begin
       for (int d = 0; d < DOMAINS; d++) begin
@@ -568,7 +572,8 @@ module pmc_limiter
         step_down[d] <= pkg_over || hot[d] || domain_avg[d] > {4'd0, ceiling_now, 16'd0};
         step_up[d] <= pkg_headroom
                       && {1'b0, domain_avg[d]} + {5'd0, dom_margin_held, 16'd0} <= {5'd0, ceiling_up[d], 16'd0}
-                      && cap[d] != TOP_POINT && cap_le_req[d] && !hot[d];
+                      && cap[d] != TOP_POINT && cap_le_req[d] && !hot[d]
+                      && sent_index[d] == target_index[d];
       end
     end
   end
@@ -697,6 +702,10 @@ module pmc_limiter
       ring_rdata <= tab_rdata[ring_table];
     end
   end
+
+  // Table work in flight, from the estimate to the last read-ahead return,
+  // which holds back the handover of the memories to BIST
+  assign memory_busy = est_valid || step_stage != '0 || fetch_busy || return_valid != '0 || ring_busy;
 
   // Table ports
   // The write data loads only as a ring access starts, so it has a block

@@ -1,5 +1,7 @@
-// March C- memory BIST controller. A rising edge of bist_start while bist_mode
-// is 1 runs w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0 over addresses
+// March C- memory BIST controller. The memories are handed over from the
+// functional ports once bist_mode (synchronized) is 1 and no functional
+// access is in flight. A rising edge of bist_start while they are held then
+// runs w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, r0 over addresses
 // 0 to 255, one operation per cycle, in three sessions of six memories. The
 // command is broadcast from registers to every collar, and each collar returns
 // a fail pulse for its own memory three cycles after the broadcast.
@@ -9,7 +11,8 @@ module pmc_mbist_controller
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic                bist_mode,
+  input  logic                bist_mode_sync,
+  input  logic                functional_busy,
   input  logic                bist_start,
   output logic                bist_ce,
   output logic                bist_we,
@@ -20,11 +23,37 @@ module pmc_mbist_controller
   output logic                bist_done,
   output logic                bist_fail,
   output logic [MEMORIES-1:0] result_fail,
-  output logic                running
+  output logic                running,
+  output logic                memory_held
 );
 
   localparam int SESSIONS = 3;
   localparam int LAST_ELEMENT = 5;
+  localparam logic [1:0] RETURN_WAIT = 2'd3;
+
+  // Memory handover. When bist_mode falls the sequencer stops at once, and
+  // the memories stay held until the last issued operation has passed the
+  // broadcast and collar registers and its read has been compared.
+  logic       bist_on;
+  logic [1:0] return_count;
+
+  assign bist_on = bist_mode_sync && memory_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      memory_held <= 1'b0;
+      return_count <= '0;
+    end else if (!memory_held) begin
+      memory_held <= bist_mode_sync && !functional_busy;
+      return_count <= '0;
+    end else if (bist_mode_sync) begin
+      return_count <= '0;
+    end else if (return_count == RETURN_WAIT) begin
+      memory_held <= 1'b0;
+    end else begin
+      return_count <= return_count + 2'd1;
+    end
+  end
 
   // Start edge
   logic start_sample;
@@ -36,7 +65,7 @@ module pmc_mbist_controller
     start_seen <= start_sample;
   end
 
-  assign start = bist_mode && start_sample && !start_seen;
+  assign start = bist_on && start_sample && !start_seen;
 
   // Sequencer state: the operation issued next
   logic       active;
@@ -62,14 +91,14 @@ module pmc_mbist_controller
   assign sweep_done = down ? address == 8'd0 : address == 8'hFF;
   assign last_op = word_done && sweep_done && element == 3'(LAST_ELEMENT) && session == 2'(SESSIONS - 1);
 
-  // The sequencer takes its clear from bist_mode, and stays on clk with the
-  // start detector
+  // The sequencer takes its clear from the handover, and stays on clk with
+  // the start detector
   logic sequence_nonzero;
 
   assign sequence_nonzero = active || session != '0 || element != '0 || phase || address != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !bist_mode) begin
+    if (!rst_n || !bist_on) begin
       active <= 1'b0;
       session <= '0;
       element <= '0;
@@ -148,7 +177,7 @@ module pmc_mbist_controller
   logic [3:0] drain;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !bist_mode || start) begin
+    if (!rst_n || !bist_on || start) begin
       drain <= '0;
     end else begin
       drain <= {drain[2:0], active && last_op};
@@ -173,7 +202,7 @@ module pmc_mbist_controller
         bist_done <= 1'b1;
         bist_fail <= |(result_fail | mem_fail);
         running <= 1'b0;
-      end else if (!bist_mode) begin
+      end else if (!bist_on) begin
         running <= 1'b0;
       end
     end

@@ -1,8 +1,9 @@
-// Memory collar. While bist_mode is 0 the owner's functional port drives the
-// macro directly. In BIST the broadcast command is registered here, beside the
-// macro, and each read is compared with the expected bit one cycle later. In
-// test_mode the read data comes from an observation register that captures the
-// XOR-fold of the macro inputs, so scan observes the inputs and controls rdata.
+// Memory collar. Until the memories are handed to BIST the owner's
+// functional port drives the macro directly. While BIST holds them the
+// broadcast command is registered here, beside the macro, and each read is
+// compared with the expected bit one cycle later. In test_mode the read
+// data comes from an observation register that captures the XOR-fold of the
+// macro inputs, so scan observes the inputs and controls rdata.
 module pmc_mem_collar
   import pmc_pkg::*;
 #(
@@ -13,7 +14,7 @@ module pmc_mem_collar
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              test_mode,
-  input  logic              bist_mode,
+  input  logic              memory_held,
   input  logic              func_ce,
   input  logic              func_we,
   input  logic [ADDR_W-1:0] func_addr,
@@ -65,7 +66,7 @@ module pmc_mem_collar
       bist_addr_q <= '0;
       bist_data_q <= 1'b0;
     end else begin
-      bist_ce_q <= bist_mode && bist_select && bist_ce && in_range;
+      bist_ce_q <= memory_held && bist_select && bist_ce && in_range;
       bist_we_q <= bist_we;
       bist_addr_q <= bist_addr[ADDR_W-1:0];
       bist_data_q <= bist_data;
@@ -79,10 +80,10 @@ module pmc_mem_collar
   logic [DATA_W-1:0] ram_wdata;
   logic [DATA_W-1:0] ram_rdata;
 
-  assign ram_ce = bist_mode ? bist_ce_q : func_ce;
-  assign ram_we = bist_mode ? bist_we_q : func_we;
-  assign ram_addr = bist_mode ? bist_addr_q : func_addr;
-  assign ram_wdata = bist_mode ? {DATA_W{bist_data_q}} : func_wdata;
+  assign ram_ce = memory_held ? bist_ce_q : func_ce;
+  assign ram_we = memory_held ? bist_we_q : func_we;
+  assign ram_addr = memory_held ? bist_addr_q : func_addr;
+  assign ram_wdata = memory_held ? {DATA_W{bist_data_q}} : func_wdata;
   assign macro_active = ram_ce;
 
   // Macro

@@ -11,7 +11,9 @@ module pmc_registers
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
-  input  logic                     bist_mode,
+  input  logic                     bist_mode_sync,
+  input  logic                     memory_held,
+  output logic                     memory_busy,
 
   // Bridge
   input  logic                     req,
@@ -177,7 +179,7 @@ module pmc_registers
         case (entry)
           3'd0: register_value = BLOCK_ID;
           3'd1: register_value[1:0] = {swap_pending, limit_en};
-          3'd2: register_value[3:0] = {limit_en, bist_mode, swap_pending, active_table};
+          3'd2: register_value[3:0] = {limit_en, bist_mode_sync, swap_pending, active_table};
           3'd3: register_value[3:0] = k_domain;
           3'd7: register_value = '0;
           default: register_value[3:0] = k_pkg[entry[1:0]];
@@ -228,7 +230,7 @@ module pmc_registers
     refuse = 1'b0;
     if (register_space) begin
       refuse = !register_mapped || (write && !register_writable);
-    end else if (!memory_space || bist_mode) begin
+    end else if (!memory_space || bist_mode_sync || memory_held) begin
       refuse = 1'b1;
     end else if (write && (telemetry_space || (table_space && !addr[6]))) begin
       refuse = 1'b1;
@@ -300,6 +302,9 @@ module pmc_registers
       end
     end
   end
+
+  // A memory access in flight holds back the handover of the memories to BIST
+  assign memory_busy = memory_wait;
 
   // Memory access, clocked when one is handed out
   logic memory_enable;
@@ -434,7 +439,7 @@ module pmc_registers
       for (int d = 0; d < DOMAINS; d++) begin
         idle_cmd_valid[d] <= register_write && register_addr == ADDR_IDLE_CTRL + 7'(d);
       end
-      if (bist_mode) begin
+      if (bist_mode_sync) begin
         limit_en <= 1'b0;
       end else if (register_write && register_addr == ADDR_CONTROL) begin
         limit_en <= wdata[0];

@@ -1,20 +1,25 @@
 // Reset synchronizer. Both edges of the pin are sampled by plain flops, so
-// the logic sees assertion and release as synchronous events.
+// the logic sees assertion and release as synchronous events. An assertion
+// passes only while entry_enable is 1; release is never held.
 module pmc_reset_sync (
   input  logic clk,
   input  logic test_mode,
   input  logic rst_n_in,
+  input  logic entry_enable,
   output logic rst_n_out
 );
 
   logic sync_meta;
   logic sync_q;
+  logic entry_q;
   logic test_mode_n;
 
   always_ff @(posedge clk) begin
     sync_meta <= rst_n_in;
     sync_q <= sync_meta;
   end
+
+  assign entry_q = sync_q || !entry_enable;
 
   // Scan drives the reset straight from the pin. The bypass is built from
   // kit cells because synthesis maps a plain mux with a consensus term,
@@ -28,7 +33,7 @@ module pmc_reset_sync (
     .A1 (test_mode),
     .A2 (rst_n_in),
     .B1 (test_mode_n),
-    .B2 (sync_q),
+    .B2 (entry_q),
     .Y  (rst_n_out)
   );
 

@@ -16,6 +16,7 @@ module pmc_ring_bridge
   input  logic [15:0] req_addr,
   input  logic [31:0] req_wdata,
   output logic        busy,
+  output logic        ring_half_reset,
   output logic [1:0]  result_state,
   output logic        result_read,
   output logic [31:0] result_rdata,
@@ -117,6 +118,20 @@ module pmc_ring_bridge
       result_rdata <= response_rdata;
     end
   end
+
+  // The ring half's reset, seen in clk. The main reset from rst_n waits for
+  // it, so that no request is accepted while the logic behind it is reset.
+  logic ring_reset_flag;
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_flag <= !ring_rst_n;
+  end
+
+  pmc_sync u_ring_reset_sync (
+    .clk (clk),
+    .d   (ring_reset_flag),
+    .q   (ring_half_reset)
+  );
 
   // Main half control
   assign take_request = !reg_req && request_sync != request_seen;
