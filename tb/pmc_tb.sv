@@ -196,10 +196,28 @@ module pmc_tb;
   bit ring_rst_at_ring = 0;
   longint ring_clk_at[4096];
 
+  // Entry of the main logic into reset. The ring half is reset two ring
+  // edges after either reset pin is sampled low, a ring flop records it,
+  // and two clk flops pass that flag on. The main reset from rst_n is
+  // asserted once its own two clk flops and the flag are both set, and the
+  // logic takes it at the next edge. Release follows rst_n alone. The bench
+  // starts from no reset, which makes the first entry its latest.
+  bit [1:0] ring_pin_in_ring = 2'b11;
+  bit [1:0] main_pin_in_ring = 2'b11;
+  bit ring_half_flag = 0;
+  bit [1:0] ring_half_in_clk = 2'b00;
+  bit [1:0] main_pin_in_clk = 2'b11;
+  bit main_reset_next = 0;
+  bit main_reset_now = 0;
+
   always @(posedge clk) begin
     clk_edge = clk_edge + 1;
     rst_at_clk = rst_n;
     ring_rst_at_clk = ring_rst_n;
+    main_reset_now = main_reset_next;
+    ring_half_in_clk = {ring_half_in_clk[0], ring_half_flag};
+    main_pin_in_clk = {main_pin_in_clk[0], rst_n};
+    main_reset_next = !main_pin_in_clk[1] && ring_half_in_clk[1];
   end
 
   always @(posedge ring_clk) begin
@@ -207,6 +225,9 @@ module pmc_tb;
     ring_clk_at[ring_edge % 4096] = clk_edge;
     rst_at_ring = rst_n;
     ring_rst_at_ring = ring_rst_n;
+    ring_half_flag = !(ring_pin_in_ring[1] && main_pin_in_ring[1]);
+    ring_pin_in_ring = {ring_pin_in_ring[0], ring_rst_n};
+    main_pin_in_ring = {main_pin_in_ring[0], rst_n};
   end
 
   function automatic longint clk_of_ring(longint r);
@@ -220,7 +241,10 @@ module pmc_tb;
 
   // Ring posedges so far, free of the order in which processes wake at an edge
   function automatic longint ring_edges_now();
-    longint t = now_ps();
+    return ring_edges_at(now_ps());
+  endfunction
+
+  function automatic longint ring_edges_at(longint t);
     longint j;
     if (t < ring_rise_ps(1)) return 0;
     j = (t - RING_FIRST_PS) / RING_PERIOD_PS + 1;
@@ -233,6 +257,13 @@ module pmc_tb;
     longint t_ps = longint'(t * 1000.0);
     if (t_ps < clk_half_ps) return 0;
     return (t_ps - clk_half_ps) / (2 * clk_half_ps) + 1;
+  endfunction
+
+  // Clock edge at which the main logic enters reset when rst_n alone falls
+  // at t ps: the ring half's flag is set at the third ring posedge after t
+  // and two clk flops pass it on
+  function automatic longint predicted_entry(longint t);
+    return clk_edges_at(ring_time(ring_edges_at(t) + 3)) + 3;
   endfunction
 
   // Clock cycles that a time in ns spans at the run's period, rounded up
@@ -250,15 +281,22 @@ module pmc_tb;
     return clk_cycles_of(12 * RING_PERIOD_PS / 1000.0);
   endfunction
 
+  // The main logic enters reset about three ring cycles after rst_n falls,
+  // so the rst_n sweep starts that many clk cycles before byte 6 and the
+  // entry still meets every cycle of the transfer
+  function automatic int entry_lag_cycles();
+    return clk_cycles_of(3 * RING_PERIOD_PS / 1000.0);
+  endfunction
+
   // Ring cycles never run longer than this
   function automatic longint ring_period_max_ps();
     return RING_PERIOD_PS + ring_step_ps + 2 * EDGE_GUARD_PS;
   endfunction
 
-  // Shortest reset of the interface: 16 clk cycles and 4 ring cycles,
+  // Shortest reset of the interface: 16 clk cycles and 6 ring cycles,
   // whichever is longer, in clk cycles
   function automatic int reset_cycles();
-    int ring_part = clk_cycles_of(4 * ring_period_max_ps() / 1000.0);
+    int ring_part = clk_cycles_of(6 * ring_period_max_ps() / 1000.0);
     return (ring_part > 16) ? ring_part : 16;
   endfunction
 
@@ -338,8 +376,10 @@ module pmc_tb;
 
   localparam bit [63:0] UNKNOWN = 64'hFFFF_FFFF_FFFF_FFFF;
 
-  // Main reset, in clk edges
+  // Main reset, in clk edges: rst_n sampled low, the logic in reset, rst_n
+  // sampled high
   longint m_assert = -1;
+  longint m_enter = -1;
   longint m_release = -1;
   bit m_prev = 1;
   bit m_in_reset = 0;
@@ -443,7 +483,7 @@ module pmc_tb;
     // Idle acknowledges follow their requests after a delay, once the first
     // reset has acted: before that the requests hold whatever the flops
     // started with
-    for (int d = 0; d < 8 && m_assert >= 0 && clk_edge >= m_assert + 2; d++) begin
+    for (int d = 0; d < 8 && m_enter >= 0 && clk_edge >= m_enter; d++) begin
       a = ack_of(d);
       for (int p = 0; p < 3; p++) begin
         bit r = req_of(d)[p];
@@ -715,10 +755,10 @@ module pmc_tb;
       check("buses_cleared_in_reset", vf_index === '0 && vf_ratio === '0 && vreg_cmd === '0,
             $sformatf("edge %0d: vf_index %h, vf_ratio %h, vreg_cmd %04h during reset", k, vf_index, vf_ratio, vreg_cmd));
     end
-    clearing = in_reset || (m_assert >= 0 && k >= m_assert && k <= m_assert + 2);
+    clearing = in_reset || (m_enter >= 0 && k >= m_enter - 2 && k <= m_enter);
 
     // A held regulator command stays unchanged
-    if (prev_vreg_valid && !vreg_ready_sampled && !in_reset && !(k <= m_assert + 1 && k >= m_assert && m_assert >= 0)) begin
+    if (prev_vreg_valid && !vreg_ready_sampled && !in_reset && !(k <= m_enter - 1 && k >= m_enter - 2 && m_enter >= 0)) begin
       check("vreg_held", vreg_valid && vreg_cmd == prev_vreg_cmd,
             $sformatf("edge %0d: regulator command %04h changed to %04h/%0b while not ready", k, prev_vreg_cmd, vreg_cmd, vreg_valid));
     end
@@ -1153,19 +1193,22 @@ module pmc_tb;
     end
     if (rst_at_clk && !m_prev) m_release = k;
     m_prev = rst_at_clk;
-    if (m_assert >= 0 && k == m_assert + 2) begin
+    if (main_reset_now && !m_in_reset) begin
+      m_enter = k;
       m_in_reset = 1;
       m_active = 0;
       main_reset_entered(k);
     end
-    if (m_in_reset && m_release > m_assert && k == m_release + 2) begin
+    if (!main_reset_now && m_in_reset) begin
       m_in_reset = 0;
       m_active = 1;
       main_reset_left(k);
     end
+    if (m_release > m_assert && m_assert >= 0 && k == m_release + 2 && m_enter < m_assert)
+      fail($sformatf("bench: rst_n low from edge %0d to %0d ended before the logic entered reset", m_assert, m_release));
 
     // Judge nothing before the first reset has acted
-    if (m_assert < 0 || k < m_assert + 2) begin
+    if (m_enter < 0 || k < m_enter) begin
       drive_clk_inputs();
       return;
     end
@@ -1462,7 +1505,7 @@ module pmc_tb;
   localparam int PH_STEP = 1;
   localparam int PH_BOUNDARY = 2;
   localparam int PH_OFFSET = 3;
-  localparam int PH_DECISION = 4;
+  localparam int PH_ENTRY = 4;
 
   function automatic bit limiter_register(bit [15:0] a);
     return a == A_CONTROL || (a >= A_LIMIT && a <= A_DOM_MARGIN) || a == A_THERM_LIMIT || (a >= A_REQ_INDEX && a < A_REQ_INDEX + 8) ||
@@ -1600,7 +1643,8 @@ module pmc_tb;
     if (status == ST_ACCEPTED) begin
       if (main_reset_certain(t6)) check("busy_in_reset", 0, $sformatf("request decided at ring edge %0d accepted while the main domain is in reset", t6));
       // A reset that came after the decision has reset the bridge already
-      if ((mr_assert > t6 && mr_assert >= 0) || (r_assert > t6 && r_assert >= 0) || (m_assert >= 0 && m_assert > clk_of_ring(t6))) begin
+      if ((mr_assert > t6 && mr_assert >= 0) || (r_assert > t6 && r_assert >= 0) ||
+          (m_assert >= 0 && (m_enter < m_assert || m_enter > clk_of_ring(t6)))) begin
         if (wr_inflight) complete_write(clk_of_ring(t6));
         if (op == OP_WRITE && addr_kind(a) == K_WEIGHT) model.weight_known[a[10:8]][a[7:0]] = 0;
         return;
@@ -2063,10 +2107,11 @@ module pmc_tb;
 
   // Accesses placed by the clk edge that takes their request toggle, the
   // first after ring edge t6 + 2. For PH_OFFSET, slot_offsets holds the
-  // cycles of the interval at which that edge may come, and for
-  // PH_DECISION those of the clk edge after byte 6; the slot chosen
-  // leaves its interval and cycle in slot_interval and slot_cycle, and
-  // sets write_seen_by to slot_interval + slot_seen_shift when that is
+  // cycles of the interval at which that edge may come, and for PH_ENTRY
+  // those of the edge at which the main logic enters reset when rst_n
+  // falls at the clk negedge slot_reset_offset + 1 after byte 6. The slot
+  // chosen leaves its interval and cycle in slot_interval and slot_cycle,
+  // and sets write_seen_by to slot_interval + slot_seen_shift when that is
   // set. A PH_STEP slot with slot_sees_next_step sets write_seen_by to the
   // first step after it, so that the write needs no RESULT.
   localparam int NO_SHIFT = -1000;
@@ -2075,6 +2120,13 @@ module pmc_tb;
   longint slot_interval = -1;
   int slot_cycle = -1;
   int slot_seen_shift = NO_SHIFT;
+  int slot_reset_offset = 0;
+
+  // Time of the clk negedge offset + 1 after ring posedge j
+  function automatic longint reset_fall_ps(longint j, int offset);
+    longint period = 2 * clk_half_ps;
+    return (ring_rise_ps(j) / period + 1 + offset) * period;
+  endfunction
 
   function automatic longint take_edge(longint t6);
     return clk_edges_at(ring_time(t6 + 2)) + 1;
@@ -2118,7 +2170,7 @@ module pmc_tb;
         return;
       end
       if ((phase == PH_STEP && !meets_step_zone(lo, hi) && lo > slot_after) || (phase == PH_BOUNDARY && !meets_boundary(lo, hi)) ||
-          (phase == PH_DECISION && slot_offsets[cycle_of(lo)])) begin
+          (phase == PH_ENTRY && slot_offsets[cycle_of(predicted_entry(reset_fall_ps(ring_edges_now() + 8, slot_reset_offset)))])) begin
         if (phase == PH_STEP && slot_sees_next_step) begin
           write_seen_by = interval_of(hi);
           if (hi >= boundary(write_seen_by) + READY - 2) write_seen_by++;
@@ -3745,6 +3797,12 @@ module pmc_tb;
     if (packets_pushed == pushed0) wait_expired(where, $sformatf("the request packet not queued within %0d ring cycles", JOB_RING_CYCLES));
   endtask
 
+  // A write decided at byte 6 up to this many ring edges before the ring
+  // half enters reset can be accepted and still dropped: the main logic
+  // enters reset before the main half has taken it. The most seen is 3,
+  // at 2.0 ns.
+  localparam int DROP_EDGES = 3;
+
   // Reset during a write to a weight word, at an offset from its decision
   task automatic reset_in_transfer(int kind, int offset);
     bit [15:0] word = A_WEIGHT + 16'h0700 + 16'(rng.range(0, 255));
@@ -3761,6 +3819,7 @@ module pmc_tb;
     bit done_seen = 0;
     bit answered_request;
     int pushed0;
+    longint half_reset;
 
     old_value = model.memory_value(word, known);
     pushed0 = packets_pushed;
@@ -3770,9 +3829,7 @@ module pmc_tb;
         wait_packet_queued(pushed0, "reset_in_transfer");
         t6 = last_push_edge + 7;
         if (kind == 0) begin
-          while (ring_edges_now() < t6) @(posedge ring_clk);
-          wait_clk(offset);
-          @(negedge clk);
+          while (now_ps() < reset_fall_ps(t6, offset)) @(negedge clk);
           rst_n = 0;
           wait_clk(reset_cycles());
           rst_n = 1;
@@ -3804,14 +3861,21 @@ module pmc_tb;
     check("no_request_after_reset", answered && (st == ST_EMPTY || st == ST_DONE),
           $sformatf("RESULT after a reset of kind %0d at offset %0d answered %s", kind, offset, status_name(st)));
 
-    // The word holds the old value or the new one; a write reported ACCEPTED
-    // with the main domain running must not be lost
+    // The word holds the old value or the new one. A write reported DONE,
+    // or ACCEPTED well before the ring half enters reset, must not be lost.
     model.weight_known[word[10:8]][word[7:0]] = 0;
     reg_read(word, v);
+    half_reset = (kind == 0) ? mr_assert + 2 : r_assert + 2;
+    if (debug) note($sformatf("reset kind %0d offset %0d: request %s at ring edge %0d, ring half reset from ring edge %0d, word %s",
+                              kind, offset, answered_request ? (accepted_seen ? "ACCEPTED" : "BUSY") : "unanswered", t6,
+                              half_reset, (v == value) ? "written" : "kept"));
     if (done_seen)
       check("no_lost_write", v == value, $sformatf("write reported DONE lost after a reset of kind %0d at offset %0d (word %08h)", kind, offset, v));
     else if (answered_request && !accepted_seen)
       check("no_lost_write", !known || v == old_value, $sformatf("write answered BUSY ran after a reset of kind %0d at offset %0d (word %08h)", kind, offset, v));
+    else if (accepted_seen && t6 < half_reset - DROP_EDGES)
+      check("no_lost_write", v == value, $sformatf("write accepted %0d ring edges before the ring half's reset lost (kind %0d, offset %0d, word %08h)",
+                                                   half_reset - t6, kind, offset, v));
     else check("no_lost_write", v == value || !known || v == old_value, $sformatf("word %08h neither old nor new", v));
     model.weight[word[10:8]][word[7:0]] = v;
     model.weight_known[word[10:8]][word[7:0]] = 1;
@@ -4024,7 +4088,7 @@ module pmc_tb;
     // Each reset in each cycle of a bridge transfer
     for (int offset = 0; offset < 12; offset++) reset_in_transfer(1, offset);
     for (int offset = 0; offset < 12; offset++) reset_in_transfer(2, offset);
-    for (int offset = 0; offset < transfer_cycles(); offset++) reset_in_transfer(0, offset);
+    for (int offset = -entry_lag_cycles(); offset < transfer_cycles() - entry_lag_cycles(); offset++) reset_in_transfer(0, offset);
   endtask
 
   // ------------------------------------------------------------------
@@ -4817,13 +4881,14 @@ module pmc_tb;
     int pushed0;
     int steps0;
 
-    // Decided so that rst_n acts after the commands of this interval and
-    // before those of the next, whatever the offset
+    // Placed so that the logic enters reset after the commands of this
+    // interval and before those of the next
     pushed0 = packets_pushed;
     slot_offsets = 0;
-    for (int c = CMD_BOUND + 16 - 1; c < 64 + READY - 1 - CUT_OFFSETS - 2; c++) slot_offsets[c] = 1;
+    for (int c = CMD_BOUND + 16; c < 64 + READY - 2; c++) slot_offsets[c % 64] = 1;
+    slot_reset_offset = offset;
     fork
-      ring_request(OP_WRITE, A_THERM_LIMIT, therm_limit(100, 200), 0, st, answered, PH_DECISION);
+      ring_request(OP_WRITE, A_THERM_LIMIT, therm_limit(100, 200), 0, st, answered, PH_ENTRY);
       begin
         wait_packet_queued(pushed0, "therm_write_cut");
         while (ring_edges_now() < last_push_edge + 7) @(posedge ring_clk);

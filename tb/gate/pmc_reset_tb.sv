@@ -5,8 +5,8 @@ module pmc_reset_tb;
 
   localparam int CLK_PERIOD = 1250;
   localparam int RING_PERIOD = 4000;
-  // Shortest reset of both pins: 16 clk cycles, longer than 4 ring_clk cycles
-  localparam int RESET_LENGTH = 16 * CLK_PERIOD;
+  // Shortest reset of both pins: 6 ring_clk cycles, longer than 16 clk cycles
+  localparam int RESET_LENGTH = 6 * RING_PERIOD;
   localparam int RUN_CYCLES = 400;
   localparam int OUTPUTS = 11;
 
