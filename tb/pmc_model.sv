@@ -290,10 +290,11 @@ package pmc_model_pkg;
     bit [9:0] temp_late[8];
     bit [9:0] temp_early[8];
 
-    // LIMIT_EN cleared at the update edge itself, by a CONTROL write or by
-    // bist_mode taken there: the flags still take that update, but the
-    // limiter stops before its averages and caps. The bench sets it before
-    // the step; update_taken tells whether the update ran.
+    // LIMIT_EN cleared from the update edge to the edge before the targets
+    // load, by a CONTROL write or by bist_mode: the flags and the telemetry
+    // still take that update, but the limiter stops before its averages and
+    // caps. The bench sets it before the step; update_taken tells whether
+    // the update ran.
     bit stop_after_update;
     bit update_taken;
 
@@ -401,12 +402,14 @@ package pmc_model_pkg;
                        telem_estimate[d][a], telem_index_mask[d][a], telem_depth_mask[d][a], telem_temp[d][a][0], telem_temp[d][a][1]);
     endfunction
 
+    // bist_mode clears LIMIT_EN two edges after the synchronizer takes it,
+    // so the bench calls bist_clears_limiter at that edge
     function void set_bist_mode(bit mode);
       bist_mode = mode;
-      if (mode) begin
-        limit_en = 0;
-        regs[A_CONTROL][0] = 0;
-      end
+    endfunction
+
+    function void bist_clears_limiter();
+      limit_en = 0;
     endfunction
 
     function vf_entry_t entry(int table_sel, int d, int point);
@@ -531,6 +534,26 @@ package pmc_model_pkg;
       end
     endfunction
 
+    function void clear_averages();
+      for (int d = 0; d < 8; d++) begin
+        dom_acc[d] = 0;
+        dom_avg[d] = 0;
+      end
+      for (int i = 0; i < 3; i++) begin
+        pkg_acc[i] = 0;
+        pkg_avg[i] = 0;
+      end
+    endfunction
+
+    // An interval that reads no weights (bist_mode or the memories held by
+    // BIST at its boundary) gives no estimate, so the limiter takes no
+    // update and no step 8. A cleared LIMIT_EN still clears the averages.
+    function void no_update();
+      update_taken = 0;
+      stop_after_update = 0;
+      if (!limit_en) clear_averages();
+    endfunction
+
     // The eight limiter steps of one interval. Returns 0 when the limiter
     // is off.
     function bit step(longint unsigned e[8]);
@@ -546,14 +569,7 @@ package pmc_model_pkg;
       if (limit_en) update_hot();
       if (!limit_en || stop_after_update) begin
         stop_after_update = 0;
-        for (int d = 0; d < 8; d++) begin
-          dom_acc[d] = 0;
-          dom_avg[d] = 0;
-        end
-        for (int i = 0; i < 3; i++) begin
-          pkg_acc[i] = 0;
-          pkg_avg[i] = 0;
-        end
+        clear_averages();
         swap_and_latch();
         return 0;
       end
@@ -604,7 +620,8 @@ package pmc_model_pkg;
       return 1;
     endfunction
 
-    // Step 8 runs in every interval, with the limiter on or off
+    // Step 8 runs in every interval that gives an estimate, with the limiter
+    // on or off
     function void swap_and_latch();
       if (swap_pending) begin
         active = !active;

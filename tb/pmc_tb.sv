@@ -890,17 +890,64 @@ module pmc_tb;
   // Interval whose update is the last before LIMIT_EN falls
   longint stop_at_step = -1;
 
+  // bist_mode pulses, by the clk edge before each pin change
+  typedef struct {
+    longint rise;
+    longint fall;
+  } bist_pulse_t;
+
+  bist_pulse_t bist_pulses[$];
+  longint limit_clear_edge = -1;
+
+  // The memories are kept from the functional ports after edge t, from the
+  // copy of bist_mode rising until the memories go back
+  function automatic bit memory_stop_after(longint t);
+    foreach (bist_pulses[i])
+      if (t >= bist_pulses[i].rise + 2 && (bist_pulses[i].fall < 0 || t <= bist_pulses[i].fall + 5)) return 1;
+    return 0;
+  endfunction
+
+  function automatic void bist_clear_limiter();
+    model.bist_clears_limiter();
+    limit_clear_edge = -1;
+  endfunction
+
+  // Last interval whose step the model has taken
+  longint stepped_through = -1;
+
   function automatic void interval_step(longint n);
     longint b = boundary(n);
+    longint u = b + UPDATE;
     longint unsigned e[8];
     longint unsigned counts[16];
+    int sent[8];
     bit known;
     bit ran;
+    bit clear_after = 0;
     int was_active;
     bit [7:0][4:0] caps;
     bit [7:0][4:0] index;
     bit [7:0][7:0] code;
     bit [7:0][7:0] ratio;
+
+    stepped_through = n;
+
+    // LIMIT_EN cleared by bist_mode before the update switches the limiter
+    // off for it; cleared from the update edge until the edge before the
+    // targets load, it lets the flags and the telemetry take the update
+    if (limit_clear_edge >= 0 && limit_clear_edge < u) bist_clear_limiter();
+    else if (limit_clear_edge >= 0 && limit_clear_edge <= u + 3) clear_after = 1;
+
+    // No weights read, no update
+    if (n > 0 && memory_stop_after(b - 1)) begin
+      if (clear_after) bist_clear_limiter();
+      model.no_update();
+      if (debug) note($sformatf("interval %0d at edge %0d reads no weights", n, b));
+      for (int d = 0; d < 8; d++) h_avg[d].set(model.dom_avg[d], b + READY, b + STEP_LAST);
+      for (int i = 0; i < 3; i++) h_pavg[i].set(model.pkg_avg[i], b + READY, b + STEP_LAST);
+      set_replay_goals(b, model.goal);
+      return;
+    end
 
     for (int d = 0; d < 8; d++) begin
       for (int j = 0; j < 16; j++) counts[j] = window_counts[n % 4][d][j];
@@ -916,8 +963,9 @@ module pmc_tb;
       model.temp_early[d] = h_temp[d].settled(b + UPDATE - 1);
     end
     was_active = model.active;
-    model.stop_after_update = (n == stop_at_step);
+    model.stop_after_update = (n == stop_at_step) || clear_after;
     ran = model.step(e);
+    if (clear_after) bist_clear_limiter();
     if (model.active != was_active) swap_at = n;
     if (model.hot_doubt_used) fail($sformatf("bench: a hot flag the model cannot tell decides a cap in interval %0d", n));
     h_hot.set(model.hot, b + UPDATE, b + UPDATE);
@@ -1153,6 +1201,8 @@ module pmc_tb;
     ratio_of.delete();
     swap_at = -1;
     stop_at_step = -1;
+    stepped_through = -1;
+    limit_clear_edge = -1;
     settle_now = model.regs[A_SETTLE];
     settle_old = settle_now;
     settle_window_hi = -1;
@@ -1231,6 +1281,12 @@ module pmc_tb;
       end
       if (c == READY + 3) schedule_event(EV_COMMIT, n);
     end
+
+    // LIMIT_EN cleared by bist_mode, here unless the step of that update
+    // is still to come
+    if (limit_clear_edge >= 0 && k >= limit_clear_edge &&
+        (boundary0 < 0 || !m_active || cycle_of(limit_clear_edge) < UPDATE || stepped_through >= interval_of(limit_clear_edge)))
+      bist_clear_limiter();
 
     // Pins
     for (int i = 0; i < 6; i++) waits_now[i] = model.regs[A_T_WAIT + i];
@@ -1750,8 +1806,11 @@ module pmc_tb;
     if (br_last_read && status == ST_DONE) check_read(br_last_addr, rdata, lo, hi);
   endfunction
 
+  // Memory accesses are refused from the synchronized copy of bist_mode
+  // until the memories are back, at the edge the access starts
   function automatic bit bist_mode_at(longint lo, longint hi);
-    return model.bist_mode;
+    if (memory_stop_after(lo) != memory_stop_after(hi)) fail($sformatf("bench: a memory access in [%0d,%0d] meets a change of bist_mode", lo, hi));
+    return memory_stop_after(lo);
   endfunction
 
   // A read value against the model over the window in which it was sampled
@@ -2324,20 +2383,40 @@ module pmc_tb;
       wait_expired(where, $sformatf("the ring reset release not seen by the ring side within %0d cycles", bound));
   endtask
 
+  // Clock cycles from bist_mode to the handover of the memories at most:
+  // the synchronizer, an interval's weight reads, its estimate, step and
+  // table reads, and a ring access waiting for them. A start edge counts
+  // only once the memories are held.
+  localparam int BIST_LEAD = 80;
+
+  // bist_mode passes two clk flops, and LIMIT_EN clears at the edge after
+  // its copy changes. Once the copy falls the memories stay with BIST for
+  // four more edges.
   task automatic set_bist_mode(bit mode);
+    bist_pulse_t p;
     @(negedge clk);
     bist_mode = mode;
     model.set_bist_mode(mode);
     h_bist_mode.set(mode, clk_edge, clk_edge + 4);
     if (mode) begin
+      p.rise = clk_edge;
+      p.fall = -1;
+      bist_pulses.push_back(p);
+      if (bist_pulses.size() > 8) void'(bist_pulses.pop_front());
+      limit_clear_edge = clk_edge + 3;
       h_limit_en.set(0, clk_edge, clk_edge + 4);
       if (cmd_enable != NO) enable_unsure(NO, clk_edge + 4);
+    end else if (bist_pulses.size() > 0) begin
+      if (clk_edge < bist_pulses[bist_pulses.size() - 1].rise + BIST_LEAD) fail("bench: bist_mode falls before the memories are surely with BIST");
+      bist_pulses[bist_pulses.size() - 1].fall = clk_edge;
     end
   endtask
 
   // Full BIST run; returns its cycle count
   task automatic bist_run(output int cycles, output bit fail_flag);
     longint guard;
+    if (bist_pulses.size() == 0 || bist_pulses[bist_pulses.size() - 1].fall >= 0) fail("bench: BIST started with bist_mode at 0");
+    else while (clk_edge < bist_pulses[bist_pulses.size() - 1].rise + BIST_LEAD) @(negedge clk);
     @(negedge clk);
     bist_start = 1;
     bist_start_edge = clk_edge + 1;
@@ -2734,30 +2813,18 @@ module pmc_tb;
     wait_intervals(2);
   endtask
 
-  // Cycles of one BIST session: March C- makes 10 operations per word
-  localparam int SESSION_CYCLES = 10 * 256;
-
-  // Weight memories 0 to 5 run in the first session, 6 and 7 in the second.
-  // A memory outside its session is never accessed, so its read data hold
-  // the 0 of the session's last read (March C- ends with r0) and the
-  // estimator multiplies every count by 0 until the run ends. Checking
-  // starts three intervals after a session ends, so that the estimate read
-  // has taken all its weights after it.
-  task automatic idle_weight_estimates();
+  // No interval reads weights while bist_mode is 1, so ESTIMATE keeps the
+  // 0 it had before, whatever the events. A weight memory under test reads
+  // words of ones in its r1 elements, which an estimate would show.
+  task automatic held_estimates();
     int reads = 0;
     bit [31:0] v;
-    longint first_over;
-    longint second_over;
     wait_clk(20);
-    first_over = bist_start_edge + SESSION_CYCLES + 3 * 64;
-    second_over = first_over + SESSION_CYCLES;
-    while (bist_running && clk_edge < first_over) @(negedge clk);
     while (bist_running) begin
-      int d = (clk_edge >= second_over) ? reads % 8 : reads % 6;
+      int d = reads % 8;
       reg_read(A_ESTIMATE + d, v);
-      check("estimate_after_session", v == 0,
-            $sformatf("ESTIMATE %0d read %0d in BIST after its weight memory's session, %0d cycles after the start",
-                      d, v, clk_edge - bist_start_edge));
+      check("estimate_held_in_bist", v == 0,
+            $sformatf("ESTIMATE %0d read %0d in BIST, %0d cycles after the start", d, v, clk_edge - bist_start_edge));
       reads++;
     end
   endtask
@@ -2792,7 +2859,7 @@ module pmc_tb;
     require_check("access_outcome");
     if (!with_fault) require_check("first_goal_on_cleared_tables");
     if (!with_fault) require_check("test_mode_observe");
-    if (!with_fault) require_check("estimate_after_session");
+    if (!with_fault) require_check("estimate_held_in_bist");
 
     if (with_fault) begin
       void'($value$plusargs("sram_fault=%s", fault_name));
@@ -2820,13 +2887,12 @@ module pmc_tb;
     end
 
     // Run, reading the result register while it runs. Every event count
-    // is 3 meanwhile, so that a weight memory accessed outside its session
-    // shows in the estimates.
+    // is 3 meanwhile, so that an estimate taken during BIST shows.
     if (!with_fault) for (int d = 0; d < 8; d++) evt_level[d] = 4;
     fork
       bist_run(cycles, f);
       running_results(expect_mask);
-      if (!with_fault) idle_weight_estimates();
+      if (!with_fault) held_estimates();
     join
     for (int d = 0; d < 8; d++) evt_level[d] = 0;
     wait_clk(4);
@@ -2842,7 +2908,7 @@ module pmc_tb;
       fork
         bist_run(cycles2, f);
         running_results(expect_mask);
-        idle_weight_estimates();
+        held_estimates();
       join
       for (int d = 0; d < 8; d++) evt_level[d] = 0;
       check("bist_repeatable", cycles2 == cycles && !f, $sformatf("second run %0d cycles, fail %b", cycles2, f));
@@ -4153,6 +4219,7 @@ module pmc_tb;
     require_check("therm_bist_at_update");
     require_check("therm_bist_hold");
     require_check("therm_bist_after");
+    require_check("therm_bist_edges");
     require_check("therm_swap_hot");
     require_check("access_outcome");
     require_check("point_read");
@@ -4336,6 +4403,7 @@ module pmc_tb;
 
     // Flags through a BIST run, then a hot domain during a table swap
     therm_bist_hold(t1);
+    therm_bist_edges();
     therm_swap_hot(t1);
     therm_fall_and_climb(12);
   endtask
@@ -4357,7 +4425,9 @@ module pmc_tb;
 
   // bist_mode rises in the cycle that ends an update while LIMIT_EN is 1:
   // that update still sets the flag of domain 2, which turns hot at it, and
-  // LIMIT_EN is cleared at that edge, so no cap steps. Through the run
+  // LIMIT_EN is cleared two edges later, before the targets load, so no cap
+  // steps. The intervals after it read no weights and take no update at
+  // all. Through the run
   // domain 1 cools below RELEASE, domain 3 heats above TRIP, THERM_LIMIT and
   // CONTROL are written and every memory is tested, and no flag changes.
   // They hold after bist_mode falls until LIMIT_EN is written, and the first
@@ -4380,10 +4450,10 @@ module pmc_tb;
     set_temperatures_clear('{2}, 700);
     cap2 = last_cap[2];
     n = interval_of(clk_edge) + 1;
-    stop_at_step = n;
     while (clk_edge < boundary(n) + READY - 1) @(negedge clk);
     if (wr_inflight || deferred.size() > 0) fail("bench: model work waits at the update that bist_mode meets");
     set_bist_mode(1);
+    while (stepped_through < n && clk_edge < boundary(n + 1)) @(negedge clk);
     check("therm_bist_at_update", hot_of.exists(n) && hot_of[n] == 8'h06 && !caps_of.exists(n),
           $sformatf("model: flags of interval %0d not taken, or a step ran", n));
     expect_field("therm_bist_at_update", A_CONTROL, 0, 1, 0);
@@ -4429,6 +4499,42 @@ module pmc_tb;
     expect_hot("therm_bist_after", 8'h0C);
     set_temperatures_clear('{2, 3}, 100);
     wait_steps(1);
+  endtask
+
+  // bist_mode pulses without a start, placed so that LIMIT_EN clears one
+  // edge before an update and then at the update edge. Domain 2 turns hot
+  // at both updates: the first takes no flag, the second sets it, and
+  // neither steps a cap. Each pulse outlasts the handover, and the limiter
+  // then runs on from the memories as they were.
+  task automatic therm_bist_edges();
+    for (int at_update = 0; at_update < 2; at_update++) begin
+      longint n;
+      int cap2;
+      reg_write(A_CONTROL, 1, PH_STEP);
+      set_temperatures_clear('{2}, 100);
+      wait_steps(2);
+      expect_hot("therm_bist_edges", 0);
+      wait_cycle(40);
+      set_temperature(2, 700);
+      cap2 = last_cap[2];
+      n = interval_of(clk_edge) + 1;
+      while (clk_edge < boundary(n) + UPDATE - 5 + at_update) @(negedge clk);
+      if (wr_inflight || deferred.size() > 0) fail("bench: model work waits at the update that bist_mode meets");
+      set_bist_mode(1);
+      while (stepped_through < n && clk_edge < boundary(n + 1)) @(negedge clk);
+      check("therm_bist_edges", hot_of.exists(n) && hot_of[n] == (at_update ? 8'h04 : 8'h00) && !caps_of.exists(n),
+            $sformatf("model: flags of interval %0d %0s, or a step ran", n, at_update ? "not taken" : "taken"));
+      expect_hot("therm_bist_edges", at_update ? 8'h04 : 8'h00);
+      expect_field("therm_bist_edges", A_POINT + 2, 0, 5, cap2);
+      expect_field("therm_bist_edges", A_CONTROL, 0, 1, 0);
+      wait_clk(BIST_LEAD);
+      set_bist_mode(0);
+      wait_clk(8);
+    end
+    set_temperatures_clear('{2}, 100);
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_steps(2);
+    expect_hot("therm_bist_edges", 0);
   endtask
 
   // A hot domain while the shadow table is swapped in. Domain 7 is hot
