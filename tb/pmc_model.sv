@@ -554,9 +554,9 @@ package pmc_model_pkg;
       if (!limit_en) clear_averages();
     endfunction
 
-    // The eight limiter steps of one interval. Returns 0 when the limiter
-    // is off.
-    function bit step(longint unsigned e[8]);
+    // The eight limiter steps of one interval, with the sent index of each
+    // domain as step 6 samples it. Returns 0 when the limiter is off.
+    function bit step(longint unsigned e[8], int sent[8]);
       bit [63:0] sum = 0;
       int m;
       int up;
@@ -606,7 +606,7 @@ package pmc_model_pkg;
         room = dom_avg[d] + ({52'b0, regs[A_DOM_MARGIN][11:0]} << 16) <= ({52'b0, entry(active, d, up).ceiling} << 16);
         if (hot_doubt[d] && !over && !dom_over) hot_doubt_used = 1;
         if (over || dom_over || hot[d]) cap[d] = (m > 0) ? m - 1 : 0;
-        else if (headroom && room && cap[d] < 31 && cap[d] <= req[d] && updated) cap[d] = cap[d] + 1;
+        else if (headroom && room && cap[d] < 31 && cap[d] <= req[d] && updated && sent[d] == target_of(d)) cap[d] = cap[d] + 1;
         m = (cap[d] < req[d]) ? cap[d] : req[d];
         ent = entry(active, d, m);
         goal[d].valid = 1;

@@ -428,6 +428,7 @@ module pmc_tb;
   int ack_max = 6;
 
   int ready_mode = 0;
+  longint ready_edge = -1;
   int ready_percent = 100;
 
   bit [9:0] temp_value[8];
@@ -505,6 +506,7 @@ module pmc_tb;
     case (ready_mode)
       0: vreg_ready = 1;
       1: vreg_ready = 0;
+      3: vreg_ready = (k == ready_edge);
       default: vreg_ready = rng.chance(ready_percent);
     endcase
 
@@ -962,9 +964,11 @@ module pmc_tb;
       model.temp_late[d] = h_temp[d].at(b + UPDATE - 1);
       model.temp_early[d] = h_temp[d].settled(b + UPDATE - 1);
     end
+    // Step 6 compares the sent index of the cycle that ends at U + 3
+    for (int d = 0; d < 8; d++) sent[d] = int'(h_sent[d].at(u + 2));
     was_active = model.active;
     model.stop_after_update = (n == stop_at_step) || clear_after;
-    ran = model.step(e);
+    ran = model.step(e, sent);
     if (clear_after) bist_clear_limiter();
     if (model.active != was_active) swap_at = n;
     if (model.hot_doubt_used) fail($sformatf("bench: a hot flag the model cannot tell decides a cap in interval %0d", n));
@@ -1065,14 +1069,21 @@ module pmc_tb;
     endcase
   endfunction
 
+  // Work that cannot read the register of the write in flight goes ahead
+  // of it, so that a stream of writes to other registers or memories does
+  // not hold a step back past the command checks of its interval
   function automatic void schedule_event(int kind, longint n);
     model_event_t e;
     longint seen_by;
+    longint z0;
+    longint z1;
+    bit waits;
     if (wr_inflight && wr_seen_by >= 0 && kind == EV_STEP && n == wr_seen_by && deferred.size() == 0) apply_placed_write();
     seen_by = (write_seen_by >= 0) ? write_seen_by : (wr_inflight ? wr_seen_by : -1);
     e.kind = kind;
     e.n = n;
-    if ((wr_inflight && wr_seen_by < 0) || (seen_by >= 0 && kind == EV_STEP && n >= seen_by) || deferred.size() > 0) deferred.push_back(e);
+    waits = wr_inflight && wr_seen_by < 0 && event_zone(e, wr_addr, z0, z1);
+    if (waits || (seen_by >= 0 && kind == EV_STEP && n >= seen_by) || deferred.size() > 0) deferred.push_back(e);
     else run_event(e);
   endfunction
 
@@ -1275,11 +1286,11 @@ module pmc_tb;
         schedule_event(EV_BOUNDARY, n);
       end
       accumulate_events(k);
-      if (c == READY - 1) begin
-        begin_replay(boundary(n));
+      if (c == READY - 1) begin_replay(boundary(n));
+      if (c == UPDATE + 3) begin
         schedule_event(EV_STEP, n);
+        schedule_event(EV_COMMIT, n);
       end
-      if (c == READY + 3) schedule_event(EV_COMMIT, n);
     end
 
     // LIMIT_EN cleared by bist_mode, here unless the step of that update
@@ -3601,10 +3612,12 @@ module pmc_tb;
     for (int d = 0; d < 8; d++) evt_level[d] = 2;
     enable_limiter(t1, 150);
 
-    // Caps climb to the top with the regulator accepting now and then
+    // Caps climb to the top with the regulator accepting now and then. A
+    // settle count longer than an interval holds each rise until the ratio
+    // before it has gone out, so a cap rises about every third interval.
     ready_mode = 2;
     ready_percent = 30;
-    wait_intervals(34);
+    wait_caps_at_top("test_backpressure, climb", 31 * 5);
 
     // Regulator stalled for 900 cycles while every cap falls
     ready_mode = 1;
@@ -3623,6 +3636,7 @@ module pmc_tb;
     ready_percent = 50;
     wait_intervals(6);
     ready_mode = 0;
+    wait_caps_at_top("test_backpressure, after the stall", 31 * 5);
     wait_commands_settled(6000);
 
     // A rise 10 to 20 accepted with settle 800, then the target replaced by 19
@@ -3753,6 +3767,7 @@ module pmc_tb;
     require_check("k_change_keeps_average");
     require_check("throttle_below_request");
     require_check("cap_follows_request");
+    require_check("step_up_sampling");
 
     power_on(zero_levels);
     bist_clear();
@@ -3845,8 +3860,90 @@ module pmc_tb;
       check("cap_follows_request", last_cap[dom] <= before_cap + 1 && last_goals[dom].index <= last_cap[dom],
             $sformatf("cap went from %0d to %0d in one interval", before_cap, last_cap[dom]));
     end
+    step_up_sampling(dom);
     fall_and_climb(2, 10);
     wait_commands_settled(3000);
+  endtask
+
+  // Wait until domain d presents the voltage of a rise, with the regulator
+  // held from the moment every goal has been reached
+  task automatic wait_rise_presented(int d, output bit presented);
+    int waited = 0;
+    wait_commands_settled(64 * 12);
+    ready_mode = 1;
+    while (!(vreg_valid && vreg_cmd[15:13] == d) && waited < 64 * 6) begin
+      @(negedge clk);
+      waited++;
+    end
+    presented = vreg_valid && vreg_cmd[15:13] == d;
+    if (!presented) begin
+      wait_expired("step_up_sampling", $sformatf("no rise of domain %0d presented within 6 intervals", d));
+      ready_mode = 0;
+    end
+  endtask
+
+  // Step 6 compares the sent index of the cycle that ends at U + 3. The
+  // regulator takes the voltage of a rise of domain d at an edge the bench
+  // picks, so that its ratio goes out at U(m) + 2, which lets the cap step
+  // up at that update, and then at U(m) + 3, which holds it one interval
+  // more. A zero limit first brings every cap down from the top, and the
+  // other domains are then held at point 0, so that the regulator serves d
+  // alone.
+  task automatic step_up_sampling(int d);
+    int settle = 100;
+    int latency;
+    bit presented;
+    reg_write(A_LIMIT + 2, 0, PH_STEP);
+    wait_steps(6);
+    reg_write(A_LIMIT + 2, 32'hFFFF_FFFF, PH_STEP);
+    for (int o = 0; o < 8; o++) if (o != d) reg_write(A_REQ_INDEX + o, 0, PH_STEP);
+    reg_write(A_SETTLE, settle);
+    reg_write(A_REQ_INDEX + d, 31, PH_STEP);
+
+    // A first rise takes its voltage at once and measures the edges from
+    // the acceptance to the ratio
+    wait_rise_presented(d, presented);
+    if (!presented) return;
+    ready_edge = clk_edge + 2;
+    ready_mode = 3;
+    rise_wait[d] = -1;
+    rise_watch[d] = 1;
+    while (rise_watch[d] && clk_edge < ready_edge + settle + 64) @(negedge clk);
+    ready_mode = 0;
+    if (rise_watch[d]) wait_expired("step_up_sampling", $sformatf("domain %0d ratio not sent after its voltage", d));
+    rise_watch[d] = 0;
+    latency = int'(rise_wait[d]);
+
+    for (int lag = 2; lag <= 3; lag++) begin
+      longint m;
+      int cap;
+      wait_rise_presented(d, presented);
+      if (!presented) return;
+      cap = last_cap[d];
+      m = interval_of(clk_edge) + 4;
+      ready_edge = boundary(m) + UPDATE + lag - latency;
+      ready_mode = 3;
+      rise_wait[d] = -1;
+      rise_watch[d] = 1;
+      fork
+        begin
+          while ((rise_watch[d] || stepped_through < m) && clk_edge < boundary(m + 1)) @(negedge clk);
+          ready_mode = 0;
+          check("step_up_sampling", !rise_watch[d] && phys_acc_edge[d] == ready_edge && phys_acc_edge[d] + rise_wait[d] == boundary(m) + UPDATE + lag,
+                $sformatf("bench: domain %0d voltage accepted at %0d, placed for %0d, ratio %0d edges later, U(%0d) at %0d",
+                          d, phys_acc_edge[d], ready_edge, rise_wait[d], m, boundary(m) + UPDATE));
+          rise_watch[d] = 0;
+          check("step_up_sampling", caps_of.exists(m) && caps_of[m][d] == cap + ((lag < 3) ? 1 : 0),
+                $sformatf("model: domain %0d cap %0d at the update of interval %0d from %0d, ratio at U + %0d", d,
+                          caps_of.exists(m) ? caps_of[m][d] : -1, m, cap, lag));
+        end
+        expect_field_between_steps("step_up_sampling", A_POINT + d, 0, 5, cap + ((lag < 3) ? 1 : 0), m);
+      join
+    end
+    reg_write(A_SETTLE, 8);
+    for (int o = 0; o < 8; o++) if (o != d) reg_write(A_REQ_INDEX + o, 31, PH_STEP);
+    wait_intervals(2);
+    wait_commands_settled(64 * 12);
   endtask
 
   // ------------------------------------------------------------------
@@ -4872,7 +4969,7 @@ module pmc_tb;
     // next write is chosen first and the cap brought down just before it.
     slot = control_slot(c, shift, 16, n);
     m = n + shift;
-    while (clk_edge < boundary(m - 13) + 40) @(negedge clk);
+    while (clk_edge < boundary(m - 14) + 40) @(negedge clk);
     set_temperature(3, 800);
     wait_steps(8);
     set_temperatures_clear('{3}, 100);
