@@ -2,10 +2,12 @@
 
 # Mode
 # Sign-off sets PMC_MODE to func, mbist, shift or capture. The flow leaves it
-# unset and reads the merged view: functional clocks with test_mode, scan_en
-# and bist_mode left free, so that the BIST and scan paths are repaired as
-# well. Its last repair reads the test view, shift and capture together
-# with scan_en left free.
+# unset and reads the merged view: functional clocks with test_mode and
+# scan_en left free, so that the scan paths are repaired as well. Its last
+# repair reads the test view, shift and capture together with scan_en left
+# free. bist_mode passes a synchronizer, and the memory select that follows
+# it is a register, so the BIST and functional paths into the macros are
+# timed in every functional mode.
 set pmc_mode merged
 if {[info exists ::PMC_MODE]} {
   set pmc_mode $::PMC_MODE
@@ -51,16 +53,12 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Case analysis by mode
 switch $pmc_mode {
   func {
-    # Functional mode: scan, its reset bypass and the BIST path are off
+    # Functional mode: scan and its reset bypass are off
     set_case_analysis 0 [get_ports test_mode]
     # Functional mode: no shift
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode: the owners drive the memories
-    set_case_analysis 0 [get_ports bist_mode]
   }
   mbist {
-    # BIST mode: the controller drives every memory through its collar
-    set_case_analysis 1 [get_ports bist_mode]
     # BIST mode: resets pass their synchronizers
     set_case_analysis 0 [get_ports test_mode]
     # BIST mode: no shift
@@ -79,13 +77,13 @@ switch $pmc_mode {
     set_case_analysis 1 [get_ports test_mode]
     # Capture mode: every scan flip-flop takes its functional input
     set_case_analysis 0 [get_ports scan_en]
-    # Capture mode: the owners drive the memories
+    # Capture mode: the tester keeps BIST off
     set_case_analysis 0 [get_ports bist_mode]
   }
   test {
     # Test view: shift and capture with the reset bypass on
     set_case_analysis 1 [get_ports test_mode]
-    # Test view: the owners drive the memories
+    # Test view: the tester keeps BIST off
     set_case_analysis 0 [get_ports bist_mode]
   }
 }
@@ -166,7 +164,7 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # their toggle is first sampled, so one period leaves a cycle to spare at
 # 1000 ps as at 1250 ps.
 set crossing_bound $main_period
-set async_inputs [get_ports {therm_temp[*] rst_n ring_rst_n}]
+set async_inputs [get_ports {therm_temp[*] rst_n ring_rst_n bist_mode}]
 if {$pmc_mode in $scan_modes} {
   set_input_delay {*}$clk_outside -max $test_budget $async_inputs
   set_input_delay {*}$clk_outside -min 0 $async_inputs
@@ -177,6 +175,12 @@ if {$pmc_mode in $scan_modes} {
   set_max_delay $crossing_bound -ignore_clock_latency -from $thermal_pins -to $thermal_first
   # Thermal readings: synchronized, so no hold check
   set_false_path -hold -from $thermal_pins -to $thermal_first
+
+  # BIST mode pin into its synchronizer
+  set bist_mode_first [get_cells *u_bist_mode_sync?sync_meta*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports bist_mode] -to $bist_mode_first
+  # BIST mode pin: synchronized, so no hold check
+  set_false_path -hold -from [get_ports bist_mode] -to $bist_mode_first
 
   # Main reset pin into its synchronizers in clk and ring_clk
   set main_reset_first [get_cells {*u_main_reset?sync_meta* *u_main_reset_ring?sync_meta*}]
@@ -203,6 +207,14 @@ if {$pmc_mode in $scan_modes} {
   set_max_delay $crossing_bound -ignore_clock_latency -from $ack_toggle -to $ack_first
   # Acknowledge toggle: synchronized, so no hold check
   set_false_path -hold -from $ack_toggle -to $ack_first
+
+  # Ring half in reset, ring_clk into the clk synchronizer that the main
+  # reset waits on
+  set ring_reset_flag [get_cells *u_ring_bridge?ring_reset_flag*]
+  set ring_reset_seen_first [get_cells *u_ring_bridge?u_ring_reset_sync?sync_meta*]
+  set_max_delay $crossing_bound -ignore_clock_latency -from $ring_reset_flag -to $ring_reset_seen_first
+  # Ring half reset flag: synchronized, so no hold check
+  set_false_path -hold -from $ring_reset_flag -to $ring_reset_seen_first
 
   # Held request words, ring_clk into the clk copy, which is loaded only after
   # the request toggle has passed its synchronizer. Words and toggle leave on
@@ -266,12 +278,11 @@ if {$pmc_mode eq "merged"} {
 
 # Test inputs in the merged view
 if {$pmc_mode eq "merged"} {
-  # Sign-off holds these by case analysis in every mode. The tester sets
-  # test_mode and bist_mode before a test and leaves them, so one shift period
-  # bounds them.
-  set_max_delay $shift_period -ignore_clock_latency -from [get_ports {test_mode bist_mode}]
-  # Static test inputs: held across every edge that uses them, so no hold check
-  set_false_path -hold -from [get_ports {test_mode bist_mode}]
+  # Sign-off holds test_mode by case analysis in every mode. The tester sets
+  # it before a test and leaves it, so one shift period bounds it.
+  set_max_delay $shift_period -ignore_clock_latency -from [get_ports test_mode]
+  # Static test input: held across every edge that uses it, so no hold check
+  set_false_path -hold -from [get_ports test_mode]
 }
 
 # The tester switches scan_en against clk between shift and capture

@@ -123,6 +123,11 @@ from = ["therm_temp"]
 reason = "Quasi-static thermal readings from outside, each bit through a two-flop synchronizer and then a two-sample agreement filter. At 1.0 ns the bound of one clk period keeps the bits of a reading within one sample of each other, as at 1.25 ns."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode"]
+reason = "BIST mode from the tester, through a two-flop synchronizer in clk; every use takes the synchronized copy, and the memories pass to BIST only at a later edge with no functional access in flight. Bounded by one clk period (1.0 ns) to the first stage, which adds at most one cycle to the synchronizer."
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func", "mbist"]
@@ -138,6 +143,11 @@ reason = "In capture test_mode bypasses the reset synchronizers, and the tester 
 scheme = "synchroniser"
 from = ["u_ring_bridge*request_toggle*", "u_ring_bridge*ack_toggle*"]
 reason = "Ring bridge handshake: the request toggle passes a synchronizer into clk and the acknowledge toggle one into ring_clk. Bounded by one clk period (1.0 ns), each adds at most one cycle of the taking clock to its synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge*ring_reset_flag*"]
+reason = "Ring half of the bridge in reset, a ring_clk flop, through a two-flop synchronizer into clk, where the main reset from rst_n waits for it. Bounded by one clk period (1.0 ns), it adds at most one cycle to the synchronizer and so to the reset's entry."
 
 [[crossing]]
 scheme = "qualified"
