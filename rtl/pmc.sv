@@ -589,4 +589,9 @@ module pmc
   a_six_macros_at_most: assert property (@(posedge clk) disable iff (main_rst_n !== 1'b1)
     memory_held |-> $countones(macro_active) <= 6);
 
+  // While BIST holds the memories no owner presents an access, so that none
+  // is lost or mixed with the BIST command
+  a_no_access_while_held: assert property (@(posedge clk) disable iff (main_rst_n !== 1'b1)
+    {$past(main_rst_n), $past(main_rst_n, 2)} !== 2'b11 || !memory_held || (wt_ce == '0 && tl_ce == '0 && tab_ce == '0));
+
 endmodule
