@@ -8,5 +8,8 @@ text = open(source).read()
 enable = re.compile(r"^  assign command_enable = .*?;\n", re.M | re.S)
 if len(enable.findall(text)) != 1:
     sys.exit(f"make_rtl: the command gate's enable was not found once in {source}")
-broken = enable.sub("  assign command_enable = bist_mode && bist_select && bist_ce && in_range;\n", text)
+access = [term for term in re.findall(r"^ *bist_ce_q <= (.*?);$", text, re.M) if "&&" in term]
+if len(access) != 1:
+    sys.exit(f"make_rtl: the access term that bist_ce_q loads was not found once in {source}")
+broken = enable.sub(f"  assign command_enable = {access[0]};\n", text)
 open(target, "w").write(broken)
