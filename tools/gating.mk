@@ -232,8 +232,13 @@ gating-fault-write-gate: gating-golden
 
 # The bypassed copy of rtl/ whose collar command gate opens for the
 # collar's own access alone (the collar gate fault of the bench) must fail
-# the proof with a difference on the command registers of a collar
+# the proof with next states that differ on the command registers of a
+# collar. Where no run from power-up reaches such a state soon, as behind
+# the memory handover, the checker ends without a trace (exit 2), and the
+# points that it lists as differing count instead: with registers paired
+# by name in one RTL, a next state that differs refutes the claim.
 GATING_COLLAR_FAULT := tests/cases/collar_gate_access_only
+GATING_COLLAR_POINTS := (Found difference for PO|points that differ[^:]*):? g_[a-z]+\[[0-9]+\]\.u_collar\.bist_[a-z]+_q
 
 gating-fault-collar-gate: gating-golden
 	@$(GATING_BYPASS) $(GATING_RTL) $(GATING_BUILD)/fault-collar/rtl
@@ -243,12 +248,12 @@ gating-fault-collar-gate: gating-golden
 	@run=$(GATING_RUN)/fault-collar/gating; start=$$(date +%s); \
 	( $(call GATING_PROVE,$$run,$(GATING_BUILD)/golden/synth/words.v,$(GATING_BUILD)/fault-collar/synth/$(TOP).v,$(TOP),as_enables) ); \
 	status=$$?; $(call GATING_EXCERPT,$$run); \
-	if [ $$status != 1 ]; then \
+	if [ $$status != 1 ] && [ $$status != 2 ]; then \
 	  echo "$@: FAIL the proof did not find the collar gate closing with the access (exit $$status), see $$run"; \
 	  exit 1; fi; \
-	grep -qE '(Found difference for PO|points that differ|suspect).* g_[a-z]+\[[0-9]+\]\.u_collar\.(bist_[a-z]+_q|u_command_gate)' \
-	  $$run/eqcheck.log || { echo "$@: FAIL the proof failed, but not on a collar's command registers, see $$run"; exit 1; }; \
-	echo "$@: PASS the proof failed on a collar's command registers, as it must"
+	grep -qE '$(GATING_COLLAR_POINTS)' $$run/eqcheck.log || \
+	  { echo "$@: FAIL the proof failed (exit $$status), but not on a collar's command registers, see $$run"; exit 1; }; \
+	echo "$@: PASS the proof failed on a collar's command registers (exit $$status), as it must"
 
 # A copy of rtl/ whose MAC lane gate closes while the last stage still
 # holds a slot must fail the lane's proof from reset (exit 1)
