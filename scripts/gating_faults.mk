@@ -6,7 +6,7 @@ COLLAR_FAULT_DIR := $(BENCH_DIR)/collar_gate_fault
 
 collar-gate-fault:
 	@mkdir -p $(COLLAR_FAULT_DIR)
-	python3 tests/cases/collar_gate_access_only/make_rtl.py rtl/pmc_mem_collar.sv $(COLLAR_FAULT_DIR)/pmc_mem_collar.sv
+	python3 $(GATING_COLLAR_FAULT)/make_rtl.py rtl/pmc_mem_collar.sv $(COLLAR_FAULT_DIR)/pmc_mem_collar.sv
 	python3 scripts/mbist_description.py bench --run +test=mbist --period-ns $(BENCH_PERIOD_NS) \
 	  --output $(COLLAR_FAULT_DIR)/mbist.f
 	sed -i 's|^rtl/pmc_mem_collar.sv$$|$(COLLAR_FAULT_DIR)/pmc_mem_collar.sv|' $(COLLAR_FAULT_DIR)/mbist.f
