@@ -347,8 +347,8 @@ bench-periods:
 # freeze), the bench in the four-state simulator at every period of
 # BENCH_PERIODS, the fault cases and random starts, the flow through
 # detailed placement with its checks, the equivalence check, the early
-# sign-off run on the placed DEF, the paired proof of the gating against
-# release 2.1.1, the bench of the BIST cases and the failing cases of each
+# sign-off run on the placed DEF, the paired proof that every clock gate is
+# transparent, the bench of the BIST cases and the failing cases of each
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: bench-sim bench-sim-fault bench-cases bench-cases-fault bench-faults random-starts random-starts-fault \

@@ -532,10 +532,11 @@ load shares of its register groups (run 30).
        unchanged. Registers that 2.1.1 loads in every cycle (the domain and
        package averages, the telemetry write words, the thermal filter)
        stay on ``clk``. No enable is registered ahead.
-     - ``make gating-proof``: the RTL against the frozen 2.1.1 RTL with
-       registers paired and each clock gate read as an enable, in
-       ``make signoff`` and CI; ``gating-proof-fault`` fails on a write
-       gate without its reset term (run 31)
+     - ``make gating-proof``: the netlist, each clock gate read as an
+       enable, against the RTL with its clock gates made transparent,
+       registers paired, in ``make signoff`` and CI (against the frozen
+       2.1.1 RTL up to release 2.2.1); ``gating-proof-fault`` fails on a
+       write gate without its reset term (run 31)
    * - DR-35
      - The collar's ``bist_ce_q`` loads in every cycle. Gated on the
        access alone, after a session's last read the select moves on, the
