@@ -98,10 +98,14 @@ from the mean clock arrival of each clock's registers, so the SoC balances
 its own flops against the block's clock pins plus these latencies.
 
 Both resets are asserted and released asynchronously at the pins and
-synchronized inside. Each must stay low for at least 16 ``clk`` cycles and
-at least 4 ``ring_clk`` cycles, with both clocks running. A power-on reset
-asserts both together: only then do the idle requests take the values of
-their acknowledges.
+synchronized inside. ``rst_n`` must stay low for at least 16 ``clk`` cycles
+and at least 6 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 16
+``clk`` cycles and at least 4 ``ring_clk`` cycles, with both clocks running.
+The main logic enters reset from ``rst_n`` only after the ring bridge's
+ring half, at most 3 ``ring_clk`` cycles plus 3 ``clk`` cycles after the
+fall, and its outputs can change until then (interface, Clocks and resets). A
+power-on reset asserts both together: only then do the idle requests take
+the values of their acknowledges.
 
 Timing constraints
 ------------------
@@ -183,11 +187,12 @@ Memory BIST
 -----------
 
 Each of the 18 memories sits behind a collar that hands it to the BIST
-controller while ``bist_mode`` is 1. The controller runs March C- over all
-of them, six memories at a time, and reports the outcome on two pins and in
-the register BIST_RESULT, one bit per memory. ``make handoff`` writes what a
-test program needs into ``pmc_mbist.txt`` beside the other views, from the
-final netlist and the RTL.
+controller once ``bist_mode`` is 1 and no functional access is in flight,
+and back shortly after ``bist_mode`` falls. The controller runs March C-
+over all of them, six memories at a time, and reports the outcome on two
+pins and in the register BIST_RESULT, one bit per memory. ``make handoff``
+writes what a test program needs into ``pmc_mbist.txt`` beside the other
+views, from the final netlist and the RTL.
 
 Running BIST
 ~~~~~~~~~~~~
@@ -198,11 +203,12 @@ Running BIST
    * - Pin
      - Level or event
    * - ``clk``
-     - running at 800 MHz
+     - running (1.0 GHz from release 2.0)
    * - ``rst_n``
      - 1
    * - ``bist_mode``
-     - 1, from at least 8 ``clk`` cycles before the start to the end of the run
+     - 1, from at least 64 ``clk`` cycles before the start to the end of the
+       run
    * - ``test_mode``, ``scan_en``
      - 0
    * - ``bist_start``
@@ -214,10 +220,14 @@ Running BIST
      - 1 if any memory failed, valid while ``bist_done`` is 1
 
 A run is timed in ``clk`` cycles from the first edge that samples
-``bist_start`` at 1. The timing constraints treat ``bist_mode`` as static,
-so it is set 8 cycles ahead of the start edge to be settled everywhere.
-``bist_start`` can be dropped at any time after that edge, but a second
-rising edge starts the run again from the beginning.
+``bist_start`` at 1. ``bist_mode`` passes a synchronizer in ``clk``, and the
+memories are handed to BIST only once no functional access is in flight,
+at most 56 cycles after the first edge that samples ``bist_mode`` at 1
+(interface, Memory BIST). A rising edge of ``bist_start`` before the
+handover starts nothing, so ``bist_mode`` is raised, with ``rst_n`` at 1, at
+least 64 cycles ahead of the start. ``bist_start`` can be dropped at any time
+after the start edge, but a second rising edge starts the run again from the
+beginning.
 
 .. list-table:: Cycles of a run
    :header-rows: 1
@@ -247,25 +257,36 @@ at 0, so the weights and tables must be loaded again after BIST.
 
    * - Change
      - Outcome
-   * - ``rst_n`` low (at least 16 ``clk`` and 4 ``ring_clk`` cycles)
+   * - ``rst_n`` low (at least 16 ``clk`` and 6 ``ring_clk`` cycles)
      - the run stops, ``bist_done``, ``bist_fail`` and BIST_RESULT are
        cleared, and a new rising edge of ``bist_start`` after the reset is
        needed
    * - ``bist_mode`` to 0
-     - the run stops, ``bist_done`` stays 0, the fail bits are kept
+     - the run stops at once. The operations already issued are compared,
+       and the memories return to their functional ports a few cycles later
+       (interface, Memory BIST). ``bist_done`` stays 0 and the fail bits of
+       the compares that ran are kept. The memories are left partly
+       overwritten, so weights and tables are loaded again
    * - a rising edge of ``bist_start``
      - the run starts again, the results are cleared
    * - ``ring_rst_n`` low
      - the run goes on, ring requests are answered BUSY until both sides of
        the bridge are out of reset
 
+A pulse of ``bist_mode`` without a start leaves every memory as it was,
+but clears LIMIT_EN. Software sets it again with CONTROL = 1 and may do so at
+once, without loading anything: a CONTROL write that reaches the node after
+``bist_mode`` has fallen is always taken, and the limiter makes no step on
+the intervals whose weight reads met ``bist_mode`` at 1, so it steps only on
+estimates read from the functional memories (interface, Memory BIST). As
+after any time with LIMIT_EN at 0, the averages start again from 0.
+
 Reading the result
 ~~~~~~~~~~~~~~~~~~
 
 ``bist_fail`` tells whether anything failed. BIST_RESULT tells which
 memories, and can be read over the register ring at any time, during the
-run as well, because only memory accesses are refused while ``bist_mode`` is
-1.
+run as well, because only memory accesses are refused around a run.
 
 .. list-table:: BIST_RESULT, register 0x0060
    :header-rows: 1
@@ -859,9 +880,9 @@ the insertion delays are not the 1.x figures of section Clocks and resets,
 so the SoC balances its flops against those of the 2.0 views. In the 2.0
 layout the mean arrival at the ``clk`` registers is 288 ps at the slow
 corner, 212 ps at the typical and 169 ps at the fast one, and at the
-``ring_clk`` registers 308, 223 and 174 ps (run 25). The minimum
-reset lengths stay 16 ``clk`` cycles and 4 ``ring_clk`` cycles, which at
-1.0 GHz and 250 MHz both come to 16 ns.
+``ring_clk`` registers 308, 223 and 174 ps (run 25). At 1.0 GHz and
+250 MHz the minimum reset lengths of section Clocks and resets come to
+16 ns for ``ring_rst_n`` and 24 ns for ``rst_n``.
 
 The supply pins and the grid are those of 1.x, but the block draws more
 power at the faster clock. The macros are budgeted at 1.5 mW for each
@@ -902,8 +923,8 @@ apply to 2.0 unchanged, with the 1,000 ps bounds above in place of the
 The test program takes ``pmc_scan.txt`` of 2.0, because the chains are
 stitched again in the 2.0 layout and their order and lengths change. The
 procedures of sections Memory BIST and Scan stay as they are. A BIST run
-still takes 7,685 ``clk`` cycles, now 7.685 us, ``bist_mode`` is still set
-8 cycles (8 ns) ahead of the start, and the clock record of
+still takes 7,685 ``clk`` cycles, now 7.685 us, ``bist_mode`` leads the
+start by the cycles of section Running BIST, 64 ns, and the clock record of
 ``pmc_mbist.txt`` reads ``clock clk frequency_mhz=1000 period_ps=1000``.
 
 What stays the same
@@ -1010,7 +1031,9 @@ nanosecond of its 1.1.1 time.
      - 4
      - as K_DOMAIN
    * - SETTLE (0x000D), bits 15:0
-     - regulator settle count after an accepted command, ``clk`` cycles
+     - regulator settle count after an accepted command, ``clk`` cycles. A
+       cap rises again only once its last rise has gone out, so SETTLE also
+       paces the climb of the caps
      - n x 1.25 ns, 320 ns at reset
      - n x 1.0 ns, 256 ns at reset
      - 0x0100 (256)
@@ -1065,14 +1088,19 @@ read them at the new clock as follows:
      - 40
      - 50 ns
      - 40 ns
-   * - minimum ``rst_n`` and ``ring_rst_n`` length, in ``clk``
+   * - minimum ``ring_rst_n`` length, in ``clk``
      - 16
      - 20 ns
      - 16 ns
+   * - minimum ``rst_n`` length, 16 ``clk`` and 6 ``ring_clk`` cycles,
+       whichever is longer
+     - 16 and 6
+     - 24 ns
+     - 24 ns
    * - ``bist_mode`` ahead of ``bist_start``
-     - 8
-     - 10 ns
-     - 8 ns
+     - 64
+     - 80 ns
+     - 64 ns
    * - BIST run, until ``bist_done`` rises
      - 7,685
      - 9.606 us

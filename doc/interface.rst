@@ -125,13 +125,15 @@ Ports
    * - ``bist_mode``
      - in
      - 1
-     - static
-     - 1 hands every memory to the BIST controller
+     - async
+     - 1 hands every memory to the BIST controller, through a synchronizer
+       in ``clk`` (see Memory BIST)
    * - ``bist_start``
      - in
      - 1
      - clk
-     - a rising edge while ``bist_mode`` is 1 starts a BIST run
+     - a rising edge while the BIST controller holds the memories starts a
+       BIST run
    * - ``bist_done``, ``bist_fail``
      - out
      - 1, 1
@@ -147,7 +149,8 @@ Clocks and resets
 Both resets are sampled by synchronizers of plain flip-flops in their own
 clock, two stages deep, so that assertion and release both reach the logic as
 synchronous events. The logic uses a synchronous reset. In ``test_mode`` the
-synchronizers are bypassed and the reset pins act directly.
+synchronizers are bypassed and the reset pins act directly. ``bist_mode``
+passes a two-flop synchronizer in ``clk`` as well (see Memory BIST).
 
 Cycle numbering after a main reset
     Let ``R`` be the first rising edge of ``clk`` at which ``rst_n`` is sampled
@@ -156,28 +159,46 @@ Cycle numbering after a main reset
     and cycle ``c`` of the interval ends with edge ``B(n) + c``.
 
 Reset assertion
-    The logic enters reset at the second edge after the first edge that
-    samples ``rst_n`` low. Outputs can still change at the first two edges.
+    ``ring_rst_n`` acts at the second edge after the first edge that
+    samples it low, in each clock: it puts the ring node and the ring half
+    of the bridge into reset in ``ring_clk``, and the main half of the
+    bridge in ``clk``. ``rst_n`` acts in the same way on the ring half of
+    the bridge. Let ``R3`` be the ``ring_clk`` edge at which the ring half
+    enters reset. The main logic enters reset from ``rst_n`` at the later
+    of two ``clk`` edges: the second edge after the first one that samples
+    ``rst_n`` low, and the third edge after ``R3``. The edge after ``R3`` is
+    the later one unless the ring half was already in reset from
+    ``ring_rst_n``, so the main logic enters reset at most 3 ``ring_clk``
+    cycles plus 3 ``clk`` cycles after the fall of ``rst_n``. Outputs can
+    still change until then, and at power-on they are unknown until then.
 
 Minimum reset lengths
-    ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 4
+    ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 6
     ``ring_clk`` cycles, whichever is longer. ``ring_rst_n`` must stay low
     for at least 4 ``ring_clk`` cycles and at least 16 ``clk`` cycles. Both
     clocks must run during a reset. The derivation is in the specification,
     section Resets.
 
 What a reset does
-    While ``rst_n`` is asserted no ``vf_valid`` or ``vreg_valid`` is sent,
-    the idle requests keep their values (see Idle handshakes) and the ring
-    node answers every request with BUSY. While ``ring_rst_n`` is asserted
-    ``ring_out_valid`` is 0 and the main domain goes on working. The ring
-    bridge is reset as one unit: while either reset is asserted, and until
-    both have been released and seen in the other clock, requests are
-    answered BUSY. No request is replayed or run without having been
-    ACCEPTED, and none is reported DONE without having run. A request that
-    a reset cuts off (accepted within a few cycles before the reset, or
-    still waiting for a memory) is dropped, and RESULT then answers
-    EMPTY.
+    While ``rst_n`` is asserted no ``vf_valid`` or ``vreg_valid`` is sent and
+    the idle requests keep their values (see Idle handshakes). While
+    ``ring_rst_n`` is asserted ``ring_out_valid`` is 0 and the main domain goes
+    on working. The ring bridge is held in reset as one unit, its ring half
+    from ``R3`` on, until both resets have been released and seen in the other
+    clock. While ``rst_n`` alone holds it in reset, the ring node answers a
+    READ or WRITE whose byte 6 is sampled at ``R3`` or later with BUSY.
+
+    No request is replayed or run without having been ACCEPTED, and none is
+    reported DONE without having run. A request that is still outstanding
+    at ``R3`` is dropped, and RESULT answers EMPTY after the reset. With
+    ``clk`` at 1.0 GHz and ``ring_clk`` at 250 MHz this is every READ or
+    WRITE answered ACCEPTED whose byte 6 is sampled at one of the six
+    ``ring_clk`` edges from ``R3 - 6`` to ``R3 - 1``, the earliest of them
+    3 to 4 ``ring_clk`` cycles before the fall, and any memory access that
+    still waits for its memory at ``R3``. Whether a dropped request has run
+    is not reported. With ``rst_n``, a dropped register access has run when
+    its byte 6 was sampled at ``R3 - 3`` or earlier, and has not when it
+    was sampled at ``R3 - 2`` or ``R3 - 1``.
 
 Register ring
 -------------
@@ -270,11 +291,16 @@ read, are forwarded unchanged.
      - EMPTY
      - RESULT: no request has been accepted since the bridge was reset
 
-A request takes a few ``ring_clk`` cycles to cross, its access in the main
-domain, and a few cycles to return. A RESULT packet sent one full packet
-time after the request's status byte has passed returns DONE or ERROR for a
-register, unless the main domain holds the access back (see Shared
-resources).
+A request reaches the register file, which starts its access, at the fourth
+``clk`` edge after the second ``ring_clk`` edge after the one that samples
+its byte 6. The main half of the bridge sends the acknowledge back three
+``clk`` edges after the start for a register access or an access refused
+with ERROR, and for a memory access once its memory has answered. The
+outcome is in place for a RESULT whose header is sampled at the third
+``ring_clk`` edge after the acknowledge or later.
+A RESULT packet sent one full packet time after the request's status byte
+has passed therefore returns DONE or ERROR for a register, unless the main
+domain holds the access back (see Shared resources).
 
 Register and memory map
 -----------------------
@@ -299,7 +325,8 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - CONTROL
      - RW
      - 0
-     - bit 0 LIMIT_EN: limiter runs; cleared while ``bist_mode`` is 1.
+     - bit 0 LIMIT_EN: limiter runs; cleared while the synchronized
+       ``bist_mode`` is 1 (see Memory BIST).
        bit 1 SWAP: writing 1 requests a table swap; reads 1 while the swap is
        pending
    * - 0x0002
@@ -307,7 +334,8 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - RO
      - 0
      - bit 0 active table (0 = A, 1 = B), bit 1 swap pending, bit 2
-       ``bist_mode``, bit 3 LIMIT_EN
+       ``bist_mode`` as synchronized in ``clk`` (see Memory BIST), bit 3
+       LIMIT_EN
    * - 0x0003
      - K_DOMAIN
      - RW
@@ -338,7 +366,10 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - RW
      - 0x0140
      - bits 15:0 regulator settle count, ``clk`` cycles. The reset value
-       is 0x0140 from release 2.1.1 and 0x0100 in the releases before it
+       is 0x0140 from release 2.1.1 and 0x0100 in the releases before it.
+       A cap steps up only once its last target's index has gone out in a
+       ratio command (Limiter, step 6), so a rise that waits for the settle
+       count also holds the cap
    * - 0x000E
      - THERM_LIMIT
      - RW
@@ -441,8 +472,9 @@ both addresses are unmapped, so every access to them completes with ERROR.
      - RW
 
 Every other address, and a write to a read-only address, completes with
-ERROR. While ``bist_mode`` is 1 every memory access completes with ERROR at
-once, and registers stay accessible.
+ERROR. A memory access that the register file starts while the synchronized
+``bist_mode`` is 1, or while BIST holds the memories, completes with ERROR at
+once (see Memory BIST), and registers stay accessible.
 
 Word layouts
 ------------
@@ -506,8 +538,10 @@ was sampled high at an edge up to and including ``B(n)``, or 0 if none has
 been sent since reset. An estimate is below 16 * 192 * 65535 < 2^28.
 
 The estimate registers change at edge ``B(n) + 64/L + 6`` (edge 22 after
-the boundary at four lanes). ESTIMATE, the telemetry and the limiter all use
-it from then on.
+the boundary at four lanes). ESTIMATE, the telemetry and the
+limiter all use it from then on. An interval that reads no weights (see
+Memory BIST) gives no estimate: the estimate registers keep their values,
+and the interval has no limiter update and no step 8.
 
 Limiter
 -------
@@ -519,9 +553,10 @@ already presented stays until it is accepted. A transition left unfinished
 (for example a rise whose ratio waits for the supply) goes on when LIMIT_EN
 is set again; the ratio left in place meanwhile is never above what the
 supply carries. Step 8 below (swap, request latch and table reads) runs in
-every interval, so both tables can be loaded and swapped before the limiter
-is enabled. After ``rst_n`` every cap is 0, and the first update after reset
-never steps a cap up, so each domain's first goal is point 0.
+every interval that gives an estimate, whatever LIMIT_EN holds, so both
+tables can be loaded and swapped before the limiter is enabled. After
+``rst_n`` every cap is 0, and the first update after reset never steps a cap
+up, so each domain's first goal is point 0.
 
 Once per interval, when the estimates are ready, the limiter works through
 these steps in order. ``>>`` is a logical shift, sums are exact.
@@ -542,8 +577,15 @@ these steps in order. ``>>`` is a logical shift, sums are exact.
    ``avg(d) + DOM_MARGIN * 2^16 <= ceiling(cap+1) * 2^16``.
 6. The cap steps down to ``max(m - 1, 0)`` when the package or the domain
    is over, or the domain is hot (release 1.1). Otherwise it steps up by
-   one when the package has headroom, the domain has room, ``cap < 31`` and
-   ``cap <= req``. Otherwise it holds.
+   one when the package has headroom, the domain has room, ``cap < 31``,
+   ``cap <= req``, and the domain's sent index equals its target index
+   (POINT bits 20:16 and 12:8). Both are taken as they stand at edge
+   ``U(n) + 3``, where ``U(n)`` is the update edge (see Thermal throttle).
+   The sent index is that of the last ratio command whose ``vf_valid`` was
+   sampled high at an edge up to and including ``U(n) + 3``, and the target
+   index is that of the last step 7 (0 after ``rst_n``). Otherwise the cap
+   holds. A rise that waits for the supply therefore keeps its cap from
+   rising again until its ratio has gone out.
 7. The target is ``min(cap, req)`` with the new cap. Its voltage code and
    ratio come from the active table and go to the command logic.
 8. A pending swap takes effect (the shadow table becomes active), and each
@@ -658,10 +700,14 @@ Timing
 Telemetry
 ---------
 
-While LIMIT_EN is 1, one word per domain is written into the domain's
-telemetry memory in each interval, at the cycle after the estimates are
-ready, all eight at the same address. The sent index, idle depth and
-temperature are those of that cycle.
+Each limiter update, that is each interval whose estimate meets LIMIT_EN at
+1 in the cycle that the update edge ``U(n)`` ends (see Thermal throttle),
+writes one word per domain into the domain's telemetry memory, all eight at
+the same address. TELEMETRY_PTR advances at ``U(n)`` and the words are
+written at ``U(n) + 1``. The estimate, sent index, idle depth and
+temperature are those of the cycle that ``U(n)`` ends. The pointer and the
+record always agree: an update that is carried out as ``bist_mode`` rises
+writes its whole record before the memories go to BIST.
 
 Temperatures
 ------------
@@ -698,12 +744,12 @@ THERM_LIMIT write that the register takes at ``U(n)`` itself is not seen by
 that update, which uses the old value, and is used from the next interval
 on.
 
-``rst_n`` clears every flag and sets THERM_LIMIT to 0x03FF03FF. While
-LIMIT_EN is 0, as it is whenever ``bist_mode`` is 1, the flags hold. With
-the reset value no 10-bit reading exceeds TRIP, so no flag is set and
-the PMC behaves exactly as release 1.0 until a lower TRIP is written. The
-flags move no step of the limiter to another cycle, so the timing of
-estimates and commands given above holds in both releases.
+``rst_n`` clears every flag and sets THERM_LIMIT to 0x03FF03FF. While LIMIT_EN
+is 0, as it is while the synchronized ``bist_mode`` is 1, the flags hold. With
+the reset value no 10-bit reading exceeds TRIP, so no flag is set and the PMC
+behaves exactly as release 1.0 until a lower TRIP is written. The flags move no
+step of the limiter to another cycle, so the timing of estimates and commands
+given above holds in both releases.
 
 The flags meet the rest of the PMC in five cases that need a word of their
 own. These outcomes are stated from release 1.1.1 on and hold for the 1.1
@@ -734,16 +780,21 @@ Both resets together with a flag set
     and is then flagged at the first update with LIMIT_EN set.
 
 During and after memory BIST
-    LIMIT_EN is cleared at the first ``clk`` edge at which ``bist_mode`` is
-    1, and stays 0 after ``bist_mode`` falls until it is written again. The
-    flags therefore keep their values through a BIST run and after it,
-    whatever the temperatures and THERM_LIMIT do, and BIST traffic on the
-    weight and table memories cannot change them. THERM_HOT stays readable
-    over the ring during BIST and shows the held flags. Since BIST destroys
-    the tables, software reloads them before it sets LIMIT_EN again, and the
-    first update after that sets every flag from the temperatures of its
-    cycle. An update whose cycle sees LIMIT_EN still at 1 while ``bist_mode``
-    rises is carried out.
+    LIMIT_EN is cleared at the second ``clk`` edge after the first edge that
+    samples ``bist_mode`` at 1 (edge ``e1 + 2`` of Memory BIST), and stays
+    0 after ``bist_mode`` falls until it is written again. An update whose
+    update edge ``U(n)`` is at or before ``e1 + 2`` still sees LIMIT_EN at 1
+    in the cycle that ``U(n)`` ends, so it updates the flags. The flags
+    then keep their values through a BIST run and after it, whatever the
+    temperatures and THERM_LIMIT do, and BIST traffic on the weight and
+    table memories cannot change them. THERM_HOT stays readable over the
+    ring during BIST and shows the held flags. Since a BIST run destroys
+    the tables, software reloads them before it sets LIMIT_EN again, and
+    the first update after that sets every flag from the temperatures of
+    its cycle. After a pulse of ``bist_mode`` without a run the tables are
+    kept and LIMIT_EN can be set again at once; the intervals that read no
+    weights make no update, so the flags are next updated by the first
+    interval that reads its weights again.
 
 Hot domain at a table swap
     A swap takes effect at step 8, after the cap step and the target of the
@@ -757,16 +808,87 @@ Hot domain at a table swap
 Memory BIST
 -----------
 
-While ``bist_mode`` is 1 the BIST controller owns every memory, LIMIT_EN is
-held at 0 and ring accesses to memories complete with ERROR. A rising edge
-of ``bist_start`` starts a run of March C- (``w0; up r0 w1; up r1 w0;
-down r0 w1; down r1 w0; r0``), one operation per cycle, in three sessions of
-at most six memories: weights 0 to 5; weights 6 and 7 with telemetry 0 to 3;
+``bist_mode`` passes a two-flop synchronizer in ``clk``. Let ``e1`` be the
+first ``clk`` edge that samples it at 1 and ``f1`` the first that samples it
+at 0 again. The synchronized copy, which STATUS bit 2 reads, changes to 1 at
+edge ``e1 + 1`` and back to 0 at edge ``f1 + 1``. While it is 1, LIMIT_EN is
+held at 0. The BIST controller takes the memories over from their
+functional ports once no functional access is in flight, and holds them
+until shortly after the copy falls. While it holds them, a rising edge of
+``bist_start`` starts a run of March C- (``w0; up r0 w1; up r1 w0; down r0
+w1; down r1 w0; r0``), one operation per cycle, in three sessions of at most
+six memories: weights 0 to 5; weights 6 and 7 with telemetry 0 to 3;
 telemetry 4 to 7 with both tables. The 64-word tables take part only at
 addresses below 64 of each sweep. When the run ends, ``bist_done`` goes to 1
 and ``bist_fail`` shows whether any memory failed; both hold until the next
-start or a reset. BIST_RESULT is readable over the ring at all times.
-Memory contents are lost by a BIST run.
+start or a reset. BIST_RESULT is readable over the ring at all times. A run
+destroys the memory contents, and without a run they are kept.
+
+.. list-table:: Edges of a change of ``bist_mode``
+   :header-rows: 1
+
+   * - Edge
+     - What happens
+   * - ``e1 + 1``
+     - the synchronized copy and STATUS bit 2 change to 1
+   * - ``e1 + 2``
+     - LIMIT_EN is cleared. A ring memory access that the register file
+       starts at this edge or later completes with ERROR at once and changes
+       nothing; one started before runs to completion with its effect (the
+       word written, or the read's own word). An interval whose boundary
+       edge is at this edge or later reads no weights (see below)
+   * - handover ``H``
+     - the first edge from ``e1 + 2`` on at which no functional access is in
+       flight: no ring memory access at the register file, no interval
+       between its first weight read and its estimate, no limiter step or
+       table read-ahead, no telemetry write. The memories then pass to the
+       BIST controller, which switches each macro's inputs right after a
+       ``clk`` edge. ``H`` is at most ``e1 + 56``, the longest wait coming
+       when ``bist_mode`` rises just as an interval's weight reads start.
+       With ``bist_mode`` at 1 through a main reset, ``H`` is ``R + 56``
+   * - ``H`` or later
+     - a rising edge of ``bist_start`` whose first sample at 1 is at ``H``
+       or later starts a run. One sampled at 1 earlier, or a level held
+       through the handover, starts none, so ``bist_start`` rises at least
+       64 ``clk`` cycles after ``bist_mode``, and after ``rst_n`` when
+       ``bist_mode`` stays 1 through a reset
+   * - ``f1 + 1``
+     - the synchronized copy and STATUS bit 2 change to 0
+   * - ``f1 + 2``
+     - the sequencer stops, and the operation that it issues at this edge
+       is its last. BIST_RESULT bit 31 (running) clears. Operations already
+       issued complete, and their compares count. A CONTROL write that the
+       register file takes at this edge or later can set LIMIT_EN again
+   * - ``f1 + 5``
+     - the memories go back to their functional ports
+   * - ``f1 + 6``
+     - ring memory accesses that start at this edge or later run, and an
+       interval whose boundary edge is at this edge or later reads its
+       weights again
+
+If ``bist_mode`` falls before the handover, the memories never leave their
+ports, and ring memory accesses and weight reads run again from edge
+``f1 + 2``. A stop by ``bist_mode`` sets no ``bist_done``, and BIST_RESULT
+keeps the fail bits of the compares that ran. Only BIST reads are compared.
+
+An update whose update edge ``U(n)`` is at or before ``e1 + 2`` sees LIMIT_EN
+at 1 in the cycle that ``U(n)`` ends. It updates the hot flags, writes its
+whole telemetry record and advances TELEMETRY_PTR, and its step 8 and table
+read-ahead complete, all before the handover. Its cap step and target are
+made only when ``U(n) + 4``, the edge at which targets load, is at or before
+``e1 + 2``.
+
+Interval ``n`` reads no weights when the synchronized copy is 1, or the
+controller holds the memories, in the cycle that ends at its boundary edge
+``B(n)``, that is for ``B(n)`` from ``e1 + 2`` to ``f1 + 5``. Its estimate is
+not taken: ESTIMATE keeps its value and no update follows, so the interval
+has no average, compare, cap step, target, hot flag update or telemetry
+record, and no step 8 (no swap, request latch or table read-ahead). Its
+event counts are still read and cleared. When LIMIT_EN is set again at once
+after a pulse of ``bist_mode`` without a run, the limiter therefore makes no
+step on these intervals. Its first update is that of the first interval
+whose boundary edge is at ``f1 + 6`` or later, and it uses the table entries
+read ahead before the handover, which come from the functional memories.
 
 Shared resources
 ----------------
@@ -787,12 +909,18 @@ Shared resources
      - a write that completes before the swap step lands in the table that
        is then made active; the order of a write and a swap request sent
        one after the other is kept
-   * - ring access to a memory during BIST
-     - ERROR at once, nothing changes
+   * - ring access to a memory around a rise of ``bist_mode``
+     - ERROR at once, with nothing changed, if the register file starts it
+       while the synchronized ``bist_mode`` is 1 or BIST holds the memories.
+       One started earlier completes with its effect, and the handover of
+       the memories waits for it (section Memory BIST)
    * - ring request while one is outstanding
      - BUSY, nothing started
    * - ring request during a reset of either side
-     - BUSY
+     - BUSY for READ and WRITE and EMPTY for RESULT while ``rst_n`` holds
+       the bridge in reset and shortly after; no answer while ``ring_rst_n``
+       is asserted. A request still outstanding when the bridge's ring half
+       enters reset is dropped (section Clocks and resets)
    * - regulator command presented while ``vreg_ready`` is low
      - held unchanged; ratio commands that are safe still go out
    * - several domains wanting the regulator channel

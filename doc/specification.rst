@@ -78,7 +78,7 @@ of quiet intervals.
      - register file and the decoder for ring access to the memories
    * - ``pmc_mbist_controller``
      - 1
-     - March C- sequencer, sessions, per-memory result
+     - memory handover, March C- sequencer, sessions, per-memory result
    * - ``pmc_mem_collar``
      - 18
      - functional or BIST input select, read compare, test observation
@@ -308,22 +308,44 @@ from the pin.
 
 The bridge is reset as one unit: its main half is held in reset while
 ``rst_n`` or the synchronized ``ring_rst_n`` is asserted, and its ring half
-while ``ring_rst_n`` or the synchronized ``rst_n`` is asserted. Requests are
-answered BUSY until both halves are out of reset, so a reset of one side
-alone can neither replay a request nor lose one that was accepted.
+while ``ring_rst_n`` or the synchronized ``rst_n`` is asserted. The ring
+node decides a READ or WRITE on the ring half's busy flag, which its reset
+sets, so the logic behind the bridge must not be reset before the ring half
+is. A ``ring_clk`` flop therefore records that the ring half is in reset,
+for either reset, and a two-flop synchronizer carries it into ``clk``,
+where it enables the assertion of the ``rst_n`` synchronizer. Release is
+not held, and ``test_mode`` still drives the reset from the pin. Requests
+are answered BUSY until both halves are out of reset, so a reset of one
+side alone cannot replay a request. A request that is still outstanding
+when the ring half enters reset is dropped, which the interface document
+states with its window (section Clocks and resets, What a reset does).
+
+The ring half clears its request toggle at the edge at which it sets the
+flag, and both reach ``clk`` through synchronizers of the same depth. The
+main half is therefore reset at the very edge at which it would take the
+changed toggle as a new request, and even a toggle that resolves one edge
+early leaves the register file no edge to start the access.
 
 Minimum reset length
     A reset must be seen by every synchronizer that samples it, and then
     act at one edge of the logic. The ``clk`` synchronizer needs the level
     at one edge and the logic enters reset two edges later, 3 cycles. The
-    ``ring_clk`` synchronizer of ``rst_n`` needs the level over two
+    ``ring_clk`` synchronizer of a reset needs the level over two
     ``ring_clk`` edges to be sure of one clean sample, and the bridge's
-    ring half then acts one edge later, 3 ``ring_clk`` cycles. Every
+    ring half then acts one edge later, 3 ``ring_clk`` cycles. For
+    ``ring_rst_n`` that is all. ``rst_n`` reaches the main logic only
+    through the ring half: the flag set at that edge takes three more
+    ``clk`` edges, and the ``clk`` synchronizer of ``rst_n`` must still
+    sample the pin low at the first of them. ``rst_n`` thus has to stay low
+    for 3 ``ring_clk`` cycles plus 1 ``clk`` cycle, and its entry takes up
+    to 3 ``ring_clk`` cycles plus 3 ``clk`` cycles after the fall. Every
     pipeline (the lanes, the limiter, the command logic, the ring node) is
     cleared by that one edge. We round up to 16 ``clk`` cycles and 4
-    ``ring_clk`` cycles, whichever is longer, for both resets. At 800 and
-    250 MHz that is 20 ns. In scan shift, at 100 MHz on both clocks, it is
-    16 cycles.
+    ``ring_clk`` cycles, whichever is longer, for ``ring_rst_n``, and to 16
+    ``clk`` cycles and 6 ``ring_clk`` cycles for ``rst_n``, so that the
+    entry always comes while the pin is still low. At 1.0 GHz and 250 MHz
+    that is 16 ns for ``ring_rst_n`` and 24 ns for ``rst_n``. In scan
+    shift, at 100 MHz on both clocks, it is 16 cycles for both.
 
 Memories and BIST
 -----------------
@@ -364,6 +386,33 @@ the controller's broadcast has a full cycle per hop. In ``test_mode`` the
 collar's read data mux selects an observation register that captures the
 XOR of the macro's inputs, so the macro's inputs are observable and its
 outputs controllable in capture.
+
+``bist_mode`` passes a two-flop synchronizer in ``clk``, and every use takes
+the synchronized copy. The collars do not switch on that copy. Their input
+select is a register of the BIST controller, which takes the memories over only
+at an edge at which no functional access is in flight: no ring memory access at
+the register file, no estimator interval between its first weight read and its
+estimate, no limiter step or table read-ahead and no telemetry write. So a
+macro never takes a mix of functional and BIST inputs, a functional access is
+never cut, and the macro inputs change only right after ``clk`` edges. Ring
+memory accesses are refused while the synchronized copy or the hold is 1, so
+the handover waits only for those that started before, and an interval that
+would start its weight reads in that time reads none and gives no estimate.
+Nothing downstream therefore uses a word from a memory that BIST owned. The
+collars compare BIST reads only, and a start counts only while the memories are
+held.
+
+The longest wait for the handover comes when ``bist_mode`` rises just as an
+interval starts its weight reads: the reads and the estimate (14 edges at eight
+lanes), the limiter's step and its 32 table reads, 56 edges in all from the
+first edge that samples ``bist_mode`` at 1. A ring access that started before
+the refusal adds a few edges at most to a read-ahead that was already under way
+then, so it never makes the wait longer. We ask for ``bist_start`` 64 cycles
+after ``bist_mode``, which leaves 8 cycles of margin. When ``bist_mode`` falls
+the sequencer stops at once, and the select returns four edges later, once the
+last operation issued has passed the broadcast and collar registers and its
+read has been compared. The interface document, section Memory BIST, gives the
+edges.
 
 Scan
 ----
@@ -800,8 +849,9 @@ cycle stays on ``clk``: the limiter's domain and package averages, the
 telemetry write words and addresses, the thermal filter, the event buses'
 input registers, the collars' observation registers and the pipeline
 valids. The synchronizers, the BIST start detector and the BIST sequencer
-and results, which take their clears from ``bist_mode``, stay on ``clk``
-too. Each gate's test enable is ``scan_en``, so every flip-flop shifts.
+and results, which take their clears from the BIST handover, stay on
+``clk`` too. Each gate's test enable is ``scan_en``, so every flip-flop
+shifts.
 
 A domain's event counters are gated one counter at a time, on reset, the
 domain's read slot or a non-zero pair of the registered event bus. In its
