@@ -186,7 +186,11 @@ What a reset does
     on working. The ring bridge is held in reset as one unit, its ring half
     from ``R3`` on, until both resets have been released and seen in the other
     clock. While ``rst_n`` alone holds it in reset, the ring node answers a
-    READ or WRITE whose byte 6 is sampled at ``R3`` or later with BUSY.
+    READ or WRITE whose byte 6 is sampled at ``R3`` or later with BUSY, a
+    RESULT with EMPTY and an unknown operation with BAD_OP. After the later
+    release BUSY lasts at most 5 more ``ring_clk`` cycles: a READ or WRITE can
+    be accepted once its byte 6 is sampled at the fourth ``ring_clk`` edge
+    after the first one that samples that release, or later.
 
     No request is replayed or run without having been ACCEPTED, and none is
     reported DONE without having run. A request that is still outstanding
@@ -229,7 +233,9 @@ Packets are eight bytes:
 
 The node number of the PMC is 3. A frame that arrives before eight bytes of
 the previous packet have passed starts a new packet, and the cut packet is
-forwarded unanswered.
+forwarded without a status byte. A READ or WRITE cut after byte 6 still
+runs if the node accepted it, and the data bytes of a cut RESULT that
+passed before the cut carry the returned data as usual.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -327,8 +333,9 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      - 0
      - bit 0 LIMIT_EN: limiter runs; cleared while the synchronized
        ``bist_mode`` is 1 (see Memory BIST).
-       bit 1 SWAP: writing 1 requests a table swap; reads 1 while the swap is
-       pending
+       bit 1 SWAP: writing 1 requests a table swap, writing 0 has no effect,
+       and all requests before one step 8 make one swap; reads 1 while the
+       swap is pending
    * - 0x0002
      - STATUS
      - RO
@@ -406,7 +413,8 @@ listed read as 0 and ignore writes. Reset values are those after ``rst_n``.
      -
      - bits 1:0 depth (0 running, 1 clock stopped, 2 flushed, 3 power
        gated), bit 2 busy (a handshake or its wait is in progress), bit 3
-       entered automatically
+       entered automatically: set by automatic entry, cleared by a written
+       idle command
    * - 0x0038 + d
      - DOMAIN_AVG
      - RO
@@ -521,9 +529,10 @@ Estimates
 
 Each event count is an unsigned 2-bit number. Counter ``j`` of domain ``d``
 adds count ``j`` every cycle, and the estimator reads it once per interval
-in slot ``s``. With ``L`` lanes (``L`` = LANES, 2, 4 or 8) the slot of pair
-``p`` of domain ``d`` is ``s = (d mod (8/L)) * 8 + p``, and counters ``2p``
-and ``2p+1`` are read together.
+in slot ``s``. With ``L`` lanes (``L`` = LANES, 2, 4 or 8, and this release
+has ``L`` = 8) the slot of pair ``p`` of domain ``d`` is
+``s = (d mod (8/L)) * 8 + p``, and counters ``2p`` and ``2p+1`` are read
+together.
 
 The estimate of interval ``n`` for domain ``d`` is
 
@@ -537,8 +546,8 @@ weight memory. ``I`` is the sent index of the domain as it stands at edge
 was sampled high at an edge up to and including ``B(n)``, or 0 if none has
 been sent since reset. An estimate is below 16 * 192 * 65535 < 2^28.
 
-The estimate registers change at edge ``B(n) + 64/L + 6`` (edge 22 after
-the boundary at four lanes). ESTIMATE, the telemetry and the
+The estimate registers change at edge ``B(n) + 64/L + 6`` (edge 14 after
+the boundary at eight lanes, 22 at four). ESTIMATE, the telemetry and the
 limiter all use it from then on. An interval that reads no weights (see
 Memory BIST) gives no estimate: the estimate registers keep their values,
 and the interval has no limiter update and no step 8.
@@ -640,17 +649,22 @@ Regulator channel
     In each cycle in which no command is presented, or the presented one is
     accepted, the next command is chosen: first commands before follow-up
     commands, and round-robin among the domains within each class, starting
-    after the domain served last. A new command is presented in the cycle
-    after the previous one was accepted, so the channel carries one command
-    per cycle while ``vreg_ready`` is high.
+    after the domain served last. The domain whose command is accepted at an
+    edge takes no part in the choice at that edge. After ``rst_n`` the round
+    robin starts at domain 0. A new command is presented in the cycle after
+    the previous one was accepted, so the channel carries one command per
+    cycle while ``vreg_ready`` is high.
 
 After ``rst_n``
     The PMC does not know the domains' points. A domain's first goal (point
     0, since every cap resets to 0 and the first update holds it) sends its
     ratio at once, then a follow-up regulator command with point 0's code
     whatever the code is, and the domain's state is known once the regulator
-    accepts it. Until then a higher ratio waits for that acceptance and a
-    full settle count after it.
+    accepts it. Until then every regulator command of the domain is a
+    follow-up with the latest goal's code, wanted once the goal's index and
+    ratio have gone out or the goal's ratio is above the last one sent, and
+    a higher ratio waits for that acceptance and a full settle count after
+    it.
 
 A new goal is taken one cycle after the limiter's step 7. A falling domain
 sends its ratio on the following cycle. With ``vreg_ready`` high and four
@@ -666,15 +680,27 @@ raises ``idle_clkstop_req``, waits for its acknowledge and then for
 T_CLKSTOP_IN cycles, then does the same with the flush pair
 (T_FLUSH_IN) and the power-gate pair (T_PGATE_IN). Exit lowers the
 power-gate, flush and clock-stop requests in that order, each followed by
-its acknowledge and wait (T_PGATE_OUT, T_FLUSH_OUT, T_CLKSTOP_OUT). The depth
-is the number of pairs completed, 0 to 3.
+its acknowledge and wait (T_PGATE_OUT, T_FLUSH_OUT, T_CLKSTOP_OUT). Each
+wait takes the value that its wait register holds in the cycle in which the
+registered acknowledge first equals the request, the cycle after the edge
+that first samples the acknowledge. The depth is the number of pairs
+completed, 0 to 3.
 
 Idle commands
     A write of IDLE_CTRL sets the domain's goal, enter or exit. Automatic
-    entry sets the goal to enter after IDLE_AUTO intervals in a row in which
-    the domain's ``evt_count`` bits were all 0 (an interval here runs from
-    one boundary edge to the next), while the domain runs at depth 0 with
-    no goal to enter. The goal is compared with the depth only between
+    entry sets the goal to enter after IDLE_AUTO quiet intervals in a row.
+    Interval ``n`` is quiet when the domain's ``evt_count`` samples of
+    edges ``B(n)`` to ``B(n+1) - 1`` are all 0, and in the states that the
+    sequencer takes at edges ``B(n) + 1`` to ``B(n+1)`` the domain has no
+    goal to enter and is at depth 0 with no handshake or wait in progress
+    (or settles after a reset with every request and registered acknowledge
+    at 0). Interval 0 after ``rst_n`` counts. The count of quiet intervals
+    in a row runs whatever IDLE_AUTO holds, stops at 255, and restarts at 0
+    after an interval that is not quiet and after each automatic entry,
+    also one that a written command beats at the same edge. When the count
+    with interval ``n`` is at least IDLE_AUTO as it stands at edge
+    ``B(n+1)``, and IDLE_AUTO is not 0, the goal becomes enter at edge
+    ``B(n+1) + 1``. The goal is compared with the depth only between
     steps: a handshake that has started always completes, with its wait,
     before the sequencer turns. So an exit command during entry takes
     effect after the pair in progress, and the exit then starts from the
@@ -684,12 +710,15 @@ Idle commands
 Reset
     While ``rst_n`` alone is asserted, each request holds its value, so a
     handshake in progress is never withdrawn. When ``rst_n`` and
-    ``ring_rst_n`` are both asserted (a power-on reset), each request takes
-    the value of its acknowledge. After reset the sequencer waits until each
+    ``ring_rst_n`` are both asserted (a power-on reset), each request
+    follows its acknowledge pin, one ``clk`` cycle later, from the edge at
+    which both resets act. After reset the sequencer waits until each
     acknowledge equals its request, and then takes its depth from the
-    levels. A step whose wait was cut short by ``rst_n`` alone gets its
-    full wait after reset, with busy set, so no request follows an
-    acknowledge without its wait.
+    levels. Until the acknowledges match their requests, IDLE_STATE reads
+    depth 0 with busy set. A step whose handshake or wait was cut short by
+    ``rst_n`` alone gets its full wait after reset, with busy set, so no
+    request follows an acknowledge without its wait. Otherwise no wait
+    follows a reset.
 
 Timing
     Acknowledges are registered before use, so a request changes at the
@@ -725,12 +754,12 @@ its ceiling, so while the flag is set the cap falls in every interval until
 it reaches 0, and it never rises.
 
 The flags are updated only at the update edge ``U(n) = B(n) + 64/L + 7``,
-the first edge after the estimate registers change (edge 23 after the
-boundary at four lanes). This is the edge at which LIMIT0 to LIMIT2 are
-taken for step 4. A flag is updated only when LIMIT_EN is 1 in the cycle
-that ``U(n)`` ends. Let ``T`` be the filtered temperature that TEMP ``d``
-holds in that cycle, and TRIP and RELEASE the fields of the value that
-THERM_LIMIT holds in that cycle. At ``U(n)`` the flag of domain ``d``
+the first edge after the estimate registers change (edge 15 after the
+boundary at eight lanes, 23 at four). This is the edge at which LIMIT0 to
+LIMIT2 are taken for step 4. A flag is updated only when LIMIT_EN is 1 in
+the cycle that ``U(n)`` ends. Let ``T`` be the filtered temperature that
+TEMP ``d`` holds in that cycle, and TRIP and RELEASE the fields of the value
+that THERM_LIMIT holds in that cycle. At ``U(n)`` the flag of domain ``d``
 becomes
 
 - 1 when ``T > TRIP``,
