@@ -127,12 +127,12 @@ each mode.
    * - func
      - 0
      - 0
-     - 0
+     - bounded
      - ``clk`` 1,250 ps, ``ring_clk`` 4,000 ps, asynchronous
    * - mbist
      - 0
      - 0
-     - 1
+     - bounded
      - as func
    * - shift
      - 1
@@ -144,6 +144,12 @@ each mode.
      - 0
      - 0
      - both 10 ns, in phase
+
+``bist_mode`` passes a synchronizer, and the memory select behind it is a
+register, so it is not held by case analysis in func and mbist: its pin is
+bounded into the synchronizer like the reset pins, and the BIST and the
+functional paths into the macros are timed in both modes, which therefore
+read the same constraints.
 
 The test pins that the requirements leave open are budgeted at half a
 ``clk`` period (625 ps) in func and mbist and at 5 ns in shift and capture.
@@ -169,6 +175,10 @@ bounds on its side, at the block's pins:
      - func, mbist
      - at most 1,250 ps from the pin, clock latency ignored, no hold check
      - asserted and released asynchronously, synchronized in both clocks
+   * - ``bist_mode``
+     - func, mbist
+     - at most 1,250 ps from the pin, clock latency ignored, no hold check
+     - enters a two-flop synchronizer in ``clk``
    * - ``scan_out[7]``
      - func, mbist
      - at most 1,250 ps from ``ring_clk``, clock latency ignored, no hold
@@ -180,8 +190,9 @@ bounds on its side, at the block's pins:
      - none beyond the port budgets
      - both clocks run in phase and every path is timed as an ordinary one
 
-The crossings inside the block (the ring bridge's toggles and held words)
-are bounded by the block's own constraints and need nothing from the SoC.
+The crossings inside the block (the ring bridge's toggles and held words,
+and the flag of its ring half's reset that the main reset waits on) are
+bounded by the block's own constraints and need nothing from the SoC.
 
 Memory BIST
 -----------
@@ -813,13 +824,13 @@ keep:
 * The port delays of the hand-off SDC are measured from internal clock
   pins (``-reference_pin``), which a top that reads the views cannot name.
   The comparison measures them from the clock ports instead.
-* The views carry no exception. ``therm_temp``, ``rst_n`` and
-  ``ring_rst_n`` are bounded in the block by a maximum delay without the
+* The views carry no exception. ``therm_temp``, ``rst_n``, ``ring_rst_n``
+  and ``bist_mode`` are bounded in the block by a maximum delay without the
   clock latency and have no hold check, and ``scan_out[7]`` leaves on a
   ``ring_clk`` path bounded by a maximum delay. A top must apply the same
   bounds (section Timing constraints), since the views time these pins as
   ordinary clocked paths. The clock ports and the pins held by case analysis
-  (``bist_mode``, ``scan_en``, ``test_mode``) are not compared either.
+  (``scan_en``, ``test_mode``) are not compared either.
 
 Release 2.0
 -----------

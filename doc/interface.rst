@@ -7,9 +7,13 @@ and memory map, the word layouts of the tables and the telemetry, and the
 outcome of every case in which two requests meet on one resource. The
 testbench and the reference model are written from it.
 
-It describes release 1.1, which adds the thermal throttle (section Thermal
-throttle, registers THERM_LIMIT and THERM_HOT) to release 1.0. Everything
-else is the same in both releases.
+It describes release 2.3. Release 1.1 added the thermal throttle (section
+Thermal throttle, registers THERM_LIMIT and THERM_HOT) to release 1.0, and
+release 2.3 changes three rules of release 2.2.1: a cap steps up only once
+its domain has sent its last target (section Limiter), ``bist_mode`` passes
+a synchronizer and the memories pass to BIST only with no access in flight
+(section Memory BIST), and the main logic enters reset only after the ring
+bridge's ring half (section Clocks and resets).
 
 Domain ``d`` occupies bits ``[W*d +: W]`` of every per-domain bus. Domains 0
 to 5 are the core clusters, 6 is graphics and 7 is the uncore.

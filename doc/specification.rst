@@ -17,8 +17,8 @@ Everything visible at the pins is specified in the PMC interface document.
 This document gives the structure behind it, the clocks and resets, the
 floorplan, and the sizes and margins that follow from the requirements. It
 ends with the way release 1.1, which adds a thermal throttle, was built on
-the signed-off database of release 1.0, and with what changes for the
-1.0 GHz grade of release 2.0.
+the signed-off database of release 1.0, with what changes for the 1.0 GHz
+grade of release 2.0, and with the releases built on it since, up to 2.3.
 
 Data flow
 ---------
@@ -292,6 +292,13 @@ registers until the acknowledge returns.
      - ``set_max_delay`` of one ``clk`` period
    * - ``therm_temp``
      - two-flop synchronizer and two-sample filter
+     - ``set_max_delay`` of one ``clk`` period
+   * - ``bist_mode`` into ``clk``
+     - two-flop synchronizer
+     - ``set_max_delay`` of one ``clk`` period
+   * - ring half in reset (a ``ring_clk`` flop) into ``clk``, for the main
+       reset's entry
+     - two-flop synchronizer
      - ``set_max_delay`` of one ``clk`` period
 
 Resets
