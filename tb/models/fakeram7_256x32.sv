@@ -54,4 +54,47 @@ module fakeram7_256x32 (
     end
   end
 
+  // Input timing. Without delays every input comes from a register and
+  // changes in the time step of a clk edge, so at a rising edge of the macro
+  // clock the inputs must not have changed within the cycle before it: such a
+  // change reached the pins through logic from an input not timed by clk.
+  // The clock is gated, so the cycle is taken as twice the high phase of the
+  // same pulse. Changes from or to an unknown value, and at time 0, are not
+  // judged.
+  logic [41:0]      pins_seen;
+  logic             clk_seen = 1'b0;
+  realtime          changed_at = -1.0;
+  realtime          changed_before = -1.0;
+  realtime          rise_at = 0.0;
+  realtime          settled_from = -1.0;
+  bit               rise_open = 1'b0;
+  int               timing_errors = 0;
+
+  always @(ce_in or we_in or addr_in or wd_in) begin
+    if ($realtime > 0.0 && !$isunknown(pins_seen) && !$isunknown({ce_in, we_in, addr_in, wd_in})) begin
+      if ($realtime != changed_at) begin
+        changed_before = changed_at;
+        changed_at = $realtime;
+      end
+    end
+    pins_seen = {ce_in, we_in, addr_in, wd_in};
+  end
+
+  always @(clk) begin
+    if (clk === 1'b1 && clk_seen === 1'b0) begin
+      rise_at = $realtime;
+      settled_from = (changed_at < $realtime) ? changed_at : changed_before;
+      rise_open = 1'b1;
+    end else if (clk === 1'b0 && clk_seen === 1'b1 && rise_open) begin
+      rise_open = 1'b0;
+      if (settled_from > rise_at - 2.0 * ($realtime - rise_at) * 0.999) begin
+        timing_errors++;
+        if (timing_errors <= 3) begin
+          $error("%m: inputs changed at %0.3f, inside the cycle before the clock edge at %0.3f", settled_from, rise_at);
+        end
+      end
+    end
+    clk_seen = clk;
+  end
+
 endmodule
