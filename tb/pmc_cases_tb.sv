@@ -297,9 +297,9 @@ module pmc_cases_tb;
     #((1.5 - fraction) * period_ns);
   endtask
 
-  // At least 16 clk and 4 ring cycles, with some margin
+  // At least 16 clk and 6 ring cycles, with some margin
   function automatic int reset_cycles();
-    int cycles = int'(16.0 / period_ns) + 1;
+    int cycles = int'(6.0 * ring_period_ns / period_ns) + 1;
     if (cycles < 16) cycles = 16;
     return cycles + 8;
   endfunction
@@ -659,13 +659,20 @@ module pmc_cases_tb;
   endtask
 
   // rst_n alone, its pin falling before the edge that ends the given cycle
-  // of an interval
+  // of an interval. The logic enters reset once the ring half of the bridge
+  // is in reset, about three ring cycles and three clk cycles after the
+  // fall, so the command buses are judged from four of each on.
   task automatic main_reset(input int cycle);
     wait_for_cycle(cycle);
     rst_n = 0;
-    repeat (3) @(negedge clk);
-    quiet = 1;
-    repeat (reset_cycles() - 3) @(negedge clk);
+    fork
+      begin
+        #(4.0 * ring_period_ns);
+        repeat (4) @(negedge clk);
+        quiet = 1;
+      end
+      repeat (reset_cycles()) @(negedge clk);
+    join
     rst_n = 1;
     release_edge = clk_edges + 1;
   endtask
@@ -698,8 +705,8 @@ module pmc_cases_tb;
   endfunction
 
   // One round: events on every counter and commands moving, domain 7 up
-  // and back to point 0, then rst_n. The logic enters reset in cycle 40,
-  // clear of the read slots, and the events stop a few cycles before, since
+  // and back to point 0, then rst_n. The logic enters reset in cycle 44 to
+  // 57, clear of the read slots, and the events stop well before, since
   // a count or a read at the reset edge would open a counter's gate anyway
   // and hide a counter that reset no longer clears. With fixed events
   // through the reset instead, the round checks that the read of the first
@@ -997,9 +1004,18 @@ module pmc_cases_tb;
         bist_mode = 1;
         repeat (BIST_LEAD) @(negedge clk);
         bist_start = 1;
-        repeat (n + 1) @(negedge clk);
-        bist_mode = 0;
-        bist_start = 0;
+        fork
+          begin
+            repeat (n + 1) @(negedge clk);
+            bist_mode = 0;
+            bist_start = 0;
+          end
+          begin
+            repeat (20) @(negedge clk);
+            reg_read(A_BIST_RESULT, value);
+            check(value[31], $sformatf("bist stop: BIST_RESULT %08h before the stop at %0d cycles, expected a run", value, n));
+          end
+        join
         repeat (20) @(negedge clk);
         reg_read(A_BIST_RESULT, value);
         check(value[17:0] == '0 && !value[30] && bist_done === 1'b0,
@@ -1321,12 +1337,15 @@ module pmc_cases_tb;
     $display("bist sync: %0d trials", trials);
   endtask
 
-  // rst_n falling at every quarter ns across a weight write packet, held
-  // low for the minimum: an ACCEPTED write runs, unless the node decided it
-  // before the main logic entered reset and the reset cut it off, and a
-  // write decided after that entry is answered BUSY. The entry is the edge
-  // at which the command buses go to 0.
-  localparam int RESET_STEPS = 209;
+  // rst_n falling at every quarter ns across a weight write packet and the
+  // time its write takes, held low for the minimum: an ACCEPTED write runs,
+  // unless the node decided it before the main logic entered reset and the
+  // reset cut it off, and a write decided after that entry is answered
+  // BUSY. The entry is the edge at which the command buses go to 0. A write
+  // lands within a ring cycle and about ten clk cycles of its decision, so
+  // one decided two ring cycles and twelve clk cycles before the fall must
+  // have run.
+  localparam int RESET_STEPS = 241;
 
   task automatic case_ring_reset();
     logic [15:0] address = A_WEIGHT + 16'h0100 * 3 + 16'h00A5;
@@ -1388,6 +1407,9 @@ module pmc_cases_tb;
           fail($sformatf("ring reset: WRITE decided at %0.3f ns, %0.3f ns after the main logic entered reset at %0.3f ns (rst_n fell at %0.3f ns), answered ACCEPTED%s",
                          decided, decided - entry, entry, fall_time, ran ? "" : " and was lost"));
         else if (!ran) begin
+          check(decided >= fall_time - 2.0 * ring_period_ns - 12.0 * period_ns,
+                $sformatf("ring reset: WRITE decided %0.2f ring cycles before rst_n fell answered ACCEPTED and was lost",
+                          -after_fall));
           if (drops == 0 || after_fall < drop_first) drop_first = after_fall;
           if (drops == 0 || after_fall > drop_last) drop_last = after_fall;
           drops++;
