@@ -1342,9 +1342,10 @@ module pmc_cases_tb;
   // unless the node decided it before the main logic entered reset and the
   // reset cut it off, and a write decided after that entry is answered
   // BUSY. The entry is the edge at which the command buses go to 0. A write
-  // lands within a ring cycle and about ten clk cycles of its decision, so
-  // one decided two ring cycles and twelve clk cycles before the fall must
-  // have run.
+  // lands within a ring cycle and sixteen clk cycles of its decision, the
+  // estimator's reads of its memory included, and the entry comes more than
+  // two ring cycles after the fall, so a write decided sixteen clk cycles
+  // before the fall must have run.
   localparam int RESET_STEPS = 241;
 
   task automatic case_ring_reset();
@@ -1407,7 +1408,7 @@ module pmc_cases_tb;
           fail($sformatf("ring reset: WRITE decided at %0.3f ns, %0.3f ns after the main logic entered reset at %0.3f ns (rst_n fell at %0.3f ns), answered ACCEPTED%s",
                          decided, decided - entry, entry, fall_time, ran ? "" : " and was lost"));
         else if (!ran) begin
-          check(decided >= fall_time - 2.0 * ring_period_ns - 12.0 * period_ns,
+          check(decided >= fall_time - 16.0 * period_ns,
                 $sformatf("ring reset: WRITE decided %0.2f ring cycles before rst_n fell answered ACCEPTED and was lost",
                           -after_fall));
           if (drops == 0 || after_fall < drop_first) drop_first = after_fall;
