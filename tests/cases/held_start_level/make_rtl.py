@@ -5,7 +5,7 @@ import sys
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
-anchor = "assign start = bist_mode && start_sample && !start_seen;\n"
+anchor = "assign start = bist_on && start_sample && !start_seen;\n"
 if text.count(anchor) != 1:
     sys.exit(f"make_rtl: the start edge was not found once in {source}")
-open(target, "w").write(text.replace(anchor, "assign start = bist_mode && start_sample;\n"))
+open(target, "w").write(text.replace(anchor, "assign start = bist_on && start_sample;\n"))
