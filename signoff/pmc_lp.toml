@@ -17,8 +17,11 @@ gds = "$work/final.gds"
 
 # BIST start held before bist_mode (design review DR-36), a whole run
 # through its sessions followed by functional accesses (DR-35), resets in
-# the middle of activity, and the V-F tables seen through the collars in
-# test mode
+# the middle of activity, the V-F tables seen through the collars in test
+# mode, and the cases of release 2.3: the caps under a settle count longer
+# than an interval, bist_mode stopping a run, meeting ring accesses, the
+# table read-ahead and a telemetry update, its synchronizer, and ring
+# requests cut by rst_n
 [[extra_bench]]
 top = "pmc_cases_tb"
 files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]
