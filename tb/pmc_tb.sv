@@ -293,10 +293,16 @@ module pmc_tb;
     return RING_PERIOD_PS + ring_step_ps + 2 * EDGE_GUARD_PS;
   endfunction
 
-  // Shortest reset of the interface: 16 clk cycles and 6 ring cycles,
-  // whichever is longer, in clk cycles
+  // Shortest resets of the interface in clk cycles, whichever part is
+  // longer: rst_n 16 clk cycles and 6 ring cycles, ring_rst_n 16 clk cycles
+  // and 4 ring cycles
   function automatic int reset_cycles();
     int ring_part = clk_cycles_of(6 * ring_period_max_ps() / 1000.0);
+    return (ring_part > 16) ? ring_part : 16;
+  endfunction
+
+  function automatic int ring_reset_cycles();
+    int ring_part = clk_cycles_of(4 * ring_period_max_ps() / 1000.0);
     return (ring_part > 16) ? ring_part : 16;
   endfunction
 
@@ -2394,11 +2400,11 @@ module pmc_tb;
       wait_expired(where, $sformatf("the ring reset release not seen by the ring side within %0d cycles", bound));
   endtask
 
-  // Clock cycles from bist_mode to the handover of the memories at most:
-  // the synchronizer, an interval's weight reads, its estimate, step and
-  // table reads, and a ring access waiting for them. A start edge counts
-  // only once the memories are held.
-  localparam int BIST_LEAD = 80;
+  // Clock cycles from bist_mode to bist_start that the interface asks for:
+  // the handover of the memories waits for an interval's weight reads, its
+  // estimate, step and table reads, and a start edge counts only once the
+  // memories are held
+  localparam int BIST_LEAD = 64;
 
   // bist_mode passes two clk flops, and LIMIT_EN clears at the edge after
   // its copy changes. Once the copy falls the memories stay with BIST for
@@ -4001,7 +4007,7 @@ module pmc_tb;
           @(negedge ring_clk);
           ring_rst_n = 0;
           if (kind == 2) rst_n = 0;
-          #(reset_cycles() * clk_period_ns());
+          #(((kind == 2) ? reset_cycles() : ring_reset_cycles()) * clk_period_ns());
           ring_rst_n = 1;
           if (kind == 2) rst_n = 1;
         end
@@ -4095,7 +4101,7 @@ module pmc_tb;
         @(negedge ring_clk);
         start = now_ps();
         ring_rst_n = 0;
-        while (now_ps() < start + reset_cycles() * 2 * clk_half_ps) @(negedge ring_clk);
+        while (now_ps() < start + ring_reset_cycles() * 2 * clk_half_ps) @(negedge ring_clk);
         ring_rst_n = 1;
       end
     join
@@ -4115,7 +4121,7 @@ module pmc_tb;
     bit [7:0] st;
     bit answered;
     bit [31:0] v;
-    longint length = reset_cycles() * 2 * clk_half_ps;
+    longint length = ring_reset_cycles() * 2 * clk_half_ps;
     longint start;
     for (int guard = 0; ; guard++) begin
       longint p;
@@ -5490,7 +5496,7 @@ module pmc_tb;
     @(negedge ring_clk);
     start = now_ps();
     ring_rst_n = 0;
-    while (now_ps() < start + reset_cycles() * 2 * clk_half_ps) @(negedge ring_clk);
+    while (now_ps() < start + ring_reset_cycles() * 2 * clk_half_ps) @(negedge ring_clk);
     ring_rst_n = 1;
     expect_time_registers("after ring_rst_n alone", settle, waits);
 
