@@ -53,13 +53,13 @@ module pmc
   logic ring_half_reset;
   logic power_on;
 
-  // The main logic enters reset only once the bridge's ring half is in
-  // reset too, so that the ring node answers BUSY by then
+  // The main logic enters reset only once no answer of the ring node can
+  // accept a request: the ring half is in reset, or ring_rst_n resets the node
   pmc_reset_sync u_main_reset (
     .clk          (clk),
     .test_mode    (test_mode),
     .rst_n_in     (rst_n),
-    .entry_enable (ring_half_reset),
+    .entry_enable (ring_half_reset || !ring_rst_in_main_n),
     .rst_n_out    (main_rst_n)
   );
 

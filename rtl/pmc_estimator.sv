@@ -126,7 +126,7 @@ module pmc_estimator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       weights_off <= 1'b0;
-    end else if (cycle == 6'd63) begin
+    end else if (cycle == 6'd0) begin
       weights_off <= memory_stop;
     end
   end
