@@ -101,11 +101,12 @@ Both resets are asserted and released asynchronously at the pins and
 synchronized inside. ``rst_n`` must stay low for at least 16 ``clk`` cycles
 and at least 6 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 16
 ``clk`` cycles and at least 4 ``ring_clk`` cycles, with both clocks running.
-The main logic enters reset from ``rst_n`` only after the ring bridge's
-ring half, at most 3 ``ring_clk`` cycles plus 3 ``clk`` cycles after the
-fall, and its outputs can change until then (interface, Clocks and resets). A
-power-on reset asserts both together: only then do the idle requests take
-the values of their acknowledges.
+With ``rst_n`` alone the main logic enters reset only after the ring
+bridge's ring half, at most 3 ``ring_clk`` cycles plus 3 ``clk`` cycles
+after the fall, and its outputs can change until then (interface, Clocks and
+resets). A power-on reset asserts both together, acts within the first
+three ``clk`` edges, and only then do the idle requests take the values of
+their acknowledges.
 
 Timing constraints
 ------------------

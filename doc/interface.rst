@@ -170,11 +170,13 @@ Reset assertion
     the bridge. Let ``R3`` be the ``ring_clk`` edge at which the ring half
     enters reset. The main logic enters reset from ``rst_n`` at the later
     of two ``clk`` edges: the second edge after the first one that samples
-    ``rst_n`` low, and the third edge after ``R3``. The edge after ``R3`` is
-    the later one unless the ring half was already in reset from
-    ``ring_rst_n``, so the main logic enters reset at most 3 ``ring_clk``
-    cycles plus 3 ``clk`` cycles after the fall of ``rst_n``. Outputs can
-    still change until then, and at power-on they are unknown until then.
+    ``rst_n`` low, and the earlier of the third edge after ``R3`` and the
+    second edge after the first one that samples ``ring_rst_n`` low. With
+    ``rst_n`` alone the edge after ``R3`` is the later one, so the main
+    logic enters reset at most 3 ``ring_clk`` cycles plus 3 ``clk`` cycles
+    after the fall of ``rst_n``. With both resets low, as at power-on, it
+    enters at the second edge after the first one that samples both low.
+    Outputs can still change until then.
 
 Minimum reset lengths
     ``rst_n`` must stay low for at least 16 ``clk`` cycles and at least 6

@@ -320,8 +320,12 @@ node decides a READ or WRITE on the ring half's busy flag, which its reset
 sets, so the logic behind the bridge must not be reset before the ring half
 is. A ``ring_clk`` flop therefore records that the ring half is in reset,
 for either reset, and a two-flop synchronizer carries it into ``clk``,
-where it enables the assertion of the ``rst_n`` synchronizer. Release is
-not held, and ``test_mode`` still drives the reset from the pin. Requests
+where it enables the assertion of the ``rst_n`` synchronizer. The ``clk``
+copy of ``ring_rst_n`` enables it too. With ``ring_rst_n`` low the ring
+node itself is reset at the edge at which an answer given after the fall
+would leave its output register, so no ACCEPTED reaches the ring for a
+request that the reset drops, and a power-on reset acts within the first
+``clk`` edges as in release 2.2.1. Release is not held, and ``test_mode`` still drives the reset from the pin. Requests
 are answered BUSY until both halves are out of reset, so a reset of one
 side alone cannot replay a request. A request that is still outstanding
 when the ring half enters reset is dropped, which the interface document
