@@ -1085,6 +1085,43 @@ judges the rise of all eight domains together, and holds every domain at
 depth 3 with the ring quiet for the idle power. The arrays that several
 gated blocks write element by element (the counters, the estimates, the
 weight addresses, and the limiter's and V-F command's per-domain
-registers) stay as they are; they are to be split into one variable per
-gate at the next change that rebuilds the layout, since the split renames
-their flip-flops.
+registers) stay as they are. Splitting them into one variable per gate
+renames their flip-flops, so it waits for a layout change that is made for
+it; release 2.3 rebuilds the layout for its design changes alone.
+
+Release 2.3: design faults of 2.2.1 mended
+------------------------------------------
+
+Release 2.3 changes three rules of 2.2.1 and is laid out anew from its RTL,
+with the floorplan, pins, M7 bands, clock tree plan, spare stage and flow
+of 2.2.
+
+The cap of a domain steps up only once the domain has sent its last
+target (interface, Limiter, step 6). With SETTLE longer than an interval a
+rise waits a full settle count after its regulator command is accepted,
+and in 2.2.1 every interval meanwhile found headroom on the estimates of
+the point still in force and stepped the cap again. The caps climbed to 31
+while the ratios stayed at point 0, and the package then ran at twice its
+limit. The compare register takes one more term, the equality of the sent
+and target indices of the domain, so the latencies are unchanged.
+
+``bist_mode`` passes a two-flop synchronizer in ``clk``, and every use
+takes the synchronized copy. The memories pass to the BIST controller only
+at an edge with no functional access in flight, and come back four edges
+after the copy falls, once the last issued operation has been compared. The
+collars' input select is a register of the controller, so each macro's
+inputs change right after a ``clk`` edge, and the BIST and functional paths
+into the macros are timed in every functional mode. The handover waits for
+the longest chain that an interval starts: its weight reads, the estimate,
+the step and the 32 table reads that follow, up to 56 cycles, which sets the
+lead of 64 cycles before ``bist_start``. An interval whose weight reads
+would start while the copy is 1 or BIST holds the memories reads none and
+gives no estimate, so nothing is computed from a memory that BIST owns.
+Ring memory accesses are refused from the copy on, and one already started
+runs to its end before the handover.
+
+The main logic enters reset from ``rst_n`` only once the bridge's ring half
+is in reset, or ``ring_rst_n`` is seen as well (section Resets), so the ring
+node answers BUSY before the logic behind it is reset. The minimum length of
+``rst_n`` grows to 6 ``ring_clk`` cycles.
+
