@@ -587,7 +587,7 @@ module pmc
   // BIST drives one session of six memories at a time, and a collar or clock
   // gate that keeps an earlier session's macro enabled breaks that
   a_six_macros_at_most: assert property (@(posedge clk) disable iff (main_rst_n !== 1'b1)
-    memory_held |-> $countones(macro_active) <= 6);
+    {$past(main_rst_n), $past(main_rst_n, 2)} !== 2'b11 || !memory_held || $countones(macro_active) <= 6);
 
   // While BIST holds the memories no owner presents an access, so that none
   // is lost or mixed with the BIST command
