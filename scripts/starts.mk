@@ -62,7 +62,7 @@ random-starts:
 # its guard must fire that assertion in both simulators, and no other
 STARTS_FAULT     := tests/cases/start_guard_removed
 STARTS_FAULT_DIR  = $(STARTS_DIR)/fault
-STARTS_FAULT_LINE := pmc_mbist_controller.sv:183
+STARTS_FAULT_LINE := pmc_mbist_controller.sv:212
 
 random-starts-fault:
 	@rm -rf $(STARTS_FAULT_DIR)/tree && mkdir -p $(STARTS_FAULT_DIR)/tree && cp -r rtl $(STARTS_FAULT_DIR)/tree/
