@@ -199,14 +199,18 @@ module pmc_tb;
   // Entry of the main logic into reset. The ring half is reset two ring
   // edges after either reset pin is sampled low, a ring flop records it,
   // and two clk flops pass that flag on. The main reset from rst_n is
-  // asserted once its own two clk flops and the flag are both set, and the
-  // logic takes it at the next edge. Release follows rst_n alone. The bench
-  // starts from no reset, which makes the first entry its latest.
+  // asserted once its own two clk flops are set and either that flag or
+  // the clk copy of ring_rst_n (two flops of its own) is, and the logic
+  // takes it at the next edge. With ring_rst_n low as well the entry is
+  // therefore that of rst_n alone before release 2.3. Release follows rst_n
+  // alone. The bench starts from no reset, which makes the first entry its
+  // latest.
   bit [1:0] ring_pin_in_ring = 2'b11;
   bit [1:0] main_pin_in_ring = 2'b11;
   bit ring_half_flag = 0;
   bit [1:0] ring_half_in_clk = 2'b00;
   bit [1:0] main_pin_in_clk = 2'b11;
+  bit [1:0] ring_pin_in_clk = 2'b11;
   bit main_reset_next = 0;
   bit main_reset_now = 0;
 
@@ -217,7 +221,8 @@ module pmc_tb;
     main_reset_now = main_reset_next;
     ring_half_in_clk = {ring_half_in_clk[0], ring_half_flag};
     main_pin_in_clk = {main_pin_in_clk[0], rst_n};
-    main_reset_next = !main_pin_in_clk[1] && ring_half_in_clk[1];
+    ring_pin_in_clk = {ring_pin_in_clk[0], ring_rst_n};
+    main_reset_next = !main_pin_in_clk[1] && (ring_half_in_clk[1] || !ring_pin_in_clk[1]);
   end
 
   always @(posedge ring_clk) begin
