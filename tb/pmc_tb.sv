@@ -1533,6 +1533,7 @@ module pmc_tb;
   bit [7:0] br_outcome = 0;
   bit [31:0] br_outcome_data = 0;
   longint br_lo = 0;
+  longint br_hi = 0;
   longint br_t7 = 0;
   longint br_take = 0;
   longint br_reset_ring = -1000;
@@ -1805,7 +1806,8 @@ module pmc_tb;
             for (longint r = br_t7 + 2; r <= t_header; r++) seen_bins[phase_of(ring_rise_ps(r))] = 1;
             phase_seen(SYNC_ACK, seen_bins);
           end
-          judge_outcome(status, rdata, br_lo, clk_of_ring(t_header));
+          br_hi = clk_of_ring(t_header);
+          judge_outcome(status, rdata, br_lo, br_hi);
           complete_write(clk_of_ring(t_header));
         end else begin
           check("result_repeatable", status == br_outcome && (!br_last_read || rdata == br_outcome_data),
@@ -4328,6 +4330,7 @@ module pmc_tb;
     require_check("therm_bist_hold");
     require_check("therm_bist_after");
     require_check("therm_bist_edges");
+    require_check("therm_bist_boundaries");
     require_check("therm_swap_hot");
     require_check("access_outcome");
     require_check("point_read");
@@ -4512,6 +4515,7 @@ module pmc_tb;
     // Flags through a BIST run, then a hot domain during a table swap
     therm_bist_hold(t1);
     therm_bist_edges();
+    therm_bist_boundaries();
     therm_swap_hot(t1);
     therm_fall_and_climb(12);
   endtask
@@ -4643,6 +4647,100 @@ module pmc_tb;
     reg_write(A_CONTROL, 1, PH_STEP);
     wait_steps(2);
     expect_hot("therm_bist_edges", 0);
+  endtask
+
+  // bist_mode placed against the boundary edges. The first pulse has
+  // boundaries at e1 + 1 and f1 + 5, the second at e1 + 2 and f1 + 6, and
+  // of these only the intervals at e1 + 1 and f1 + 6 read weights. LIMIT_EN
+  // stays 0 so that no ratio moves a sent index, and every domain gets
+  // weights at its own index, so that its estimates follow its events.
+  task automatic therm_bist_boundaries();
+    bit [15:0] addrs[$];
+    bit [31:0] values[$];
+
+    reg_write(A_CONTROL, 0, PH_STEP);
+    wait_intervals(2);
+    for (int d = 0; d < 8; d++)
+      for (int pair = 0; pair < 8; pair++) begin
+        addrs.push_back(A_WEIGHT + 16'h100 * d + pin_sent_index[d] * 8 + pair);
+        values.push_back({16'(rng.range(1, 300)), 16'(rng.range(1, 300))});
+      end
+    stream_writes(addrs, values);
+    ring_sync();
+    wait_intervals(1);
+
+    for (int late = 0; late < 2; late++) begin
+      longint n = interval_of(clk_edge) + 2;
+      longint e1;
+      longint f1;
+      while (clk_edge < boundary(n) - 3 - late) @(negedge clk);
+      set_bist_mode(1);
+      e1 = bist_pulses[bist_pulses.size() - 1].rise + 1;
+      if (e1 != boundary(n) - 1 - late) fail($sformatf("bench: bist_mode first sampled at 1 at edge %0d, boundary at %0d", e1, boundary(n)));
+      expect_estimate_taken(late ? "e1 + 2" : "e1 + 1", n, !late, n + 3);
+      while (clk_edge < boundary(n + 3) - 7 - late) @(negedge clk);
+      set_bist_mode(0);
+      f1 = bist_pulses[bist_pulses.size() - 1].fall + 1;
+      if (f1 != boundary(n + 3) - 5 - late) fail($sformatf("bench: bist_mode first sampled at 0 at edge %0d, boundary at %0d", f1, boundary(n + 3)));
+      expect_estimate_taken(late ? "f1 + 6" : "f1 + 5", n + 3, late, n + 4);
+    end
+    reg_write(A_CONTROL, 1, PH_STEP);
+    wait_steps(2);
+  endtask
+
+  // Estimate of interval n for domain d, once the slots of n have passed
+  function automatic longint unsigned interval_estimate(longint n, int d, output bit known);
+    longint unsigned counts[16];
+    for (int j = 0; j < 16; j++) counts[j] = window_counts[n % 4][d][j];
+    return model.domain_estimate(d, counts, est_index[n % 2][d], known);
+  endfunction
+
+  // ESTIMATE of a domain whose estimate of interval n differs from the one
+  // it holds, read once the estimate registers may have changed. Interval
+  // next is the first after n that may change them again. At 0.8 ns a read
+  // lasts longer than the 64 cycles between two changes, so a read that
+  // may see the next estimate also passes with it, but only where that
+  // value differs from the one a wrong decision would leave.
+  task automatic expect_estimate_taken(input string where, input longint n, input bit taken, input longint next);
+    longint b = boundary(n);
+    longint unsigned e;
+    longint unsigned held;
+    longint unsigned want;
+    longint unsigned wrong;
+    longint unsigned e_next = UNKNOWN;
+    bit may_see_next;
+    int d = -1;
+    bit known;
+    bit [31:0] v;
+
+    while (clk_edge < b + SLOTS) @(negedge clk);
+    for (int i = 0; i < 8 && d < 0; i++) begin
+      e = interval_estimate(n, i, known);
+      held = h_est[i].last();
+      if (known && held != UNKNOWN && e != held) d = i;
+    end
+    if (d < 0) begin
+      fail($sformatf("bench: no domain whose estimate of interval %0d differs from the one it holds", n));
+      return;
+    end
+    want = taken ? e : held;
+    wrong = taken ? held : e;
+
+    reg_read(A_ESTIMATE + 16'(d), v);
+    if (br_lo <= b + READY + 1) fail($sformatf("bench: ESTIMATE read from edge %0d, before interval %0d's estimate", br_lo, n));
+    may_see_next = br_hi + 1 >= boundary(next) + READY;
+    if (may_see_next) begin
+      while (clk_edge < boundary(next) + SLOTS) @(negedge clk);
+      e_next = interval_estimate(next, d, known);
+      if (!known || e_next == wrong)
+        fail($sformatf("bench: ESTIMATE %0d read up to edge %0d, where interval %0d's estimate does not tell the decision", d, br_hi, next));
+    end
+    if (debug) note($sformatf("interval %0d at %s: ESTIMATE %0d read %0d in [%0d,%0d] from boundary %0d, %0s %0d, otherwise %0d%0s",
+                              n, where, d, v, br_lo, br_hi, b, taken ? "estimate" : "held", want, wrong,
+                              may_see_next ? $sformatf(", next %0d", e_next) : ""));
+    check("therm_bist_boundaries", v == want || (may_see_next && v == e_next),
+          $sformatf("interval %0d, boundary at %s: ESTIMATE %0d read %0d, %0s %0d", n, where, d, v,
+                    taken ? "its own estimate" : "the estimate held", want));
   endtask
 
   // A hot domain while the shadow table is swapped in. Domain 7 is hot
