@@ -60,7 +60,7 @@ module fakeram7_64x28 (
   // change reached the pins through logic from an input not timed by clk.
   // The clock is gated, so the cycle is taken as twice the high phase of the
   // same pulse. Changes from or to an unknown value, and at time 0, are not
-  // judged.
+  // judged, nor is an edge before the first judged change.
   logic [35:0]      pins_seen;
   logic             clk_seen = 1'b0;
   realtime          changed_at = -1.0;
@@ -87,7 +87,7 @@ module fakeram7_64x28 (
       rise_open = 1'b1;
     end else if (clk === 1'b0 && clk_seen === 1'b1 && rise_open) begin
       rise_open = 1'b0;
-      if (settled_from > rise_at - 2.0 * ($realtime - rise_at) * 0.999) begin
+      if (settled_from >= 0.0 && settled_from > rise_at - 2.0 * ($realtime - rise_at) * 0.999) begin
         timing_errors++;
         if (timing_errors <= 3) begin
           $error("%m: inputs changed at %0.3f, inside the cycle before the clock edge at %0.3f", settled_from, rise_at);
