@@ -32,33 +32,64 @@ while front:
             active_low[output] = active_low[net] != inverting(cell)
             front.append(output)
 
-# Nearest gate in the register's input cone that reads the reset and feeds
-# nothing else: that input is tied to its inactive level
-front = [netlist.pin(register, "D")]
-tie = None
-while front and tie is None:
-    net = front.pop(0)
-    gate, output = netlist.driver[net]
-    if netlist.sequential(gate) or len(netlist.loads[net]) != 1:
-        continue
-    for pin, input_net in netlist.cells[gate][1].items():
-        if pin != output and input_net in active_low:
-            tie = (gate, pin, "1'b1" if active_low[input_net] else "1'b0")
-            break
-        if pin != output and input_net in netlist.driver:
-            front.append(input_net)
+# Nearest gate in the register's input cone that reads the reset. One that
+# feeds nothing else has that input tied to its inactive level; where every
+# such gate is shared, the nearest is copied with the input tied, and the
+# copy feeds the one cell on the register's path
+def nearest(exclusive):
+    front = [(netlist.pin(register, "D"), (register, "D"))]
+    seen = set()
+    while front:
+        net, via = front.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        gate, output = netlist.driver[net]
+        if netlist.sequential(gate) or (exclusive and len(netlist.loads[net]) != 1):
+            continue
+        for pin, input_net in netlist.cells[gate][1].items():
+            if pin != output and input_net in active_low:
+                return gate, pin, "1'b1" if active_low[input_net] else "1'b0", net, via
+            if pin != output and input_net in netlist.driver:
+                front.append((input_net, (gate, pin)))
+    return None
+
+
+tie = nearest(True)
+copied = False
 if tie is None:
-    sys.exit(f"make_netlist.py: no gate of its own reads the reset of {register.strip()}")
-gate, pin, level = tie
+    tie = nearest(False)
+    copied = tie is not None
+if tie is None or tie[0].startswith("assign "):
+    sys.exit(f"make_netlist.py: no gate reads the reset of {register.strip()}")
+gate, pin, level, gate_net, (via_cell, via_pin) = tie
+COPY = "reset_removed_copy"
+COPY_NET = "reset_removed_net"
 
 
 def untie(match):
     cell, name, body = match.groups()
-    if name != gate:
-        return match.group(0)
-    body = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({level})", body)
-    return f" {cell} {name} ({body});"
+    if name == gate and not copied:
+        body = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({level})", body)
+        return f" {cell} {name} ({body});"
+    if name == via_cell and copied:
+        body = re.sub(rf"\.{via_pin}\([^()]*\)", f".{via_pin}({COPY_NET})", body)
+        return f" {cell} {name} ({body});"
+    return match.group(0)
 
 
-open(target, "w").write(INSTANCE.sub(untie, netlist.text))
-print(f"make_netlist.py: {register.strip()} behind {port} loses its reset, {gate.strip()}/{pin} tied to {level}")
+text = INSTANCE.sub(untie, netlist.text)
+if copied:
+    cell, pins = netlist.cells[gate]
+    output = netlist.driver[gate_net][1]
+    connections = ", ".join(f".{name}({COPY_NET if name == output else level if name == pin else net})"
+                            for name, net in pins.items())
+    first_wire = re.search(r"^\s*wire\b", text, re.M)
+    if first_wire is None or text.count("endmodule") != 1:
+        sys.exit(f"make_netlist.py: {source} has no wire declaration or not one module")
+    text = text[:first_wire.start()] + f" wire {COPY_NET};\n" + text[first_wire.start():]
+    text = text.replace("endmodule", f" {cell} {COPY} ({connections});\nendmodule")
+open(target, "w").write(text)
+where = f"a copy of {gate.strip()} with {pin} tied to {level} feeds {via_cell.strip()}/{via_pin}" if copied \
+    else f"{gate.strip()}/{pin} tied to {level}"
+print(f"make_netlist.py: {register.strip()} behind {port} loses its reset, {where}")
