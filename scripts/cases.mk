@@ -7,7 +7,7 @@ CASES_TOP   := pmc_cases_tb
 CASES_BENCH := tb/pmc_cases_tb.sv
 CASES_RUNS  := +test=held_start +test=sessions +test=reset_state +test=table_observe \
                +test=cap_windup +test=bist_stop +test=bist_access +test=bist_table +test=bist_telemetry \
-               +test=bist_sync +test=ring_reset
+               +test=bist_sync +test=ring_reset +test=bist_handover
 CASES_DIR    = $(WORK)/bench/cases/clk-$(BENCH_PERIOD_NS)
 CASES_SIM    = $(subst $(space)pmc_tb$(space),$(space)$(CASES_TOP)$(space),$(BENCH_SIM))
 CASES_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))') \

@@ -27,7 +27,7 @@ top = "pmc_cases_tb"
 files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]
 plusargs = ["+test=held_start", "+test=sessions", "+test=reset_state", "+test=table_observe", "+test=cap_windup",
             "+test=bist_stop", "+test=bist_access", "+test=bist_table", "+test=bist_telemetry", "+test=bist_sync",
-            "+test=ring_reset"]
+            "+test=ring_reset", "+test=bist_handover"]
 
 # Hold arms behind clock gates: each block below is clocked only through a
 # gate whose enable is its 2.1.1 load condition or reset, so the arm in which

@@ -1337,6 +1337,150 @@ module pmc_cases_tb;
     $display("bist sync: %0d trials", trials);
   endtask
 
+  // bist_mode first sampled at 1 at edge B(n) + lead, in a quiet block with
+  // the last interval's work long over, and bist_start first sampled at 1 at
+  // B(n) + 3. With lead -2 or -3 interval n reads no weights and the handover
+  // comes by B(n) + 1, so the start edge counts. With lead -1 interval n reads
+  // its weights, the handover waits for its estimate and the edge starts
+  // nothing. A short pulse is two samples at 1, a long one is held. A run is
+  // seen to start by bist_done falling and BIST_RESULT, and is then stopped
+  // by the next trial, because the whole run length is checked below.
+  localparam int START_CYCLE = 3;
+
+  task automatic handover_trial(input int lead, input bit long_pulse);
+    string pulse = "short";
+    string label;
+    int done_before;
+    logic [31:0] value;
+
+    if (long_pulse) pulse = "long";
+    label = $sformatf("bist handover: bist_mode first sampled at B(n) - %0d, %s start pulse at B(n) + %0d",
+                      -lead, pulse, START_CYCLE);
+
+    // Memories back, then a whole interval with its weight reads
+    @(negedge clk);
+    bist_mode = 0;
+    bist_start = 0;
+    repeat (8) @(negedge clk);
+    wait_for_cycle(0);
+    wait_for_cycle(64 + lead);
+    bist_mode = 1;
+    wait_for_cycle(START_CYCLE);
+    done_before = bist_done;
+    bist_start = 1;
+    repeat (2) @(negedge clk);
+    if (!long_pulse) bist_start = 0;
+
+    if (lead == -1) begin
+      repeat (100) @(negedge clk);
+      check(bist_done === 1'(done_before) && bist_fail === 1'b0,
+            $sformatf("%s: bist_done %b, bist_fail %b, expected no run as the interval reads its weights", label, bist_done, bist_fail));
+      reg_read(A_BIST_RESULT, value);
+      check(!value[31], $sformatf("%s: BIST_RESULT %08h, expected no run", label, value));
+      return;
+    end
+
+    check(bist_done === 1'b0, $sformatf("%s: bist_done %b one cycle after the start edge, expected a run", label, bist_done));
+    repeat (20) @(negedge clk);
+    reg_read(A_BIST_RESULT, value);
+    check(value[31:30] == 2'b10 && value[17:0] == '0, $sformatf("%s: BIST_RESULT %08h, expected a run", label, value));
+  endtask
+
+  // Edge at which the register file starts a READ or WRITE whose byte 0 is
+  // driven at the ring_clk falling edge at launch: byte 6 goes out six ring
+  // cycles later and is sampled half a cycle after, and the start is the
+  // fourth clk edge after the second ring_clk edge after that sample
+  function automatic longint start_edge_of(realtime launch);
+    realtime handed = launch + 8.5 * ring_period_ns;
+    return clk_edges + longint'($floor((handed - posedge_time) / period_ns)) + 4;
+  endfunction
+
+  function automatic int cycle_of(longint clk_edge);
+    return int'((clk_edge - release_edge - 2) % 64);
+  endfunction
+
+  // The same with a weight READ that the register file starts at e1 = B(n) - 2,
+  // so that it runs to completion and is still in flight at B(n) + 1. The
+  // handover follows its end, at B(n) + 3, and a start edge first sampled at
+  // B(n) + 6 counts. Weight reads of interval n would keep the memories busy
+  // until B(n) + 9 and the start would be lost. The start of the READ moves in
+  // steps of whole ring cycles, and at the usual periods its cycle in the
+  // interval repeats, so the block is reset at another clk edge until one
+  // lands at B(n) - 2.
+  localparam int RING_START_CYCLE = 6;
+
+  task automatic handover_ring_trial(input bit long_pulse);
+    string pulse = "short";
+    string label;
+    longint start_edge = -1;
+    longint boundary_edge;
+    int cycles = 0;
+    logic [63:0] reply;
+    logic [7:0] status;
+    logic [31:0] value;
+
+    if (long_pulse) pulse = "long";
+    label = $sformatf("bist handover: weight READ started at e1 = B(n) - 2, %s start pulse at B(n) + %0d",
+                      pulse, RING_START_CYCLE);
+
+    for (int shift = 0; shift < 8 && start_edge < 0; shift++) begin
+      if (shift > 0) begin
+        @(negedge ring_clk);
+        repeat (shift) @(negedge clk);
+        power_on();
+      end
+      @(negedge clk);
+      bist_mode = 0;
+      bist_start = 0;
+      repeat (8) @(negedge clk);
+      wait_for_cycle(0);
+      for (int tries = 0; tries < 100 && start_edge < 0; tries++) begin
+        @(negedge ring_clk);
+        if (cycle_of(start_edge_of($realtime + ring_period_ns)) == 62) start_edge = start_edge_of($realtime + ring_period_ns);
+      end
+    end
+    if (start_edge < 0) begin
+      fail($sformatf("%s: no weight READ lands its start at B(n) - 2", label));
+      return;
+    end
+    boundary_edge = start_edge + 2;
+    $display("bist handover: READ start at B(n) - 2 found in interval %0d after the last reset", (start_edge + 2 - release_edge - 2) / 64);
+
+    fork
+      ring_packet(OP_READ, A_WEIGHT + 16'h0100 * 1 + 16'h0011, '0, reply);
+      begin
+        do @(negedge clk); while (clk_edges + 1 < start_edge);
+        bist_mode = 1;
+        do @(negedge clk); while (clk_edges + 1 < boundary_edge + RING_START_CYCLE);
+        bist_start = 1;
+        repeat (2) @(negedge clk);
+        cycles = 1;
+        if (!long_pulse) bist_start = 0;
+        check(bist_done === 1'b0, $sformatf("%s: bist_done %b one cycle after the start edge, expected a run", label, bist_done));
+        while (bist_done !== 1'b1 && cycles < CYCLE_LIMIT) begin
+          @(negedge clk);
+          cycles++;
+        end
+      end
+    join
+    check(reply[7:0] == ST_ACCEPTED, $sformatf("%s: READ answered %02h", label, reply[7:0]));
+    ring_result(OP_READ, A_WEIGHT + 16'h0100 * 1 + 16'h0011, status, value);
+    check(status == ST_DONE, $sformatf("%s: READ started before e1 + 2 completed with %02h", label, status));
+    check(cycles == RUN_CYCLES, $sformatf("%s: bist_done after %0d cycles, a run takes %0d", label, cycles, RUN_CYCLES));
+    check(bist_fail === 1'b0, $sformatf("%s: bist_fail high on clean memories", label));
+    expect_result_clean(label);
+  endtask
+
+  // Start edges just after the handover at a boundary
+  task automatic case_bist_handover();
+    int leads [6] = '{-2, -2, -3, -3, -1, -1};
+    bit long_pulses [6] = '{0, 1, 0, 1, 0, 1};
+
+    for (int trial = 0; trial < 6; trial++) handover_trial(leads[trial], long_pulses[trial]);
+    handover_ring_trial(0);
+    handover_ring_trial(1);
+  endtask
+
   // rst_n falling at every quarter ns across a weight write packet and the
   // time its write takes, held low for the minimum: an ACCEPTED write runs,
   // unless the node decided it before the main logic entered reset and the
@@ -1457,6 +1601,7 @@ module pmc_cases_tb;
       "bist_telemetry": case_bist_telemetry();
       "bist_sync": case_bist_sync();
       "ring_reset": case_ring_reset();
+      "bist_handover": case_bist_handover();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d checks, %0d ns", checks, longint'($time));
