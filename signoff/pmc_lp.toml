@@ -20,8 +20,8 @@ gds = "$work/final.gds"
 # the middle of activity, the V-F tables seen through the collars in test
 # mode, and the cases of release 2.3: the caps under a settle count longer
 # than an interval, bist_mode stopping a run, meeting ring accesses, the
-# table read-ahead and a telemetry update, its synchronizer, and ring
-# requests cut by rst_n
+# table read-ahead and a telemetry update, its synchronizer, ring requests
+# cut by rst_n, and the first start edges after the handover
 [[extra_bench]]
 top = "pmc_cases_tb"
 files = ["tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_64x28.sv", "tb/pmc_cases_tb.sv"]
