@@ -330,6 +330,17 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 8,141
+   * - `34-release-2.3.rst`
+     - ad101ab, release 2.3: step-up rule, ``bist_mode`` handover and
+       reset entry mended, new layout from the RTL
+     - sign-off from a clean checkout with --record, own checks, hand-off
+       checks
+     - +33.8
+     - 0
+     - +12.5
+     - 0
+     - 0 (router), drc pass
+     - 8,208
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the

@@ -82,17 +82,17 @@ pmc_1g-spares,wire_length_um,383062
 pmc_lp,bench_close_to_command_cycles,28
 pmc_lp,bench_estimate_cycles,8
 pmc_lp,bench_mbist_cycles,7685
-pmc_lp,cell_area_um2,8141.47
+pmc_lp,cell_area_um2,8207.93
 pmc_lp,core_area_um2,24942.9
 pmc_lp,die_area_um2,24942.9
-pmc_lp,excepted_endpoints,680
-pmc_lp,exceptions,30
-pmc_lp,hold_slack_ns,0.010873
-pmc_lp,logic_power_mw,7.50679
+pmc_lp,excepted_endpoints,688
+pmc_lp,exceptions,32
+pmc_lp,hold_slack_ns,0.012514
+pmc_lp,logic_power_mw,7.60908
 pmc_lp,max_delays_ns,1
 pmc_lp,period_ns,1
-pmc_lp,power_mw,39.5846
-pmc_lp,setup_slack_ns,0.031599
-pmc_lp,synth_cells,44626
-pmc_lp,timed_endpoints,77113
-pmc_lp,wire_length_um,387262
+pmc_lp,power_mw,39.6852
+pmc_lp,setup_slack_ns,0.033807
+pmc_lp,synth_cells,44127
+pmc_lp,timed_endpoints,77298
+pmc_lp,wire_length_um,393372
