@@ -39,7 +39,10 @@ that covers it.
      - Requests hold through ``rst_n`` and the sequencer takes its depth
        from the acknowledge levels after reset (see also R-2).
      - ``reset`` (one domain gated, one request unacknowledged); the
-       four-state reset check on the final netlist
+       four-state reset check on the final netlist, with domain 3 gated
+       and domain 5 at clock stop through a power-on reset of the minimum
+       length at the signed-off periods, every request equal to its
+       acknowledge after release
    * - DR-3
      - Under a package limit of 0 the 5-bit cap wraps from 0 to 31; at cap
        31, ``cap + 1`` reads graphics point 0 for a core domain.

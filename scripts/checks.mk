@@ -191,15 +191,17 @@ $(OWN_DIR)/kit_cells/cells.f: $(KIT_MODELS)
 	done
 	ls $(abspath $(@D))/*_asap7sc7p5t_*.v > $@
 
-# $(call RESET_CHECK,NETLIST,FOLDER)
+# $(call RESET_CHECK,NETLIST,FOLDER). The clocks run at the functional
+# periods of the sign-off configuration.
 RESET_CHECK = test -e $(1) || { echo "reset_check: FAIL no netlist $(1)"; exit 1; }; \
   rm -rf $(2) && mkdir -p $(2) && \
   $(call EMPTY_CELLS,$(1),$(2)/empty_cells.v) && \
-  { cat $(OWN_DIR)/kit_cells/cells.f; echo $(2)/empty_cells.v; \
+  python3 scripts/reset_periods.py $(SIGNOFF_CONFIG) > $(2)/periods.f && \
+  { cat $(OWN_DIR)/kit_cells/cells.f; echo $(2)/empty_cells.v; cat $(2)/periods.f; \
     echo tb/models/fakeram7_256x32.sv tb/models/fakeram7_64x28.sv $(1) tb/gate/pmc_reset_tb.sv; } \
     > $(2)/files.f && \
   { $(call RESET_SIM,$(2)/files.f,$(2)/sim.log); status=$$?; \
-    grep '^reset_check: \(PASS\|FAIL\)' $(2)/sim.log || \
+    grep '^reset_check: \(PASS\|FAIL\|rst_n\)' $(2)/sim.log || \
       { echo "reset_check: FAIL the simulation did not run, see $(2)/sim.log"; exit 1; }; \
     exit $$status; }
 
@@ -216,6 +218,15 @@ reset-check-fault: $(OWN_DIR)/kit_cells/cells.f $(OWN_PLACED)
 	grep -q 'FAIL bist_done' $(OWN_DIR)/logs/reset_check_fault.txt || \
 	  { echo "reset-check-fault: the check failed, but not on bist_done"; exit 1; }; \
 	echo "reset-check-fault: the check failed on bist_done, as it must"
+	python3 tests/cases/ack_load_dropped/make_netlist.py $(OWN_NETLIST) $(OWN_DIR)/faults/ack_load_dropped.v
+	@if ( $(call RESET_CHECK,$(OWN_DIR)/faults/ack_load_dropped.v,$(OWN_DIR)/reset_ack_fault) ) \
+	  > $(OWN_DIR)/logs/reset_check_ack_fault.txt; then \
+	  echo "reset-check-fault: the check passed a netlist whose gated domain loses its power-gate request"; \
+	  exit 1; fi; \
+	grep FAIL $(OWN_DIR)/logs/reset_check_ack_fault.txt; \
+	grep -q 'FAIL idle_pgate_req differs' $(OWN_DIR)/logs/reset_check_ack_fault.txt || \
+	  { echo "reset-check-fault: the check failed, but not on idle_pgate_req"; exit 1; }; \
+	echo "reset-check-fault: the check failed on idle_pgate_req, as it must"
 
 # SLVT share of the logic cells, by the flow's cell report, which stops
 # over PMC_SLVT_LIMIT: $(call SLVT_SHARE,DATABASE,FOLDER)
