@@ -341,6 +341,16 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 8,208
+   * - `35-reset-check.rst`
+     - a2fb51d, the layout of run 34; the four-state reset check at the
+       signed-off periods, minimum reset lengths and a gated domain
+     - sign-off on the main build, release run, own checks
+     - +33.8
+     - 0
+     - +12.5
+     - 0
+     - 0 (router), drc pass
+     - 8,208
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
