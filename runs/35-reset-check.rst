@@ -64,7 +64,12 @@ alone would have passed; the check fails on the comparison:
   reset-check-fault: the check failed on idle_pgate_req, as it must
 
 The earlier fault case, ``reset_removed`` (the register behind
-``bist_done`` without its reset), still fails on ``bist_done``.
+``bist_done`` without its reset), still fails on ``bist_done``. The bench's
+own length check was seen to fail once on a scratch copy of the bench that
+holds ``rst_n`` for 5 ``ring_clk`` cycles ("rst_n low for 20000 ps (20 clk,
+5 ring_clk edges)", then "FAIL the resets are not of the minimum
+length"), and a run without the periods fails with "FAIL clock periods 0
+and 0 ps".
 
 Sign-off of main with the changed check
 ---------------------------------------
