@@ -273,11 +273,12 @@ at 0, so the weights and tables must be loaded again after BIST.
      - the run stops, ``bist_done``, ``bist_fail`` and BIST_RESULT are
        cleared, and a new rising edge of ``bist_start`` after the reset is
        needed. With ``bist_mode`` held at 1 the memories are handed to BIST
-       again 56 cycles after the release (interface, Memory BIST): a rising
-       edge whose first sample at 1 comes at that handover or later starts a
-       run, and one sampled earlier, or a level held through the reset, does
-       not. ``bist_start`` therefore rises at least 64 cycles after
-       ``rst_n``
+       again 10 cycles after the release, at the tenth ``clk`` edge after
+       the first that samples ``rst_n`` high (interface, Memory BIST): a
+       rising edge whose first sample at 1 comes at that handover or later
+       starts a run, and one sampled earlier, or a level held through the
+       reset, does not. ``bist_start`` rises at least 64
+       cycles after ``rst_n``, as after ``bist_mode``
    * - ``bist_mode`` to 0
      - the run stops at once. The operations already issued are compared,
        and the memories return to their functional ports a few cycles later

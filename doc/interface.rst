@@ -880,7 +880,9 @@ destroys the memory contents, and without a run they are kept.
        BIST controller, which switches each macro's inputs right after a
        ``clk`` edge. ``H`` is at most ``e1 + 56``, the longest wait coming
        when ``bist_mode`` rises just as an interval's weight reads start.
-       With ``bist_mode`` at 1 through a main reset, ``H`` is ``R + 56``
+       With ``bist_mode`` at 1 through a main reset, ``H`` is ``R + 10``:
+       the only access then in flight is the table read-ahead that the
+       reset starts (six reads of the active table from edge ``R + 2``)
    * - ``H`` or later
      - a rising edge of ``bist_start`` whose first sample at 1 is at ``H``
        or later starts a run. One sampled at 1 earlier, or a level held

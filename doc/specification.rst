@@ -400,18 +400,19 @@ outputs controllable in capture.
 
 ``bist_mode`` passes a two-flop synchronizer in ``clk``, and every use takes
 the synchronized copy. The collars do not switch on that copy. Their input
-select is a register of the BIST controller, which takes the memories over only
-at an edge at which no functional access is in flight: no ring memory access at
-the register file, no estimator interval between its first weight read and its
-estimate, no limiter step or table read-ahead and no telemetry write. So a
-macro never takes a mix of functional and BIST inputs, a functional access is
-never cut, and the macro inputs change only right after ``clk`` edges. Ring
-memory accesses are refused while the synchronized copy or the hold is 1, so
-the handover waits only for those that started before, and an interval that
-would start its weight reads in that time reads none and gives no estimate.
-Nothing downstream therefore uses a word from a memory that BIST owned. The
-collars compare BIST reads only, and a start counts only while the memories are
-held.
+select is a register of the BIST controller, which takes the memories over
+only at an edge at which no functional access is in flight: no ring memory
+access at the register file, no estimator interval between its first weight
+read and its estimate, no limiter step or table read-ahead and no telemetry
+write. So a macro never takes a mix of functional and BIST inputs, a
+functional access is never cut, and the macro inputs change only right after
+``clk`` edges. Both the BIST and the functional paths into the macros are
+therefore timed in func and mbist. Ring memory accesses are refused while
+the synchronized copy or the hold is 1, so the handover waits only for those
+that started before, and an interval that would start its weight reads in
+that time reads none and gives no estimate. Nothing downstream therefore
+uses a word from a memory that BIST owned. The collars compare BIST reads
+only, and a start counts only while the memories are held.
 
 The longest wait for the handover comes when ``bist_mode`` rises just as an
 interval starts its weight reads: the reads and the estimate (14 edges at eight
@@ -1092,36 +1093,18 @@ it; release 2.3 rebuilds the layout for its design changes alone.
 Release 2.3: design faults of 2.2.1 mended
 ------------------------------------------
 
-Release 2.3 changes three rules of 2.2.1 and is laid out anew from its RTL,
-with the floorplan, pins, M7 bands, clock tree plan, spare stage and flow
-of 2.2.
+Release 2.3 is laid out anew from its RTL, with the floorplan, pins, M7
+bands, clock tree plan, spare stage and flow of 2.2. It changes three rules
+of 2.2.1:
 
-The cap of a domain steps up only once the domain has sent its last
-target (interface, Limiter, step 6). With SETTLE longer than an interval a
-rise waits a full settle count after its regulator command is accepted,
-and in 2.2.1 every interval meanwhile found headroom on the estimates of
-the point still in force and stepped the cap again. The caps climbed to 31
-while the ratios stayed at point 0, and the package then ran at twice its
-limit. The compare register takes one more term, the equality of the sent
-and target indices of the domain, so the latencies are unchanged.
+* A cap steps up only once its domain has sent its target (interface,
+  Limiter, step 6). The equality of the sent and target indices is one more
+  term of the compare register, so the latencies are unchanged.
+* ``bist_mode`` passes a synchronizer, the memories pass to BIST only at an
+  edge with no functional access in flight, and ``bist_start`` leads by 64
+  cycles (section Memories and BIST; interface, Memory BIST).
+* The main logic enters reset from ``rst_n`` only once the bridge's ring
+  half is in reset or ``ring_rst_n`` is seen, and ``rst_n`` lasts at least
+  6 ``ring_clk`` cycles (section Resets).
 
-``bist_mode`` passes a two-flop synchronizer in ``clk``, and every use
-takes the synchronized copy. The memories pass to the BIST controller only
-at an edge with no functional access in flight, and come back four edges
-after the copy falls, once the last issued operation has been compared. The
-collars' input select is a register of the controller, so each macro's
-inputs change right after a ``clk`` edge, and the BIST and functional paths
-into the macros are timed in every functional mode. The handover waits for
-the longest chain that an interval starts: its weight reads, the estimate,
-the step and the 32 table reads that follow, up to 56 cycles, which sets the
-lead of 64 cycles before ``bist_start``. An interval whose weight reads
-would start while the copy is 1 or BIST holds the memories reads none and
-gives no estimate, so nothing is computed from a memory that BIST owns.
-Ring memory accesses are refused from the copy on, and one already started
-runs to its end before the handover.
-
-The main logic enters reset from ``rst_n`` only once the bridge's ring half
-is in reset, or ``ring_rst_n`` is seen as well (section Resets), so the ring
-node answers BUSY before the logic behind it is reset. The minimum length of
-``rst_n`` grows to 6 ``ring_clk`` cycles.
-
+Run 34 records the faults of 2.2.1 and the runs that show them mended.

@@ -351,6 +351,17 @@ of macros. Overflow is counted in gcells by a global route.
      - 0
      - 0 (router), drc pass
      - 8,208
+   * - `36-bist-after-reset.rst`
+     - the RTL of release 2.3; the memory handover after a main reset with
+       ``bist_mode`` held at 1
+     - RTL simulation: handover at ``R + 10``, interface and integration
+       rows corrected
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 The reserved M7 bands of the current outline are listed in
 ``m7_reserved_bands.txt``; ``make floorplan`` writes the same file into the
