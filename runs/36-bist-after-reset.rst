@@ -67,6 +67,15 @@ Documents changed
   in run 34. The fact that both the BIST and the functional paths into the
   macros are timed in func and mbist moves to section Memories and BIST.
 
+Sign-off
+--------
+
+On the main build at commit 4101e41, ``make signoff NUM_CORES=8`` gave
+SIGNOFF PASS ``pmc_lp`` (29 passed) with the figures of run 35 unchanged
+(setup +33.8 ps, hold +12.5 ps, ``logic_power_mw`` 7.61), every own check
+passing and each deliberate fault failing as it must. ``.ci/run`` passed
+on a clean clone of 4101e41 with an empty HOME in 1,407 s.
+
 Not done
 --------
 
